@@ -544,7 +544,6 @@ module xhci_ccm #(
   ccm_event u_event (
     .clk              (group_clk[0]),
     .rst_n            (core_rst_sync_n),
-    .ports_enable     (ports_enable),
     .completion_valid (completion_valid),
     .completion_ready (completion_ready),
     .completion_code  (completion_code),
