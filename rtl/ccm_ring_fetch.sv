@@ -1,0 +1,301 @@
+module ccm_ring_fetch
+  import ccm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ports_enable,
+
+  // ring control
+  input  logic         crcr_write,
+  input  logic [63:6]  crcr_pointer,
+  input  logic         crcr_cycle,
+  input  logic         doorbell,
+  output logic         ring_running,
+  output logic         ring_halted,
+  output logic         ring_idle,
+
+  // dma read
+  output logic         rd_req_valid,
+  input  logic         rd_req_ready,
+  output logic [63:4]  rd_req_addr,
+  output logic [1:0]   rd_req_len,
+  input  logic         rd_valid,
+  // dword 2, parameter bits 3:1 and the reserved bits of dword 3 carry
+  // nothing a command uses
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [127:0] rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         rd_error,
+  input  logic         rd_last,
+
+  // command trbs
+  output logic         trb_valid,
+  input  logic         trb_ready,
+  output logic [127:0] trb_data,
+  output logic [63:4]  trb_addr
+);
+
+  localparam int DEPTH = 8;
+
+  // ring state
+  logic        active;
+  logic        pending;
+  logic        crcr_load;
+  logic        start;
+  logic [63:6] receive_block;
+  logic [1:0]  skip_index;
+  logic        cycle_state;
+
+  // reads in flight, oldest in bit 0
+  logic [1:0]  outstanding;
+  logic [1:0]  read_used;
+  logic [1:0]  used_next;
+  logic        request_used;
+  logic [63:6] request_block;
+  logic        sequential;
+  logic        accept;
+  logic        read_end;
+  logic        raise;
+  logic        room;
+  logic        page_end;
+
+  // beat of the oldest read
+  logic [1:0]  beat;
+  logic        block_done;
+  logic        beat_used;
+  logic        beat_take;
+  logic        beat_owned;
+  logic        beat_link;
+  logic        beat_stop;
+  logic        beat_write;
+  logic        beat_error;
+  logic        redirect;
+  logic        advance;
+
+  // trb queue
+  logic [63:4] queue_pointer [DEPTH];
+  logic        queue_dcs [DEPTH];
+  logic [7:0]  queue_slot [DEPTH];
+  logic [4:0]  queue_endpoint [DEPTH];
+  logic [5:0]  queue_type [DEPTH];
+  logic        queue_flag [DEPTH];
+  logic [3:0]  write_pointer;
+  logic [3:0]  commit_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  queue_count;
+  logic [3:0]  write_next;
+  logic        visible;
+  logic        head_link;
+  logic        pop;
+  logic [63:4] output_pointer;
+
+  assign crcr_load = crcr_write & ~ring_running;
+  assign start = ~active & pending & ~ring_halted;
+
+  // beat decode
+  assign beat_used = rd_valid & read_used[0];
+  assign beat_take = beat_used & ~block_done & (beat >= skip_index) & ~rd_error;
+  assign beat_owned = rd_data[96] == cycle_state;
+  assign beat_stop = beat_take & ~beat_owned;
+  assign beat_write = beat_take & beat_owned;
+  assign beat_link = beat_write & (rd_data[111:106] == TRB_LINK);
+  assign beat_error = beat_used & rd_error;
+  assign redirect = beat_stop | beat_link | beat_error;
+  assign read_end = rd_valid & rd_last;
+  assign advance = read_end & read_used[0] & ~block_done & ~redirect;
+
+  // read issue
+  // A second read is raised only for the next block of the same page, so a
+  // read into a new page waits until the last block of the page has arrived.
+  assign accept = rd_req_valid & rd_req_ready;
+  assign queue_count = write_pointer - read_pointer;
+  assign room = (outstanding == 2'd0) ? (queue_count <= 4'd4) : (queue_count == 4'd0);
+  assign page_end = &request_block[11:6];
+  assign raise = active & ports_enable & ~rd_req_valid & ~beat_used & room
+               & ((outstanding == 2'd0) | ((outstanding == 2'd1) & sequential & ~page_end));
+
+  assign rd_req_addr = {request_block, 2'b00};
+  assign rd_req_len = 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (raise) begin
+      request_block <= sequential ? request_block + 58'd1 : receive_block;
+    end
+  end
+
+  // a redirect drops every read younger than the one it came from
+  always_comb begin
+    used_next = read_used;
+    if (redirect) begin
+      used_next[1] = 1'b0;
+    end
+    if (read_end) begin
+      used_next = {1'b0, used_next[1]};
+    end
+    if (accept) begin
+      used_next[outstanding[0] & ~read_end] = request_used & ~redirect;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_req_valid <= 1'b0;
+      request_used <= 1'b0;
+      sequential <= 1'b0;
+      outstanding <= 2'd0;
+      read_used <= 2'b00;
+    end else begin
+      if (raise) begin
+        rd_req_valid <= 1'b1;
+      end else if (rd_req_ready) begin
+        rd_req_valid <= 1'b0;
+      end
+
+      if (raise) begin
+        request_used <= 1'b1;
+      end else if (redirect) begin
+        request_used <= 1'b0;
+      end
+
+      if (raise) begin
+        sequential <= 1'b1;
+      end else if (redirect | crcr_load) begin
+        sequential <= 1'b0;
+      end
+
+      outstanding <= outstanding + {1'b0, accept} - {1'b0, read_end};
+      read_used <= used_next;
+    end
+  end
+
+  // ring state
+  // A doorbell stays pending until a read whose data will be used is taken
+  // with no other read in flight, so a command written behind a read that
+  // had already sampled the ring is fetched again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+      active <= 1'b0;
+      ring_halted <= 1'b0;
+    end else begin
+      if (doorbell) begin
+        pending <= 1'b1;
+      end else if (accept & request_used & (outstanding == 2'd0)) begin
+        pending <= 1'b0;
+      end
+
+      if (beat_stop | beat_error) begin
+        active <= 1'b0;
+      end else if (start) begin
+        active <= 1'b1;
+      end
+
+      if (beat_error) begin
+        ring_halted <= 1'b1;
+      end else if (crcr_load) begin
+        ring_halted <= 1'b0;
+      end
+    end
+  end
+
+  // dequeue pointer and consumer cycle state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      receive_block <= '0;
+      skip_index <= 2'd0;
+      cycle_state <= 1'b0;
+      beat <= 2'd0;
+      block_done <= 1'b0;
+    end else begin
+      if (crcr_load) begin
+        receive_block <= crcr_pointer;
+        skip_index <= 2'd0;
+        cycle_state <= crcr_cycle;
+      end else if (beat_link) begin
+        receive_block <= rd_data[63:6];
+        skip_index <= rd_data[5:4];
+        cycle_state <= cycle_state ^ rd_data[97];
+      end else if (beat_stop) begin
+        skip_index <= beat;
+      end else if (advance) begin
+        receive_block <= receive_block + 58'd1;
+        skip_index <= 2'd0;
+      end
+
+      if (rd_valid) begin
+        beat <= rd_last ? 2'd0 : beat + 2'd1;
+      end
+
+      if (read_end) begin
+        block_done <= 1'b0;
+      end else if (redirect) begin
+        block_done <= 1'b1;
+      end
+    end
+  end
+
+  // trb queue
+  // Entries of a block stay invisible until its last beat, so a read error on
+  // a later beat can still take back the earlier ones.
+  assign write_next = write_pointer + {3'd0, beat_write};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      commit_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+    end else begin
+      if (beat_error) begin
+        write_pointer <= commit_pointer;
+      end else begin
+        write_pointer <= write_next;
+      end
+
+      if (read_end & read_used[0] & ~beat_error) begin
+        commit_pointer <= write_next;
+      end
+
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_write) begin
+      queue_pointer[write_pointer[2:0]] <= rd_data[63:4];
+      queue_dcs[write_pointer[2:0]] <= rd_data[0];
+      queue_flag[write_pointer[2:0]] <= rd_data[105];
+      queue_type[write_pointer[2:0]] <= rd_data[111:106];
+      queue_endpoint[write_pointer[2:0]] <= rd_data[116:112];
+      queue_slot[write_pointer[2:0]] <= rd_data[127:120];
+    end
+  end
+
+  // queue output
+  // A link trb stays in the queue only to carry its pointer to trb_addr.
+  assign visible = commit_pointer != read_pointer;
+  assign head_link = queue_type[read_pointer[2:0]] == TRB_LINK;
+  assign pop = visible & (head_link | trb_ready);
+
+  assign trb_valid = visible & ~head_link;
+  assign trb_data = {queue_slot[read_pointer[2:0]], 3'd0, queue_endpoint[read_pointer[2:0]],
+                     queue_type[read_pointer[2:0]], queue_flag[read_pointer[2:0]], 9'd0,
+                     32'd0, queue_pointer[read_pointer[2:0]], 3'd0, queue_dcs[read_pointer[2:0]]};
+  assign trb_addr = output_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_pointer <= '0;
+    end else if (crcr_load) begin
+      output_pointer <= {crcr_pointer, 2'b00};
+    end else if (pop) begin
+      output_pointer <= head_link ? queue_pointer[read_pointer[2:0]] : output_pointer + 60'd1;
+    end
+  end
+
+  // status
+  assign ring_running = active | (write_pointer != read_pointer) | block_done;
+  assign ring_idle = ~ring_running & (outstanding == 2'd0) & ~rd_req_valid;
+
+endmodule
