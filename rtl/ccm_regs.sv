@@ -217,4 +217,11 @@ module ccm_regs
     end
   end
 
+  // crossing data held while the other side samples it
+  held_access_stable: assert property (@(posedge reg_clk) disable iff (!reg_rst_n)
+    request |=> $stable({held_write, held_addr, held_wdata}));
+
+  read_data_stable: assert property (@(posedge clk) disable iff (!rst_n)
+    acknowledge |=> $stable(read_data));
+
 endmodule
