@@ -1,0 +1,16 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# layout
+export OPENROAD_EXE := $(shell command -v laypnr)
+LAYOUT_RUN = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# synthesis
+SYNTH_RUN = gatesyn $(TOOLS_DIR)/synth.tcl
+REFERENCE_RUN = gatesyn ref
+
+# equivalence
+EQUIV_RUN = $(TOOLS_DIR)/eqcheck.sh
+
+# Messages of the timer for a constraint that matches nothing: an object not
+# found, or a command left with an empty list.
+UNMATCHED_CONSTRAINT_CODES = STA-0349 STA-0350 STA-0351 STA-0363 STA-0366 STA-0471 STA-0473
