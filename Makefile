@@ -1,0 +1,2 @@
+.DEFAULT_GOAL := place
+include flow/flow.mk

@@ -1,0 +1,99 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(PROJECT_DIR)/tools/flow.mk
+
+# design
+export DESIGN_NAME = xhci_ccm
+export PLATFORM = ihp-sg13g2
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export NUM_CORES ?= 8
+export OR_SEED = 1
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# synthesis
+VERILOG_FILES = $(PROJECT_DIR)/rtl/ccm_pkg.sv $(sort $(filter-out %/ccm_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))) $(EXTRA_RTL)
+FLOW_SDC ?= $(PROJECT_DIR)/constraints/xhci_ccm_flow.sdc
+export SDC_FILE = $(FLOW_SDC)
+SDC_FILES = $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+# the constraints source procedures of the sign-off installation
+SDC_READ_DIR = /opt/signoff
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/$(DESIGN_NAME).v
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Scan flops come from the swap after the floorplan, and every flop must have a
+# scan twin, so synthesis maps to sg13g2_dfrbpq_1 alone.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+                 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl*
+
+# floorplan
+FLOORPLAN_UTILIZATION = 0.52
+FLOORPLAN_ASPECT = 1.5
+FLOORPLAN_MARGIN = 10.08 11.34
+FLOORPLAN_CHANNEL = 60
+FLOORPLAN_PIN_LAYER_WEST = Metal3
+FLOORPLAN_PIN_LAYER_NORTH = Metal4
+# The core keeps the plan's size until the RTL is complete; "synthesis" sizes
+# it from the measured cell area.
+FLOORPLAN_SIZE_FROM = plan
+FLOORPLAN_CORE_PLAN = 1530 2290
+# the clock tree and repair add about a fifth to the cell area after scan
+FLOORPLAN_GROWTH = 0.18
+-include $(WORK_HOME)/floorplan/floorplan.mk
+export IO_CONSTRAINTS = $(WORK_HOME)/floorplan/pins.tcl
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export REMOVE_ABC_BUFFERS = 1
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+
+# scan swap, after the rows are cut
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_insert.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# scan stitch, ahead of the repair after global placement
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+export SCAN_CHAIN_FILE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.tsv
+export SCAN_CHAINS_PER_GROUP = 8
+export SCAN_GROUPS = u_test:0 u_regs:0 u_fetch:0 u_decode:0 u_dma:0 u_event:0 u_mbist:0 \
+                     u_seq:1 u_check:1 u_bw:1 u_cache:2
+export SCAN_GROUP_GATES = u_test/u_group_gate_0/u_cell u_test/u_group_gate_1/u_cell u_test/u_group_gate_2/u_cell
+export SCAN_REGISTER_GATE = u_test/u_reg_gate/u_cell
+
+# detailed placement
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect_supplies.tcl
+
+# equivalence of the placed netlist with the RTL, in functional mode
+EQUIV_CLOCKS = core_clk reg_clk test_clk
+EQUIV_CONSTANTS = scan_en=0
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_BUDGET = 1800
+
+# clock tree
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8
+
+# finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

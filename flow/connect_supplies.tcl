@@ -1,0 +1,2 @@
+# cells added by the stage join the supply nets
+global_connect

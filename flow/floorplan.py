@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+from pathlib import Path
+
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
+TRACK_PITCH_Y = 0.42
+
+# SRAM column, south to north, in the order of the data flow. Each pair faces
+# its pin edges into a shared channel: the south macro is mirrored (MX).
+MACRO_COLUMN = [
+    "u_check/u_staging_0/u_macro",
+    "u_check/u_staging_1/u_macro",
+    "u_cache/u_data_0/u_macro",
+    "u_cache/u_data_1/u_macro",
+    "u_cache/u_data_2/u_macro",
+    "u_cache/u_data_3/u_macro",
+    "u_cache/u_tags/u_macro",
+    "u_seq/u_base/u_macro",
+    "u_bw/u_ledger_0/u_macro",
+    "u_bw/u_ledger_1/u_macro",
+    "u_bw/u_ledger_2/u_macro",
+    "u_bw/u_ledger_3/u_macro",
+]
+
+# west edge, south to north, in the order of the transfer complex
+WEST_GROUPS = [
+    ("DMA read", ["dma_rd_req_", "dma_rd_"]),
+    ("DMA write", ["dma_wr_req_", "dma_wr_"]),
+    ("context return", ["ctx_lkp_", "ctx_rsp_", "ctx_stop_"]),
+    ("context update", ["ctx_upd_"]),
+    ("event", ["evt_"]),
+]
+
+# north edge, west to east
+NORTH_GROUPS = [
+    ("clocks and resets", ["core_clk", "core_rst_n", "reg_clk", "reg_rst_n"]),
+    ("register port", ["reg_"]),
+    ("test", ["test_clk", "test_mode", "scan_en", "scan_in", "scan_out", "scan_phase"]),
+]
+
+
+def snap(value, grid):
+    return round(round(value / grid) * grid, 3)
+
+
+def snap_down(value, grid):
+    return round(math.floor(value / grid + 1e-9) * grid, 3)
+
+
+def split_bit(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    if match:
+        return match.group(1), int(match.group(2))
+    return name, 0
+
+
+def order_ports(ports, groups, take):
+    bases = []
+    for port in ports:
+        base = split_bit(port)[0]
+        if base not in bases:
+            bases.append(base)
+    ordered = []
+    for title, prefixes in groups:
+        members = []
+        for rank, prefix in enumerate(prefixes):
+            for port in ports:
+                base, bit = split_bit(port)
+                if port in take and base.startswith(prefix):
+                    members.append((rank, bases.index(base), bit, port))
+                    take.discard(port)
+        ordered.append((title, [port for *_, port in sorted(members)]))
+    return ordered
+
+
+def core_size(args, design, macro_area):
+    if args.size_from == "plan":
+        area = args.core_plan[0] * args.core_plan[1]
+    else:
+        cells = (design["cell_area"] + design["flops"] * design["scan_area_delta"]) * (1 + args.growth)
+        area = (cells + macro_area) / args.utilization
+    # die of the given aspect, core inset by the margins; the margins are whole
+    # sites across and whole rows up, so the rows start on the core's edge
+    margin_x, margin_y = args.margin
+    ratio = args.aspect
+    linear = 2 * margin_y + 2 * ratio * margin_x
+    width = (linear + math.sqrt(linear ** 2 - 4 * ratio * (4 * margin_x * margin_y - area))) / (2 * ratio)
+    core_width = snap(width - 2 * margin_x, SITE_WIDTH)
+    core_height = snap(ratio * width - 2 * margin_y, ROW_HEIGHT)
+    return core_width, core_height
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("design")
+    parser.add_argument("out")
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--margin", type=float, nargs=2, required=True)
+    parser.add_argument("--channel", type=float, required=True)
+    parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--size-from", choices=["plan", "synthesis"], required=True)
+    parser.add_argument("--core-plan", type=float, nargs=2, required=True)
+    parser.add_argument("--growth", type=float, required=True)
+    parser.add_argument("--west-layer", required=True)
+    parser.add_argument("--north-layer", required=True)
+    args = parser.parse_args()
+
+    design = json.loads(Path(args.design).read_text())
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    macros = {macro["name"]: macro for macro in design["macros"]}
+    unknown = sorted(set(macros) - set(MACRO_COLUMN))
+    missing = sorted(set(MACRO_COLUMN) - set(macros))
+    if unknown or missing:
+        raise SystemExit(f"floorplan: macros not in the column table {unknown}, missing from the design {missing}")
+    macro_area = sum(m["width"] * m["height"] for m in macros.values())
+
+    core_width, core_height = core_size(args, design, macro_area)
+    margin_x, margin_y = args.margin
+    core = (margin_x, margin_y, round(margin_x + core_width, 3), round(margin_y + core_height, 3))
+    die = (0.0, 0.0, round(core[2] + margin_x, 3), round(core[3] + margin_y, 3))
+
+    # macro column: pairs face a channel, and back-to-back pairs stand two halos apart
+    pairs = len(MACRO_COLUMN) // 2
+    stacked = sum(macros[name]["height"] for name in MACRO_COLUMN)
+    gap = 2 * args.halo
+    channel = (core_height - stacked - (pairs - 1) * gap) / pairs
+    if channel < args.channel:
+        raise SystemExit(f"floorplan: channel of {channel:.1f} um is under {args.channel} um")
+    placements = []
+    y = core[1]
+    for index, name in enumerate(MACRO_COLUMN):
+        macro = macros[name]
+        south = index % 2 == 0
+        x = snap_down(core[2] - macro["width"], SITE_WIDTH)
+        row_y = core[1] + snap_down(y - core[1], ROW_HEIGHT)
+        placements.append((name, x, round(row_y, 3), "MX" if south else "R0"))
+        y += macro["height"] + (channel if south else gap)
+    top = placements[-1][2] + macros[MACRO_COLUMN[-1]]["height"]
+    if top > core[3]:
+        raise SystemExit(f"floorplan: the macro column ends at {top:.2f} um, above the core")
+    column_west = min(x for _, x, _, _ in placements)
+
+    # pins
+    ports = [port["name"] for port in design["ports"]]
+    free = set(ports)
+    west = order_ports(ports, WEST_GROUPS, free)
+    north = order_ports(ports, NORTH_GROUPS, free)
+    if free:
+        raise SystemExit(f"floorplan: ports in no pin group: {sorted(free)}")
+
+    lines = []
+    total = sum(len(members) for _, members in west)
+    span = core_height
+    pitch = snap_down(span / total, TRACK_PITCH_Y)
+    start = core[1]
+    for title, members in west:
+        share = span * len(members) / total
+        first = start + (share - pitch * (len(members) - 1)) / 2
+        lines.append(f"# {title}")
+        for index, port in enumerate(members):
+            position = snap(first + index * pitch, TRACK_PITCH_Y)
+            lines.append(f"place_pin -pin_name {{{port}}} -layer {args.west_layer} "
+                         f"-location {{{die[0]} {position}}} -force_to_die_boundary")
+        start += share
+
+    total = sum(len(members) for _, members in north)
+    span = column_west - args.halo - core[0]
+    pitch = snap_down(span / total, SITE_WIDTH)
+    position = core[0] + (span - pitch * (total - 1)) / 2
+    for title, members in north:
+        lines.append(f"# {title}")
+        for port in members:
+            lines.append(f"place_pin -pin_name {{{port}}} -layer {args.north_layer} "
+                         f"-location {{{snap(position, SITE_WIDTH)} {die[3]}}} -force_to_die_boundary")
+            position += pitch
+    (out / "pins.tcl").write_text("\n".join(lines) + "\n")
+
+    table = "\n".join(f"  {name} {{{{{x} {y}}} {orientation}}}" for name, x, y, orientation in placements)
+    (out / "macros.tcl").write_text(f"""set column {{
+{table}
+}}
+
+set found {{}}
+foreach inst [[ord::get_db_block] getInsts] {{
+  if {{[[$inst getMaster] isBlock]}} {{
+    lappend found [$inst getName]
+  }}
+}}
+if {{[lsort $found] ne [lsort [dict keys $column]]}} {{
+  error "macros in the design differ from the column: $found"
+}}
+
+dict for {{name place}} $column {{
+  place_macro -macro_name $name -location [lindex $place 0] -orientation [lindex $place 1] -exact
+}}
+""")
+
+    (out / "floorplan.mk").write_text(
+        f"export DIE_AREA = {' '.join(str(v) for v in die)}\n"
+        f"export CORE_AREA = {' '.join(str(v) for v in core)}\n")
+
+    summary = {
+        "die": die,
+        "core": core,
+        "channel_um": round(channel, 2),
+        "west_pin_pitch_um": snap_down(core_height / sum(len(m) for _, m in west), TRACK_PITCH_Y),
+        "macros": placements,
+    }
+    (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
+    print(f"floorplan: die {die[2]} x {die[3]}, core {core_width} x {core_height}, channel {channel:.1f} um")
+
+
+if __name__ == "__main__":
+    main()

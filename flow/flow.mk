@@ -1,0 +1,152 @@
+FLOW_CONFIG := $(abspath flow/config.mk)
+include $(FLOW_CONFIG)
+
+RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
+LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+STAMPS = $(WORK_HOME)/stamps
+FLOORPLAN_BUILD = $(WORK_HOME)/floorplan
+SYNTH_BUILD = $(WORK_HOME)/synth
+CHECKS = $(WORK_HOME)/checks
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_SDC=$(FLOW_SDC) EXTRA_RTL="$(EXTRA_RTL)"
+
+.PHONY: synth floorplan place picture check-floorplan flow-checks equivalence timing-report FORCE
+
+# A stage runs again only when the content of its inputs or the values of its
+# settings change: each stamp holds their hash and is rewritten only on a change.
+define stage_stamp
+$(STAMPS)/$(1).sha: FORCE $(2)
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+# synthesis
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIB_FILES)
+SYNTH_SETTINGS = SYNTH_DONT_USE VERILOG_FILES
+$(eval $(call stage_stamp,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS)))
+
+$(SYNTH_NETLIST_FILES): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_BUILD) && mkdir -p $(SYNTH_BUILD)
+	SYNTH_DIR=$(SYNTH_BUILD) SYNTH_NETLIST=$@ SDC_FILE=$(FLOW_SDC) SDC_READ_DIR=$(SDC_READ_DIR) SYNTH_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" VERILOG_FILES="$(VERILOG_FILES)" \
+	  TECH_LEF=$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef \
+	  SC_LEF=$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(SYNTH_RUN) > $(SYNTH_BUILD)/synth.log 2>&1 || { tail -20 $(SYNTH_BUILD)/synth.log; exit 1; }
+
+synth: $(SYNTH_NETLIST_FILES)
+
+# floorplan: outline, pins and macros. The constraints source their parts
+# from their own folder, so the flow's first copy of them only sources them.
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILES) flow/floorplan.py flow/query_design.tcl \
+                   flow/tracks.tcl flow/fastroute.tcl
+FLOORPLAN_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN FLOORPLAN_CHANNEL \
+                     FLOORPLAN_SIZE_FROM FLOORPLAN_CORE_PLAN FLOORPLAN_GROWTH MACRO_PLACE_HALO \
+                     FLOORPLAN_PIN_LAYER_WEST FLOORPLAN_PIN_LAYER_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
+
+$(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/floorplan.sha
+	rm -f $(FLOORPLAN_BUILD)/floorplan.mk
+	mkdir -p $(RESULTS) $(LOGS)
+	cp $(SYNTH_NETLIST_FILES) $(RESULTS)/1_2_yosys.v
+	echo "source $(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	DESIGN_DB=$(RESULTS)/1_synth.odb DESIGN_JSON=$(RESULTS)/1_synth.json \
+	  $(LAYOUT_RUN) flow/query_design.tcl > $(LOGS)/1_3_query.log 2>&1
+	python3 flow/floorplan.py $(RESULTS)/1_synth.json $(FLOORPLAN_BUILD) \
+	  --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --margin $(FLOORPLAN_MARGIN) \
+	  --channel $(FLOORPLAN_CHANNEL) --halo $(firstword $(MACRO_PLACE_HALO)) \
+	  --size-from $(FLOORPLAN_SIZE_FROM) --core-plan $(FLOORPLAN_CORE_PLAN) --growth $(FLOORPLAN_GROWTH) \
+	  --west-layer $(FLOORPLAN_PIN_LAYER_WEST) --north-layer $(FLOORPLAN_PIN_LAYER_NORTH)
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro
+
+# scan swap, with the rows cut around the macros
+SCAN_INPUTS = $(RESULTS)/2_2_floorplan_macro.odb flow/rows.tcl flow/scan_insert.tcl
+$(eval $(call stage_stamp,scan,$(SCAN_INPUTS),MACRO_PLACE_HALO))
+
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/scan.sha
+	$(ORFS) do-2_3_floorplan_tapcell
+
+# power grid
+PDN_INPUTS = $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+$(eval $(call stage_stamp,pdn,$(PDN_INPUTS),))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/pdn.sha
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# global placement
+GLOBAL_PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc
+GLOBAL_PLACE_SETTINGS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN
+$(eval $(call stage_stamp,global_place,$(GLOBAL_PLACE_INPUTS),$(GLOBAL_PLACE_SETTINGS)))
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# scan stitch and repair
+STITCH_INPUTS = $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/connect_supplies.tcl
+STITCH_SETTINGS = SCAN_CHAINS_PER_GROUP SCAN_GROUPS SCAN_GROUP_GATES SCAN_REGISTER_GATE
+$(eval $(call stage_stamp,stitch,$(STITCH_INPUTS),$(STITCH_SETTINGS)))
+
+$(RESULTS)/3_4_place_resized.odb: $(STAMPS)/stitch.sha
+	$(ORFS) do-3_4_place_resized
+
+# detailed placement
+DETAIL_PLACE_INPUTS = $(RESULTS)/3_4_place_resized.odb flow/connect_supplies.tcl
+$(eval $(call stage_stamp,detail_place,$(DETAIL_PLACE_INPUTS),))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha
+	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+%.v: %.odb
+	DESIGN_DB=$< DESIGN_VERILOG=$@ $(LAYOUT_RUN) flow/write_verilog.tcl > $@.log 2>&1
+
+equivalence: $(RESULTS)/3_place.v
+	DESIGN_NAME=$(DESIGN_NAME) VERILOG_FILES="$(VERILOG_FILES)" EQUIV_LIB_FILES="$(SLOW_LIB_FILES)" \
+	  EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_CONSTANTS="$(EQUIV_CONSTANTS)" \
+	  EQUIV_REMOVED_PORTS="$(EQUIV_REMOVED_PORTS)" EQUIV_BUDGET=$(EQUIV_BUDGET) \
+	  $(EQUIV_RUN) $(WORK_HOME)/equivalence $< $(SYNTH_BUILD)/stages
+
+# placed timing: setup at the slow corner, hold at the fast one
+timing-report: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)
+	REPORT_LIB_FILES="$(SLOW_LIB_FILES)" REPORT_PATH_DELAY=max DESIGN_DB=$< DESIGN_SDC=$(FLOW_SDC) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(LAYOUT_RUN) flow/report_timing.tcl > $(CHECKS)/setup_slow.rpt 2>&1
+	REPORT_LIB_FILES="$(FAST_LIB_FILES)" REPORT_PATH_DELAY=min DESIGN_DB=$< DESIGN_SDC=$(FLOW_SDC) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) $(LAYOUT_RUN) flow/report_timing.tcl > $(CHECKS)/hold_fast.rpt 2>&1
+	grep -h -A12 'group core_clk' $(CHECKS)/setup_slow.rpt | head -8
+	grep -h -e 'worst slack' -e '^tns' $(CHECKS)/setup_slow.rpt $(CHECKS)/hold_fast.rpt
+
+%.def: %.odb
+	DESIGN_DB=$< DESIGN_DEF=$@ $(LAYOUT_RUN) flow/write_def.tcl > $@.log 2>&1
+
+place: $(RESULTS)/3_place.def
+
+# picture of the placed design for the documents
+PICTURE = doc/images/placed.png
+picture: $(RESULTS)/3_place.def
+	mkdir -p $(dir $(PICTURE)) $(CHECKS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $(PICTURE)) PICTURE_RESOLUTION=3 \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEF) $(ADDITIONAL_LEFS)" \
+	  openroad -exit -no_init flow/picture.tcl > $(CHECKS)/picture.log 2>&1
+
+# unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supplies
+CHECK_SDC ?= $(FLOW_SDC)
+
+flow-checks: $(RESULTS)/3_place.odb
+	mkdir -p $(CHECKS)
+	DESIGN_DB=$< CHECK_REPORT_DIR=$(CHECKS) SDC_FILE=$(CHECK_SDC) \
+	  $(LAYOUT_RUN) -metrics $(CHECKS)/flow_checks.json flow/flow_checks.tcl > $(CHECKS)/flow_checks.log 2>&1 \
+	  || { grep -v '^read ' $(CHECKS)/flow_checks.log | tail -20; exit 1; }
+	python3 flow/check_messages.py $(CHECKS)/flow_checks.json $(UNMATCHED_CONSTRAINT_CODES)
+	grep '^flow checks' $(CHECKS)/flow_checks.log
+
+CHECK_FLOORPLAN_ARGS = --chains $(SCAN_CHAIN_FILE) --config $(FLOW_CONFIG) --pdn flow/pdn.tcl \
+  --lef $(CELL_LEF) $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+
+check-floorplan: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $< $(CHECK_FLOORPLAN_ARGS)
+	python3 tests/check_floorplan_cases.py --def $< --out $(CHECKS)/floorplan_cases -- $(CHECK_FLOORPLAN_ARGS)
