@@ -1,0 +1,326 @@
+xhci_ccm specification
+======================
+
+xhci_ccm is the command and context manager of a USB 3 host controller. It
+fetches and executes the xHCI command ring, keeps the device and endpoint
+contexts that the transfer pipelines use in a two-way write-back cache, and
+reserves periodic bandwidth for each root port and hub tier. It is one flat
+block in IHP SG13G2, clocked at 125 MHz, with about 31,000 cells and 12
+single-port SRAMs, and it abuts the transfer-ring complex along its west edge.
+The block is the only sign-off level.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document gives the internal organisation, the clocking,
+the test structure, the floorplan and power grid, and the sizes and margins
+from which they are derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 22 18
+
+   * - Unit
+     - Modules
+     - SRAMs
+     - Scan group
+   * - ring fetcher and TRB decoder
+     - ccm_ring_fetch, ccm_trb_decode
+     - none
+     - 0
+   * - command sequencer
+     - ccm_cmd_seq
+     - base addresses, 1 x 64x64
+     - 1
+   * - input-context validator
+     - ccm_ctx_check
+     - staging, 2 x 256x64
+     - 1
+   * - bandwidth allocator
+     - ccm_bw_alloc
+     - ledger, 4 x 256x32
+     - 1
+   * - context cache and scoreboard
+     - ccm_ctx_cache, ccm_ctx_scoreboard
+     - data, 4 x 512x64; tags, 1 x 256x32
+     - 2
+   * - DMA arbiter, event port, register port
+     - ccm_dma_arb, ccm_event, ccm_regs
+     - none
+     - 0
+   * - memory BIST and test control
+     - ccm_mbist, ccm_test_ctrl
+     - none
+     - 0
+
+Every SRAM is the kit's single-port macro with a BIST port, behind a wrapper
+(ccm_sram_512x64, ccm_sram_256x64, ccm_sram_256x32, ccm_sram_64x64) that ties
+A_DLY to 1, gates the enables with test_mode and reduces the read data to the
+two flags that memory BIST compares. Clock gates, clock muxes and
+synchronizers are wrappers around kit cells (ccm_clock_gate around
+sg13g2_slgcp_1, ccm_clock_mux around sg13g2_mux2_1, ccm_sync and
+ccm_reset_sync around two sg13g2_dfrbpq_1).
+
+Data flow
+---------
+
+A doorbell starts the fetcher, which reads the command ring in aligned 64-byte
+blocks into an 8-entry TRB queue. The decoder registers each command TRB's
+fields for the sequencer. The sequencer executes one command at a time. It
+asks the validator to load and check an input context, the allocator to fit a
+bandwidth change, and the cache to own, read and write contexts. Each command
+ends with a completion record to the event port, which is posted once the
+command's context writes have been accepted by the DMA side.
+
+The cache serves three requesters through one port: lookups from the transfer
+pipelines, updates from the transfer pipelines and operations from the
+sequencer. Fills and write-backs leave through the DMA arbiter, which also
+carries the fetcher's, the sequencer's and the validator's reads.
+
+Context cache
+-------------
+
+A 32-byte context is one cache line. A line is split over the four data
+SRAMs, one 64-bit quarter in each, so that one access reads the whole line.
+The line index {way, set} selects the same word in every data SRAM. The tag
+SRAM holds both ways of a set in one word, with a valid and a dirty bit per
+way and a least-recently-used bit.
+
+Lookup pipeline, in core clock edges from the request handshake (edge 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Action
+   * - 1
+     - key in the cache front register, tag SRAM samples the set
+   * - 2
+     - tag word captured in a register beside the tag SRAM
+   * - 3
+     - ways compared, data SRAMs sample {way, set}
+   * - 4
+     - 64-bit quarters captured in lane registers beside each data SRAM
+   * - 5
+     - response register in the west port band, ctx_rsp_valid asserted
+
+That is 5 cycles port to port against the specification's limit of 6. An
+uncontended hit is accepted every cycle.
+
+A miss fetches the context from the slot's device context. Lookups younger
+than the miss that are already in the pipeline are flushed and replayed after
+the fill, so no lookup compares a stale tag word. A dirty victim is moved to a
+write-back buffer, and a miss of a key in that buffer is served from it, so a
+refetch can never overtake its own write-back. Write-backs and the
+sequencer's write-throughs leave in one queue, in order.
+
+The scoreboard records holds by key, apart from the lines. A held line can be
+evicted, and an update of a line that has gone is merged after a refill. The
+scoreboard check of a command does not feed the cache-port grant in the same
+cycle: each requester's key sits in a request register, its match against all
+entries is registered one cycle before arbitration, an entry allocated in that
+cycle is covered by one extra 11-bit compare, and an entry released in that
+cycle delays the command by one cycle. The key broadcast to the entries is
+driven from duplicated registers, one for every 8 entries.
+
+SB_ENTRIES sets the scoreboard size, and so how many endpoints can stream at
+once. It is planned at 32 and accepted from 16 to 48.
+
+Command sequencing
+------------------
+
+The sequencer waits for the keys of a command to be free of holds before it
+owns them, and owns them only once none is held. A command that had to own a
+key while waiting for others could stall a lookup that the holder needs before
+it can release, and so deadlock. Events are posted in ring order. Each event
+waits until every context write queued up to the command's last write has
+been accepted, which lets the next command start while the event waits.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 34 36
+
+   * - Clock
+     - Period
+     - Source
+     - Drives
+   * - core_clk
+     - 8.0 ns
+     - north pin
+     - core logic through three group clock gates, and the memory clock
+   * - reg_clk
+     - 10.0 ns
+     - north pin, asynchronous to core_clk
+     - register port and its synchronizers
+   * - test_clk
+     - 10.0 ns
+     - north pin
+     - everything in test mode, through the same gates
+   * - shift_clk0 to 2
+     - 30.0 ns
+     - generated on the group gate outputs in shift mode
+     - scan groups 0, 1 and 2
+
+In test mode a clock mux gives test_clk to the core root and another to the
+register root. The core root feeds the three group clock gates and, ungated,
+the memory clock, which drives A_CLK and A_BIST_CLK of all 12 SRAMs from its
+own tree. The register root feeds one clock gate with group 0's enable, since
+the register-domain flops belong to group 0 in test mode.
+
+The memory clock arrives 0.8 to 1.0 ns before the mean register arrival at the
+slow corner. The read data of a 512x64 SRAM takes 6.42 ns from its clock at the
+slow corner, so an early clock gives the read path its margin, and it removes
+most of the hold repair on the SRAM inputs, which need up to 1.05 ns of hold.
+MEN and WEN need up to 0.85 ns of setup, so the logic in front of an SRAM must
+fit in about 5.9 ns. The timing budgets are derived in the constraints
+reference.
+
+The register tree is short. Its test-mode insertion is padded with delay cells
+on the test input of its clock mux, to within 300 ps of the group trees' mean
+at both corners, so that the register port's registers meet the port window in
+capture mode and register-to-core chain steps hold in shift mode.
+
+Resets
+------
+
+Each domain has an active-low reset pin, asserted asynchronously and released
+through a two-flop reset synchronizer that test_mode bypasses. A reset of one
+domain alone is described in the interface specification. After a core reset
+the cache clears its tags and the allocator its ledger (256 cycles), and every
+core port stays not ready until both are done.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 26 40
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+     - Purpose
+   * - func
+     - 0
+     - 0
+     - core_clk, reg_clk
+     - main mode
+   * - mbist
+     - 0
+     - 0
+     - core_clk, reg_clk
+     - memory BIST at speed through the BIST ports
+   * - shift
+     - 1
+     - 1
+     - test_clk, shift_clk0 to 2
+     - staggered scan shift
+   * - capture
+     - 1
+     - free
+     - test_clk
+     - capture on one edge for all groups, scan_en timed as an input
+
+Test
+----
+
+Full scan runs in three shift groups, because the tester supply cannot carry
+every flop switching on one edge. A three-state ring on test_clk, outside the
+chains, is held at group 0 while scan_en is low and enables exactly one group
+gate per test clock cycle while scan_en is high, starting with group 0 on the
+first edge. Its state leaves the block on scan_phase, so every scan port has
+its group's phase at the boundary. In capture and functional mode all three
+gates are open.
+
+There are 24 chains, 8 per group. Chains 0 to 7 belong to group 0, 8 to 15 to
+group 1 and 16 to 23 to group 2. They are stitched by location after global
+placement and balanced within 5% in each group. Register-domain flops form
+their own chain segments, joined to core segments through a lockup latch
+(sg13g2_dllrq_1). No chain ends on a synchronizer's first stage. Flops are
+swapped to sg13g2_sdfrbpq_1 after the floorplan and before the power grid.
+Units are assigned to groups so that each group holds a third of the flops
+within 10%. The group of every flop is in the hand-off.
+
+Memory BIST runs March C- over all 12 macros in parallel through their BIST
+ports, with one shared address counter. MEN and the BIST enables are held low
+for one cycle either side of each change of A_BIST_EN. In shift and capture,
+test_mode holds A_MEN, A_BIST_EN and A_BIST_MEN low in every wrapper.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with its long side west, at 52% utilization
+(cells and macros over the core).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Area (mm2)
+     - Note
+   * - 4 x 512x64 (784.48 x 191.34 um)
+     - 0.600
+     -
+   * - 2 x 256x64 (784.48 x 118.78 um)
+     - 0.186
+     -
+   * - 5 x 256x32 (416.64 x 118.78 um)
+     - 0.247
+     -
+   * - 1 x 64x64 (784.48 x 64.36 um)
+     - 0.050
+     -
+   * - SRAMs
+     - 1.085
+     -
+   * - cells after scan, clock tree and repair
+     - 0.74
+     - estimate
+   * - core at 52%
+     - 3.51
+     - about 1,530 x 2,290 um
+
+The outline is fixed at RTL freeze from the measured area.
+
+The west edge carries 955 signal pins. Spread over about 2,100 um of the
+2,290 um edge, they stand at a pitch near 2.2 um on Metal3, each group's share
+of the edge in proportion to its pin count, in the order of the transfer
+complex from south to north: DMA read (199), DMA write (198), context return
+(286), context update (142) and event (130), bit 0 south. The 131 register,
+test and clock pins sit on the north edge.
+
+A logic corridor about 650 um wide runs along the west edge, with the port
+registers in a band within 100 um of their pins. The SRAMs stand in one column
+along the east edge, ordered by data flow from south to north: the two staging
+SRAMs beside the DMA read pins, the four data SRAMs (bits 63:0 south) level
+with the context and DMA write pins, the tag SRAM beside them, the base
+address SRAM, and the four ledger SRAMs in the north-east with the allocator.
+The SRAMs have all their pins on one edge. They are mirrored in pairs so that
+their pin edges face a shared logic channel of at least 60 um, and every SRAM's
+lane registers are placed in that channel. The SRAMs block Metal1 to Metal4,
+so signals cross them only on Metal5.
+
+Power
+-----
+
+The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip. Each rail
+enters at six taps from the chip's TopMetal2 grid, three on the north edge and
+three on the south, at one sixth, one half and five sixths of the width. Wide
+TopMetal1 spines run north to south under the taps, narrower TopMetal1 straps
+stand between them, Metal5 straps run east to west, and Metal1 carries the
+rails. Metal5 stripes cross each SRAM's Metal4 power pins (VDD!, VDDARRAY! and
+VSS!). Sign-off feeds the grid only at the twelve taps.
+
+The specification allows 2% static drop per rail at 1.25 times the current of
+each workload, so the drop at the measured workload must stay under 1.6%. The
+chip's own drop from its pads to the taps is not part of this budget. The
+functional workload is the testbench's sustained command and lookup run with
+all SRAMs active. The shift workload is a testbench run of continuous shift
+with random fill.
