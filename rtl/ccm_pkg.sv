@@ -24,6 +24,7 @@ package ccm_pkg;
   localparam logic [7:0] CC_BANDWIDTH_ERROR = 8'd8;
   localparam logic [7:0] CC_NO_SLOTS = 8'd9;
   localparam logic [7:0] CC_SLOT_NOT_ENABLED = 8'd11;
+  localparam logic [7:0] CC_ENDPOINT_NOT_ENABLED = 8'd12;
   localparam logic [7:0] CC_PARAMETER_ERROR = 8'd17;
   localparam logic [7:0] CC_CONTEXT_STATE_ERROR = 8'd19;
 
