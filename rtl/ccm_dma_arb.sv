@@ -265,53 +265,14 @@ module ccm_dma_arb
   assign dma_wr_req_addr = {write_request_out_addr, 5'b0};
   assign dma_wr_req_len = 2'd1;
 
-  // write data skid
-  // the data channel is not gated by ports_enable, so the beats of a line
-  // whose request was taken can always follow it
-  logic         write_data_out_valid;
-  logic [127:0] write_data_out;
-  logic         write_data_skid_valid;
-  logic [127:0] write_data_skid;
-  logic         write_data_in;
-  logic         write_data_taken;
-
-  assign wr_ready = ~write_data_skid_valid;
-  assign write_data_in = wr_valid & wr_ready;
-  assign write_data_taken = write_data_out_valid & dma_wr_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data_out_valid <= 1'b0;
-      write_data_skid_valid <= 1'b0;
-    end else if (write_data_in) begin
-      if (write_data_out_valid & ~write_data_taken) begin
-        write_data_skid_valid <= 1'b1;
-      end else begin
-        write_data_out_valid <= 1'b1;
-      end
-    end else if (write_data_taken) begin
-      write_data_out_valid <= write_data_skid_valid;
-      write_data_skid_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_data_in) begin
-      if (write_data_out_valid & ~write_data_taken) begin
-        write_data_skid <= wr_data;
-      end else begin
-        write_data_out <= wr_data;
-      end
-    end else if (write_data_taken) begin
-      write_data_out <= write_data_skid;
-    end
-  end
-
-  assign dma_wr_valid = write_data_out_valid;
-  assign dma_wr_data = write_data_out;
+  // write data
+  // Beats pass straight to the port. The cache counts a line as written when
+  // its last beat is taken here, so no beat may wait in this unit after that.
+  assign dma_wr_valid = wr_valid;
+  assign dma_wr_data = wr_data;
+  assign wr_ready = dma_wr_ready;
 
   // idle for the bist start check
-  assign dma_idle = pending_empty & ~|rsp_valid & ~write_request_out_valid & ~write_request_skid_valid
-                  & ~write_data_out_valid & ~write_data_skid_valid;
+  assign dma_idle = pending_empty & ~|rsp_valid & ~write_request_out_valid & ~write_request_skid_valid;
 
 endmodule

@@ -10,6 +10,7 @@ module ccm_mbist
   input  logic              cache_dirty,
   input  logic              slot_any_valid,
   input  logic              dma_idle,
+  input  logic              cache_idle,
   input  logic              cache_clear_busy,
   input  logic              ledger_clear_busy,
   output logic              ports_enable,
@@ -83,8 +84,11 @@ module ccm_mbist
         end
       end
 
+      // lookups taken before the ports closed finish first
       QUIET_BEFORE: begin
-        phase_next = ENABLE;
+        if (cache_idle & dma_idle) begin
+          phase_next = ENABLE;
+        end
       end
 
       ENABLE: begin

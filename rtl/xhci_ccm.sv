@@ -223,6 +223,7 @@ module xhci_ccm #(
   logic slot_any_valid;
   logic scoreboard_empty;
   logic cache_dirty;
+  logic cache_idle;
 
   ccm_regs u_regs (
     .reg_clk         (reg_group_clk),
@@ -493,6 +494,7 @@ module xhci_ccm #(
     .wr_data          (wr_data),
     .scoreboard_empty (scoreboard_empty),
     .dirty_any        (cache_dirty),
+    .idle             (cache_idle),
     .clear_start      (clear_start),
     .clear_busy       (cache_clear_busy),
     .bist_en          (bist_en),
@@ -564,6 +566,7 @@ module xhci_ccm #(
     .cache_dirty      (cache_dirty),
     .slot_any_valid   (slot_any_valid),
     .dma_idle         (dma_idle),
+    .cache_idle       (cache_idle),
     .cache_clear_busy (cache_clear_busy),
     .ledger_clear_busy(ledger_clear_busy),
     .ports_enable     (ports_enable),

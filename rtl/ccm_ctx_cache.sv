@@ -1,0 +1,1237 @@
+module ccm_ctx_cache
+  import ccm_pkg::*;
+#(
+  parameter int SB_ENTRIES = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         mem_clk,
+  input  logic         test_mode,
+  input  logic         ports_enable,
+
+  // lookup port
+  input  logic         lkp_valid,
+  output logic         lkp_ready,
+  input  logic [10:0]  lkp_key,
+  input  logic         lkp_hold,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [255:0] rsp_data,
+  output logic         rsp_busy,
+  output logic         stop_valid,
+  input  logic         stop_ready,
+  output logic [10:0]  stop_key,
+
+  // update port
+  input  logic         upd_valid,
+  output logic         upd_ready,
+  input  logic [10:0]  upd_key,
+  input  logic         upd_release,
+  input  logic [127:0] upd_data,
+
+  // command port
+  input  logic         cmd_valid,
+  output logic         cmd_ready,
+  input  logic [2:0]   cmd_op,
+  input  logic [10:0]  cmd_key,
+  input  logic         cmd_slot_wide,
+  input  logic [255:0] cmd_data,
+  output logic         cmd_rsp_valid,
+  output logic [255:0] cmd_rsp_data,
+  output logic         cmd_rsp_error,
+  output logic [7:0]   write_queued_count,
+  output logic [7:0]   write_done_count,
+
+  // base addresses
+  output logic         base_req_valid,
+  output logic [5:0]   base_req_slot,
+  input  logic         base_rsp_valid,
+  input  logic         base_rsp_present,
+  input  logic [63:6]  base_rsp_addr,
+
+  // dma read
+  output logic         rd_req_valid,
+  input  logic         rd_req_ready,
+  output logic [63:4]  rd_req_addr,
+  output logic [1:0]   rd_req_len,
+  input  logic         rd_valid,
+  input  logic [127:0] rd_data,
+  input  logic         rd_error,
+
+  // dma write
+  output logic         wr_req_valid,
+  input  logic         wr_req_ready,
+  output logic [63:5]  wr_req_addr,
+  output logic         wr_valid,
+  input  logic         wr_ready,
+  output logic [127:0] wr_data,
+
+  // state for the bist start check, tag clear
+  output logic         scoreboard_empty,
+  output logic         dirty_any,
+  output logic         idle,
+  input  logic         clear_start,
+  output logic         clear_busy,
+
+  // memory bist
+  input  logic         bist_en,
+  input  logic [4:0]   bist_men,
+  input  logic         bist_wen,
+  input  logic         bist_ren,
+  input  logic [8:0]   bist_addr,
+  input  logic         bist_data,
+  output logic [4:0]   bist_zero,
+  output logic [4:0]   bist_one
+);
+
+  localparam int ENTRY_BITS = $clog2(SB_ENTRIES);
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = 3;
+  localparam int UPDATE_DEPTH = 2;
+  // response register plus queue, enough for every lookup in flight
+  localparam int RESPONSE_DEPTH = 6;
+  localparam int RESPONSE_QUEUE = RESPONSE_DEPTH - 1;
+
+  typedef enum logic [4:0] {
+    SLOW_IDLE,
+    SLOW_START,
+    SLOW_KEY_BASE,
+    SLOW_KEY_WAIT,
+    SLOW_VICTIM,
+    SLOW_VICTIM_READ,
+    SLOW_VICTIM_BASE,
+    SLOW_VICTIM_WAIT,
+    SLOW_SERVE,
+    SLOW_COPY,
+    SLOW_READ_REQUEST,
+    SLOW_READ_DATA,
+    SLOW_TAG,
+    SLOW_LINE_READ,
+    SLOW_LINE_WAIT,
+    SLOW_WRITE_BUFFER,
+    SLOW_WRITE_LINE,
+    SLOW_INVALIDATE,
+    SLOW_SET_READ,
+    SLOW_SET_WAIT,
+    SLOW_SET_WRITE,
+    SLOW_RESPOND
+  } slow_state_t;
+
+  typedef enum logic [2:0] {
+    COMMAND_IDLE,
+    COMMAND_WAIT,
+    COMMAND_SLOW,
+    COMMAND_DRAIN,
+    COMMAND_RESPOND
+  } command_state_t;
+
+  typedef enum logic [1:0] {
+    WRITE_REQUEST,
+    WRITE_BEAT0,
+    WRITE_BEAT1
+  } write_state_t;
+
+  // tag word: both ways of a set and the way to replace next
+  typedef struct packed {
+    logic       valid;
+    logic       dirty;
+    logic [2:0] tag;
+  } tag_way_t;
+
+  typedef struct packed {
+    logic                lru;
+    tag_way_t [1:0]      way;
+  } tag_set_t;
+
+  function automatic tag_set_t set_way(input tag_set_t word, input logic way, input logic valid,
+                                       input logic dirty, input logic [2:0] tag);
+    tag_set_t result;
+    result = word;
+    result.way[way] = '{valid: valid, dirty: dirty, tag: tag};
+    return result;
+  endfunction
+
+  function automatic tag_set_t fill_way(input tag_set_t word, input logic way, input logic dirty,
+                                        input logic [2:0] tag);
+    tag_set_t result;
+    result = set_way(word, way, 1'b1, dirty, tag);
+    result.lru = ~way;
+    return result;
+  endfunction
+
+  function automatic logic victim_way(input tag_set_t word);
+    if (!word.way[0].valid) begin
+      return 1'b0;
+    end
+    if (!word.way[1].valid) begin
+      return 1'b1;
+    end
+    return word.lru;
+  endfunction
+
+  function automatic logic covers(input logic [10:0] key, input logic [10:0] owner, input logic wide);
+    return key[10:5] == owner[10:5] && (wide || key[4:0] == owner[4:0]);
+  endfunction
+
+  function automatic logic [2:0] next_index(input logic [2:0] index);
+    return (index == 3'(RESPONSE_QUEUE - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  // tag clear after reset and after memory bist
+
+  logic [7:0] clear_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_index <= '0;
+    end else if (clear_start) begin
+      clear_busy <= 1'b1;
+      clear_index <= '0;
+    end else if (clear_busy) begin
+      clear_index <= clear_index + 8'd1;
+      if (clear_index == 8'hff) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
+  // request queue: lookups and updates in port order
+
+  logic [QUEUE_DEPTH-1:0]       queue_update;
+  logic [QUEUE_DEPTH-1:0][10:0] queue_key;
+  logic [QUEUE_DEPTH-1:0]       queue_flag;
+  logic [QUEUE_DEPTH-1:0]       queue_fail;
+  logic [QUEUE_BITS:0]          queue_head;
+  logic [QUEUE_BITS:0]          queue_grant;
+  logic [QUEUE_BITS:0]          queue_tail;
+  logic [QUEUE_BITS:0]          queue_count;
+  logic [QUEUE_BITS:0]          queue_count_next;
+  logic                         lookup_ready_register;
+  logic                         update_ready_register;
+  logic                         lookup_push;
+  logic                         update_push;
+  logic [QUEUE_BITS-1:0]        lookup_slot;
+
+  logic [UPDATE_DEPTH-1:0][127:0] update_buffer;
+  logic [1:0]                     update_write_pointer;
+  logic [1:0]                     update_read_pointer;
+  logic [1:0]                     update_count;
+  logic [1:0]                     update_count_next;
+
+  // decisions made further down
+  logic commit;
+  logic commit_update;
+  logic flush;
+  logic slow_fail_mark;
+
+  assign lkp_ready = lookup_ready_register & ports_enable & ~clear_busy;
+  assign upd_ready = update_ready_register & ports_enable & ~clear_busy;
+  assign lookup_push = lkp_valid & lkp_ready;
+  assign update_push = upd_valid & upd_ready;
+
+  // an update and a lookup in one cycle are queued update first
+  assign lookup_slot = queue_tail[QUEUE_BITS-1:0] + QUEUE_BITS'(update_push);
+
+  assign queue_count = queue_tail - queue_head;
+  assign queue_count_next = queue_count + (QUEUE_BITS + 1)'(update_push) + (QUEUE_BITS + 1)'(lookup_push)
+                          - (QUEUE_BITS + 1)'(commit);
+  assign update_count = update_write_pointer - update_read_pointer;
+  assign update_count_next = update_count + 2'(update_push) - 2'(commit_update);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_ready_register <= 1'b0;
+      update_ready_register <= 1'b0;
+    end else begin
+      lookup_ready_register <= queue_count_next <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - 2);
+      update_ready_register <= queue_count_next <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - 2)
+                             && update_count_next < 2'(UPDATE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_tail <= '0;
+      queue_head <= '0;
+      update_write_pointer <= '0;
+      update_read_pointer <= '0;
+    end else begin
+      queue_tail <= queue_tail + (QUEUE_BITS + 1)'(update_push) + (QUEUE_BITS + 1)'(lookup_push);
+      if (commit) begin
+        queue_head <= queue_head + 1'b1;
+      end
+      if (update_push) begin
+        update_write_pointer <= update_write_pointer + 1'b1;
+      end
+      if (commit_update) begin
+        update_read_pointer <= update_read_pointer + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_push) begin
+      queue_update[queue_tail[QUEUE_BITS-1:0]] <= 1'b1;
+      queue_key[queue_tail[QUEUE_BITS-1:0]] <= upd_key;
+      queue_flag[queue_tail[QUEUE_BITS-1:0]] <= upd_release;
+      update_buffer[update_write_pointer[0]] <= upd_data;
+    end
+    if (lookup_push) begin
+      queue_update[lookup_slot] <= 1'b0;
+      queue_key[lookup_slot] <= lkp_key;
+      queue_flag[lookup_slot] <= lkp_hold;
+    end
+  end
+
+  // a failed fill marks the op at the head, which then answers busy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_fail <= '0;
+    end else begin
+      if (update_push) begin
+        queue_fail[queue_tail[QUEUE_BITS-1:0]] <= 1'b0;
+      end
+      if (lookup_push) begin
+        queue_fail[lookup_slot] <= 1'b0;
+      end
+      if (slow_fail_mark) begin
+        queue_fail[queue_head[QUEUE_BITS-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  // command ownership
+
+  command_state_t command_state;
+  logic           own_active;
+  logic           own_owned;
+  logic [10:0]    own_key;
+  logic           own_wide;
+  logic           own_match_valid;
+  logic           command_held;
+  logic           command_load;
+  logic           command_pending;
+  logic           command_granted;
+  logic [2:0]     command_op;
+  logic [10:0]    command_key;
+  logic           command_wide;
+  logic [7:0]     drain_target;
+  logic           slow_respond;
+  logic           slow_error;
+  logic           write_handshake;
+
+  assign command_load = command_state == COMMAND_IDLE && cmd_valid && cmd_op == CACHE_OWN && !clear_busy;
+
+  always_comb begin
+    cmd_ready = 1'b0;
+    if (command_state == COMMAND_IDLE && !clear_busy && cmd_op != CACHE_WRITE) begin
+      cmd_ready = 1'b1;
+    end
+    if (write_handshake) begin
+      cmd_ready = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      command_state <= COMMAND_IDLE;
+      own_active <= 1'b0;
+      own_owned <= 1'b0;
+      own_match_valid <= 1'b0;
+      command_pending <= 1'b0;
+      cmd_rsp_valid <= 1'b0;
+      cmd_rsp_error <= 1'b0;
+    end else begin
+      cmd_rsp_valid <= 1'b0;
+      cmd_rsp_error <= 1'b0;
+      case (command_state)
+        COMMAND_IDLE: begin
+          if (cmd_valid && !clear_busy) begin
+            case (cmd_op)
+              CACHE_OWN: begin
+                own_active <= 1'b1;
+                own_owned <= 1'b0;
+                own_match_valid <= 1'b0;
+                command_state <= COMMAND_WAIT;
+              end
+              CACHE_RELEASE: begin
+                own_active <= 1'b0;
+                own_owned <= 1'b0;
+                command_state <= COMMAND_RESPOND;
+              end
+              CACHE_DRAIN: begin
+                command_state <= COMMAND_DRAIN;
+              end
+              default: begin
+                command_pending <= 1'b1;
+                command_state <= COMMAND_SLOW;
+              end
+            endcase
+          end
+        end
+        COMMAND_WAIT: begin
+          // the match registered from the loaded key is valid one cycle on
+          own_match_valid <= 1'b1;
+          if (own_match_valid && !command_held) begin
+            own_owned <= 1'b1;
+            command_state <= COMMAND_RESPOND;
+          end
+        end
+        COMMAND_SLOW: begin
+          if (slow_respond) begin
+            command_pending <= 1'b0;
+            cmd_rsp_valid <= 1'b1;
+            cmd_rsp_error <= slow_error;
+            command_state <= COMMAND_IDLE;
+          end
+        end
+        COMMAND_DRAIN: begin
+          if (write_done_count == drain_target) begin
+            command_state <= COMMAND_RESPOND;
+          end
+        end
+        default: begin
+          cmd_rsp_valid <= 1'b1;
+          command_state <= COMMAND_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_state == COMMAND_IDLE && cmd_valid) begin
+      command_op <= cmd_op;
+      command_key <= cmd_key;
+      command_wide <= cmd_slot_wide;
+      drain_target <= write_queued_count;
+    end
+    if (command_load) begin
+      own_key <= cmd_key;
+      own_wide <= cmd_slot_wide;
+    end
+  end
+
+  // arbitration for the tag sram at edge 1
+
+  logic                    slow_active;
+  logic                    tag_dirty_write;
+  logic [10:0]             grant_key;
+  logic                    grant_update;
+  logic                    grant_owned;
+  logic                    grant_credit;
+  logic                    grant_command;
+  logic                    grant_queue;
+  logic                    grant;
+  logic                    queue_waiting;
+  logic [2:0]              response_pending;
+  logic                    s1_valid;
+  logic                    s1_command;
+  logic                    s1_update;
+  logic [10:0]             s1_key;
+  logic                    s1_flag;
+  logic                    s1_fail;
+  logic                    s2_valid;
+  logic                    s2_command;
+  logic                    s2_update;
+  logic [10:0]             s2_key;
+  logic                    s2_flag;
+  logic                    s2_fail;
+
+  assign queue_waiting = queue_grant != queue_tail;
+  assign grant_key = queue_key[queue_grant[QUEUE_BITS-1:0]];
+  assign grant_update = queue_update[queue_grant[QUEUE_BITS-1:0]];
+  assign grant_owned = own_owned & covers(grant_key, own_key, own_wide);
+
+  // every granted lookup has room for its response
+  assign grant_credit = grant_update
+                      | ({1'b0, response_pending} + {3'd0, s1_valid & ~s1_update & ~s1_command}
+                         + {3'd0, s2_valid & ~s2_update & ~s2_command} < 4'(RESPONSE_DEPTH));
+
+  assign grant_command = ~slow_active & ~clear_busy & ~flush & ~tag_dirty_write
+                       & command_pending & ~command_granted;
+  assign grant_queue = ~slow_active & ~clear_busy & ~flush & ~tag_dirty_write & ~grant_command
+                     & queue_waiting & ~grant_owned & grant_credit;
+  assign grant = grant_command | grant_queue;
+
+  // edge 1: front register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      queue_grant <= '0;
+      command_granted <= 1'b0;
+    end else begin
+      s1_valid <= grant;
+      s2_valid <= s1_valid & ~flush;
+      if (flush) begin
+        queue_grant <= queue_head + (QUEUE_BITS + 1)'(commit);
+      end else if (grant_queue) begin
+        queue_grant <= queue_grant + 1'b1;
+      end
+      if (grant_command) begin
+        command_granted <= 1'b1;
+      end else if (flush && s1_valid && s1_command) begin
+        command_granted <= 1'b0;
+      end else if (!command_pending) begin
+        command_granted <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant) begin
+      s1_command <= grant_command;
+      s1_update <= grant_command ? 1'b0 : grant_update;
+      s1_key <= grant_command ? command_key : grant_key;
+      s1_flag <= grant_command ? 1'b0 : queue_flag[queue_grant[QUEUE_BITS-1:0]];
+      s1_fail <= grant_command ? 1'b0 : queue_fail[queue_grant[QUEUE_BITS-1:0]];
+    end
+    s2_command <= s1_command;
+    s2_update <= s1_update;
+    s2_key <= s1_key;
+    s2_flag <= s1_flag;
+    s2_fail <= s1_fail;
+  end
+
+  // scoreboard
+
+  logic                  probe_held;
+  logic                  sb_allocate;
+  logic                  sb_release;
+  logic [ENTRY_BITS-1:0] sb_allocate_entry;
+  logic                  sb_full;
+  logic                  announce;
+  logic [ENTRY_BITS-1:0] announce_entry;
+
+  ccm_ctx_scoreboard #(
+    .SB_ENTRIES(SB_ENTRIES)
+  ) u_scoreboard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ports_enable   (ports_enable),
+    .probe_load     (grant),
+    .probe_key      (grant_command ? command_key : grant_key),
+    .probe_held     (probe_held),
+    .allocate       (sb_allocate),
+    .release_hold   (sb_release),
+    .allocate_entry (sb_allocate_entry),
+    .full           (sb_full),
+    .empty          (scoreboard_empty),
+    .announce       (announce),
+    .announce_entry (announce_entry),
+    .command_load   (command_load),
+    .command_key    (cmd_key),
+    .command_wide   (cmd_slot_wide),
+    .command_waiting(own_active & ~own_owned),
+    .command_held   (command_held),
+    .stop_valid     (stop_valid),
+    .stop_ready     (stop_ready),
+    .stop_key       (stop_key)
+  );
+
+  // edge 2 to 3: ways compared, commit or flush
+
+  tag_set_t    tag_word;
+  logic        hit0;
+  logic        hit1;
+  logic        hit;
+  logic        hit_way;
+  logic        hit_dirty;
+  logic        s2_lookup;
+  logic        hold_busy;
+  logic        lookup_busy;
+  logic        lookup_read;
+  logic        update_write;
+  logic        miss;
+  logic        slow_begin;
+  tag_set_t    dirty_word;
+
+  assign hit0 = tag_word.way[0].valid && tag_word.way[0].tag == s2_key[10:8];
+  assign hit1 = tag_word.way[1].valid && tag_word.way[1].tag == s2_key[10:8];
+  assign hit = hit0 | hit1;
+  assign hit_way = hit1;
+  assign hit_dirty = tag_word.way[hit_way].dirty;
+
+  assign s2_lookup = s2_valid & ~s2_update & ~s2_command;
+  assign hold_busy = s2_flag & (sb_full | probe_held | own_active & covers(s2_key, own_key, own_wide));
+  assign lookup_busy = s2_fail | hold_busy;
+  assign lookup_read = s2_lookup & ~lookup_busy & hit;
+  assign update_write = s2_valid & s2_update & ~s2_fail & hit;
+  assign commit_update = s2_valid & s2_update & (s2_fail | hit);
+  assign commit = (s2_lookup & (lookup_busy | hit)) | commit_update;
+  assign miss = (s2_lookup & ~lookup_busy & ~hit) | (s2_valid & s2_update & ~s2_fail & ~hit);
+  assign slow_begin = miss | (s2_valid & s2_command);
+
+  // setting a dirty bit rewrites the tag word, so the younger ops that read
+  // it are flushed as for a miss
+  assign tag_dirty_write = update_write & ~hit_dirty;
+  assign flush = slow_begin | tag_dirty_write;
+  assign dirty_word = fill_way(tag_word, hit_way, 1'b1, s2_key[10:8]);
+
+  assign sb_allocate = lookup_read & s2_flag;
+  assign sb_release = commit_update & s2_flag;
+
+  // edges 3 to 5: lane registers and response
+
+  logic                  s3_valid;
+  logic                  s3_busy;
+  logic                  s3_granted;
+  logic [ENTRY_BITS-1:0] s3_entry;
+  logic                  s4_valid;
+  logic                  s4_busy;
+  logic                  s4_granted;
+  logic [ENTRY_BITS-1:0] s4_entry;
+  logic [255:0]          lane;
+  logic [3:0][63:0]      data_rdata;
+  logic                  data_read;
+  logic                  data_read_issued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      data_read_issued <= 1'b0;
+    end else begin
+      s3_valid <= s2_lookup & commit;
+      s4_valid <= s3_valid;
+      data_read_issued <= data_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_busy <= lookup_busy;
+    s3_granted <= sb_allocate;
+    s3_entry <= sb_allocate_entry;
+    s4_busy <= s3_busy;
+    s4_granted <= s3_granted;
+    s4_entry <= s3_entry;
+  end
+
+  // lane registers take the sram outputs directly
+  always_ff @(posedge clk) begin
+    if (data_read_issued) begin
+      lane <= {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
+    end
+  end
+
+  // response register and queue
+  logic                                         response_taken;
+  logic                                         response_load;
+  logic [RESPONSE_QUEUE-1:0][255:0]             response_queue_data;
+  logic [RESPONSE_QUEUE-1:0]                    response_queue_busy;
+  logic [RESPONSE_QUEUE-1:0]                    response_queue_granted;
+  logic [RESPONSE_QUEUE-1:0][ENTRY_BITS-1:0]    response_queue_entry;
+  logic [2:0]                                   response_queue_read;
+  logic [2:0]                                   response_queue_write;
+  logic [2:0]                                   response_queue_count;
+  logic                                         response_queue_push;
+  logic                                         response_queue_pop;
+  logic [255:0]                                 response_in_data;
+  logic                                         response_granted;
+  logic [ENTRY_BITS-1:0]                        response_entry;
+
+  assign response_in_data = s4_busy ? '0 : lane;
+  assign response_taken = rsp_valid & rsp_ready;
+  assign response_load = ~rsp_valid | response_taken;
+  assign response_queue_pop = response_load & (response_queue_count != '0);
+  assign response_queue_push = s4_valid & ~(response_load & response_queue_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      response_queue_read <= '0;
+      response_queue_write <= '0;
+      response_queue_count <= '0;
+      response_pending <= '0;
+    end else begin
+      if (response_load) begin
+        rsp_valid <= response_queue_pop | s4_valid;
+      end
+      if (response_queue_pop) begin
+        response_queue_read <= next_index(response_queue_read);
+      end
+      if (response_queue_push) begin
+        response_queue_write <= next_index(response_queue_write);
+      end
+      response_queue_count <= response_queue_count + 3'(response_queue_push) - 3'(response_queue_pop);
+      response_pending <= response_pending + 3'(s2_lookup & commit) - 3'(response_taken);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_queue_pop) begin
+      rsp_data <= response_queue_data[response_queue_read];
+      rsp_busy <= response_queue_busy[response_queue_read];
+      response_granted <= response_queue_granted[response_queue_read];
+      response_entry <= response_queue_entry[response_queue_read];
+    end else if (response_load) begin
+      rsp_data <= response_in_data;
+      rsp_busy <= s4_busy;
+      response_granted <= s4_granted;
+      response_entry <= s4_entry;
+    end
+    if (response_queue_push) begin
+      response_queue_data[response_queue_write] <= response_in_data;
+      response_queue_busy[response_queue_write] <= s4_busy;
+      response_queue_granted[response_queue_write] <= s4_granted;
+      response_queue_entry[response_queue_write] <= s4_entry;
+    end
+  end
+
+  assign announce = response_taken & response_granted;
+  assign announce_entry = response_entry;
+
+  // slow path: fills, write-backs and command accesses
+
+  slow_state_t   slow_state;
+  logic          slow_command;
+  logic [10:0]   slow_key;
+  tag_set_t      slow_tags;
+  logic          slow_way;
+  logic          slow_hit;
+  logic          slow_evict;
+  logic          slow_wide;
+  logic [2:0]    slow_op;
+  logic          beat;
+  logic          read_error_seen;
+  logic [63:6]   key_base;
+  logic [63:4]   fill_address;
+  logic [4:0]    set_index;
+  logic [2:0]    victim_tag;
+
+  // write queue entry
+  logic          write_valid;
+  logic          write_queued;
+  write_state_t  write_state;
+  logic [10:0]   write_key;
+  logic [255:0]  write_data;
+  logic [63:5]   write_address;
+  logic          write_done;
+
+  assign slow_active = slow_state != SLOW_IDLE;
+  assign victim_tag = slow_tags.way[slow_way].tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slow_state <= SLOW_IDLE;
+    end else begin
+      case (slow_state)
+        SLOW_IDLE: begin
+          if (slow_begin) begin
+            slow_state <= SLOW_START;
+          end
+        end
+        SLOW_START: begin
+          if (!slow_command) begin
+            slow_state <= SLOW_KEY_BASE;
+          end else if (slow_op == CACHE_READ) begin
+            slow_state <= slow_hit ? SLOW_LINE_READ : SLOW_KEY_BASE;
+          end else if (slow_op == CACHE_WRITE) begin
+            slow_state <= SLOW_KEY_BASE;
+          end else if (slow_wide) begin
+            slow_state <= SLOW_SET_READ;
+          end else begin
+            slow_state <= SLOW_INVALIDATE;
+          end
+        end
+        SLOW_KEY_BASE: begin
+          slow_state <= SLOW_KEY_WAIT;
+        end
+        SLOW_KEY_WAIT: begin
+          if (base_rsp_valid) begin
+            if (!base_rsp_present) begin
+              slow_state <= SLOW_RESPOND;
+            end else if (slow_command && slow_op == CACHE_WRITE) begin
+              slow_state <= SLOW_WRITE_BUFFER;
+            end else begin
+              slow_state <= SLOW_VICTIM;
+            end
+          end
+        end
+        SLOW_VICTIM: begin
+          if (!slow_evict) begin
+            slow_state <= SLOW_SERVE;
+          end else if (!write_valid) begin
+            slow_state <= SLOW_VICTIM_READ;
+          end
+        end
+        SLOW_VICTIM_READ: begin
+          slow_state <= SLOW_VICTIM_BASE;
+        end
+        SLOW_VICTIM_BASE: begin
+          slow_state <= SLOW_VICTIM_WAIT;
+        end
+        SLOW_VICTIM_WAIT: begin
+          if (base_rsp_valid) begin
+            slow_state <= SLOW_SERVE;
+          end
+        end
+        SLOW_SERVE: begin
+          if (write_valid && write_key == slow_key) begin
+            slow_state <= SLOW_COPY;
+          end else begin
+            slow_state <= SLOW_READ_REQUEST;
+          end
+        end
+        SLOW_COPY: begin
+          slow_state <= SLOW_TAG;
+        end
+        SLOW_READ_REQUEST: begin
+          if (rd_req_ready) begin
+            slow_state <= SLOW_READ_DATA;
+          end
+        end
+        SLOW_READ_DATA: begin
+          if (rd_valid && beat) begin
+            slow_state <= SLOW_TAG;
+          end
+        end
+        SLOW_TAG: begin
+          if (!slow_command) begin
+            slow_state <= SLOW_IDLE;
+          end else if (read_error_seen) begin
+            slow_state <= SLOW_RESPOND;
+          end else begin
+            slow_state <= SLOW_LINE_READ;
+          end
+        end
+        SLOW_LINE_READ: begin
+          slow_state <= SLOW_LINE_WAIT;
+        end
+        SLOW_LINE_WAIT: begin
+          slow_state <= SLOW_RESPOND;
+        end
+        SLOW_WRITE_BUFFER: begin
+          if (!write_valid) begin
+            slow_state <= slow_hit ? SLOW_WRITE_LINE : SLOW_RESPOND;
+          end
+        end
+        SLOW_WRITE_LINE: begin
+          slow_state <= SLOW_RESPOND;
+        end
+        SLOW_INVALIDATE: begin
+          slow_state <= SLOW_RESPOND;
+        end
+        SLOW_SET_READ: begin
+          slow_state <= SLOW_SET_WAIT;
+        end
+        SLOW_SET_WAIT: begin
+          slow_state <= SLOW_SET_WRITE;
+        end
+        SLOW_SET_WRITE: begin
+          slow_state <= (set_index == 5'd31) ? SLOW_RESPOND : SLOW_SET_READ;
+        end
+        default: begin
+          slow_state <= SLOW_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // a lookup or update whose fill failed is answered from the queue head
+  assign slow_fail_mark = !slow_command
+                        && ((slow_state == SLOW_KEY_WAIT && base_rsp_valid && !base_rsp_present)
+                            || (slow_state == SLOW_TAG && read_error_seen));
+
+  assign slow_respond = slow_state == SLOW_RESPOND && slow_command;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slow_error <= 1'b0;
+    end else if (slow_state == SLOW_START) begin
+      slow_error <= 1'b0;
+    end else if ((slow_state == SLOW_KEY_WAIT && base_rsp_valid && !base_rsp_present)
+                 || (slow_state == SLOW_TAG && read_error_seen)) begin
+      slow_error <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slow_state == SLOW_IDLE && slow_begin) begin
+      slow_command <= s2_command;
+      slow_key <= s2_key;
+      slow_tags <= tag_word;
+      slow_hit <= hit;
+      slow_way <= hit ? hit_way : victim_way(tag_word);
+      slow_op <= command_op;
+      slow_wide <= command_wide;
+    end
+    if (slow_state == SLOW_START) begin
+      slow_evict <= slow_tags.way[slow_way].valid & slow_tags.way[slow_way].dirty;
+      set_index <= '0;
+    end
+    if (slow_state == SLOW_KEY_WAIT && base_rsp_valid) begin
+      key_base <= base_rsp_addr;
+    end
+    if (slow_state == SLOW_SERVE) begin
+      fill_address <= {({key_base, 1'b0} + 59'(slow_key[4:0])), 1'b0};
+    end
+    if (slow_state == SLOW_SET_WRITE) begin
+      set_index <= set_index + 5'd1;
+    end
+    if (slow_state == SLOW_READ_REQUEST) begin
+      beat <= 1'b0;
+      read_error_seen <= 1'b0;
+    end else if (slow_state == SLOW_READ_DATA && rd_valid) begin
+      beat <= 1'b1;
+      read_error_seen <= read_error_seen | rd_error;
+    end else if (slow_state != SLOW_TAG) begin
+      read_error_seen <= 1'b0;
+    end
+  end
+
+  assign base_req_valid = slow_state == SLOW_KEY_BASE || slow_state == SLOW_VICTIM_BASE;
+  assign base_req_slot = (slow_state == SLOW_VICTIM_BASE) ? {victim_tag, slow_key[7:5]} : slow_key[10:5];
+
+  assign rd_req_valid = slow_state == SLOW_READ_REQUEST;
+  assign rd_req_addr = fill_address;
+  assign rd_req_len = 2'd1;
+
+  assign write_handshake = slow_command
+                         && ((slow_state == SLOW_WRITE_BUFFER && !write_valid)
+                             || (slow_state == SLOW_KEY_WAIT && base_rsp_valid && !base_rsp_present
+                                 && slow_op == CACHE_WRITE));
+
+  // write queue: one line at a time, write-backs and write-throughs in order
+
+  logic [63:5] victim_address;
+
+  assign victim_address = {base_rsp_addr, 1'b0} + 59'(slow_key[4:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_queued <= 1'b0;
+      write_state <= WRITE_REQUEST;
+      write_queued_count <= '0;
+      write_done_count <= '0;
+    end else begin
+      if (slow_state == SLOW_VICTIM_READ) begin
+        write_valid <= 1'b1;
+      end
+      if (slow_state == SLOW_VICTIM_WAIT && base_rsp_valid) begin
+        // a dirty line of a slot with no base address has nowhere to go
+        write_valid <= base_rsp_present;
+        write_queued <= base_rsp_present;
+        if (base_rsp_present) begin
+          write_queued_count <= write_queued_count + 8'd1;
+        end
+      end
+      if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
+        write_valid <= 1'b1;
+        write_queued <= 1'b1;
+        write_queued_count <= write_queued_count + 8'd1;
+      end
+      if (write_done) begin
+        write_valid <= 1'b0;
+        write_queued <= 1'b0;
+        write_done_count <= write_done_count + 8'd1;
+      end
+      case (write_state)
+        WRITE_REQUEST: begin
+          if (wr_req_valid && wr_req_ready) begin
+            write_state <= WRITE_BEAT0;
+          end
+        end
+        WRITE_BEAT0: begin
+          if (wr_ready) begin
+            write_state <= WRITE_BEAT1;
+          end
+        end
+        default: begin
+          if (wr_ready) begin
+            write_state <= WRITE_REQUEST;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign write_done = write_state == WRITE_BEAT1 && wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (slow_state == SLOW_VICTIM_READ) begin
+      write_key <= {victim_tag, slow_key[7:0]};
+    end
+    if (slow_state == SLOW_VICTIM_WAIT && base_rsp_valid) begin
+      write_data <= lane;
+      write_address <= victim_address;
+    end
+    if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
+      write_key <= slow_key;
+      write_data <= cmd_data;
+      write_address <= {key_base, 1'b0} + 59'(slow_key[4:0]);
+    end
+  end
+
+  assign wr_req_valid = write_queued && write_state == WRITE_REQUEST;
+  assign wr_req_addr = write_address;
+  assign wr_valid = write_queued && write_state != WRITE_REQUEST;
+  assign wr_data = (write_state == WRITE_BEAT1) ? write_data[255:128] : write_data[127:0];
+
+  // dirty lines, for the bist start check
+
+  logic [9:0] dirty_lines;
+  logic       dirty_drop;
+  logic [9:0] set_dirty_drops;
+  tag_set_t    set_invalid_word;
+  logic [1:0]  set_match;
+  logic [1:0]  set_dropped_dirty;
+
+  always_comb begin
+    set_invalid_word = tag_word;
+    set_match = '0;
+    set_dropped_dirty = '0;
+    for (int w = 0; w < 2; w++) begin
+      if (tag_word.way[w].valid && tag_word.way[w].tag == slow_key[10:8]) begin
+        set_invalid_word = set_way(set_invalid_word, w[0], 1'b0, 1'b0, 3'd0);
+        set_match[w] = 1'b1;
+        set_dropped_dirty[w] = tag_word.way[w].dirty;
+      end
+    end
+  end
+
+  assign set_dirty_drops = (slow_state == SLOW_SET_WRITE)
+                         ? 10'(set_dropped_dirty[0]) + 10'(set_dropped_dirty[1])
+                         : 10'd0;
+  assign dirty_drop = (slow_state == SLOW_VICTIM_READ)
+                    | (slow_state == SLOW_WRITE_LINE && slow_tags.way[slow_way].dirty)
+                    | (slow_state == SLOW_INVALIDATE && slow_hit && slow_tags.way[slow_way].dirty);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dirty_lines <= '0;
+    end else if (clear_busy) begin
+      dirty_lines <= '0;
+    end else begin
+      dirty_lines <= dirty_lines + 10'(tag_dirty_write) - 10'(dirty_drop) - set_dirty_drops;
+    end
+  end
+
+  assign dirty_any = (dirty_lines != '0) | write_valid;
+
+  // nothing queued or in flight towards the srams
+  assign idle = (queue_count == '0) & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~slow_active;
+
+  // command response data
+
+  assign cmd_rsp_data = cmd_rsp_error ? '0 : lane;
+
+  // sram ports
+
+  logic        tag_enable;
+  logic        tag_write;
+  logic [7:0]  tag_addr;
+  logic [31:0] tag_wdata;
+  logic [31:0] tag_rdata;
+  logic        tag_read_issued;
+  logic [3:0]  data_enable;
+  logic        data_write;
+  logic [8:0]  data_addr;
+  logic [3:0][63:0] data_wdata;
+  tag_set_t    fill_word;
+  tag_set_t    clean_word;
+  tag_set_t    tag_set_wdata;
+
+  assign clean_word = fill_way(slow_tags, slow_way, 1'b0, slow_key[10:8]);
+  assign fill_word = read_error_seen
+                   ? set_way(slow_tags, slow_way, 1'b0, 1'b0, 3'd0)
+                   : clean_word;
+
+  always_comb begin
+    tag_enable = 1'b0;
+    tag_write = 1'b0;
+    tag_addr = grant_command ? command_key[7:0] : grant_key[7:0];
+    tag_set_wdata = '0;
+    if (clear_busy) begin
+      tag_enable = 1'b1;
+      tag_write = 1'b1;
+      tag_addr = clear_index;
+    end else if (tag_dirty_write) begin
+      tag_enable = 1'b1;
+      tag_write = 1'b1;
+      tag_addr = s2_key[7:0];
+      tag_set_wdata = dirty_word;
+    end else if (slow_state == SLOW_TAG || slow_state == SLOW_WRITE_LINE) begin
+      tag_enable = 1'b1;
+      tag_write = 1'b1;
+      tag_addr = slow_key[7:0];
+      tag_set_wdata = (slow_state == SLOW_TAG) ? fill_word : clean_word;
+    end else if (slow_state == SLOW_INVALIDATE) begin
+      tag_enable = slow_hit;
+      tag_write = 1'b1;
+      tag_addr = slow_key[7:0];
+      tag_set_wdata = set_way(slow_tags, slow_way, 1'b0, 1'b0, 3'd0);
+    end else if (slow_state == SLOW_SET_READ) begin
+      tag_enable = 1'b1;
+      tag_addr = {slow_key[7:5], set_index};
+    end else if (slow_state == SLOW_SET_WRITE) begin
+      tag_enable = |set_match;
+      tag_write = 1'b1;
+      tag_addr = {slow_key[7:5], set_index};
+      tag_set_wdata = set_invalid_word;
+    end else if (grant) begin
+      tag_enable = 1'b1;
+    end
+  end
+
+  assign tag_wdata = {21'd0, tag_set_wdata};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_read_issued <= 1'b0;
+    end else begin
+      tag_read_issued <= tag_enable & ~tag_write;
+    end
+  end
+
+  // tag word register beside the tag sram
+  always_ff @(posedge clk) begin
+    if (tag_read_issued) begin
+      tag_word <= tag_rdata[10:0];
+    end
+  end
+
+  always_comb begin
+    data_enable = '0;
+    data_write = 1'b0;
+    data_addr = {hit_way, s2_key[7:0]};
+    data_wdata[0] = update_buffer[update_read_pointer[0]][63:0];
+    data_wdata[1] = update_buffer[update_read_pointer[0]][127:64];
+    data_wdata[2] = write_data[191:128];
+    data_wdata[3] = write_data[255:192];
+    data_read = 1'b0;
+    if (slow_active) begin
+      data_addr = {slow_way, slow_key[7:0]};
+      case (slow_state)
+        SLOW_VICTIM_READ,
+        SLOW_LINE_READ: begin
+          data_enable = 4'b1111;
+          data_read = 1'b1;
+        end
+        SLOW_COPY,
+        SLOW_WRITE_LINE: begin
+          data_enable = 4'b1111;
+          data_write = 1'b1;
+          data_wdata[0] = write_data[63:0];
+          data_wdata[1] = write_data[127:64];
+        end
+        SLOW_READ_DATA: begin
+          data_enable = (rd_valid && !rd_error) ? (beat ? 4'b1100 : 4'b0011) : 4'b0000;
+          data_write = 1'b1;
+          data_wdata[0] = rd_data[63:0];
+          data_wdata[1] = rd_data[127:64];
+          data_wdata[2] = rd_data[63:0];
+          data_wdata[3] = rd_data[127:64];
+        end
+        default: begin
+        end
+      endcase
+    end else if (lookup_read) begin
+      data_enable = 4'b1111;
+      data_read = 1'b1;
+    end else if (update_write) begin
+      data_enable = 4'b0011;
+      data_write = 1'b1;
+    end
+  end
+
+  // srams
+
+  ccm_sram_256x32 u_tags (
+    .clk      (mem_clk),
+    .test_mode(test_mode),
+    .enable   (tag_enable),
+    .write    (tag_write),
+    .addr     (tag_addr),
+    .wdata    (tag_wdata),
+    .mask     ('1),
+    .rdata    (tag_rdata),
+    .bist_en  (bist_en),
+    .bist_men (bist_men[4]),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr[7:0]),
+    .bist_data(bist_data),
+    .bist_zero(bist_zero[4]),
+    .bist_one (bist_one[4])
+  );
+
+  ccm_sram_512x64 u_data_0 (
+    .clk      (mem_clk),
+    .test_mode(test_mode),
+    .enable   (data_enable[0]),
+    .write    (data_write),
+    .addr     (data_addr),
+    .wdata    (data_wdata[0]),
+    .mask     ('1),
+    .rdata    (data_rdata[0]),
+    .bist_en  (bist_en),
+    .bist_men (bist_men[0]),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_zero(bist_zero[0]),
+    .bist_one (bist_one[0])
+  );
+
+  ccm_sram_512x64 u_data_1 (
+    .clk      (mem_clk),
+    .test_mode(test_mode),
+    .enable   (data_enable[1]),
+    .write    (data_write),
+    .addr     (data_addr),
+    .wdata    (data_wdata[1]),
+    .mask     ('1),
+    .rdata    (data_rdata[1]),
+    .bist_en  (bist_en),
+    .bist_men (bist_men[1]),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_zero(bist_zero[1]),
+    .bist_one (bist_one[1])
+  );
+
+  ccm_sram_512x64 u_data_2 (
+    .clk      (mem_clk),
+    .test_mode(test_mode),
+    .enable   (data_enable[2]),
+    .write    (data_write),
+    .addr     (data_addr),
+    .wdata    (data_wdata[2]),
+    .mask     ('1),
+    .rdata    (data_rdata[2]),
+    .bist_en  (bist_en),
+    .bist_men (bist_men[2]),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_zero(bist_zero[2]),
+    .bist_one (bist_one[2])
+  );
+
+  ccm_sram_512x64 u_data_3 (
+    .clk      (mem_clk),
+    .test_mode(test_mode),
+    .enable   (data_enable[3]),
+    .write    (data_write),
+    .addr     (data_addr),
+    .wdata    (data_wdata[3]),
+    .mask     ('1),
+    .rdata    (data_rdata[3]),
+    .bist_en  (bist_en),
+    .bist_men (bist_men[3]),
+    .bist_wen (bist_wen),
+    .bist_ren (bist_ren),
+    .bist_addr(bist_addr),
+    .bist_data(bist_data),
+    .bist_zero(bist_zero[3]),
+    .bist_one (bist_one[3])
+  );
+
+endmodule
