@@ -94,11 +94,11 @@ module ccm_test_ctrl (
     .rst_sync_n(reg_rst_sync_n)
   );
 
-  // one group per test clock edge
-  shift_ring_onehot: assert property (@(posedge test_clk) disable iff (!core_rst_n)
-    $onehot(shift_ring));
-
+  // group 0 first, then one group per test clock edge
   shift_ring_preset: assert property (@(posedge test_clk) disable iff (!core_rst_n)
     !scan_en |=> shift_ring == 3'b001);
+
+  shift_ring_rotate: assert property (@(posedge test_clk) disable iff (!core_rst_n)
+    scan_en |=> shift_ring == {$past(shift_ring[1:0]), $past(shift_ring[2])});
 
 endmodule
