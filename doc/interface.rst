@@ -413,8 +413,9 @@ An input context is invalid when any rule below fails.
   Endpoint, at least the highest DCI added.
 - Each added endpoint context (A1 to A31):
 
-  - endpoint type (dword 1 bits 5:3) is not 0; control (4) only on odd DCI;
-    OUT types (1 to 3) on odd DCI and IN types (5 to 7) on even DCI;
+  - endpoint type (dword 1 bits 5:3) is not 0; OUT types (1 to 3) only on
+    even DCI, control (4) and IN types (5 to 7) only on odd DCI, since the
+    DCI is twice the endpoint number plus 1 for IN;
   - max packet size (dword 1 bits 31:16) is 1 to 1,024;
   - max burst size (dword 1 bits 15:8) is at most 15;
   - max primary streams (dword 0 bits 14:10) is 0;

@@ -35,6 +35,7 @@ module ccm_bw_alloc (
 );
 
   localparam int BANKS = 4;
+  localparam int LANES = 3;
   localparam int CLASSES = 6;
   localparam int SUM_BITS = 31;
   localparam int CHANGE_BITS = 22;
@@ -61,6 +62,29 @@ module ccm_bw_alloc (
     return value[CHANGE_BITS-1:0];
   endfunction
 
+  // Sums with a carry in and a carry out, split in halves. The upper half is
+  // added both with and without a carry and chosen by the carry of the lower
+  // half, so that no carry runs the whole width.
+  function automatic logic [16:0] split_sum16(logic [15:0] left, logic [15:0] right, logic carry);
+    logic [8:0] low;
+    logic [8:0] high;
+    logic [8:0] high_carried;
+    low = {1'b0, left[7:0]} + {1'b0, right[7:0]} + {8'd0, carry};
+    high = {1'b0, left[15:8]} + {1'b0, right[15:8]};
+    high_carried = {1'b0, left[15:8]} + {1'b0, right[15:8]} + 9'd1;
+    return low[8] ? {high_carried, low[7:0]} : {high, low[7:0]};
+  endfunction
+
+  function automatic logic [20:0] split_sum20(logic [19:0] left, logic [19:0] right, logic carry);
+    logic [10:0] low;
+    logic [10:0] high;
+    logic [10:0] high_carried;
+    low = {1'b0, left[9:0]} + {1'b0, right[9:0]} + {10'd0, carry};
+    high = {1'b0, left[19:10]} + {1'b0, right[19:10]};
+    high_carried = {1'b0, left[19:10]} + {1'b0, right[19:10]} + 11'd1;
+    return low[10] ? {high_carried, low[9:0]} : {high, low[9:0]};
+  endfunction
+
   state_t      state;
   logic [7:0]  clear_count;
   logic [3:0]  step;
@@ -76,6 +100,11 @@ module ccm_bw_alloc (
   logic [CLASSES-1:0][SUM_BITS-1:0] class_change;
   logic [2:0]                       endpoint_class;
   logic [SUM_BITS-1:0]              endpoint_delta;
+  logic                             endpoint_take;
+  logic                             high_pending;
+  logic [2:0]                       high_class;
+  logic [14:0]                      high_delta;
+  logic [CLASSES-1:0]               high_carry;
 
   // ledger access, the same word in all four banks
   logic                          access;
@@ -87,15 +116,24 @@ module ccm_bw_alloc (
   logic                          read_started;
   logic [2:0]                    read_index;
   logic                          captured;
-  logic [2:0]                    lane_index;
   logic [BANKS-1:0][19:0]        ledger;
 
-  // lanes
+  // Lane 0 is the change of bank 0, lane 1 that of banks 1 and 3, lane 2
+  // that of bank 2.
+  logic                               change_take;
+  logic [2:0]                         change_index;
   logic [2:0]                         bank0_class;
-  logic [CHANGE_BITS-1:0]             odd_change;
-  logic [BANKS-1:0][CHANGE_BITS-1:0]  change;
-  logic [BANKS-1:0][CHANGE_BITS:0]    total;
+  logic [LANES-1:0][CHANGE_BITS-1:0]  change;
+  logic [LANES-1:0][9:0]              room_low;
+  logic [LANES-1:0]                   room_borrow;
+  logic [LANES-1:0][10:0]             room_high;
+  logic [LANES-1:0][10:0]             room_high_borrowed;
+  logic [LANES-1:0][20:0]             room;
+  logic [LANES-1:0]                   large_change;
+  logic [LANES-1:0]                   increase;
+  logic [BANKS-1:0][20:0]             total;
   logic [BANKS-1:0]                   over;
+  logic [BANKS-1:0]                   negative;
   logic [BANKS-1:0][19:0]             updated;
   logic                               scan_over;
 
@@ -109,23 +147,41 @@ module ccm_bw_alloc (
   // endpoint accumulation, a drop as the complement plus a carry in
   assign endpoint_class = (endpoint_interval > 4'd4) ? 3'd5 : endpoint_interval[2:0];
   assign endpoint_delta = endpoint_add ? {7'b0, endpoint_bytes} : ~{7'b0, endpoint_bytes};
+  assign endpoint_take = endpoint_valid & (state == IDLE);
 
+  // The low 16 bits of a sum are added in the cycle of the endpoint and the
+  // high bits one cycle later, with the carry. A check starts no earlier than
+  // that cycle and reads the sums a cycle after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       class_change <= '0;
+      high_pending <= 1'b0;
+      high_carry <= '0;
     end else if (clear_start | finish) begin
       class_change <= '0;
-    end else if (endpoint_valid & (state == IDLE)) begin
+      high_pending <= 1'b0;
+    end else begin
+      high_pending <= endpoint_take;
       for (int j = 0; j < CLASSES; j++) begin
-        if (endpoint_class <= 3'(j)) begin
-          class_change[j] <= class_change[j] + endpoint_delta + {30'd0, ~endpoint_add};
+        if (endpoint_take & (endpoint_class <= 3'(j))) begin
+          {high_carry[j], class_change[j][15:0]} <= split_sum16(class_change[j][15:0], endpoint_delta[15:0],
+                                                                ~endpoint_add);
+        end
+        if (high_pending & (high_class <= 3'(j))) begin
+          class_change[j][SUM_BITS-1:16] <= 15'(split_sum16({1'b0, class_change[j][SUM_BITS-1:16]},
+                                                            {1'b0, high_delta}, high_carry[j]));
         end
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    high_class <= endpoint_class;
+    high_delta <= endpoint_delta[SUM_BITS-1:16];
+  end
+
   // control
-  assign finish = ((state == SCAN) & (step == 4'd10) & refused)
+  assign finish = ((state == SCAN) & (step == 4'd10) & (refused | scan_over))
                 | ((state == COMMIT) & (step == 4'd15));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +220,7 @@ module ccm_bw_alloc (
             refused <= refused | scan_over;
             if (step == 4'd10) begin
               step <= '0;
-              if (refused) begin
+              if (refused | scan_over) begin
                 state <= IDLE;
                 result_valid <= 1'b1;
                 result_fits <= 1'b0;
@@ -236,12 +292,45 @@ module ccm_bw_alloc (
     end
   end
 
+  // change of each bank's microframe
+  always_comb begin
+    if (change_index == 3'd0) begin
+      bank0_class = 3'd5;
+    end else if (change_index[0]) begin
+      bank0_class = 3'd2;
+    end else if (change_index[1]) begin
+      bank0_class = 3'd3;
+    end else begin
+      bank0_class = 3'd4;
+    end
+  end
+
+  // The scan takes the changes in the cycle of the read, so that the room
+  // below the budget is known when the word arrives. The commit takes them
+  // one cycle later, with the word that it writes back.
+  assign change_take = (state == SCAN) ? (access & ~access_write) : read_started;
+  assign change_index = (state == SCAN) ? access_index : read_index;
+
+  always_ff @(posedge clk) begin
+    if (change_take) begin
+      change[0] <= saturate(class_change[bank0_class]);
+      change[1] <= saturate(class_change[0]);
+      change[2] <= saturate(class_change[1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     read_index <= access_index;
     if (read_started) begin
-      lane_index <= read_index;
       for (int b = 0; b < BANKS; b++) begin
         ledger[b] <= read_word[b][19:0];
+      end
+      for (int l = 0; l < LANES; l++) begin
+        {room_borrow[l], room_low[l]} <= {1'b0, budget[9:0]} - {1'b0, change[l][9:0]};
+        room_high[l] <= {1'b0, budget[19:10]} - {1'b0, change[l][19:10]};
+        room_high_borrowed[l] <= {1'b0, budget[19:10]} - {1'b0, change[l][19:10]} - 11'd1;
+        large_change[l] <= (change[l][CHANGE_BITS-1:20] == 2'b01);
+        increase[l] <= ~change[l][CHANGE_BITS-1] & |change[l];
       end
     end
   end
@@ -250,34 +339,35 @@ module ccm_bw_alloc (
     assign read_unused[b] = read_word[b][31:20];
   end
 
-  // change of each bank's microframe
-  always_comb begin
-    if (lane_index == 3'd0) begin
-      bank0_class = 3'd5;
-    end else if (lane_index[0]) begin
-      bank0_class = 3'd2;
-    end else if (lane_index[1]) begin
-      bank0_class = 3'd3;
-    end else begin
-      bank0_class = 3'd4;
-    end
+  // The room below the budget is found in halves of ten bits, the upper one
+  // both with and without the borrow of the lower, and the halves are joined
+  // in the next cycle. Its top bit is set where the change exceeds the
+  // budget. A change of 2^20 or more always does and is marked apart.
+  for (genvar l = 0; l < LANES; l++) begin : g_room
+    assign room[l] = room_borrow[l] ? {room_high_borrowed[l], room_low[l]} : {room_high[l], room_low[l]};
   end
 
-  assign odd_change = saturate(class_change[0]);
-  assign change[0] = saturate(class_change[bank0_class]);
-  assign change[1] = odd_change;
-  assign change[2] = saturate(class_change[1]);
-  assign change[3] = odd_change;
-
-  // a microframe whose change is no increase always fits
+  // A microframe whose change is no increase always fits. A decrease takes
+  // the ledger to zero where it exceeds 2^20 or where the 20-bit sum has no
+  // carry out.
   for (genvar b = 0; b < BANKS; b++) begin : g_lane
-    assign total[b] = {3'b0, ledger[b]} + {change[b][CHANGE_BITS-1], change[b]};
-    assign over[b] = ~change[b][CHANGE_BITS-1] & |change[b] & (total[b] > {3'b0, budget});
-    assign updated[b] = total[b][CHANGE_BITS] ? 20'd0 : total[b][19:0];
+    localparam int LANE = (b == 3) ? 1 : b;
+
+    assign over[b] = increase[LANE] & (large_change[LANE] | room[LANE][20] | (ledger[b] > room[LANE][19:0]));
+    assign total[b] = split_sum20(ledger[b], change[LANE][19:0], 1'b0);
+    assign negative[b] = change[LANE][CHANGE_BITS-1] & (~change[LANE][20] | ~total[b][20]);
+    assign updated[b] = negative[b] ? 20'd0 : total[b][19:0];
     assign write_word[b] = (state == CLEAR) ? 32'd0 : {12'd0, updated[b]};
   end
 
-  assign scan_over = captured & (state == SCAN) & |over;
+  // the compare is registered before the refusal
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_over <= 1'b0;
+    end else begin
+      scan_over <= captured & (state == SCAN) & |over;
+    end
+  end
 
   // ledger banks, bank b holding microframes b mod 4
   ccm_sram_256x32 u_ledger_0 (

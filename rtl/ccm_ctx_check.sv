@@ -57,7 +57,7 @@ module ccm_ctx_check
   logic       load_slot;
   logic       load_take;
   logic       loading;
-  logic       finishing;
+  logic [1:0] finishing;
   logic [1:0] kind;
 
   // requests of at most four beats within one 64-byte block
@@ -65,6 +65,7 @@ module ccm_ctx_check
   logic [6:0]  request_left;
   logic [1:0]  request_room;
   logic [1:0]  request_len;
+  logic [2:0]  request_end;
   logic        request_take;
 
   // beats
@@ -98,8 +99,7 @@ module ccm_ctx_check
   logic        average_zero;
   logic [4:0]  burst_factor;
   logic [2:0]  mult_factor;
-  logic [6:0]  transfer_factor;
-  logic [16:0] payload_limit;
+  logic [14:0] burst_payload;
   logic        evaluate;
   logic        endpoint_invalid;
 
@@ -108,8 +108,15 @@ module ccm_ctx_check
   logic        periodic;
   logic        mult_invalid;
   logic        error_count_invalid;
-  logic        periodic_invalid;
   logic        endpoint_bad;
+
+  // payload limit check, one cycle behind the other rules
+  logic        checking;
+  logic        rules_failed;
+  logic        payload_checked;
+  logic [23:0] requested_payload;
+  logic [16:0] payload_limit;
+  logic        payload_exceeded;
 
   // sequencer reads, two words per context
   logic         read_pending;
@@ -128,7 +135,7 @@ module ccm_ctx_check
   logic [63:0]  staging_1_rdata;
 
   assign new_slot = occupied[head] ? ~head : head;
-  assign load_ready = ~loading & ~finishing & ~done_valid & ~&occupied;
+  assign load_ready = ~loading & ~|finishing & ~done_valid & ~&occupied;
   assign load_take = load_valid & load_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,12 +167,13 @@ module ccm_ctx_check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loading <= 1'b0;
-      finishing <= 1'b0;
+      finishing <= '0;
       done_valid <= 1'b0;
       request_left <= '0;
       beat <= '0;
     end else begin
-      finishing <= 1'b0;
+      // the last endpoint is checked two cycles after its beat
+      finishing <= {finishing[0], 1'b0};
       if (load_take) begin
         loading <= 1'b1;
         request_left <= CONTEXT_BEATS;
@@ -180,11 +188,11 @@ module ccm_ctx_check
         beat <= beat + 1'b1;
         if (beat == CONTEXT_BEATS - 1'b1) begin
           loading <= 1'b0;
-          finishing <= 1'b1;
+          finishing[0] <= 1'b1;
         end
       end
 
-      if (finishing) begin
+      if (finishing[1]) begin
         done_valid <= 1'b1;
       end else if (done_ready) begin
         done_valid <= 1'b0;
@@ -200,11 +208,19 @@ module ccm_ctx_check
   assign rd_req_len = request_len;
   assign request_take = rd_req_valid & rd_req_ready;
 
+  // A request never crosses its 64-byte block, so only a request that ends
+  // the block carries into the block number, whose increment does not wait
+  // for the length.
+  assign request_end = {1'b0, request_addr[5:4]} + {1'b0, request_len} + 3'd1;
+
   always_ff @(posedge clk) begin
     if (load_take) begin
       request_addr <= load_addr;
     end else if (request_take) begin
-      request_addr <= request_addr + {58'd0, request_len} + 1'b1;
+      request_addr[5:4] <= request_end[1:0];
+      if (request_end[2]) begin
+        request_addr[63:6] <= request_addr[63:6] + 1'b1;
+      end
     end
   end
 
@@ -213,7 +229,6 @@ module ccm_ctx_check
 
   assign burst_factor = {1'b0, burst} + 5'd1;
   assign mult_factor = {1'b0, endpoint_mult} + 3'd1;
-  assign transfer_factor = 7'(burst_factor) * 7'(mult_factor);
 
   always_ff @(posedge clk) begin
     if (load_take) begin
@@ -254,33 +269,45 @@ module ccm_ctx_check
 
     // An out-of-range burst, mult or packet size fails on its own, so the
     // limit is built from the in-range bits only.
-    payload_limit <= 17'(packet_size) * 17'(transfer_factor);
+    burst_payload <= 15'(packet_size) * 15'(burst_factor);
   end
 
   // endpoint rules, one cycle behind the odd beat
   assign isochronous = (endpoint_type[1:0] == 2'b01);
   assign periodic = endpoint_type[0];
-  assign type_invalid = (endpoint_type == 3'd0) | ((endpoint_type <= 3'd4) != endpoint_dci[0]);
+  assign type_invalid = (endpoint_type == 3'd0) | (endpoint_type[2] != endpoint_dci[0]);
   assign mult_invalid = isochronous ? (endpoint_mult == 2'd3) : (endpoint_mult != 2'd0);
   assign error_count_invalid = isochronous ? (endpoint_error_count != 2'd0)
                                            : (endpoint_error_count != 2'd3);
-  assign periodic_invalid = periodic
-                          & (interval_large | ({payload_high, payload_low} > {7'd0, payload_limit}));
   assign endpoint_bad = type_invalid | packet_size_invalid | burst_large | streams_set | mult_invalid
-                      | periodic_invalid | error_count_invalid | dequeue_zero | average_zero;
+                      | (periodic & interval_large) | error_count_invalid | dequeue_zero | average_zero;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       evaluate <= 1'b0;
+      checking <= 1'b0;
     end else begin
       evaluate <= beat_write & beat[0] & (beat > 7'd4);
+      checking <= evaluate;
     end
   end
+
+  // The payload limit takes one more cycle, in which the next even beat may
+  // replace the fields, so the outcome of the other rules and the payload
+  // are held for it.
+  always_ff @(posedge clk) begin
+    rules_failed <= add[endpoint_dci] & endpoint_bad;
+    payload_checked <= add[endpoint_dci] & periodic;
+    requested_payload <= {payload_high, payload_low};
+    payload_limit <= 17'(burst_payload) * 17'(mult_factor);
+  end
+
+  assign payload_exceeded = payload_checked & (requested_payload > {7'd0, payload_limit});
 
   always_ff @(posedge clk) begin
     if (load_take) begin
       endpoint_invalid <= 1'b0;
-    end else if (evaluate & add[endpoint_dci] & endpoint_bad) begin
+    end else if (checking & (rules_failed | payload_exceeded)) begin
       endpoint_invalid <= 1'b1;
     end
   end
