@@ -1,0 +1,55 @@
+# testbench of xhci_ccm: Verilator build and runs, and the same runs in the simulator
+# (BENCH_SIM comes from the tool settings in tools/)
+
+BENCH_DIR := build/bench
+BENCH_RTL := rtl/ccm_pkg.sv $(sort $(filter-out rtl/ccm_pkg.sv,$(wildcard rtl/*.sv)))
+BENCH_TB := $(shell grep '^tb/' tb/bench.f)
+BENCH_RUNS := workload commands ring bandwidth ownership cache resets mbist random shift
+BENCH_PERIOD_NS := 8
+BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
+BENCH_BINARY := $(BENCH_DIR)/verilator/Vxhci_ccm_tb
+
+.PHONY: bench-verilator bench-sim bench-cases bench-model
+
+# Verilator ignores specify blocks, which drive the kit cells' delayed_* nets, so its build
+# takes a variant of the cell models with plain pins, derived here and never kept
+BENCH_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+BENCH_PLAIN_CELLS := $(BENCH_DIR)/sg13g2_stdcell_plain.v
+
+$(BENCH_PLAIN_CELLS): $(BENCH_KIT_CELLS)
+	@mkdir -p $(BENCH_DIR)
+	sed 's/\bdelayed_\([A-Za-z0-9_]*\)/\1/g' $< > $@
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB) tb/bench.f $(BENCH_PLAIN_CELLS)
+	grep -v '/sg13g2_stdcell\.v$$' tb/bench.f > $(BENCH_DIR)/verilator.f
+	verilator $(BENCH_VERILATOR_FLAGS) --top-module xhci_ccm_tb -Mdir $(BENCH_DIR)/verilator \
+	  $(BENCH_RTL) -f $(BENCH_DIR)/verilator.f $(BENCH_PLAIN_CELLS) \
+	  > $(BENCH_DIR)/verilator.log 2>&1 || (tail -20 $(BENCH_DIR)/verilator.log; false)
+
+bench-verilator: $(BENCH_BINARY)
+	@mkdir -p $(BENCH_DIR)/logs
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE' $(BENCH_DIR)/logs/$$run.log | tail -1); \
+	  printf '%-10s %6.2f s  %s\n' $$run $$(echo "$$end - $$start" | bc) "$$last"; \
+	  grep -h '^FIGURE' $(BENCH_DIR)/logs/$$run.log; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$$run.log; then failed=1; fi; \
+	done; exit $$failed
+
+bench-sim:
+	@mkdir -p $(BENCH_DIR)/sim
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_SIM) -f tb/bench.f $(BENCH_RTL) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_DIR)/sim/$$run.log 2> $(BENCH_DIR)/sim/$$run.err || failed=1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE' $(BENCH_DIR)/sim/$$run.log | tail -1); \
+	  printf '%-10s %s\n' $$run "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(BENCH_DIR)/sim/$$run.log; then failed=1; fi; \
+	done; exit $$failed
+
+bench-cases:
+	python3 tests/gen_cases.py
+
+bench-model:
+	python3 -m pytest -q tests/test_model.py

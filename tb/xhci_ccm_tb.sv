@@ -1,0 +1,1008 @@
+module xhci_ccm_tb;
+
+  import ccm_tb_pkg::*;
+
+  // script operations, as written by tests/gen_cases.py
+  localparam int OP_MEM = 1;
+  localparam int OP_REG_WRITE = 2;
+  localparam int OP_REG_READ = 3;
+  localparam int OP_EVENT = 4;
+  localparam int OP_EXPECT = 5;
+  localparam int OP_MASK = 6;
+  localparam int OP_WAIT = 7;
+  localparam int OP_ERROR = 8;
+  localparam int OP_UPDATE = 9;
+  localparam int OP_LOOKUP = 10;
+  localparam int OP_LOOKUP_HIGH = 11;
+  localparam int OP_RELEASE = 12;
+  localparam int OP_DELAY = 13;
+  localparam int OP_HOOK = 14;
+  localparam int OP_TRAFFIC = 15;
+  localparam int OP_END = 16;
+  localparam int OP_NOTE = 17;
+  localparam int OP_FILL = 18;
+
+  localparam int HOOK_DMA_MODE = 1;
+  localparam int HOOK_INPUT_WATCH = 2;
+  localparam int HOOK_DOORBELL_RACE = 3;
+  localparam int HOOK_TRAFFIC_START = 4;
+  localparam int HOOK_TRAFFIC_STOP = 5;
+  localparam int HOOK_NO_RING_READS = 6;
+  localparam int HOOK_SET_CONFLICT = 7;
+  localparam int HOOK_BOTH_WAYS_HELD = 8;
+  localparam int HOOK_SCOREBOARD_FULL = 9;
+  localparam int HOOK_HOLD_STORM = 10;
+  localparam int HOOK_UPDATE_LOOKUP = 11;
+  localparam int HOOK_HIT_WINDOW = 12;
+  localparam int HOOK_COMMAND_WINDOW = 13;
+  localparam int HOOK_CORE_RESET = 14;
+  localparam int HOOK_REG_RESET = 15;
+  localparam int HOOK_MBIST = 16;
+  localparam int HOOK_EVENT_STALL = 17;
+  localparam int HOOK_EVICT_SLOT = 18;
+
+  localparam logic [5:0] REG_DOORBELL = 6'h04;
+  localparam logic [5:0] REG_STATUS = 6'h05;
+  localparam logic [5:0] REG_BW_BUDGET = 6'h07;
+  localparam logic [5:0] REG_RESET_STATUS = 6'h08;
+
+  localparam int SCRIPT_WORDS = 8192;
+
+  // targets of the specification
+  localparam real LOOKUP_INTERVAL_LIMIT = 1.0;
+  localparam int LOOKUP_LATENCY_LIMIT = 6;
+  localparam real COMMAND_INTERVAL_LIMIT = 16.0;
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         test_clk;
+  logic         test_mode;
+  logic         scan_en;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+  logic [2:0]   scan_phase;
+
+  logic         dma_rd_req_valid;
+  logic         dma_rd_req_ready;
+  logic [63:0]  dma_rd_req_addr;
+  logic [1:0]   dma_rd_req_len;
+  logic         dma_rd_valid;
+  logic         dma_rd_ready;
+  logic [127:0] dma_rd_data;
+  logic         dma_rd_error;
+  logic         dma_wr_req_valid;
+  logic         dma_wr_req_ready;
+  logic [63:0]  dma_wr_req_addr;
+  logic [1:0]   dma_wr_req_len;
+  logic         dma_wr_valid;
+  logic         dma_wr_ready;
+  logic [127:0] dma_wr_data;
+  logic         ctx_lkp_valid;
+  logic         ctx_lkp_ready;
+  logic [10:0]  ctx_lkp_key;
+  logic         ctx_lkp_hold;
+  logic         ctx_rsp_valid;
+  logic         ctx_rsp_ready;
+  logic [255:0] ctx_rsp_data;
+  logic         ctx_rsp_busy;
+  logic         ctx_stop_valid;
+  logic         ctx_stop_ready;
+  logic [10:0]  ctx_stop_key;
+  logic         ctx_upd_valid;
+  logic         ctx_upd_ready;
+  logic [10:0]  ctx_upd_key;
+  logic         ctx_upd_release;
+  logic [127:0] ctx_upd_data;
+  logic         evt_valid;
+  logic         evt_ready;
+  logic [127:0] evt_data;
+  logic         reg_req;
+  logic         reg_ack;
+  logic         reg_write;
+  logic [5:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+
+  real core_period = 8.0;
+  bit race_busy = 0;
+  bit test_clock_on = 0;
+  string test_name;
+  logic [255:0] script [SCRIPT_WORDS];
+
+  real hit_interval = -1.0;
+  int hit_latency = -1;
+  int hit_lookups = 0;
+
+  // clocks
+  initial begin
+    core_clk = 0;
+    forever #(core_period / 2.0 * 1ns) core_clk = ~core_clk;
+  end
+
+  initial begin
+    reg_clk = 0;
+    #1.3ns;
+    forever #5ns reg_clk = ~reg_clk;
+  end
+
+  initial begin
+    test_clk = 0;
+    forever begin
+      #5ns;
+      if (test_clock_on)
+        test_clk = ~test_clk;
+      else
+        test_clk = 0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  xhci_ccm dut (
+    .core_clk,
+    .core_rst_n,
+    .reg_clk,
+    .reg_rst_n,
+    .dma_rd_req_valid,
+    .dma_rd_req_ready,
+    .dma_rd_req_addr,
+    .dma_rd_req_len,
+    .dma_rd_valid,
+    .dma_rd_ready,
+    .dma_rd_data,
+    .dma_rd_error,
+    .dma_wr_req_valid,
+    .dma_wr_req_ready,
+    .dma_wr_req_addr,
+    .dma_wr_req_len,
+    .dma_wr_valid,
+    .dma_wr_ready,
+    .dma_wr_data,
+    .ctx_lkp_valid,
+    .ctx_lkp_ready,
+    .ctx_lkp_key,
+    .ctx_lkp_hold,
+    .ctx_rsp_valid,
+    .ctx_rsp_ready,
+    .ctx_rsp_data,
+    .ctx_rsp_busy,
+    .ctx_stop_valid,
+    .ctx_stop_ready,
+    .ctx_stop_key,
+    .ctx_upd_valid,
+    .ctx_upd_ready,
+    .ctx_upd_key,
+    .ctx_upd_release,
+    .ctx_upd_data,
+    .evt_valid,
+    .evt_ready,
+    .evt_data,
+    .reg_req,
+    .reg_ack,
+    .reg_write,
+    .reg_addr,
+    .reg_wdata,
+    .reg_rdata,
+    .test_clk,
+    .test_mode,
+    .scan_en,
+    .scan_in,
+    .scan_out,
+    .scan_phase
+  );
+
+  ccm_tb_host host (.*);
+
+  ccm_tb_registers registers (.*);
+
+  ccm_tb_pipeline pipeline (.*);
+
+  ccm_tb_checker events (.*);
+
+  // transfer rules of every outgoing channel
+  ccm_tb_stable #(66, "dma_rd_req") dma_rd_req_stable (
+    core_clk, core_rst_n, dma_rd_req_valid, dma_rd_req_ready, {dma_rd_req_addr, dma_rd_req_len});
+  ccm_tb_stable #(66, "dma_wr_req") dma_wr_req_stable (
+    core_clk, core_rst_n, dma_wr_req_valid, dma_wr_req_ready, {dma_wr_req_addr, dma_wr_req_len});
+  ccm_tb_stable #(128, "dma_wr") dma_wr_stable (
+    core_clk, core_rst_n, dma_wr_valid, dma_wr_ready, dma_wr_data);
+  ccm_tb_stable #(257, "ctx_rsp") ctx_rsp_stable (
+    core_clk, core_rst_n, ctx_rsp_valid, ctx_rsp_ready, {ctx_rsp_busy, ctx_rsp_data});
+  ccm_tb_stable #(11, "ctx_stop") ctx_stop_stable (
+    core_clk, core_rst_n, ctx_stop_valid, ctx_stop_ready, ctx_stop_key);
+  ccm_tb_stable #(128, "evt") evt_stable (
+    core_clk, core_rst_n, evt_valid, evt_ready, evt_data);
+
+  always @(posedge core_clk)
+    if (checking && core_rst_n && !test_mode)
+      if ($isunknown({dma_rd_ready, ctx_lkp_ready, ctx_upd_ready}))
+        fail("a ready output is unknown");
+
+  // waits
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_lookup(int id, int limit = 4000);
+    int waited = 0;
+    while (!lookup_done.exists(id)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("lookup %0d not answered in %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_update(int id, int limit = 4000);
+    int waited = 0;
+    while (!update_accepted.exists(id)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("update %0d not accepted in %0d cycles", id, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic lookup(int key, bit hold, output bit busy, output logic [255:0] data);
+    int id = queue_lookup(key, hold);
+    wait_lookup(id);
+    busy = lookup_done.exists(id) ? lookup_busy[id] : 1;
+    data = lookup_done.exists(id) ? lookup_data[id] : '0;
+  endtask
+
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    while (lookup_queue.size() > 0 || update_queue.size() > 0 || in_flight > 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("transfer pipeline did not drain: %0d lookups, %0d updates, %0d in flight",
+                       lookup_queue.size(), update_queue.size(), in_flight));
+        return;
+      end
+    end
+  endtask
+
+  task automatic release_all();
+    int waited = 0;
+    foreach (holders[key])
+      if (!holders[key].scripted && holders[key].release_at < 0)
+        holders[key].release_at = cycle;
+    forever begin
+      int pending = 0;
+      foreach (holders[key])
+        if (!holders[key].scripted)
+          pending++;
+      if (pending == 0)
+        break;
+      @(posedge core_clk);
+      waited++;
+      if (waited == 20000) begin
+        fail($sformatf("%0d holds were never released", pending));
+        break;
+      end
+    end
+    drain();
+  endtask
+
+  task automatic wait_events();
+    int seen = events_received;
+    int quiet = 0;
+    while (armed.size() > 0) begin
+      @(posedge core_clk);
+      if (events_received != seen) begin
+        seen = events_received;
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (quiet == 40000) begin
+        fail($sformatf("%0d events missing; next expected %h (command type %0d, slot %0d)",
+                       armed.size(), armed[0].data, armed[0].kind, armed[0].slot));
+        foreach (armed[index]) begin
+          open_commands[armed[index].slot]--;
+          if (armed[index].kind inside {9, 10, 11})
+            open_base_commands[armed[index].slot]--;
+        end
+        armed.delete();
+      end
+    end
+    while (race_busy)
+      @(posedge core_clk);
+    if (storm_key >= 0) begin
+      storm_key = -1;
+      drain();
+      release_all();
+    end
+  endtask
+
+  function automatic logic [127:0] progress(int key);
+    logic [127:0] data = predict(key)[127:0];
+    data[95:64] = ($urandom() & 32'hFFFF_FFF0) | {31'b0, data[64]};
+    data[127:96] = $urandom();
+    return data;
+  endfunction
+
+  // registers
+
+  task automatic read_expect(logic [5:0] index, logic [31:0] expected_value, logic [31:0] mask,
+                             bit poll, string what);
+    logic [31:0] value;
+    int tries = 0;
+    forever begin
+      registers.read_register(index, value);
+      if ((value & mask) == (expected_value & mask))
+        return;
+      tries++;
+      if (!poll || tries == 600) begin
+        fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, index, value,
+                       expected_value, mask));
+        return;
+      end
+      cycles(20);
+    end
+  endtask
+
+  // hooks
+
+  // slots whose keys share sets with slot 3 in the ownership case
+  int neighbours [3] = '{11, 19, 27};
+
+  // one doorbell per ring read: after a delay inside a long read, or while the read that
+  // follows it (a prefetch) is outstanding
+  task automatic doorbell_race(int parameter_value, logic [63:0] address, int count, inout int pc);
+    logic [255:0] captured [$];
+    bit prefetch = parameter_value[16];
+    int delay = parameter_value & 16'hFFFF;
+    while (race_busy)
+      @(posedge core_clk);
+    for (int index = 0; index < count; index++)
+      captured.push_back(script[pc + index]);
+    pc += count;
+    race_busy = 1;
+    race_address = address;
+    race_latency = prefetch ? delay : 40;
+    race_next_latency = prefetch ? 40 : -1;
+    race_fired = 0;
+    race_done = 0;
+    race_next = 0;
+    race_armed = 1;
+    fork
+      begin
+        int waited = 0;
+        while (!race_fired && waited < 5000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (!race_fired) begin
+          fail($sformatf("no ring read of %h", address));
+          race_armed = 0;
+        end
+        foreach (captured[index]) begin
+          logic [63:0] word_address = captured[index][191:128];
+          host_write(word_address, captured[index][127:0]);
+          expect_word(word_address, captured[index][127:0], 4'hF);
+        end
+        waited = 0;
+        if (prefetch) begin
+          while (!race_next && waited < 60) begin
+            @(posedge core_clk);
+            waited++;
+          end
+        end else begin
+          cycles(delay);
+        end
+        registers.write_register(REG_DOORBELL, 1);
+        race_next_latency = -1;
+        race_busy = 0;
+      end
+    join_none
+  endtask
+
+  task automatic set_conflict(int stale);
+    int slots [8] = '{1, 9, 17, 25, 33, 41, 49, 57};
+    response_always_ready = 1;
+    lookup_gaps = 0;
+    for (int dci = 8 + 8 * stale; dci < 16 + 8 * stale; dci++) begin
+      int keys [8];
+      int id;
+      foreach (slots[index]) begin
+        keys[index] = make_key(slots[index], dci);
+        if (!traffic_key.exists(keys[index]))
+          fail($sformatf("key %h is not a traffic key of this case", keys[index]));
+      end
+      if (!stale)
+        foreach (keys[index])
+          if (index < 4)
+            void'(queue_lookup(keys[index], 0));
+      foreach (keys[index])
+        if (index < 4) begin
+          void'(queue_lookup(keys[0], 0));
+          void'(queue_lookup(keys[index], 0));
+        end
+      void'(queue_lookup(keys[0], 0));
+      void'(queue_lookup(keys[0], 0));
+      drain();
+      for (int round = 0; round < (stale ? 4 : 2); round++) begin
+        id = queue_update(keys[0], 0, progress(keys[0]));
+        for (int index = 1; index < 5; index++)
+          void'(queue_lookup(keys[index + round], 0, 0, id, 1));
+        void'(queue_lookup(keys[0], 0, 0, id, 1));
+        void'(queue_lookup(keys[0], 0));
+        void'(queue_lookup(keys[1 + round], 0));
+        drain();
+      end
+    end
+    response_always_ready = 0;
+    lookup_gaps = 1;
+  endtask
+
+  task automatic both_ways_held();
+    for (int dci = 24; dci < 28; dci++) begin
+      int first = make_key(1, dci);
+      int second = make_key(9, dci);
+      int third = make_key(17, dci);
+      bit busy;
+      logic [255:0] data;
+      lookup(first, 1, busy, data);
+      if (busy)
+        fail($sformatf("hold of key %h refused with an idle scoreboard", first));
+      lookup(second, 1, busy, data);
+      if (busy)
+        fail($sformatf("hold of key %h refused with an idle scoreboard", second));
+      lookup(third, 0, busy, data);
+      lookup(third, 1, busy, data);
+      if (busy)
+        fail($sformatf("hold of key %h refused with both ways of its set held", third));
+      lookup(first, 1, busy, data);
+      if (!busy)
+        fail($sformatf("second hold of key %h granted", first));
+      lookup(second, 0, busy, data);
+      lookup(first, 0, busy, data);
+      holders[first].release_at = cycle;
+      cycles(2);
+      drain();
+      lookup(first, 0, busy, data);
+      lookup(second, 0, busy, data);
+      release_all();
+    end
+  endtask
+
+  task automatic scoreboard_full();
+    int keys [$];
+    int id;
+    int plain;
+    foreach (traffic_key[key])
+      if (keys.size() < SB_ENTRIES + 1)
+        keys.push_back(key);
+    response_always_ready = 1;
+    foreach (keys[index])
+      if (index < SB_ENTRIES)
+        void'(queue_lookup(keys[index], 1));
+    drain();
+    if (active_holds() != SB_ENTRIES)
+      fail($sformatf("%0d of %0d holds granted", active_holds(), SB_ENTRIES));
+    id = queue_lookup(keys[SB_ENTRIES], 1);
+    plain = queue_lookup(keys[SB_ENTRIES], 0);
+    wait_lookup(plain, 200);
+    if (lookup_done.exists(id)) begin
+      if (!lookup_busy[id])
+        fail("hold lookup granted with a full scoreboard");
+      if (lookup_latency[id] > 2 * LOOKUP_LATENCY_LIMIT)
+        fail($sformatf("busy answer to a hold with a full scoreboard took %0d cycles",
+                       lookup_latency[id]));
+    end
+    holders[keys[0]].release_at = cycle;
+    drain();
+    cycles(SLACK);
+    id = queue_lookup(keys[SB_ENTRIES], 1);
+    wait_lookup(id);
+    if (lookup_done.exists(id) && lookup_busy[id])
+      fail("hold lookup refused after a scoreboard entry was released");
+    release_all();
+    response_always_ready = 0;
+  endtask
+
+  task automatic update_then_lookup();
+    int keys [$];
+    foreach (traffic_key[key])
+      if (key_slot(key) <= 2 && keys.size() < 6)
+        keys.push_back(key);
+    foreach (keys[index]) begin
+      for (int gap = 0; gap < 7; gap++) begin
+        int id = queue_update(keys[index], 0, progress(keys[index]), cycle + 2);
+        if (gap == 0)
+          void'(queue_lookup(keys[index], 0, cycle + 2));
+        else
+          void'(queue_lookup(keys[index], 0, 0, id, gap));
+        drain();
+      end
+    end
+    for (int dci = 8; dci < 12; dci++) begin
+      int key = make_key(3, dci);
+      int id;
+      foreach (neighbours[index])
+        void'(queue_lookup(make_key(neighbours[index], dci), 0));
+      drain();
+      id = queue_update(key, 0, progress(key));
+      void'(queue_lookup(key, 0, 0, id, 1));
+      drain();
+    end
+  endtask
+
+  task automatic hit_window();
+    int keys [$];
+    int ids [$];
+    longint first;
+    longint last;
+    int worst = 0;
+    for (int slot = 1; slot <= 8; slot++)
+      for (int dci = 8; dci < 16; dci++)
+        keys.push_back(make_key(slot, dci));
+    dma_mode = DMA_FAST;
+    response_always_ready = 1;
+    lookup_gaps = 0;
+    foreach (keys[index])
+      void'(queue_lookup(keys[index], 0));
+    drain();
+    cycles(20);
+    for (int index = 0; index < 1024; index++)
+      ids.push_back(queue_lookup(keys[$urandom_range(keys.size() - 1, 0)], 0));
+    drain();
+    first = lookup_accepted[ids[0]];
+    last = lookup_accepted[ids[ids.size() - 1]];
+    foreach (ids[index])
+      if (lookup_latency[ids[index]] > worst)
+        worst = int'(lookup_latency[ids[index]]);
+    hit_interval = real'(last - first) / real'(ids.size() - 1);
+    hit_latency = worst;
+    hit_lookups = ids.size();
+    response_always_ready = 0;
+    lookup_gaps = 1;
+    dma_mode = DMA_RANDOM;
+  endtask
+
+  longint acked_at = -1;
+
+  task automatic core_reset(int budget);
+    int waited = 0;
+    int id;
+    longint released;
+    bit acked;
+    logic [31:0] ignored;
+    while (!mid_burst && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!mid_burst)
+      note("no dma burst in progress at core reset");
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    traffic_profile = -1;
+    storm_key = -1;
+    armed.delete();
+    deferred.delete();
+    overlay.delete();
+    for (int slot = 0; slot < 256; slot++) begin
+      open_commands[slot] = 0;
+      open_base_commands[slot] = 0;
+      slot_valid[slot] = 0;
+    end
+    cycles(2);
+    acked_at = -1;
+    fork
+      begin
+        registers.access(1, REG_BW_BUDGET, budget, ignored, acked);
+        acked_at = cycle;
+      end
+    join_none
+    id = queue_lookup(make_key(1, 0), 0);
+    cycles(14);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    released = cycle;
+    wait_lookup(id, 2000);
+    if (lookup_done.exists(id)) begin
+      if (lookup_accepted[id] - released < 256)
+        fail($sformatf("lookup accepted %0d cycles after core reset, before the clear",
+                       lookup_accepted[id] - released));
+      else
+        note($sformatf("first lookup after core reset accepted after %0d cycles",
+                       lookup_accepted[id] - released));
+      if (!lookup_busy[id])
+        fail("lookup after core reset served although no slot is enabled");
+    end
+    while (registers.busy)
+      @(posedge core_clk);
+    if (acked_at >= 0 && acked_at < released + 256)
+      fail($sformatf("register write acknowledged %0d cycles after core reset, before the clear",
+                     acked_at - released));
+    core_in_reset = 0;
+  endtask
+
+  task automatic register_reset();
+    logic [31:0] value;
+    bit acked;
+    fork
+      registers.access(0, REG_STATUS, '0, value, acked);
+    join_none
+    repeat (3) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 0;
+    repeat (4) @(negedge reg_clk);
+    if (acked)
+      fail("register access acknowledged across a register reset");
+    reg_rst_n = 1;
+    registers.access(0, REG_BW_BUDGET, '0, value, acked);
+    if (!acked || value != 9000)
+      fail($sformatf("first register read after register reset gave %h, acknowledged %0d", value,
+                     acked));
+    read_expect(REG_RESET_STATUS, 1, 1, 0, "after register reset");
+  endtask
+
+  // BIST is known to run only between the first and the last read that saw it busy
+  task automatic mbist_run();
+    logic [31:0] value;
+    longint started;
+    longint first_busy = -1;
+    longint last_busy = -1;
+    int tries = 0;
+    int id = 0;
+    int opened = 0;
+    bist_open_cycles.delete();
+    bist_open_ports.delete();
+    do begin
+      started = cycle;
+      registers.read_register(REG_STATUS, value);
+      tries++;
+      if (value[3]) begin
+        if (first_busy < 0) begin
+          first_busy = cycle;
+          bist_running = 1;
+          id = queue_lookup(make_key(1, 0), 0);
+        end
+        last_busy = started;
+        cycles(150);
+      end
+    end while ((value[3] || !value[4]) && tries < 2000);
+    bist_running = 0;
+    if (first_busy < 0)
+      note("memory BIST finished before its busy bit was read");
+    foreach (bist_open_cycles[index])
+      if (bist_open_cycles[index] > first_busy && bist_open_cycles[index] < last_busy) begin
+        if (opened < 4)
+          fail($sformatf("open at cycle %0d while memory BIST runs:%s", bist_open_cycles[index],
+                         bist_open_ports[index]));
+        opened++;
+      end
+    if (!value[4] || value[3])
+      fail($sformatf("memory BIST not done, STATUS %h", value));
+    else
+      note($sformatf("memory BIST done, STATUS %h, busy seen from cycle %0d to %0d", value,
+                     first_busy, last_busy));
+    if (id != 0) begin
+      wait_lookup(id);
+      if (lookup_done.exists(id) && !lookup_busy[id])
+        fail("lookup after memory BIST served although no slot has a base address");
+      if (lookup_done.exists(id) && lookup_accepted[id] < last_busy)
+        fail($sformatf("lookup accepted at cycle %0d while memory BIST ran", lookup_accepted[id]));
+    end
+  endtask
+
+  task automatic evict_slot(int slot);
+    int ids [$];
+    for (int dci = 8; dci < 12; dci++) begin
+      int key = make_key(slot, dci);
+      ids.push_back(queue_update(key, 0, progress(key)));
+    end
+    foreach (ids[index])
+      wait_update(ids[index]);
+    for (int dci = 8; dci < 12; dci++)
+      foreach (neighbours[index])
+        void'(queue_lookup(make_key(neighbours[index], dci), 0));
+    while (lookup_queue.size() > 4)
+      @(posedge core_clk);
+  endtask
+
+  task automatic run_hook(int number, int parameter_value, logic [63:0] address, int flags,
+                          inout int pc);
+    case (number)
+      HOOK_DMA_MODE: dma_mode = parameter_value;
+      HOOK_INPUT_WATCH: begin
+        watch_address = address;
+        watch_armed = 1;
+      end
+      HOOK_DOORBELL_RACE: doorbell_race(parameter_value, address, flags, pc);
+      HOOK_TRAFFIC_START: traffic_profile = parameter_value;
+      HOOK_TRAFFIC_STOP: begin
+        traffic_profile = -1;
+        drain();
+        release_all();
+      end
+      HOOK_NO_RING_READS: begin
+        ring_reads = 0;
+        ring_reads_forbidden = parameter_value != 0;
+      end
+      HOOK_SET_CONFLICT: set_conflict(parameter_value);
+      HOOK_BOTH_WAYS_HELD: both_ways_held();
+      HOOK_SCOREBOARD_FULL: scoreboard_full();
+      HOOK_HOLD_STORM: storm_key = parameter_value;
+      HOOK_UPDATE_LOOKUP: update_then_lookup();
+      HOOK_HIT_WINDOW: hit_window();
+      HOOK_COMMAND_WINDOW: begin
+        window_events = parameter_value;
+        window_count = 0;
+      end
+      HOOK_CORE_RESET: core_reset(parameter_value);
+      HOOK_REG_RESET: register_reset();
+      HOOK_MBIST: mbist_run();
+      HOOK_EVENT_STALL: event_stall = parameter_value != 0;
+      HOOK_EVICT_SLOT: evict_slot(parameter_value);
+      default: fail($sformatf("unknown hook %0d", number));
+    endcase
+  endtask
+
+  // script interpreter
+
+  task automatic run_script(string name);
+    string path = {"tests/cases/", name, ".hex"};
+    armed_event current;
+    int pc = 0;
+    foreach (script[index])
+      script[index] = '0;
+    $readmemh(path, script);
+    if (script[0] == '0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while (pc < SCRIPT_WORDS) begin
+      logic [255:0] word = script[pc];
+      int op = int'(word[255:248]);
+      int flags = int'(word[247:240]);
+      int arg16 = int'(word[239:224]);
+      int arg32 = int'(word[223:192]);
+      logic [63:0] address = word[191:128];
+      logic [127:0] data = word[127:0];
+      pc++;
+      case (op)
+        OP_MEM: begin
+          host_write(address, data);
+          expect_word(address, data, 4'hF);
+        end
+        OP_FILL:
+          for (int index = 0; index < arg32; index++) begin
+            host_write(address + 64'(16 * index), data);
+            expect_word(address + 64'(16 * index), data, 4'hF);
+          end
+        OP_REG_WRITE: registers.write_register(6'(arg16), data[31:0]);
+        OP_REG_READ: read_expect(6'(arg16), data[31:0], data[63:32], flags[0],
+                                 $sformatf("script word %0d", pc - 1));
+        OP_EVENT: begin
+          current = new();
+          current.data = data;
+          current.slot = arg16;
+          current.kind = arg32;
+          current.base_change = flags[0];
+          current.base = address;
+          armed.push_back(current);
+          open_commands[arg16]++;
+          window_seen[arg16] = cycle;
+          if (arg32 inside {9, 10, 11}) begin
+            open_base_commands[arg16]++;
+            base_window_seen[arg16] = cycle;
+          end
+        end
+        OP_EXPECT: begin
+          current.expect_address.push_back(address);
+          current.expect_data.push_back(data);
+          current.expect_mask.push_back(4'(flags));
+          current.expect_key.push_back(arg16);
+        end
+        OP_MASK:
+          for (int index = 0; index < (arg32 > 0 ? arg32 : 1); index++)
+            mask_word(address + 64'(16 * index), 4'(flags));
+        OP_WAIT: begin
+          wait_events();
+          cycles(arg32);
+        end
+        OP_ERROR:
+          if (flags[0])
+            read_error[address[63:4]] = 1;
+          else if (read_error.exists(address[63:4]))
+            read_error.delete(address[63:4]);
+        OP_UPDATE: wait_update(queue_update(arg16, flags[0], data));
+        OP_LOOKUP: begin
+          logic [255:0] high = script[pc];
+          int id;
+          pc++;
+          if (int'(high[255:248]) != OP_LOOKUP_HIGH)
+            fail("script lookup without its second half");
+          id = queue_scripted_lookup(arg16, flags[0], flags[1], {high[127:0], data});
+          wait_lookup(id);
+        end
+        OP_RELEASE:
+          if (holders.exists(arg16)) begin
+            holders[arg16].release_data = data;
+            holders[arg16].delay = arg32;
+            holders[arg16].lookup_first = flags[0];
+            holders[arg16].has_release = 1;
+          end else begin
+            fail($sformatf("script release data for key %h, which is not held", arg16));
+          end
+        OP_DELAY: cycles(arg32);
+        OP_HOOK: run_hook(arg16, arg32, address, flags, pc);
+        OP_TRAFFIC: traffic_key[arg16] = 1;
+        OP_NOTE: begin
+          string text = "";
+          for (int index = 15; index >= 0; index--)
+            text = {text, string'(data[8 * index +: 8])};
+          if (verbose)
+            note(text);
+        end
+        OP_END: return;
+        default: begin
+          fail($sformatf("unknown script operation %0d at word %0d", op, pc - 1));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // shift with random fill
+
+  task automatic shift_test();
+    logic [2:0] expected_phase;
+    test_clock_on = 1;
+    @(negedge test_clk);
+    test_mode = 1;
+    scan_en = 0;
+    repeat (6) @(negedge test_clk);
+    if (scan_phase !== 3'b001)
+      fail($sformatf("scan_phase is %b with scan_en low, expected group 0", scan_phase));
+    scan_en = 1;
+    expected_phase = 3'b001;
+    for (int edge_count = 0; edge_count < 3000; edge_count++) begin
+      @(posedge test_clk);
+      if (scan_phase !== expected_phase) begin
+        fail($sformatf("scan_phase is %b at shift edge %0d, expected %b", scan_phase, edge_count,
+                       expected_phase));
+        expected_phase = scan_phase;
+      end
+      if (!$onehot(scan_phase))
+        fail($sformatf("scan_phase %b is not one-hot", scan_phase));
+      expected_phase = {expected_phase[1:0], expected_phase[2]};
+      @(negedge test_clk);
+      scan_in = $urandom();
+      if ($isunknown(scan_out))
+        fail($sformatf("scan_out %h is unknown during shift", scan_out));
+    end
+    scan_en = 0;
+    repeat (3) @(negedge test_clk);
+    if (scan_phase !== 3'b001)
+      fail($sformatf("scan_phase is %b after shift, expected group 0", scan_phase));
+    test_mode = 0;
+    test_clock_on = 0;
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    read_expect(REG_RESET_STATUS, 1, 1, 1, "after shift");
+  endtask
+
+  // run
+
+  task automatic finish();
+    $display("summary: test %s, %0d core cycles, %0d events, %0d failures", test_name, cycle,
+             events_received, failures);
+    $display("activity: %0d lookups (%0d busy, %0d holds), %0d updates, %0d stop requests, %0d dma reads, %0d dma writes",
+             lookups_accepted, busy_answers, holds_granted, updates_accepted, stops_seen,
+             reads_accepted, writes_done);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d checks failed", failures);
+    $finish;
+  endtask
+
+  task automatic figures();
+    real command_interval;
+    if (hit_lookups > 0) begin
+      $display("FIGURE lookup_interval_cycles %0.3f", hit_interval);
+      $display("FIGURE lookup_latency_cycles %0d", hit_latency);
+      if (hit_interval > LOOKUP_INTERVAL_LIMIT)
+        fail($sformatf("lookup interval %0.3f cycles over %0d back-to-back hits, limit %0.1f",
+                       hit_interval, hit_lookups, LOOKUP_INTERVAL_LIMIT));
+      if (hit_latency > LOOKUP_LATENCY_LIMIT)
+        fail($sformatf("lookup latency %0d cycles, limit %0d", hit_latency,
+                       LOOKUP_LATENCY_LIMIT));
+    end
+    if (window_count > 1) begin
+      command_interval = real'(window_last - window_first) / real'(window_count - 1);
+      $display("FIGURE command_interval_cycles %0.2f", command_interval);
+      if (command_interval > COMMAND_INTERVAL_LIMIT)
+        fail($sformatf("command interval %0.2f cycles, limit %0.1f", command_interval,
+                       COMMAND_INTERVAL_LIMIT));
+    end
+  endtask
+
+  function automatic longint watchdog_ns(string name);
+    case (name)
+      "workload": return 4_000_000;
+      "mbist": return 3_000_000;
+      "commands": return 3_000_000;
+      default: return 2_000_000;
+    endcase
+  endfunction
+
+  initial begin
+    int seed;
+    seed = 1;
+    $timeformat(-9, 1, " ns", 0);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "commands";
+    if ($value$plusargs("period_ns=%f", core_period))
+      note($sformatf("core clock period %0.2f ns", core_period));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int slot = 0; slot < 256; slot++) begin
+      slot_valid[slot] = 0;
+      slot_base[slot] = '0;
+      open_commands[slot] = 0;
+      open_base_commands[slot] = 0;
+      window_seen[slot] = -1;
+      base_window_seen[slot] = -1;
+    end
+    fork
+      begin
+        #(watchdog_ns(test_name) * 1ns);
+        fail($sformatf("watchdog: test %s still running", test_name));
+        finish();
+      end
+    join_none
+    cycles(3);
+    checking = 1;
+    cycles(8);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    read_expect(REG_RESET_STATUS, 1, 1, 1, "after reset");
+    case (test_name)
+      "shift": shift_test();
+      "commands", "ring", "bandwidth", "ownership", "cache", "resets", "mbist", "workload",
+      "random":
+        run_script(test_name);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    traffic_profile = -1;
+    drain();
+    release_all();
+    wait_events();
+    cycles(50);
+    resolve_deferred(1);
+    void'(check_memory("at the end"));
+    if (watch_armed)
+      fail("the watched input context was never read");
+    if (active_holds() != 0)
+      fail($sformatf("%0d holds left at the end", active_holds()));
+    figures();
+    finish();
+  end
+
+endmodule
