@@ -20,6 +20,11 @@ host memory, byte 0 in bits 7 to 0.
 Every port except the register port belongs to the core clock. The register
 port belongs to reg_clk.
 
+A DMA write is accepted once both its request and its last data beat have been
+accepted; the beats may be accepted before or after the request. The DMA side
+keeps order between its channels: a read requested after a write to the same
+address has been accepted returns the written data.
+
 A context is 32 bytes. The context key is 11 bits, ``{slot_id - 1, dci}``,
 where slot_id runs from 1 to 64 and dci is the device context index (0 for the
 slot context, 1 for the default control endpoint, 2 to 31 for the others). The
@@ -272,7 +277,8 @@ read 0.
 
 STATUS bits: 0 ring running, 1 ring halted, 2 host system error, 3 BIST busy,
 4 BIST done, 5 BIST pass, 6 BIST start refused, 11:8 first failing macro. All
-others read 0.
+others read 0. Host system error is set while the ring is halted and stays set
+after a command's read error until a core reset.
 
 A write of CRCR_LO or CRCR_HI while the ring is not running loads the
 fetcher's dequeue pointer and consumer cycle state from the whole CRCR value
@@ -470,7 +476,14 @@ served by evicting one of them.
 An update writes bytes 0 to 15 of the context. A lookup accepted after an
 update of the same key returns the updated context. An update of a key that is
 not cached is merged after a refill. An update with ctx_upd_release set for a
-key with no hold releases nothing.
+key with no hold releases nothing. A release takes effect when its update has
+been written into the line, after a refill when the line has gone, so a stop
+request can still reach a holder after it has sent its release. A holder
+ignores a stop request for a key that it no longer holds.
+
+A lookup is decided when it reaches the tag compare, not at its handshake:
+its data, and whether a hold is granted or answered busy, follow every update,
+release and command write that reached the line before it.
 
 Command ownership
 -----------------
@@ -507,8 +520,8 @@ Requests on one resource
      - answered busy (when waiting) or stalled (when owned, as every lookup
        of an owned key)
    * - release in the cycle of a command's scoreboard check
-     - the command sees the key held and waits one more cycle; no stop
-       request is sent for a key already released
+     - the command sees the key held and waits one more cycle; a stop
+       request may still be sent, and the holder ignores it
    * - fill or write-back against a lookup or update of the same set
      - lookups behind a miss in the same set are replayed after the fill, so
        no lookup uses a stale tag; a lookup of a key in the write-back buffer
