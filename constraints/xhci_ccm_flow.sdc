@@ -35,3 +35,13 @@ source [file join $constraints resets.tcl]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports test_mode]
 # it never changes near a clock edge
 set_false_path -hold -from [get_ports test_mode]
+
+# planned memory clock lead
+# Until the tree is built, the SRAM clock pins are given the lead that the tree
+# must build (0.8 to 1.0 ns before the registers' mean arrival), so that
+# placement and its repair see the read paths as they will be. Once the tree
+# exists its propagated latency replaces this.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -0.9 [get_pins -hierarchical */u_macro/A_CLK]
+    set_clock_latency -0.9 [get_pins -hierarchical */u_macro/A_BIST_CLK]
+}
