@@ -79,7 +79,8 @@
       "+test=cache",
       "+test=resets",
       "+test=mbist",
-      "+test=shift"
+      "+test=shift",
+      "+test=random"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,5 +1,5 @@
 module xhci_ccm #(
-  parameter int SB_ENTRIES = 32
+  parameter int SB_ENTRIES = 16
 ) (
   // clocks and resets
   input  logic         core_clk,
