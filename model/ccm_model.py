@@ -1,7 +1,7 @@
 from collections import defaultdict
 
 SLOTS = 64
-SB_ENTRIES = 32
+SB_ENTRIES = 16
 CONTEXT_BYTES = 32
 INPUT_CONTEXT_BYTES = 1056
 BW_BUDGET_RESET = 9000
@@ -328,7 +328,8 @@ class CcmModel:
         value = 0
         if self.halted:
             value |= STATUS_HALTED
-        if self.host_system_error:
+        # host system error shows a halt, and a command's read error until a core reset
+        if self.halted or self.host_system_error:
             value |= STATUS_HSE
         if self.bist_refused:
             value |= STATUS_BIST_REFUSED
@@ -368,7 +369,6 @@ class CcmModel:
             block = self.dequeue & ~63
             if self.memory.has_error(self.dequeue, 64 - (self.dequeue - block)):
                 self.halted = True
-                self.host_system_error = True
                 return posted
             trb = self.memory.read_dwords(self.dequeue, 4)
             if trb[3] & 1 != self.ccs:

@@ -67,6 +67,18 @@ module ccm_tb_checker
                            holds[index].key));
   endfunction
 
+  function automatic void finish_command(armed_event expected_event);
+    command_t entry;
+    entry.slot = expected_event.slot;
+    entry.kind = expected_event.kind;
+    entry.dci = expected_event.dci;
+    entry.armed_at = expected_event.armed_at;
+    entry.done_at = cycle;
+    finished.push_back(entry);
+    if (expected_event.data[95:88] == 8'd1)
+      settle_by_command(entry.kind, entry.slot, entry.dci, entry.armed_at);
+  endfunction
+
   function automatic void completed(logic [127:0] data);
     armed_event expected_event;
     int slot;
@@ -104,6 +116,7 @@ module ccm_tb_checker
       end
     end
     held_through(expected_event);
+    finish_command(expected_event);
     open_commands[slot]--;
     window_seen[slot] = cycle;
     if (expected_event.kind inside {9, 10, 11}) begin

@@ -41,6 +41,7 @@ module ccm_tb_host
   read_t reads [$];
   write_t writes [$];
   logic [127:0] early_beats [$];
+  longint beats_taken = 0;
 
   int watch_beats = 0;
   int watch_refused = 0;
@@ -116,6 +117,12 @@ module ccm_tb_host
     end
     if (watch_armed && address >= watch_address && address < watch_address + 1056)
       request.watched = 1;
+    if (slow_armed && slow_address >= address
+        && slow_address < address + 64'(16 * request.beats)) begin
+      request.due = cycle + slow_latency;
+      slow_armed = 0;
+      slow_fired = cycle;
+    end
     reads.push_back(request);
     reads_accepted++;
   endfunction
@@ -195,8 +202,6 @@ module ccm_tb_host
         commit_writes();
         return;
       end
-    if (early_beats.size() >= 2)
-      fail("dma write data runs more than one request ahead of its request");
     early_beats.push_back(data);
   endfunction
 
@@ -206,6 +211,7 @@ module ccm_tb_host
       writes.delete();
       early_beats.delete();
       pending_writes.delete();
+      beats_taken = 0;
       race_armed <= 0;
       watch_beats = 0;
       dma_rd_req_ready <= 0;
@@ -213,19 +219,21 @@ module ccm_tb_host
       dma_wr_req_ready <= 0;
       dma_wr_ready <= 0;
     end else begin
+      // a read sees only the writes accepted before its own request
+      if (dma_rd_req_valid && dma_rd_req_ready)
+        accept_read(dma_rd_req_addr, dma_rd_req_len);
       if (dma_wr_req_valid && dma_wr_req_ready)
         accept_write(dma_wr_req_addr, dma_wr_req_len);
-      if (dma_wr_valid && dma_wr_ready)
+      if (dma_wr_valid && dma_wr_ready) begin
         accept_beat(dma_wr_data);
+        beats_taken++;
+      end
       if (dma_rd_valid && !dma_rd_ready && reads.size() > 0 && reads[0].watched)
         watch_refused++;
       if (dma_rd_valid && dma_rd_ready)
         deliver_beat();
-      if (dma_rd_req_valid && dma_rd_req_ready)
-        accept_read(dma_rd_req_addr, dma_rd_req_len);
 
-      mid_burst = (reads.size() > 0 && reads[0].delivered > 0) || early_beats.size() == 1
-                  || (writes.size() > 0 && writes[0].beats == 1);
+      mid_burst = (reads.size() > 0 && reads[0].delivered > 0) || beats_taken % 2 == 1;
 
       if (!(dma_rd_valid && !dma_rd_ready)) begin
         if (reads.size() > 0 && reads[0].due <= cycle && (dma_mode != DMA_RANDOM || chance(85))) begin
@@ -255,6 +263,11 @@ module ccm_tb_host
           dma_wr_ready <= chance(75);
         end
       endcase
+      if (write_gate inside {GATE_REQUEST, GATE_ALL})
+        dma_wr_req_ready <= 0;
+      if (write_gate inside {GATE_BEATS, GATE_ALL}
+          || (write_gate == GATE_LAST_BEAT && beats_taken % 2 == 1))
+        dma_wr_ready <= 0;
     end
   end
 

@@ -123,8 +123,10 @@ module ccm_tb_pipeline
       check_scripted(flight, busy, data);
     else
       check_response(flight, busy, data);
+    if (!busy)
+      settle_releases(key, flight.accepted, cycle);
     if (flight.request.hold && !busy) begin
-      holder_t holder = new_holder(flight.request.scripted, storm_key == key);
+      holder_t holder = new_holder(flight.request.scripted, storm_key == key && !storm_keeps);
       hold_granted(key, flight.accepted, data);
       if (verbose)
         note($sformatf("hold of key %h granted, accepted at cycle %0d", key, flight.accepted));
@@ -153,6 +155,7 @@ module ccm_tb_pipeline
     lookup_busy[id] = busy;
     lookup_data[id] = data;
     lookup_accepted[id] = flight.accepted;
+    lookup_answered[id] = cycle;
     lookup_latency[id] = flight.first_valid - flight.accepted - 1;
     lookup_done[id] = 1;
   endfunction
@@ -165,15 +168,46 @@ module ccm_tb_pipeline
     return 0;
   endfunction
 
+  // a stop for a released key is late, not wrong, while the release may not have been in
+  // effect when the command that sent it checked the scoreboard
+  function automatic bit late_stop(int key, longint waiting);
+    int found = last_hold(key);
+    if (found < 0 || holds[found].released < 0)
+      return 0;
+    return waiting < settle_bound(holds[found]);
+  endfunction
+
+  function automatic string stop_reason(int key, longint waiting);
+    int found = last_hold(key);
+    if (waiting < 0)
+      return "which no command can be waiting on";
+    if (found < 0)
+      return "which the pipeline never held";
+    return {$sformatf("released at cycle %0d and in effect by cycle %0d, ", holds[found].released,
+                      settle_bound(holds[found])),
+            $sformatf("before the command that could wait on it was armed at cycle %0d", waiting)};
+  endfunction
+
   function automatic void stop_requested(int key);
+    longint waiting = waiting_command(key);
+    last_stop[key] = cycle;
     if (!holders.exists(key)) begin
-      bit known = released_near(key, cycle, STOP_SLACK) || is_held(key);
-      if (hold_in_flight(key))
-        early_stop[key] = !known;
-      else if (!known)
-        fail($sformatf("stop request for key %h, which the pipeline does not hold", key));
+      bit known = waiting >= 0 && late_stop(key, waiting);
+      if (hold_in_flight(key) && waiting >= 0) begin
+        if (stale_stops) begin
+          stale_stop_cycles.push_back(cycle);
+          if (verbose)
+            note($sformatf("stop request for key %h before its hold response, dropped", key));
+        end else begin
+          early_stop[key] = !known;
+        end
+      end else if (!known) begin
+        fail($sformatf("stop request for key %h, %s", key, stop_reason(key, waiting)));
+      end
       return;
     end
+    if (waiting < 0)
+      fail($sformatf("stop request for key %h, which no command can be waiting on", key));
     if (holders[key].stop_seen)
       return;
     holders[key].stop_seen = 1;
@@ -307,6 +341,7 @@ module ccm_tb_pipeline
         flight_t flight;
         flight.request = lookup_queue.pop_front();
         flight.accepted = cycle;
+        lookup_taken[flight.request.id] = cycle;
         flight.predicted = predict(flight.request.key);
         flight.window = open_commands[key_slot(flight.request.key)] > 0;
         flight.base_window = open_base_commands[key_slot(flight.request.key)] > 0;
@@ -366,7 +401,7 @@ module ccm_tb_pipeline
           ctx_upd_data <= {4{$urandom()}};
         end
       end
-      ctx_rsp_ready <= response_always_ready || chance(80);
+      ctx_rsp_ready <= !response_blocked && (response_always_ready || chance(80));
       ctx_stop_ready <= stop_always_ready || chance(70);
     end
     in_reset = !core_rst_n;

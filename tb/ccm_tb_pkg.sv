@@ -1,13 +1,14 @@
 package ccm_tb_pkg;
 
-  // the interface specification's scoreboard size; the bench never overrides it
-  localparam int SB_ENTRIES = 32;
+  // the block's default scoreboard size; the bench never overrides it
+  localparam int SB_ENTRIES = 16;
 
   // cycles within which a release or a reset may not yet be seen by a check
   localparam int SLACK = 8;
 
-  // a release update may still be merging when a command checks the scoreboard
-  localparam int STOP_SLACK = 64;
+  // a release takes effect once its update is in the line, after a refill when the line
+  // has gone; with no later answer to show it, the bench takes it as done this much later
+  localparam int RELEASE_BOUND = 256;
 
   localparam logic [63:0] RING_LOW = 64'h0000_0002_0000_0000;
   localparam logic [63:0] RING_HIGH = 64'h0000_0003_0000_0000;
@@ -15,6 +16,12 @@ package ccm_tb_pkg;
   localparam int DMA_RANDOM = 0;
   localparam int DMA_FAST = 1;
   localparam int DMA_STALE = 2;
+
+  localparam int GATE_OPEN = 0;
+  localparam int GATE_REQUEST = 1;
+  localparam int GATE_BEATS = 2;
+  localparam int GATE_LAST_BEAT = 3;
+  localparam int GATE_ALL = 4;
 
   // activity, printed with the verdict
   int lookups_accepted = 0;
@@ -219,6 +226,8 @@ package ccm_tb_pkg;
     logic [127:0] data;
     int slot;
     int kind;
+    int dci;
+    longint armed_at;
     bit base_change;
     logic [63:0] base;
     logic [63:0] expect_address [$];
@@ -230,30 +239,73 @@ package ccm_tb_pkg;
   armed_event armed [$];
   int events_received = 0;
 
-  // holds recorded by the bench's transfer pipeline
+  // commands that completed lately, for the stop rule
+  typedef struct {
+    int slot;
+    int kind;
+    int dci;
+    longint armed_at;
+    longint done_at;
+  } command_t;
+
+  command_t finished [$];
+
+  function automatic bit owns_key(int kind, int slot, int dci, int key);
+    if (slot != key_slot(key))
+      return 0;
+    if (kind inside {10, 11, 12, 13, 17})
+      return 1;
+    return kind inside {14, 15, 16} && dci == key_dci(key);
+  endfunction
+
+  // earliest arming of a command that can be waiting on the key at this cycle, or -1
+  function automatic longint waiting_command(int key);
+    longint earliest = -1;
+    foreach (armed[index])
+      if (owns_key(armed[index].kind, armed[index].slot, armed[index].dci, key)
+          && (earliest < 0 || armed[index].armed_at < earliest))
+        earliest = armed[index].armed_at;
+    foreach (finished[index])
+      if (finished[index].done_at >= cycle - SLACK
+          && owns_key(finished[index].kind, finished[index].slot, finished[index].dci, key)
+          && (earliest < 0 || finished[index].armed_at < earliest))
+        earliest = finished[index].armed_at;
+    return earliest;
+  endfunction
+
+  // holds recorded by the bench's transfer pipeline; a release counts from its handshake
+  // and is known to be in effect once a later lookup of its key returned data
   typedef struct {
     int key;
     longint granted;
     longint released;
+    longint settled;
     logic [255:0] data;
   } hold_t;
 
   hold_t holds [$];
 
-  function automatic bit held_at(int key, longint at);
-    foreach (holds[index])
-      if (holds[index].key == key && holds[index].granted < at
-          && (holds[index].released < 0 || holds[index].released >= at))
-        return 1;
-    return 0;
+  function automatic longint settle_bound(hold_t entry);
+    if (entry.settled >= 0)
+      return entry.settled;
+    return entry.released + RELEASE_BOUND;
   endfunction
 
-  function automatic bit released_near(int key, longint at, int window = SLACK);
+  function automatic void settle_releases(int key, longint accepted, longint at);
     foreach (holds[index])
       if (holds[index].key == key && holds[index].released >= 0
-          && holds[index].released >= at - window && holds[index].released < at + 2)
-        return 1;
-    return 0;
+          && holds[index].released < accepted
+          && (holds[index].settled < 0 || holds[index].settled > at))
+        holds[index].settled = at;
+  endfunction
+
+  // a command that owned the key saw every earlier release in effect
+  function automatic void settle_by_command(int kind, int slot, int dci, longint armed_at);
+    foreach (holds[index])
+      if (holds[index].released >= 0 && holds[index].released < armed_at
+          && owns_key(kind, slot, dci, holds[index].key)
+          && (holds[index].settled < 0 || holds[index].settled > cycle))
+        holds[index].settled = cycle;
   endfunction
 
   function automatic int holds_at(longint at);
@@ -273,11 +325,14 @@ package ccm_tb_pkg;
     return 0;
   endfunction
 
-  // held at some time between shortly before the lookup and its answer
+  // possibly still in effect when a lookup handed over at from and answered at to was decided
+  function automatic bit possibly_held(hold_t entry, longint from, longint to);
+    return entry.granted < to && (entry.released < 0 || settle_bound(entry) >= from);
+  endfunction
+
   function automatic bit held_during(int key, longint from, longint to);
     foreach (holds[index])
-      if (holds[index].key == key && holds[index].granted < to
-          && (holds[index].released < 0 || holds[index].released >= from - SLACK))
+      if (holds[index].key == key && possibly_held(holds[index], from, to))
         return 1;
     return 0;
   endfunction
@@ -293,14 +348,18 @@ package ccm_tb_pkg;
   function automatic int holds_during(longint from, longint to);
     int count = 0;
     foreach (holds[index])
-      if (holds[index].granted < to
-          && (holds[index].released < 0 || holds[index].released >= from - SLACK))
+      if (possibly_held(holds[index], from, to))
         count++;
     return count;
   endfunction
 
-  function automatic bit is_held(int key);
-    return held_at(key, cycle + 1);
+  // the latest hold of a key, or -1
+  function automatic int last_hold(int key);
+    int found = -1;
+    foreach (holds[index])
+      if (holds[index].key == key && (found < 0 || holds[index].granted >= holds[found].granted))
+        found = index;
+    return found;
   endfunction
 
   function automatic void hold_granted(int key, longint at, logic [255:0] data);
@@ -308,6 +367,7 @@ package ccm_tb_pkg;
     entry.key = key;
     entry.granted = at;
     entry.released = -1;
+    entry.settled = -1;
     entry.data = data;
     holds.push_back(entry);
   endfunction
@@ -321,12 +381,21 @@ package ccm_tb_pkg;
     return 0;
   endfunction
 
+  // the latest hold of every key stays, for the stop rule
   function automatic void prune_holds();
     hold_t keep [$];
-    foreach (holds[index])
-      if (holds[index].released < 0 || holds[index].released > cycle - 200)
-        keep.push_back(holds[index]);
+    bit latest [int];
+    if (cycle % 64 != 0)
+      return;
+    for (int index = holds.size() - 1; index >= 0; index--) begin
+      if (holds[index].released < 0 || settle_bound(holds[index]) > cycle - 200
+          || !latest.exists(holds[index].key))
+        keep.push_front(holds[index]);
+      latest[holds[index].key] = 1;
+    end
     holds = keep;
+    while (finished.size() > 0 && finished[0].done_at < cycle - 200)
+      void'(finished.pop_front());
   endfunction
 
   function automatic int active_holds();
@@ -352,6 +421,11 @@ package ccm_tb_pkg;
   int ring_reads = 0;
   bit mid_burst = 0;
   logic [63:0] pending_writes [$];
+  int write_gate = GATE_OPEN;
+  bit slow_armed = 0;
+  logic [63:0] slow_address = '0;
+  int slow_latency = 0;
+  longint slow_fired = -1;
 
   // transfer pipeline requests
   typedef struct {
@@ -397,6 +471,8 @@ package ccm_tb_pkg;
   bit lookup_busy [int];
   logic [255:0] lookup_data [int];
   longint lookup_accepted [int];
+  longint lookup_taken [int];
+  longint lookup_answered [int];
   longint lookup_latency [int];
   longint update_accepted [int];
   int in_flight = 0;
@@ -404,8 +480,17 @@ package ccm_tb_pkg;
   int traffic_profile = -1;
   int storm_key = -1;
   bit response_always_ready = 0;
+  bit response_blocked = 0;
   bit stop_always_ready = 0;
   bit lookup_gaps = 1;
+
+  // a holder that drops a stop arriving before its hold response, as stale
+  bit stale_stops = 0;
+  longint stale_stop_cycles [$];
+
+  // storm holders that keep their hold until they are stopped
+  bit storm_keeps = 0;
+  longint last_stop [int];
 
   function automatic int queue_lookup(int key, bit hold, longint not_before = 0,
                                       int after_update = 0, int after_cycles = 0);

@@ -40,6 +40,13 @@ module xhci_ccm_tb;
   localparam int HOOK_MBIST = 16;
   localparam int HOOK_EVENT_STALL = 17;
   localparam int HOOK_EVICT_SLOT = 18;
+  localparam int HOOK_STOP_BEFORE_RESPONSE = 19;
+  localparam int HOOK_RELEASE_BY_UPDATE_MISS = 20;
+  localparam int HOOK_REFETCH_BEHIND_WRITE_BACK = 21;
+  localparam int HOOK_WRITE_DONE_AT_DMA_PORT = 22;
+  localparam int HOOK_DIRTY_BIT_THEN_MISS = 23;
+  localparam int HOOK_HOLD_SAME_KEY = 24;
+  localparam int HOOK_HOLD_DURING_OWN_CHECK = 25;
 
   localparam logic [5:0] REG_DOORBELL = 6'h04;
   localparam logic [5:0] REG_STATUS = 6'h05;
@@ -114,6 +121,8 @@ module xhci_ccm_tb;
   real hit_interval = -1.0;
   int hit_latency = -1;
   int hit_lookups = 0;
+  int storm_grants = 0;
+  int storm_stops = 0;
 
   // clocks
   initial begin
@@ -318,9 +327,14 @@ module xhci_ccm_tb;
     while (race_busy)
       @(posedge core_clk);
     if (storm_key >= 0) begin
+      if (storm_keeps)
+        note({$sformatf("hold_during_own_check: key %h, %0d holds granted ", storm_key,
+                        holds_granted - storm_grants),
+              $sformatf("and %0d stop requests while its command ran", stops_seen - storm_stops)});
       storm_key = -1;
       drain();
       release_all();
+      storm_keeps = 0;
     end
   endtask
 
@@ -589,6 +603,8 @@ module xhci_ccm_tb;
     core_in_reset = 1;
     traffic_profile = -1;
     storm_key = -1;
+    storm_keeps = 0;
+    write_gate = GATE_OPEN;
     armed.delete();
     deferred.delete();
     overlay.delete();
@@ -713,8 +729,288 @@ module xhci_ccm_tb;
       @(posedge core_clk);
   endtask
 
+  // counterexamples of the protocol models; keys 256 apart share a set of the cache
+
+  localparam int COUNTER_LIMIT = 4000;
+
+  longint write_offered [logic [59:0]];
+
+  always @(posedge core_clk)
+    if (dma_wr_req_valid === 1'b1)
+      write_offered[dma_wr_req_addr[63:4]] = cycle;
+
+  task automatic wait_taken(int id);
+    int waited = 0;
+    while (!lookup_taken.exists(id) && waited < COUNTER_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!lookup_taken.exists(id))
+      fail($sformatf("lookup %0d not handed over in %0d cycles", id, COUNTER_LIMIT));
+  endtask
+
+  // the next round starts with no write at the DMA write port
+  task automatic wait_writes_done();
+    int waited = 0;
+    while ((dma_wr_req_valid === 1'b1 || dma_wr_valid === 1'b1 || pending_writes.size() > 0)
+           && waited < COUNTER_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  function automatic bit written_since(int key, longint since);
+    logic [63:0] address = context_address(key);
+    return write_offered.exists(address[63:4]) && write_offered[address[63:4]] >= since;
+  endfunction
+
+  // the context that the armed command writes for the key, else the prediction
+  function automatic logic [255:0] command_result(int key);
+    logic [255:0] value = predict(key);
+    for (int index = armed.size() - 1; index >= 0; index--) begin
+      bit found = 0;
+      foreach (armed[index].expect_key[word])
+        if (armed[index].expect_key[word] == key) begin
+          logic [3:0] mask = armed[index].expect_mask[word];
+          int half = int'(armed[index].expect_address[word][4]);
+          for (int dword = 0; dword < 4; dword++)
+            if (mask[dword])
+              value[128 * half + 32 * dword +: 32] = armed[index].expect_data[word][32 * dword +: 32];
+          found = 1;
+        end
+      if (found)
+        return value;
+    end
+    return value;
+  endfunction
+
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic string answer(int id);
+    if (!lookup_done.exists(id))
+      return "not at all";
+    return $sformatf("%s at cycle %0d", pick(lookup_busy[id], "busy", "with data"),
+                     lookup_answered[id]);
+  endfunction
+
+  function automatic void set_fast_port(bit on);
+    response_always_ready = on;
+    lookup_gaps = !on;
+  endfunction
+
+  int stop_case_id = 0;
+
+  task automatic stop_before_hold_response(bit after, int key, int block);
+    int waited = 0;
+    if (!after) begin
+      stop_always_ready = 1;
+      response_blocked = 1;
+      stale_stops = 1;
+      stale_stop_cycles.delete();
+      stop_case_id = queue_lookup(key, 1);
+      wait_taken(stop_case_id);
+      return;
+    end
+    cycles(block);
+    response_blocked = 0;
+    wait_lookup(stop_case_id);
+    while (armed.size() > 0 && waited < COUNTER_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (armed.size() > 0) begin
+      fail({$sformatf("stop_before_hold_response: command on slot %0d not complete %0d cycles ",
+                      armed[0].slot, COUNTER_LIMIT),
+            $sformatf("after the hold response of key %h left; %0d stop requests came before it",
+                      key, stale_stop_cycles.size())});
+      if (holders.exists(key))
+        holders[key].release_at = cycle;
+    end
+    stale_stops = 0;
+    stop_always_ready = 0;
+    wait_events();
+    note({$sformatf("stop_before_hold_response: response held %0d cycles, hold answered %s, ",
+                    block, answer(stop_case_id)),
+          $sformatf("%0d stop requests before it, the last stop at cycle %0d",
+                    stale_stop_cycles.size(), last_stop.exists(key) ? last_stop[key] : -1)});
+  endtask
+
+  longint release_case_at = 0;
+
+  task automatic release_by_update_miss(bit after, int key, int latency, logic [127:0] data);
+    int id;
+    if (after) begin
+      if (slow_fired < 0)
+        note($sformatf("release_by_update_miss: key %h was never refilled", key));
+      else
+        note({$sformatf("release_by_update_miss: key %h released at cycle %0d, ", key,
+                        release_case_at),
+              $sformatf("refill requested at cycle %0d and returned %0d cycles later",
+                        slow_fired, latency)});
+      slow_armed = 0;
+      return;
+    end
+    id = queue_lookup(key, 1);
+    wait_lookup(id);
+    if (lookup_done.exists(id) && lookup_busy[id])
+      fail($sformatf("release_by_update_miss: hold of key %h refused", key));
+    set_fast_port(1);
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 256, 0));
+      void'(queue_lookup(key + 512, 0));
+    end
+    drain();
+    set_fast_port(0);
+    slow_address = context_address(key);
+    slow_latency = latency;
+    slow_fired = -1;
+    slow_armed = 1;
+    id = queue_update(key, 1, data);
+    wait_update(id);
+    release_case_at = update_accepted.exists(id) ? update_accepted[id] : -1;
+  endtask
+
+  task automatic hold_during_own_check(int key);
+    storm_keeps = 1;
+    storm_key = key;
+    storm_grants = holds_granted;
+    storm_stops = stops_seen;
+  endtask
+
+  task automatic hold_same_key_back_to_back(int key, int variant);
+    int first;
+    int second;
+    set_fast_port(1);
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 256, 0));
+      void'(queue_lookup(key + 512, 0));
+    end
+    drain();
+    if (variant == 1) begin
+      void'(queue_lookup(key, 0));
+      drain();
+    end
+    if (variant == 2)
+      void'(queue_lookup(key + 768, 0));
+    first = queue_lookup(key, 1);
+    if (variant == 3)
+      void'(queue_lookup(key ^ 1, 0));
+    if (variant == 4)
+      void'(queue_lookup(key, 0));
+    second = queue_lookup(key, 1);
+    drain();
+    if (lookup_done.exists(first) && lookup_done.exists(second) && !lookup_busy[first]
+        && !lookup_busy[second])
+      fail({$sformatf("hold_same_key_back_to_back: key %h held twice, ", key),
+            $sformatf("by hold lookups handed over at cycles %0d and %0d", lookup_accepted[first],
+                      lookup_accepted[second])});
+    note($sformatf("hold_same_key_back_to_back: variant %0d, key %h, hold lookups answered %s and %s",
+                   variant, key, answer(first), answer(second)));
+    release_all();
+    set_fast_port(0);
+  endtask
+
+  task automatic dirty_bit_then_miss(int key, int gap);
+    int id;
+    longint since;
+    set_fast_port(1);
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 512, 0));
+      void'(queue_lookup(key + 768, 0));
+    end
+    drain();
+    // the key filled first, so it is the older way of the set
+    void'(queue_lookup(key, 0));
+    void'(queue_lookup(key + 512, 0));
+    drain();
+    since = cycle;
+    id = queue_update(key, 0, progress(key), cycle + 2);
+    if (gap == 0)
+      void'(queue_lookup(key + 256, 0, cycle + 2));
+    else
+      void'(queue_lookup(key + 256, 0, 0, id, gap));
+    drain();
+    void'(queue_lookup(key + 768, 0));
+    void'(queue_lookup(key + 256, 0));
+    void'(queue_lookup(key + 768, 0));
+    drain();
+    void'(queue_lookup(key, 0));
+    drain();
+    note({$sformatf("dirty_bit_then_miss: key %h updated, a lookup of key %h %0d cycles behind it, ",
+                    key, key + 256, gap),
+          $sformatf("write-back %s", pick(written_since(key, since), "seen", "not seen"))});
+    set_fast_port(0);
+  endtask
+
+  task automatic refetch_behind_write_back(int key, int gate);
+    int id;
+    longint since;
+    set_fast_port(1);
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 256, 0));
+      void'(queue_lookup(key + 512, 0));
+    end
+    void'(queue_lookup(key, 0));
+    drain();
+    since = cycle;
+    wait_update(queue_update(key, 0, progress(key)));
+    write_gate = gate;
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 256, 0));
+      void'(queue_lookup(key + 512, 0));
+    end
+    id = queue_lookup(key, 0);
+    wait_taken(id);
+    cycles(120);
+    note({$sformatf("refetch_behind_write_back: key %h, write port gate %0d, write-back %s, ",
+                    key, gate, pick(written_since(key, since), "offered", "not offered")),
+          $sformatf("refetch %s while the gate was shut",
+                    pick(lookup_done.exists(id), "answered", "waiting"))});
+    write_gate = GATE_OPEN;
+    drain();
+    wait_writes_done();
+    set_fast_port(0);
+  endtask
+
+  longint write_case_since = 0;
+
+  task automatic write_done_at_dma_port(bit after, int key, int gate);
+    logic [63:0] address = context_address(key);
+    int seen = events_received;
+    int waited = 0;
+    int id;
+    if (!after) begin
+      write_case_since = cycle;
+      write_gate = gate;
+      return;
+    end
+    while (waited < COUNTER_LIMIT && !written_since(key, write_case_since)
+           && !(dma_wr_valid === 1'b1 && pending_writes.size() == 0)) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(150);
+    if (events_received != seen)
+      fail({$sformatf("write_done_at_dma_port: event posted while the DMA write port was shut "),
+            $sformatf("(gate %0d) with the write of key %h in it", gate, key)});
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 256, 0));
+      void'(queue_lookup(key + 512, 0));
+    end
+    id = queue_scripted_lookup(key, 0, 0, command_result(key));
+    cycles(150);
+    note({$sformatf("write_done_at_dma_port: gate %0d on the write of %h, ", gate, address),
+          $sformatf("lookup of key %h %s while it was shut", key,
+                    pick(lookup_done.exists(id), "answered", "waiting"))});
+    write_gate = GATE_OPEN;
+    wait_lookup(id);
+    wait_writes_done();
+  endtask
+
   task automatic run_hook(int number, int parameter_value, logic [63:0] address, int flags,
-                          inout int pc);
+                          logic [127:0] data, inout int pc);
     case (number)
       HOOK_DMA_MODE: dma_mode = parameter_value;
       HOOK_INPUT_WATCH: begin
@@ -747,6 +1043,15 @@ module xhci_ccm_tb;
       HOOK_MBIST: mbist_run();
       HOOK_EVENT_STALL: event_stall = parameter_value != 0;
       HOOK_EVICT_SLOT: evict_slot(parameter_value);
+      HOOK_STOP_BEFORE_RESPONSE:
+        stop_before_hold_response(flags[0], int'(address), parameter_value);
+      HOOK_RELEASE_BY_UPDATE_MISS:
+        release_by_update_miss(flags[0], int'(address), parameter_value, data);
+      HOOK_REFETCH_BEHIND_WRITE_BACK: refetch_behind_write_back(int'(address), parameter_value);
+      HOOK_WRITE_DONE_AT_DMA_PORT: write_done_at_dma_port(flags[0], int'(address), parameter_value);
+      HOOK_DIRTY_BIT_THEN_MISS: dirty_bit_then_miss(int'(address), parameter_value);
+      HOOK_HOLD_SAME_KEY: hold_same_key_back_to_back(int'(address), parameter_value);
+      HOOK_HOLD_DURING_OWN_CHECK: hold_during_own_check(int'(address));
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
@@ -792,6 +1097,8 @@ module xhci_ccm_tb;
           current.slot = arg16;
           current.kind = arg32;
           current.base_change = flags[0];
+          current.dci = flags[5:1];
+          current.armed_at = cycle;
           current.base = address;
           armed.push_back(current);
           open_commands[arg16]++;
@@ -839,7 +1146,7 @@ module xhci_ccm_tb;
             fail($sformatf("script release data for key %h, which is not held", arg16));
           end
         OP_DELAY: cycles(arg32);
-        OP_HOOK: run_hook(arg16, arg32, address, flags, pc);
+        OP_HOOK: run_hook(arg16, arg32, address, flags, data, pc);
         OP_TRAFFIC: traffic_key[arg16] = 1;
         OP_NOTE: begin
           string text = "";

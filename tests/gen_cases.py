@@ -46,12 +46,22 @@ HOOK_REG_RESET = 15
 HOOK_MBIST = 16
 HOOK_EVENT_STALL = 17
 HOOK_EVICT_SLOT = 18
-HOOK_RETIRE_CHECK = 19
-HOOK_FILL_WAIT = 20
+HOOK_STOP_BEFORE_RESPONSE = 19
+HOOK_RELEASE_BY_UPDATE_MISS = 20
+HOOK_REFETCH_BEHIND_WRITE_BACK = 21
+HOOK_WRITE_DONE_AT_DMA_PORT = 22
+HOOK_DIRTY_BIT_THEN_MISS = 23
+HOOK_HOLD_SAME_KEY = 24
+HOOK_HOLD_DURING_OWN_CHECK = 25
 
 DMA_RANDOM = 0
 DMA_FAST = 1
 DMA_STALE = 2
+
+GATE_REQUEST = 1
+GATE_BEATS = 2
+GATE_LAST_BEAT = 3
+GATE_ALL = 4
 
 DCBAA = 0x0000_0001_0000_0000
 RING = 0x0000_0002_0000_0000
@@ -249,7 +259,8 @@ class Case:
         success = event["code"] == m.SUCCESS
         base_change = success and kind in (m.ADDRESS_DEVICE, m.DISABLE_SLOT)
         base = event["base"] if kind == m.ADDRESS_DEVICE else 0
-        self.emit(OP_EVENT, flags=int(base_change), arg16=event["slot"], arg32=kind,
+        dci = m.field(self.model.memory.peek_word(event["address"]) >> 96, 20, 16)
+        self.emit(OP_EVENT, flags=int(base_change) | (dci << 1), arg16=event["slot"], arg32=kind,
                   address=base, data=event["data"])
         for address, key, context in event["written"]:
             for word in range(2):
@@ -305,8 +316,15 @@ class Case:
             self.emit(OP_MASK, flags=0x3, address=address)
             self.emit(OP_TRAFFIC, arg16=key)
 
-    def hook(self, number, parameter=0, address=0, flags=0):
-        self.emit(OP_HOOK, flags=flags, arg16=number, arg32=parameter, address=address)
+    def hook(self, number, parameter=0, address=0, flags=0, data=0):
+        self.emit(OP_HOOK, flags=flags, arg16=number, arg32=parameter, address=address, data=data)
+
+    # the bench's own updates change dwords 2 and 3 of these keys
+    def progress_keys(self, keys):
+        for key in keys:
+            address = self.model.context_address(m.key_slot(key), m.key_dci(key))
+            self.model.unknown[address] = 0xC
+            self.emit(OP_MASK, flags=0x3, address=address)
 
     def delay(self, cycles):
         self.emit(OP_DELAY, arg32=cycles)
@@ -786,7 +804,7 @@ def ring_case():
     case.reg_write(m.REG_CRCR_LO, (failing & 0xFFFFFFC0) | 1)
     assert len(case.model.events) == pending + 2
     case.wait()
-    case.status(0, mask=0x3)
+    case.status(0, mask=0x7)
     assert not case.doorbell()
 
     case.note("first block error")
@@ -801,6 +819,7 @@ def ring_case():
     case.set_error(addresses[0] & ~63, on=False)
     case.reg_write(m.REG_CRCR_LO, (addresses[0] & 0xFFFFFFC0) | 1)
     assert len(case.doorbell()) == 3
+    case.status(0, mask=0x7)
 
     case.note("doorbell races")
     for mode, sweep in ((0, 36), (1, 26)):
@@ -944,6 +963,85 @@ def traffic_slot_pattern(case, slot, first=8, last=31, base=None):
         case.write_dwords(base + 32 * dci, context)
 
 
+# counterexamples of the protocol models; keys 256 apart share a set of the cache
+
+def release_by_update_miss(case):
+    case.note("release by miss")
+    for turn, latency in enumerate((40, 120, 240)):
+        dci = 4 + turn
+        target = m.make_key(3, dci)
+        progress = changed(case.model.current_context(target), 2, 0x0009_9901 + 0x100 * turn)
+        progress = changed(progress, 3, 0x77 + turn)
+        case.model.lookup(target, hold=True)
+        case.model.update(target, progress[0:4], release=True)
+        case.emit(OP_MASK, flags=0, address=case.model.context_address(3, dci))
+        case.hook(HOOK_RELEASE_BY_UPDATE_MISS, latency, address=target,
+                  data=m.dwords_to_int(progress[0:4]))
+        run_one(case, command(m.STOP_ENDPOINT, 3, dci=dci), m.SUCCESS)
+        case.hook(HOOK_RELEASE_BY_UPDATE_MISS, latency, address=target, flags=1)
+        case.lookup(target)
+
+
+def stop_before_hold_response(case):
+    case.note("stop before hold")
+    target = m.make_key(2, 3)
+    for turn, block in enumerate((0, 40, 150, 400)):
+        case.model.lookup(target, hold=True, release=case.model.current_context(target)[0:4])
+        case.hook(HOOK_STOP_BEFORE_RESPONSE, block, address=target)
+        evaluate = input_context(0, 2, None, {1: control_endpoint(64 << turn)})
+        case.post(command(m.EVALUATE_CONTEXT, 2, case.new_input(evaluate)))
+        events = case.doorbell(wait=False)
+        case.expect_codes(events, [m.SUCCESS])
+        case.hook(HOOK_STOP_BEFORE_RESPONSE, block, address=target, flags=1)
+    case.lookup(m.make_key(2, 1))
+
+
+def hold_during_own_check(case):
+    case.note("hold in check")
+    target = m.make_key(1, 6)
+    case.hook(HOOK_HOLD_DURING_OWN_CHECK, address=target)
+    run_one(case, command(m.STOP_ENDPOINT, 1, dci=6), m.SUCCESS)
+    for turn in range(12):
+        case.hook(HOOK_HOLD_DURING_OWN_CHECK, address=target)
+        pointer = 0x0000_0006_0010_0000 + 0x110 * turn + (turn & 1)
+        run_one(case, command(m.SET_TR_DEQUEUE, 1, pointer, dci=6), m.SUCCESS)
+    case.lookup(target)
+
+
+def cache_counterexamples(case):
+    key = m.make_key
+    case.note("same key holds")
+    for variant, dci in enumerate((28, 29, 30, 31, 2)):
+        case.hook(HOOK_HOLD_SAME_KEY, variant, address=key(1, dci))
+
+    case.note("dirty bit, miss")
+    for gap, dci in enumerate((4, 5, 6, 7)):
+        case.progress_keys([key(1, dci)])
+        case.hook(HOOK_DIRTY_BIT_THEN_MISS, gap, address=key(1, dci))
+
+    case.note("refetch behind")
+    for gate, dci in ((GATE_REQUEST, 2), (GATE_BEATS, 3), (GATE_LAST_BEAT, 6), (GATE_ALL, 7)):
+        case.progress_keys([key(33, dci)])
+        case.hook(HOOK_REFETCH_BEHIND_WRITE_BACK, gate, address=key(33, dci))
+
+    case.note("write done")
+    target = key(1, 1)
+    gates = (GATE_LAST_BEAT, GATE_BEATS, GATE_REQUEST, GATE_ALL, GATE_LAST_BEAT, GATE_BEATS)
+    for turn, gate in enumerate(gates):
+        if turn == 0:
+            trb = command(m.STOP_ENDPOINT, 1, dci=1)
+        else:
+            trb = command(m.SET_TR_DEQUEUE, 1, 0x0000_0009_0000_0000 + 0x1230 * turn + (turn & 1),
+                          dci=1)
+        case.hook(HOOK_WRITE_DONE_AT_DMA_PORT, gate, address=target)
+        case.post(trb)
+        events = case.doorbell(wait=False)
+        case.expect_codes(events, [m.SUCCESS])
+        case.hook(HOOK_WRITE_DONE_AT_DMA_PORT, gate, address=target, flags=1)
+        case.wait()
+    case.lookup(target)
+
+
 def ownership_case():
     case = Case("ownership")
     case.start()
@@ -1006,6 +1104,10 @@ def ownership_case():
         case.update(key(2, dci), case.model.current_context(key(2, dci))[0:4], release=True)
         case.lookup(key(2, dci))
 
+    release_by_update_miss(case)
+    stop_before_hold_response(case)
+    hold_during_own_check(case)
+
     case.note("write-back before disable")
     case.lookup(key(3, 6), hold=True, release=case.model.current_context(key(3, 6))[0:4],
                 delay=20)
@@ -1045,6 +1147,7 @@ def cache_case():
     case.hook(HOOK_BOTH_WAYS_HELD)
     case.note("scoreboard full")
     case.hook(HOOK_SCOREBOARD_FULL)
+    cache_counterexamples(case)
     case.note("random traffic")
     case.hook(HOOK_TRAFFIC_START, 1)
     case.delay(6000)

@@ -68,6 +68,7 @@ def test_ring_read_error_halts_until_crcr_write():
     assert case.model.halted and case.model.pending_doorbell
     events = case.model.reg_write(m.REG_CRCR_LO, (first & 0xFFFFFFC0) | 1)
     assert codes(events) == [m.SUCCESS] and not case.model.pending_doorbell
+    assert case.model.status() & m.STATUS_HSE == 0
 
 
 def test_enable_slot_takes_lowest_and_runs_out():
@@ -266,7 +267,7 @@ def test_lookup_holds_and_scoreboard():
     assert model.lookup(KEY(1, 2), hold=True) is not None
     assert model.lookup(KEY(1, 2), hold=True) is None
     assert model.lookup(KEY(1, 2)) is not None
-    keys = [KEY(slot, dci) for slot in (1, 2) for dci in range(3, 32)][:31]
+    keys = [KEY(slot, dci) for slot in (1, 2) for dci in range(3, 32)][:m.SB_ENTRIES - 1]
     for key in keys:
         assert model.lookup(key, hold=True) is not None
     assert model.lookup(KEY(2, 31), hold=True) is None
