@@ -21,7 +21,9 @@ Every port except the register port belongs to the core clock. The register
 port belongs to reg_clk.
 
 A DMA write is accepted once both its request and its last data beat have been
-accepted; the beats may be accepted before or after the request. The DMA side
+accepted. The block presents a write's data beats only after the DMA side has
+accepted its request, so the DMA side must accept a write request without
+waiting for its data. The DMA side
 keeps order between its channels: a read requested after a write to the same
 address has been accepted returns the written data.
 
@@ -462,7 +464,7 @@ lookup order. An uncontended hit is accepted every cycle, and its response is
 valid on the fifth core clock edge after the lookup's handshake.
 
 A lookup with ctx_lkp_hold set also records a hold on its key in the
-scoreboard, which has SB_ENTRIES entries (32). The holder releases the hold by
+scoreboard, which has SB_ENTRIES entries (16). The holder releases the hold by
 an update with ctx_upd_release set. A hold lookup is answered busy, and
 records nothing, when the scoreboard is full, when the key is already held, or
 when a command waits on or owns the key. A lookup is also answered busy when
@@ -479,7 +481,8 @@ not cached is merged after a refill. An update with ctx_upd_release set for a
 key with no hold releases nothing. A release takes effect when its update has
 been written into the line, after a refill when the line has gone, so a stop
 request can still reach a holder after it has sent its release. A holder
-ignores a stop request for a key that it no longer holds.
+ignores a stop request for a key that it no longer holds. A stop request for a
+hold is sent only after that hold's lookup response has left the port.
 
 A lookup is decided when it reaches the tag compare, not at its handshake:
 its data, and whether a hold is granted or answered busy, follow every update,

@@ -266,13 +266,37 @@ module ccm_dma_arb
   assign dma_wr_req_len = 2'd1;
 
   // write data
-  // Beats pass straight to the port. The cache counts a line as written when
-  // its last beat is taken here, so no beat may wait in this unit after that.
-  assign dma_wr_valid = wr_valid;
+  // Beats pass straight to the port, and only for a line whose request the
+  // port has already accepted. The cache counts a line as written when its
+  // last beat is taken here, which then also means its request is in.
+  logic [1:0] write_lines_open;
+  logic       write_second_beat;
+  logic       write_data_allowed;
+  logic       write_request_accepted;
+  logic       write_beat_taken;
+  logic       write_line_done;
+
+  assign write_data_allowed = write_lines_open != 2'd0;
+  assign write_request_accepted = dma_wr_req_valid & dma_wr_req_ready;
+  assign write_beat_taken = dma_wr_valid & dma_wr_ready;
+  assign write_line_done = write_beat_taken & write_second_beat;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_lines_open <= 2'd0;
+      write_second_beat <= 1'b0;
+    end else begin
+      write_lines_open <= write_lines_open + {1'b0, write_request_accepted} - {1'b0, write_line_done};
+      write_second_beat <= write_second_beat ^ write_beat_taken;
+    end
+  end
+
+  assign dma_wr_valid = wr_valid & write_data_allowed;
   assign dma_wr_data = wr_data;
-  assign wr_ready = dma_wr_ready;
+  assign wr_ready = dma_wr_ready & write_data_allowed;
 
   // idle for the bist start check
-  assign dma_idle = pending_empty & ~|rsp_valid & ~write_request_out_valid & ~write_request_skid_valid;
+  assign dma_idle = pending_empty & ~|rsp_valid & ~write_request_out_valid & ~write_request_skid_valid
+                  & ~write_data_allowed;
 
 endmodule
