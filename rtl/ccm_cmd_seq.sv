@@ -114,6 +114,7 @@ module ccm_cmd_seq
     S_READ_ENDPOINT,
     S_ENDPOINT_WAIT,
     S_NEXT,
+    S_STEP,
     S_DROP_READ,
     S_DROP_WAIT,
     S_ADD_READ,
@@ -194,6 +195,11 @@ module ccm_cmd_seq
   logic [7:0] new_code;
   logic       free_found;
   logic [5:0] free_index;
+  logic       free_stale;
+  logic       enable_request;
+  logic [5:0] enable_index;
+  logic       invalidate_taken;
+  logic       slot_changed;
   logic       command_take;
 
   // endpoint lists and slot fields
@@ -204,6 +210,8 @@ module ccm_cmd_seq
   logic [31:0] candidates;
   logic        next_found;
   logic [4:0]  next_dci;
+  logic        step_found;
+  logic [4:0]  step_dci;
   logic [2:0]  port;
   logic [1:0]  tier;
   logic [1:0]  route_tier;
@@ -273,13 +281,18 @@ module ccm_cmd_seq
   assign new_enabled = new_in_range & enabled[new_index];
   assign new_valid = new_in_range & slot_valid[new_index];
 
-  always_comb begin
-    free_found = 1'b0;
-    free_index = 6'd0;
-    for (int i = 63; i >= 0; i--) begin
-      if (!enabled[i]) begin
-        free_found = 1'b1;
-        free_index = 6'(i);
+  // lowest disabled slot, registered from the slot flags of the cycle before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_found <= 1'b1;
+      free_index <= 6'd0;
+    end else begin
+      free_found <= ~&enabled;
+      free_index <= 6'd0;
+      for (int i = 63; i >= 0; i--) begin
+        if (!enabled[i]) begin
+          free_index <= 6'(i);
+        end
       end
     end
   end
@@ -323,7 +336,12 @@ module ccm_cmd_seq
     endcase
   end
 
-  assign cmd_ready = (state == S_IDLE) | ((state == S_FINISH) & event_free);
+  // The next command is taken with the RELEASE of the previous one. No
+  // command is taken while the slot flags, or the free slot found from them,
+  // still lag a command that changes them.
+  assign cmd_ready = ((state == S_IDLE) | ((state == S_FINISH) & event_free)
+                      | ((state == S_RELEASE) & cache_take & event_free))
+                   & ~free_stale;
   assign command_take = cmd_valid & cmd_ready;
 
   // context fields
@@ -380,6 +398,11 @@ module ccm_cmd_seq
         next_dci = 5'(i);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    step_found <= next_found;
+    step_dci <= next_dci;
   end
 
   // single-endpoint update
@@ -538,23 +561,38 @@ module ccm_cmd_seq
   // slot state
   assign slot_any_valid = |slot_valid;
 
+  // the flags change in the cycle after the handshake that changes them
+  assign free_stale = enable_request | invalidate_taken | slot_changed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= '0;
       slot_valid <= '0;
+      enable_request <= 1'b0;
+      invalidate_taken <= 1'b0;
+      slot_changed <= 1'b0;
     end else begin
-      if (command_take & (cmd_type == TRB_ENABLE_SLOT) & free_found) begin
-        enabled[free_index] <= 1'b1;
+      enable_request <= command_take & (cmd_type == TRB_ENABLE_SLOT) & free_found;
+      invalidate_taken <= (state == S_INVALIDATE) & cache_take;
+      slot_changed <= enable_request | invalidate_taken;
+      if (enable_request) begin
+        enabled[enable_index] <= 1'b1;
       end
       if ((state == S_BASE_WRITE) & ~base_req_valid) begin
         slot_valid[slot_index] <= 1'b1;
       end
-      if ((state == S_INVALIDATE) & cache_take) begin
+      if (invalidate_taken) begin
         slot_valid[slot_index] <= 1'b0;
         if (is_disable & ~failed) begin
           enabled[slot_index] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_take) begin
+      enable_index <= free_index;
     end
   end
 
@@ -726,9 +764,14 @@ module ccm_cmd_seq
           end
         end
 
+        // the next endpoint is found in one cycle and taken in the next
         S_NEXT: begin
-          if (next_found) begin
-            dci <= next_dci;
+          state <= S_STEP;
+        end
+
+        S_STEP: begin
+          if (step_found) begin
+            dci <= step_dci;
             case (pass)
               PASS_BW_DROP: state <= S_DROP_READ;
               PASS_BW_ADD: state <= S_ADD_READ;
@@ -738,9 +781,11 @@ module ccm_cmd_seq
           end else if (is_endpoint_list & (pass == PASS_BW_DROP)) begin
             pass <= PASS_BW_ADD;
             dci <= 5'd1;
+            state <= S_NEXT;
           end else if (is_endpoint_list & (pass == PASS_WRITE_DROP)) begin
             pass <= PASS_WRITE_ADD;
             dci <= 5'd1;
+            state <= S_NEXT;
           end else if ((pass == PASS_WRITE_DROP) | (pass == PASS_WRITE_ADD)) begin
             state <= S_CLEANUP;
           end else if (bw_sent) begin

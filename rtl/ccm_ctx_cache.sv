@@ -97,10 +97,12 @@ module ccm_ctx_cache
     SLOW_START,
     SLOW_KEY_BASE,
     SLOW_KEY_WAIT,
+    SLOW_KEY_SUM,
     SLOW_VICTIM,
     SLOW_VICTIM_READ,
     SLOW_VICTIM_BASE,
     SLOW_VICTIM_WAIT,
+    SLOW_VICTIM_SUM,
     SLOW_SERVE,
     SLOW_COPY,
     SLOW_READ_REQUEST,
@@ -173,6 +175,15 @@ module ccm_ctx_cache
     return key[10:5] == owner[10:5] && (wide || key[4:0] == owner[4:0]);
   endfunction
 
+  // base + 32 * dci, from a base and its upper bits plus one, both in
+  // registers, so that no long carry chain follows the dci
+  function automatic logic [63:5] context_address(input logic [63:6] base, input logic [63:10] base_next,
+                                                  input logic [4:0] dci);
+    logic [4:0] low;
+    low = {1'b0, base[9:6]} + {1'b0, dci[4:1]};
+    return {low[4] ? base_next : base[63:10], low[3:0], dci[0]};
+  endfunction
+
   function automatic logic [2:0] next_index(input logic [2:0] index);
     return (index == 3'(RESPONSE_QUEUE - 1)) ? 3'd0 : index + 3'd1;
   endfunction
@@ -211,7 +222,9 @@ module ccm_ctx_cache
   logic                         update_ready_register;
   logic                         lookup_push;
   logic                         update_push;
-  logic [QUEUE_BITS-1:0]        lookup_slot;
+  logic                         update_take;
+  logic [QUEUE_DEPTH-1:0]       queue_tail_entry;
+  logic [QUEUE_DEPTH-1:0]       queue_next_entry;
 
   logic [UPDATE_DEPTH-1:0][127:0] update_buffer;
   logic [1:0]                     update_write_pointer;
@@ -224,14 +237,17 @@ module ccm_ctx_cache
   logic commit_update;
   logic flush;
   logic slow_fail_mark;
+  logic command_line_read;
+  logic command_line_write;
+  logic command_read_issued;
+  logic base_fetch_busy;
+  logic command_address_valid;
+  logic write_valid;
 
   assign lkp_ready = lookup_ready_register & ports_enable & ~clear_busy;
   assign upd_ready = update_ready_register & ports_enable & ~clear_busy;
   assign lookup_push = lkp_valid & lkp_ready;
   assign update_push = upd_valid & upd_ready;
-
-  // an update and a lookup in one cycle are queued update first
-  assign lookup_slot = queue_tail[QUEUE_BITS-1:0] + QUEUE_BITS'(update_push);
 
   assign queue_count = queue_tail - queue_head;
   assign queue_count_next = queue_count + (QUEUE_BITS + 1)'(update_push) + (QUEUE_BITS + 1)'(lookup_push)
@@ -270,17 +286,35 @@ module ccm_ctx_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_push) begin
-      queue_update[queue_tail[QUEUE_BITS-1:0]] <= 1'b1;
-      queue_key[queue_tail[QUEUE_BITS-1:0]] <= upd_key;
-      queue_flag[queue_tail[QUEUE_BITS-1:0]] <= upd_release;
-      update_buffer[update_write_pointer[0]] <= upd_data;
+  // queue entries
+  // An update and a lookup in one cycle are queued update first. The two
+  // entries at the tail are free whenever the port is ready, so they are
+  // written in every such cycle and only the tail pointer says what was
+  // queued, which keeps the port handshake off the entry enables.
+  assign update_take = upd_valid & update_ready_register;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_tail_entry[e] = queue_tail[QUEUE_BITS-1:0] == QUEUE_BITS'(e);
+      queue_next_entry[e] = queue_tail[QUEUE_BITS-1:0] + 1'b1 == QUEUE_BITS'(e);
     end
-    if (lookup_push) begin
-      queue_update[lookup_slot] <= 1'b0;
-      queue_key[lookup_slot] <= lkp_key;
-      queue_flag[lookup_slot] <= lkp_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      if (lookup_ready_register && queue_tail_entry[e]) begin
+        queue_update[e] <= update_take;
+        queue_key[e] <= update_take ? upd_key : lkp_key;
+        queue_flag[e] <= update_take ? upd_release : lkp_hold;
+      end
+      if (lookup_ready_register && queue_next_entry[e]) begin
+        queue_update[e] <= 1'b0;
+        queue_key[e] <= lkp_key;
+        queue_flag[e] <= lkp_hold;
+      end
+    end
+    if (update_take) begin
+      update_buffer[update_write_pointer[0]] <= upd_data;
     end
   end
 
@@ -289,11 +323,8 @@ module ccm_ctx_cache
     if (!rst_n) begin
       queue_fail <= '0;
     end else begin
-      if (update_push) begin
-        queue_fail[queue_tail[QUEUE_BITS-1:0]] <= 1'b0;
-      end
-      if (lookup_push) begin
-        queue_fail[lookup_slot] <= 1'b0;
+      if (lookup_ready_register) begin
+        queue_fail <= queue_fail & ~queue_tail_entry & ~queue_next_entry;
       end
       if (slow_fail_mark) begin
         queue_fail[queue_head[QUEUE_BITS-1:0]] <= 1'b1;
@@ -310,6 +341,8 @@ module ccm_ctx_cache
   logic           own_wide;
   logic           own_match_valid;
   logic           command_held;
+  logic           owned_update_queued;
+  logic           command_start;
   logic           command_load;
   logic           command_pending;
   logic           command_granted;
@@ -321,17 +354,12 @@ module ccm_ctx_cache
   logic           slow_error;
   logic           write_handshake;
 
-  assign command_load = command_state == COMMAND_IDLE && cmd_valid && cmd_op == CACHE_OWN && !clear_busy;
-
-  always_comb begin
-    cmd_ready = 1'b0;
-    if (command_state == COMMAND_IDLE && !clear_busy && cmd_op != CACHE_WRITE) begin
-      cmd_ready = 1'b1;
-    end
-    if (write_handshake) begin
-      cmd_ready = 1'b1;
-    end
-  end
+  // a WRITE is taken only when its line is queued, the other ops at once;
+  // OWN also waits for the base address lookup of the previous OWN
+  assign command_start = command_state == COMMAND_IDLE && cmd_valid && !clear_busy
+                       && !(cmd_op == CACHE_OWN && base_fetch_busy);
+  assign command_load = command_start && cmd_op == CACHE_OWN;
+  assign cmd_ready = (command_start && cmd_op != CACHE_WRITE) || write_handshake;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -347,7 +375,7 @@ module ccm_ctx_cache
       cmd_rsp_error <= 1'b0;
       case (command_state)
         COMMAND_IDLE: begin
-          if (cmd_valid && !clear_busy) begin
+          if (command_start) begin
             case (cmd_op)
               CACHE_OWN: begin
                 own_active <= 1'b1;
@@ -358,7 +386,7 @@ module ccm_ctx_cache
               CACHE_RELEASE: begin
                 own_active <= 1'b0;
                 own_owned <= 1'b0;
-                command_state <= COMMAND_RESPOND;
+                cmd_rsp_valid <= 1'b1;
               end
               CACHE_DRAIN: begin
                 command_state <= COMMAND_DRAIN;
@@ -373,16 +401,17 @@ module ccm_ctx_cache
         COMMAND_WAIT: begin
           // the match registered from the loaded key is valid one cycle on
           own_match_valid <= 1'b1;
-          if (own_match_valid && !command_held) begin
+          if (own_match_valid && !command_held && !owned_update_queued) begin
             own_owned <= 1'b1;
-            command_state <= COMMAND_RESPOND;
+            cmd_rsp_valid <= 1'b1;
+            command_state <= COMMAND_IDLE;
           end
         end
         COMMAND_SLOW: begin
-          if (slow_respond) begin
+          if (slow_respond || command_line_write || command_read_issued) begin
             command_pending <= 1'b0;
             cmd_rsp_valid <= 1'b1;
-            cmd_rsp_error <= slow_error;
+            cmd_rsp_error <= slow_respond && slow_error;
             command_state <= COMMAND_IDLE;
           end
         end
@@ -399,8 +428,29 @@ module ccm_ctx_cache
     end
   end
 
+  // An update of the command's keys that was taken before they are owned is
+  // applied before the command reads them, so ownership also waits for every
+  // such update to leave the request queue.
+  logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [QUEUE_DEPTH-1:0] queue_owned_update;
+
+  always_comb begin
+    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      queue_live[e] = {1'b0, QUEUE_BITS'(e) - queue_head[QUEUE_BITS-1:0]} < queue_count;
+      queue_owned_update[e] = queue_live[e] & queue_update[e] & covers(queue_key[e], own_key, own_wide);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owned_update_queued <= 1'b0;
+    end else begin
+      owned_update_queued <= |queue_owned_update | (update_push & covers(upd_key, own_key, own_wide));
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (command_state == COMMAND_IDLE && cmd_valid) begin
+    if (command_start) begin
       command_op <= cmd_op;
       command_key <= cmd_key;
       command_wide <= cmd_slot_wide;
@@ -416,10 +466,13 @@ module ccm_ctx_cache
 
   logic                    slow_active;
   logic                    tag_dirty_write;
+  logic                    tag_stage_write;
   logic [10:0]             grant_key;
   logic                    grant_update;
   logic                    grant_owned;
   logic                    grant_credit;
+  logic                    command_choice;
+  logic [10:0]             choice_key;
   logic                    grant_command;
   logic                    grant_queue;
   logic                    grant;
@@ -448,9 +501,15 @@ module ccm_ctx_cache
                       | ({1'b0, response_pending} + {3'd0, s1_valid & ~s1_update & ~s1_command}
                          + {3'd0, s2_valid & ~s2_update & ~s2_command} < 4'(RESPONSE_DEPTH));
 
-  assign grant_command = ~slow_active & ~clear_busy & ~flush & ~tag_dirty_write
-                       & command_pending & ~command_granted;
-  assign grant_queue = ~slow_active & ~clear_busy & ~flush & ~tag_dirty_write & ~grant_command
+  // A WRITE enters the pipeline only with the write queue free, so that it
+  // queues its line at edge 3. The choice between the command and the queue
+  // comes from registers alone, and the flush only stops the grant, so that
+  // the front register and the tag address do not wait for edge 3.
+  assign command_choice = ~slow_active & command_pending & ~command_granted
+                        & ~(command_op == CACHE_WRITE & write_valid);
+  assign choice_key = command_choice ? command_key : grant_key;
+  assign grant_command = command_choice & ~clear_busy & ~flush;
+  assign grant_queue = ~slow_active & ~clear_busy & ~flush & ~command_choice
                      & queue_waiting & ~grant_owned & grant_credit;
   assign grant = grant_command | grant_queue;
 
@@ -479,14 +538,14 @@ module ccm_ctx_cache
     end
   end
 
+  // the front register holds what is chosen in every cycle; s1_valid says
+  // whether it was granted
   always_ff @(posedge clk) begin
-    if (grant) begin
-      s1_command <= grant_command;
-      s1_update <= grant_command ? 1'b0 : grant_update;
-      s1_key <= grant_command ? command_key : grant_key;
-      s1_flag <= grant_command ? 1'b0 : queue_flag[queue_grant[QUEUE_BITS-1:0]];
-      s1_fail <= grant_command ? 1'b0 : queue_fail[queue_grant[QUEUE_BITS-1:0]];
-    end
+    s1_command <= command_choice;
+    s1_update <= ~command_choice & grant_update;
+    s1_key <= choice_key;
+    s1_flag <= ~command_choice & queue_flag[queue_grant[QUEUE_BITS-1:0]];
+    s1_fail <= ~command_choice & queue_fail[queue_grant[QUEUE_BITS-1:0]];
     s2_command <= s1_command;
     s2_update <= s1_update;
     s2_key <= s1_key;
@@ -510,8 +569,7 @@ module ccm_ctx_cache
     .clk            (clk),
     .rst_n          (rst_n),
     .ports_enable   (ports_enable),
-    .probe_load     (grant),
-    .probe_key      (grant_command ? command_key : grant_key),
+    .probe_key      (choice_key),
     .probe_held     (probe_held),
     .allocate       (sb_allocate),
     .release_hold   (sb_release),
@@ -545,7 +603,7 @@ module ccm_ctx_cache
   logic        update_write;
   logic        miss;
   logic        slow_begin;
-  tag_set_t    dirty_word;
+  tag_set_t    stage_word;
 
   assign hit0 = tag_word.way[0].valid && tag_word.way[0].tag == s2_key[10:8];
   assign hit1 = tag_word.way[1].valid && tag_word.way[1].tag == s2_key[10:8];
@@ -561,13 +619,22 @@ module ccm_ctx_cache
   assign commit_update = s2_valid & s2_update & (s2_fail | hit);
   assign commit = (s2_lookup & (lookup_busy | hit)) | commit_update;
   assign miss = (s2_lookup & ~lookup_busy & ~hit) | (s2_valid & s2_update & ~s2_fail & ~hit);
-  assign slow_begin = miss | (s2_valid & s2_command);
 
-  // setting a dirty bit rewrites the tag word, so the younger ops that read
-  // it are flushed as for a miss
+  // A READ that hits is answered from the lane registers like a lookup. A
+  // WRITE with its slot's base address at hand queues its line here and, on a
+  // hit, rewrites the tag word clean. Every other command op takes the slow
+  // path.
+  assign command_line_read = s2_valid & s2_command & command_op == CACHE_READ & hit;
+  assign command_line_write = s2_valid & s2_command & command_op == CACHE_WRITE
+                            & command_address_valid & ~write_valid;
+  assign slow_begin = miss | (s2_valid & s2_command & ~command_line_read & ~command_line_write);
+
+  // setting a dirty bit or writing a line rewrites the tag word, so the
+  // younger ops that read it are flushed as for a miss
   assign tag_dirty_write = update_write & ~hit_dirty;
-  assign flush = slow_begin | tag_dirty_write;
-  assign dirty_word = fill_way(tag_word, hit_way, 1'b1, s2_key[10:8]);
+  assign tag_stage_write = tag_dirty_write | (command_line_write & hit);
+  assign flush = slow_begin | tag_stage_write;
+  assign stage_word = fill_way(tag_word, hit_way, ~command_line_write, s2_key[10:8]);
 
   assign sb_allocate = lookup_read & s2_flag;
   assign sb_release = commit_update & s2_flag;
@@ -586,17 +653,27 @@ module ccm_ctx_cache
   logic [3:0][63:0]      data_rdata;
   logic                  data_read;
   logic                  data_read_issued;
+  logic                  line_write;
+  logic [8:0]            line_write_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       data_read_issued <= 1'b0;
+      command_read_issued <= 1'b0;
+      line_write <= 1'b0;
     end else begin
       s3_valid <= s2_lookup & commit;
       s4_valid <= s3_valid;
       data_read_issued <= data_read;
+      command_read_issued <= command_line_read;
+      line_write <= command_line_write & hit;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    line_write_addr <= {hit_way, s2_key[7:0]};
   end
 
   always_ff @(posedge clk) begin
@@ -671,7 +748,9 @@ module ccm_ctx_cache
       response_granted <= s4_granted;
       response_entry <= s4_entry;
     end
-    if (response_queue_push) begin
+    // the entry at the write index is free whenever a response is at edge 4,
+    // so it is written without waiting for the port handshake
+    if (s4_valid) begin
       response_queue_data[response_queue_write] <= response_in_data;
       response_queue_busy[response_queue_write] <= s4_busy;
       response_queue_granted[response_queue_write] <= s4_granted;
@@ -695,13 +774,21 @@ module ccm_ctx_cache
   logic [2:0]    slow_op;
   logic          beat;
   logic          read_error_seen;
-  logic [63:6]   key_base;
-  logic [63:4]   fill_address;
+  logic          slow_base_valid;
+  logic [63:6]   response_base;
+  logic [28:10]  response_low_next;
+  logic [46:28]  response_middle_next;
+  logic [63:10]  response_base_next;
+  logic [1:0]    response_settle;
+  logic          response_carry;
+  logic          response_ready;
+  logic [63:5]   response_address;
+  logic [63:5]   key_address;
+  logic          victim_queue;
   logic [4:0]    set_index;
   logic [2:0]    victim_tag;
 
   // write queue entry
-  logic          write_valid;
   logic          write_queued;
   write_state_t  write_state;
   logic [10:0]   write_key;
@@ -739,14 +826,17 @@ module ccm_ctx_cache
           slow_state <= SLOW_KEY_WAIT;
         end
         SLOW_KEY_WAIT: begin
-          if (base_rsp_valid) begin
-            if (!base_rsp_present) begin
-              slow_state <= SLOW_RESPOND;
-            end else if (slow_command && slow_op == CACHE_WRITE) begin
-              slow_state <= SLOW_WRITE_BUFFER;
-            end else begin
-              slow_state <= SLOW_VICTIM;
-            end
+          if (slow_base_valid && !base_rsp_present) begin
+            slow_state <= SLOW_RESPOND;
+          end else if (slow_base_valid && response_carry) begin
+            slow_state <= SLOW_KEY_SUM;
+          end else if (slow_base_valid) begin
+            slow_state <= (slow_command && slow_op == CACHE_WRITE) ? SLOW_WRITE_BUFFER : SLOW_VICTIM;
+          end
+        end
+        SLOW_KEY_SUM: begin
+          if (response_ready) begin
+            slow_state <= (slow_command && slow_op == CACHE_WRITE) ? SLOW_WRITE_BUFFER : SLOW_VICTIM;
           end
         end
         SLOW_VICTIM: begin
@@ -763,7 +853,12 @@ module ccm_ctx_cache
           slow_state <= SLOW_VICTIM_WAIT;
         end
         SLOW_VICTIM_WAIT: begin
-          if (base_rsp_valid) begin
+          if (slow_base_valid) begin
+            slow_state <= (base_rsp_present && response_carry) ? SLOW_VICTIM_SUM : SLOW_SERVE;
+          end
+        end
+        SLOW_VICTIM_SUM: begin
+          if (response_ready) begin
             slow_state <= SLOW_SERVE;
           end
         end
@@ -831,7 +926,7 @@ module ccm_ctx_cache
 
   // a lookup or update whose fill failed is answered from the queue head
   assign slow_fail_mark = !slow_command
-                        && ((slow_state == SLOW_KEY_WAIT && base_rsp_valid && !base_rsp_present)
+                        && ((slow_state == SLOW_KEY_WAIT && slow_base_valid && !base_rsp_present)
                             || (slow_state == SLOW_TAG && read_error_seen));
 
   assign slow_respond = slow_state == SLOW_RESPOND && slow_command;
@@ -841,7 +936,7 @@ module ccm_ctx_cache
       slow_error <= 1'b0;
     end else if (slow_state == SLOW_START) begin
       slow_error <= 1'b0;
-    end else if ((slow_state == SLOW_KEY_WAIT && base_rsp_valid && !base_rsp_present)
+    end else if ((slow_state == SLOW_KEY_WAIT && slow_base_valid && !base_rsp_present)
                  || (slow_state == SLOW_TAG && read_error_seen)) begin
       slow_error <= 1'b1;
     end
@@ -861,48 +956,160 @@ module ccm_ctx_cache
       slow_evict <= slow_tags.way[slow_way].valid & slow_tags.way[slow_way].dirty;
       set_index <= '0;
     end
-    if (slow_state == SLOW_KEY_WAIT && base_rsp_valid) begin
-      key_base <= base_rsp_addr;
+    if (slow_base_valid) begin
+      response_base <= base_rsp_addr;
     end
-    if (slow_state == SLOW_SERVE) begin
-      fill_address <= {({key_base, 1'b0} + 59'(slow_key[4:0])), 1'b0};
+    if (slow_state == SLOW_VICTIM) begin
+      key_address <= response_address;
     end
     if (slow_state == SLOW_SET_WRITE) begin
       set_index <= set_index + 5'd1;
     end
     if (slow_state == SLOW_READ_REQUEST) begin
       beat <= 1'b0;
-      read_error_seen <= 1'b0;
     end else if (slow_state == SLOW_READ_DATA && rd_valid) begin
       beat <= 1'b1;
-      read_error_seen <= read_error_seen | rd_error;
+    end
+  end
+
+  // an error on either beat fails the fill, also with idle cycles between them
+  always_ff @(posedge clk) begin
+    if (slow_state == SLOW_READ_DATA) begin
+      read_error_seen <= read_error_seen | (rd_valid & rd_error);
     end else if (slow_state != SLOW_TAG) begin
       read_error_seen <= 1'b0;
     end
   end
 
-  assign base_req_valid = slow_state == SLOW_KEY_BASE || slow_state == SLOW_VICTIM_BASE;
-  assign base_req_slot = (slow_state == SLOW_VICTIM_BASE) ? {victim_tag, slow_key[7:5]} : slow_key[10:5];
+  // base address of a fill or write-back
+  // The upper bits plus one take three cycles, a third of the carry chain in
+  // each, and the slow path waits for them after a lookup only when 32 * dci
+  // carries into them. The victim shares the set, and so the dci, of the
+  // missing key.
+  assign response_carry = ({1'b0, base_rsp_addr[9:6]} + {1'b0, slow_key[4:1]}) > 5'd15;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_settle <= '0;
+    end else if (slow_base_valid) begin
+      response_settle <= '0;
+    end else if (!response_ready) begin
+      response_settle <= response_settle + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_low_next <= {1'b0, response_base[27:10]} + 19'd1;
+    response_middle_next <= {1'b0, response_base[45:28]} + 19'(response_low_next[28]);
+    response_base_next <= {response_base[63:46] + 18'(response_middle_next[46]), response_middle_next[45:28],
+                           response_low_next[27:10]};
+  end
+
+  assign response_ready = response_settle == 2'd3;
+  assign response_address = context_address(response_base, response_base_next, slow_key[4:0]);
 
   assign rd_req_valid = slow_state == SLOW_READ_REQUEST;
-  assign rd_req_addr = fill_address;
+  assign rd_req_addr = {key_address, 1'b0};
   assign rd_req_len = 2'd1;
 
-  assign write_handshake = slow_command
-                         && ((slow_state == SLOW_WRITE_BUFFER && !write_valid)
-                             || (slow_state == SLOW_KEY_WAIT && base_rsp_valid && !base_rsp_present
-                                 && slow_op == CACHE_WRITE));
+  assign write_handshake = command_line_write
+                         || (slow_command
+                             && ((slow_state == SLOW_WRITE_BUFFER && !write_valid)
+                                 || (slow_state == SLOW_KEY_WAIT && slow_base_valid && !base_rsp_present
+                                     && slow_op == CACHE_WRITE)));
+
+  // base address of the owned slot
+  // It is looked up once the OWN is taken, beside the ownership check, so
+  // that the WRITEs of the command need no lookup of their own. The slot's
+  // base can only change through an INVALIDATE of the slot, which drops it.
+  logic          slow_base_request;
+  logic          base_fetch_pending;
+  logic          base_fetch_issue;
+  logic          base_fetch_lookup;
+  logic          base_fetch_response;
+  logic          base_fetch_live;
+  logic          command_base_valid;
+  logic          command_base_load;
+  logic [63:6]   command_base;
+  logic [28:10]  command_low_next;
+  logic [46:28]  command_middle_next;
+  logic [63:10]  command_base_next;
+  logic [2:0]    command_settle;
+  logic [63:5]   command_address;
+
+  assign slow_base_request = slow_state == SLOW_KEY_BASE || slow_state == SLOW_VICTIM_BASE;
+  assign base_fetch_issue = base_fetch_pending & ~slow_base_request;
+  assign base_fetch_busy = base_fetch_pending | base_fetch_lookup | base_fetch_response;
+
+  // the lookup answers two cycles after its request
+  assign slow_base_valid = base_rsp_valid & ~base_fetch_response;
+
+  assign command_base_load = base_rsp_present
+                           & ((base_fetch_response & base_fetch_live)
+                              | (slow_command & slow_state == SLOW_KEY_WAIT & slow_base_valid));
+
+  assign base_req_valid = slow_base_request | base_fetch_pending;
+
+  always_comb begin
+    base_req_slot = own_key[10:5];
+    if (slow_state == SLOW_VICTIM_BASE) begin
+      base_req_slot = {victim_tag, slow_key[7:5]};
+    end else if (slow_state == SLOW_KEY_BASE) begin
+      base_req_slot = slow_key[10:5];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_fetch_pending <= 1'b0;
+      base_fetch_lookup <= 1'b0;
+      base_fetch_response <= 1'b0;
+      base_fetch_live <= 1'b0;
+      command_base_valid <= 1'b0;
+      command_settle <= '0;
+    end else begin
+      base_fetch_lookup <= base_fetch_issue;
+      base_fetch_response <= base_fetch_lookup;
+      if (command_load) begin
+        base_fetch_pending <= 1'b1;
+      end else if (base_fetch_issue) begin
+        base_fetch_pending <= 1'b0;
+      end
+      if (command_start && (cmd_op == CACHE_OWN || cmd_op == CACHE_INVALIDATE || cmd_op == CACHE_RELEASE)) begin
+        base_fetch_live <= command_load;
+        command_base_valid <= 1'b0;
+      end else if (command_base_load) begin
+        command_base_valid <= 1'b1;
+      end
+      if (command_base_load) begin
+        command_settle <= '0;
+      end else if (command_settle != 3'd4) begin
+        command_settle <= command_settle + 3'd1;
+      end
+    end
+  end
+
+  // the address follows the base by four cycles, as for the slow path
+  always_ff @(posedge clk) begin
+    if (command_base_load) begin
+      command_base <= base_rsp_addr;
+    end
+    command_low_next <= {1'b0, command_base[27:10]} + 19'd1;
+    command_middle_next <= {1'b0, command_base[45:28]} + 19'(command_low_next[28]);
+    command_base_next <= {command_base[63:46] + 18'(command_middle_next[46]), command_middle_next[45:28],
+                          command_low_next[27:10]};
+    command_address <= context_address(command_base, command_base_next, command_key[4:0]);
+  end
+
+  assign command_address_valid = command_base_valid & (command_settle == 3'd4);
 
   // write queue: one line at a time, write-backs and write-throughs in order
-
-  logic [63:5] victim_address;
-
-  assign victim_address = {base_rsp_addr, 1'b0} + 59'(slow_key[4:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_queued <= 1'b0;
+      victim_queue <= 1'b0;
       write_state <= WRITE_REQUEST;
       write_queued_count <= '0;
       write_done_count <= '0;
@@ -910,15 +1117,17 @@ module ccm_ctx_cache
       if (slow_state == SLOW_VICTIM_READ) begin
         write_valid <= 1'b1;
       end
-      if (slow_state == SLOW_VICTIM_WAIT && base_rsp_valid) begin
-        // a dirty line of a slot with no base address has nowhere to go
+      // a dirty line of a slot with no base address has nowhere to go
+      if (slow_state == SLOW_VICTIM_WAIT && slow_base_valid) begin
         write_valid <= base_rsp_present;
-        write_queued <= base_rsp_present;
-        if (base_rsp_present) begin
-          write_queued_count <= write_queued_count + 8'd1;
-        end
+        victim_queue <= base_rsp_present;
       end
-      if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
+      if (slow_state == SLOW_SERVE && victim_queue) begin
+        victim_queue <= 1'b0;
+        write_queued <= 1'b1;
+        write_queued_count <= write_queued_count + 8'd1;
+      end
+      if ((slow_state == SLOW_WRITE_BUFFER && !write_valid) || command_line_write) begin
         write_valid <= 1'b1;
         write_queued <= 1'b1;
         write_queued_count <= write_queued_count + 8'd1;
@@ -954,14 +1163,21 @@ module ccm_ctx_cache
     if (slow_state == SLOW_VICTIM_READ) begin
       write_key <= {victim_tag, slow_key[7:0]};
     end
-    if (slow_state == SLOW_VICTIM_WAIT && base_rsp_valid) begin
+    if (slow_state == SLOW_VICTIM_WAIT && slow_base_valid) begin
       write_data <= lane;
-      write_address <= victim_address;
+    end
+    if (slow_state == SLOW_SERVE && victim_queue) begin
+      write_address <= response_address;
     end
     if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
       write_key <= slow_key;
       write_data <= cmd_data;
-      write_address <= {key_base, 1'b0} + 59'(slow_key[4:0]);
+      write_address <= response_address;
+    end
+    if (command_line_write) begin
+      write_key <= s2_key;
+      write_data <= cmd_data;
+      write_address <= command_address;
     end
   end
 
@@ -974,7 +1190,9 @@ module ccm_ctx_cache
 
   logic [9:0] dirty_lines;
   logic       dirty_drop;
-  logic [9:0] set_dirty_drops;
+  logic [1:0] set_dirty_drops;
+  logic       dirty_rise;
+  logic [1:0] dirty_fall;
   tag_set_t    set_invalid_word;
   logic [1:0]  set_match;
   logic [1:0]  set_dropped_dirty;
@@ -993,23 +1211,31 @@ module ccm_ctx_cache
   end
 
   assign set_dirty_drops = (slow_state == SLOW_SET_WRITE)
-                         ? 10'(set_dropped_dirty[0]) + 10'(set_dropped_dirty[1])
-                         : 10'd0;
+                         ? 2'(set_dropped_dirty[0]) + 2'(set_dropped_dirty[1])
+                         : 2'd0;
   assign dirty_drop = (slow_state == SLOW_VICTIM_READ)
+                    | (command_line_write && hit && hit_dirty)
                     | (slow_state == SLOW_WRITE_LINE && slow_tags.way[slow_way].dirty)
                     | (slow_state == SLOW_INVALIDATE && slow_hit && slow_tags.way[slow_way].dirty);
 
+  // the count follows its changes one cycle later, and a pending rise counts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty_lines <= '0;
+      dirty_rise <= 1'b0;
+      dirty_fall <= '0;
     end else if (clear_busy) begin
       dirty_lines <= '0;
+      dirty_rise <= 1'b0;
+      dirty_fall <= '0;
     end else begin
-      dirty_lines <= dirty_lines + 10'(tag_dirty_write) - 10'(dirty_drop) - set_dirty_drops;
+      dirty_rise <= tag_dirty_write;
+      dirty_fall <= 2'(dirty_drop) + set_dirty_drops;
+      dirty_lines <= dirty_lines + 10'(dirty_rise) - 10'(dirty_fall);
     end
   end
 
-  assign dirty_any = (dirty_lines != '0) | write_valid;
+  assign dirty_any = (dirty_lines != '0) | dirty_rise | write_valid;
 
   // nothing queued or in flight towards the srams
   assign idle = (queue_count == '0) & ~s1_valid & ~s2_valid & ~s3_valid & ~s4_valid & ~slow_active;
@@ -1042,17 +1268,17 @@ module ccm_ctx_cache
   always_comb begin
     tag_enable = 1'b0;
     tag_write = 1'b0;
-    tag_addr = grant_command ? command_key[7:0] : grant_key[7:0];
+    tag_addr = choice_key[7:0];
     tag_set_wdata = '0;
     if (clear_busy) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
       tag_addr = clear_index;
-    end else if (tag_dirty_write) begin
+    end else if (tag_stage_write) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
       tag_addr = s2_key[7:0];
-      tag_set_wdata = dirty_word;
+      tag_set_wdata = stage_word;
     end else if (slow_state == SLOW_TAG || slow_state == SLOW_WRITE_LINE) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
@@ -1128,7 +1354,14 @@ module ccm_ctx_cache
         default: begin
         end
       endcase
-    end else if (lookup_read) begin
+    end else if (line_write) begin
+      // the line of a WRITE, one cycle after its tag word, from the queue entry
+      data_addr = line_write_addr;
+      data_enable = 4'b1111;
+      data_write = 1'b1;
+      data_wdata[0] = write_data[63:0];
+      data_wdata[1] = write_data[127:64];
+    end else if (lookup_read || command_line_read) begin
       data_enable = 4'b1111;
       data_read = 1'b1;
     end else if (update_write) begin

@@ -5,8 +5,7 @@ module ccm_ctx_scoreboard #(
   input  logic                          rst_n,
   input  logic                          ports_enable,
 
-  // key granted into the front register, and its hold state one cycle later
-  input  logic                          probe_load,
+  // key chosen for the front register, and its hold state one cycle later
   input  logic [10:0]                   probe_key,
   output logic                          probe_held,
 
@@ -49,10 +48,8 @@ module ccm_ctx_scoreboard #(
   logic [10:0]             tag_stage_key;
 
   always_ff @(posedge clk) begin
-    if (probe_load) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        probe_copy[g] <= probe_key;
-      end
+    for (int g = 0; g < GROUPS; g++) begin
+      probe_copy[g] <= probe_key;
     end
   end
 
@@ -138,30 +135,51 @@ module ccm_ctx_scoreboard #(
   assign command_held = |command_match;
 
   // stop requests
-  // an entry is stopped only once its hold response has left the port, so
-  // the holder never sees a stop before the hold it refers to
+  // An entry is stopped only once its hold response has left the port, so
+  // the holder never sees a stop before the hold it refers to. The entry is
+  // chosen a cycle ahead and given up if it is released in the cycle of the
+  // stop, so that no stop is sent for a key already released.
   logic                  stop_pending;
   logic                  stop_taken;
   logic [SB_ENTRIES-1:0] stop_candidate;
+  logic [SB_ENTRIES-1:0] stop_choice;
+  logic [10:0]           stop_choice_key;
   logic [SB_ENTRIES-1:0] stop_onehot;
   logic [10:0]           stop_next_key;
+  logic                  stop_chosen;
+  logic                  stop_released;
   logic                  stop_load;
 
-  assign stop_candidate = command_match & entry_valid & entry_announced & ~entry_stop_sent & ~release_onehot;
+  assign stop_candidate = command_match & entry_valid & entry_announced & ~entry_stop_sent;
   assign stop_taken = stop_valid & stop_ready;
-  assign stop_load = command_waiting & ports_enable & (~stop_pending | stop_taken) & |stop_candidate;
 
   always_comb begin
-    stop_onehot = '0;
-    stop_next_key = '0;
+    stop_choice = '0;
+    stop_choice_key = '0;
     for (int e = SB_ENTRIES - 1; e >= 0; e--) begin
       if (stop_candidate[e]) begin
-        stop_onehot = '0;
-        stop_onehot[e] = 1'b1;
-        stop_next_key = entry_key[e];
+        stop_choice = '0;
+        stop_choice[e] = 1'b1;
+        stop_choice_key = entry_key[e];
       end
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_onehot <= '0;
+    end else begin
+      stop_onehot <= stop_choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stop_next_key <= stop_choice_key;
+  end
+
+  assign stop_chosen = |(stop_onehot & command_match & entry_valid & ~entry_stop_sent);
+  assign stop_released = release_hold & |(stop_onehot & probe_match);
+  assign stop_load = command_waiting & ports_enable & (~stop_pending | stop_taken) & stop_chosen & ~stop_released;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
