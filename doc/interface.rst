@@ -494,10 +494,12 @@ Command ownership
 A command that changes contexts first waits until none of the keys it will
 change is held. For each held key it sends one stop request on ctx_stop. While
 it waits, hold lookups of those keys are answered busy, and plain lookups and
-updates are served as usual. When no key is held, the command owns its keys
+updates are served as usual. When no key is held and no update of
+them taken before the command is still waiting, the command owns its keys
 until its last context write has been queued. While it owns them, lookups and
-updates of those keys stall (ready stays low for that lookup or update, and
-every lookup behind it waits).
+updates of those keys are accepted into the block's request queue and wait
+there, with every request behind them, until the command releases the keys.
+The ports stop accepting when that queue (8 entries) is full.
 
 Stop Endpoint, Reset Endpoint and Set TR Dequeue Pointer own one key.
 Address Device, Configure Endpoint, Evaluate Context, Disable Slot and Reset

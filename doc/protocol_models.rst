@@ -55,9 +55,9 @@ Running
      - 87 s
      - no error
    * - cache_pipeline
-     - 6,567,851
-     - 17,560,095
-     - 140 s
+     - 8,126,447
+     - 21,397,124
+     - 203 s
      - no error
 
 The checker is compiled with ``cc -std=c11 -O2 -mcx16`` and run with deadlock
@@ -146,6 +146,20 @@ follow:
    on a read hit, because a second tag access per hit would halve the lookup
    rate.
 #. A WRITE of a key that is not cached does not allocate a line.
+#. A READ that hits is answered from the lane registers at edge 5, like a
+   lookup, without a flush. A WRITE that has its slot's base address queues
+   its line at the tag compare, rewrites the tag word clean, flushes the
+   younger requests, and writes the data one cycle later. A WRITE is granted
+   only while the write queue is free.
+#. The entry for a stop request is chosen one cycle ahead from the registered
+   match, and dropped if that entry is released in the stop cycle.
+#. Ownership also waits until no update of the command's keys, taken before
+   the command, is left in the request queue. The models have no update of a
+   key that nobody holds, so this rule comes from the bench, which showed an
+   older update applied after a command's write.
+#. No write beat passes the DMA arbiter before the port has taken the line's
+   request, so a line counted done is a write that the DMA side has
+   accepted.
 
 Counterexamples
 ---------------

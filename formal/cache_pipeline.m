@@ -82,6 +82,10 @@ var
   write_key: key_t;
   write_current: boolean;
 
+  -- data of a WRITE that hit, written in the cycle after its tag word
+  line_write_valid: boolean;
+  line_write_way: way_t;
+
   -- request queue: entries below granted are in the pipeline
   queue: array [index_t] of request_t;
   count: count_t;
@@ -105,9 +109,11 @@ var
 
   entry: array [entry_t] of entry_rec_t;
 
-  -- stop request register
+  -- stop request register, and the entry chosen for it in the cycle before
   stop_valid: boolean;
   stop_key: key_t;
+  stop_choice_valid: boolean;
+  stop_choice: entry_t;
 
   -- slow path
   slow: slow_t;
@@ -279,6 +285,8 @@ begin
   write_valid := false;
   undefine write_key;
   undefine write_current;
+  line_write_valid := false;
+  undefine line_write_way;
   undefine queue;
   count := 0;
   granted := 0;
@@ -298,6 +306,8 @@ begin
   end;
   stop_valid := false;
   undefine stop_key;
+  stop_choice_valid := false;
+  undefine stop_choice;
   slow := SP_IDLE;
   undefine slow_request;
   undefine slow_tags;
@@ -426,7 +436,28 @@ rule "cycle"
   var waiting: boolean;
 
   var c: boolean;
+  var line_write_now: boolean;
+  var line_write_now_way: way_t;
+  var next_choice_valid: boolean;
+  var next_choice: entry_t;
   begin
+    -- entry for a stop request, chosen from the registered match
+    next_choice_valid := false;
+    undefine next_choice;
+    for f: entry_t do
+      if !next_choice_valid & command_match[f] & entry[f].valid & entry[f].announced & !entry[f].stop_sent then
+        next_choice_valid := true;
+        next_choice := f;
+      end;
+    end;
+    line_write_now := line_write_valid;
+    if line_write_valid then
+      line_write_now_way := line_write_way;
+    else
+      undefine line_write_now_way;
+    end;
+    line_write_valid := false;
+    undefine line_write_way;
     commit := false;
     flush := false;
     tag_write := false;
@@ -488,8 +519,36 @@ rule "cycle"
 
     -- edge 2 to 3: ways compared, commit or flush
     if s2.valid then
+      assert !line_write_now "op at edge 3 beside the line write of a WRITE";
       r := s2.request;
-      if r.kind = COMMAND then
+      if r.kind = COMMAND & program = S_READ & way_hit(s2.tags, r.key) then
+        -- a READ that hits is answered from the lane registers
+        w := hit_way(s2.tags, r.key);
+        assert lines[w].key = r.key & lines[w].current "READ returned an old context";
+        command_pending := false;
+        command_granted := false;
+        program := S_WRITE;
+      elsif r.kind = COMMAND & program = S_WRITE & !write_valid then
+        -- a WRITE queues its line and, on a hit, rewrites the tag word clean;
+        -- the data follows in the next cycle
+        supersede(r.key);
+        write_valid := true;
+        write_key := r.key;
+        write_current := true;
+        if way_hit(s2.tags, r.key) then
+          w := hit_way(s2.tags, r.key);
+          line_write_valid := true;
+          line_write_way := w;
+          tag_write := true;
+          new_tags := s2.tags;
+          new_tags.way[w].dirty := false;
+          new_tags.lru := 1 - w;
+          flush := true;
+        end;
+        command_pending := false;
+        command_granted := false;
+        program := S_RELEASE;
+      elsif r.kind = COMMAND then
         slow := SP_COMMAND;
         slow_request := r;
         slow_tags := s2.tags;
@@ -589,6 +648,11 @@ rule "cycle"
         assert granted > 0 "commit of an op that is not the oldest";
         pop_queue();
       end;
+    end;
+
+    -- line write of a WRITE from the cycle before
+    if line_write_now then
+      lines[line_write_now_way].current := true;
     end;
 
     -- scoreboard writes at edge 3
@@ -726,7 +790,7 @@ rule "cycle"
 
     -- arbitration for edge 1, from registered state only
     if slow = SP_IDLE & !flush & !tag_write & !s1.valid then
-      if command_pending & !command_granted then
+      if command_pending & !command_granted & !(program = S_WRITE & write_valid) then
         s1.valid := true;
         s1.request.kind := COMMAND;
         s1.request.key := program_key;
@@ -772,16 +836,21 @@ rule "cycle"
       command_match[f] := next_command_match[f];
     end;
 
-    -- one stop request for each held key, never for one being released
-    if ownership = C_WAIT & !stop_valid then
-      for f: entry_t do
-        if !stop_valid & entry[f].valid & entry[f].announced & !entry[f].stop_sent
-           & covers(entry[f].key) then
-          stop_valid := true;
-          stop_key := entry[f].key;
-          entry[f].stop_sent := true;
-        end;
+    -- one stop request for each held key, never for one being released:
+    -- the entry chosen in the cycle before is given up if it has gone
+    if ownership = C_WAIT & !stop_valid & stop_choice_valid then
+      if entry[stop_choice].valid & entry[stop_choice].announced & !entry[stop_choice].stop_sent
+         & covers(entry[stop_choice].key) then
+        stop_valid := true;
+        stop_key := entry[stop_choice].key;
+        entry[stop_choice].stop_sent := true;
       end;
+    end;
+    stop_choice_valid := next_choice_valid;
+    if next_choice_valid then
+      stop_choice := next_choice;
+    else
+      undefine stop_choice;
     end;
 
     -- sequencer steps that need no cache access
