@@ -14,3 +14,7 @@ EQUIV_RUN = $(TOOLS_DIR)/eqcheck.sh
 # Messages of the timer for a constraint that matches nothing: an object not
 # found, or a command left with an empty list.
 UNMATCHED_CONSTRAINT_CODES = STA-0349 STA-0350 STA-0351 STA-0363 STA-0366 STA-0471 STA-0473
+
+# simulation of a netlist with the kit's cell models, timing checks off:
+# bench, include folder, top module, netlist and models
+netlist_sim = poppy sim -nospecify +incdir+$(2) --top $(3) $(1) $(4)
