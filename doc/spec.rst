@@ -40,11 +40,11 @@ Units
    * - bandwidth allocator
      - ccm_bw_alloc
      - ledger, 4 x 256x32
-     - 1
+     - 0
    * - context cache and scoreboard
      - ccm_ctx_cache, ccm_ctx_scoreboard
      - data, 4 x 512x64; tags, 1 x 256x32
-     - 2
+     - 2, data registers 1
    * - DMA arbiter, event port, register port
      - ccm_dma_arb, ccm_event, ccm_regs
      - none
@@ -246,7 +246,12 @@ their own chain segments, joined to core segments through a lockup latch
 (sg13g2_dllrq_1). No chain ends on a synchronizer's first stage. Flops are
 swapped to sg13g2_sdfrbpq_1 after the floorplan and before the power grid.
 Units are assigned to groups so that each group holds a third of the flops
-within 10%. The group of every flop is in the hand-off.
+within 10%. The cache alone holds almost half of them, so its lane,
+response, update and write data registers (1,024 flops) are clocked from
+group 1's gate and the rest of it from group 2's, and the bandwidth
+allocator joins group 0. This gives 2,628, 2,388 and 2,508 flops in groups 0,
+1 and 2, within 5% of a third (run 13). The group of every flop is in the
+hand-off.
 
 Memory BIST runs March C- over all 12 macros in parallel through their BIST
 ports, with one shared address counter. MEN and the BIST enables are held low

@@ -44,9 +44,8 @@ FLOORPLAN_MARGIN = 10.08 11.34
 FLOORPLAN_CHANNEL = 60
 FLOORPLAN_PIN_LAYER_WEST = Metal3
 FLOORPLAN_PIN_LAYER_NORTH = Metal4
-# The core keeps the plan's size until the RTL is complete; "synthesis" sizes
-# it from the measured cell area.
-FLOORPLAN_SIZE_FROM = plan
+# the core is sized from the measured cell area; "plan" keeps the plan's size
+FLOORPLAN_SIZE_FROM = synthesis
 FLOORPLAN_CORE_PLAN = 1530 2290
 # the clock tree and repair add about a fifth to the cell area after scan
 FLOORPLAN_GROWTH = 0.18
@@ -77,8 +76,11 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/connect_supplies.tcl
 export SCAN_CHAIN_FILE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base/scan_chains.tsv
 export SCAN_CHAINS_PER_GROUP = 8
-export SCAN_GROUPS = u_test:0 u_regs:0 u_fetch:0 u_decode:0 u_dma:0 u_event:0 u_mbist:0 \
-                     u_seq:1 u_check:1 u_bw:1 u_cache:2
+# The cache's lane, response, update and write data registers shift with group
+# 1, the rest of the cache with group 2, so that each group holds a third of
+# the flops.
+export SCAN_GROUPS = u_test:0 u_regs:0 u_fetch:0 u_decode:0 u_dma:0 u_event:0 u_mbist:0 u_bw:0 \
+                     u_seq:1 u_check:1 u_cache:1 u_cache:2
 export SCAN_GROUP_GATES = u_test/u_group_gate_0/u_cell u_test/u_group_gate_1/u_cell u_test/u_group_gate_2/u_cell
 export SCAN_REGISTER_GATE = u_test/u_reg_gate/u_cell
 
@@ -92,8 +94,32 @@ EQUIV_REMOVED_PORTS = scan_out
 EQUIV_BUDGET = 1800
 
 # clock tree
-export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
+# Leaves take eight sinks at most, the kit's fanout limit. A distance between
+# buffers of 100 um gave a tree 25 levels deep, so the builder picks its own.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export TIMING_SDC_FILE = $(FLOW_SDC)
+export CLOCK_CORE_MUX = u_test/u_core_mux/u_cell
+export CLOCK_REGISTER_MUX = u_test/u_reg_mux/u_cell
+# Bands in ns at the slow corner for the memory clock ahead of the mean
+# register arrival (0.8 to 1.0 in the plan), and in test mode for the register
+# tree and the shift ring against the group trees (300 ps). Routing made the
+# group trees about 0.17 ns faster against the short trees than the placement
+# estimate, at both corners, so the test mode band lies below zero.
+export CLOCK_MEMORY_LEAD = 0.85 0.95
+export CLOCK_TEST_OFFSET = -0.2 0.0
 
-# finish
+# timing repair, after the tree and at global route
+# Sign-off reads the slow corner with 12% more capacitance than the flow's
+# extraction, which cost the routed layout about 0.2 ns of setup on the SRAM
+# inputs, so repair aims that far past zero.
+export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.1
+# The routed wires loaded one repair buffer 8% over its limit of 300 fF, so
+# repair keeps a fifth of each limit in hand.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
+
+# fill cells only: decap cells break the kit's rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

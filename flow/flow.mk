@@ -10,7 +10,9 @@ CHECKS = $(WORK_HOME)/checks
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_SDC=$(FLOW_SDC) EXTRA_RTL="$(EXTRA_RTL)"
 
-.PHONY: synth floorplan place picture check-floorplan flow-checks equivalence timing-report FORCE
+.PHONY: synth floorplan place cts global-route route final gds picture layout-picture check-floorplan flow-checks \
+        equivalence timing-report hold-area layout-figures chain-balance clock-report scan-sim xcheck own-checks \
+        own-checks-refuse FORCE
 
 # A stage runs again only when the content of its inputs or the values of its
 # settings change: each stamp holds their hash and is rewritten only on a change.
@@ -87,7 +89,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sha
 
 # scan stitch and repair
 STITCH_INPUTS = $(RESULTS)/3_3_place_gp.odb flow/scan_stitch.tcl flow/connect_supplies.tcl
-STITCH_SETTINGS = SCAN_CHAINS_PER_GROUP SCAN_GROUPS SCAN_GROUP_GATES SCAN_REGISTER_GATE
+STITCH_SETTINGS = SCAN_CHAINS_PER_GROUP SCAN_GROUPS SCAN_GROUP_GATES SCAN_REGISTER_GATE CAP_MARGIN SLEW_MARGIN
 $(eval $(call stage_stamp,stitch,$(STITCH_INPUTS),$(STITCH_SETTINGS)))
 
 $(RESULTS)/3_4_place_resized.odb: $(STAMPS)/stitch.sha
@@ -99,6 +101,65 @@ $(eval $(call stage_stamp,detail_place,$(DETAIL_PLACE_INPUTS),))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha
 	$(ORFS) do-3_5_place_dp do-3_place do-3_place.sdc
+
+# clock trees and timing repair
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC_FILES) flow/clock_tree.tcl
+CTS_SETTINGS = CTS_ARGS CLOCK_CORE_MUX CLOCK_REGISTER_MUX CLOCK_MEMORY_LEAD CLOCK_TEST_OFFSET SETUP_SLACK_MARGIN \
+               HOLD_SLACK_MARGIN
+$(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# global route, repair and antennas
+GLOBAL_ROUTE_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/fastroute.tcl
+GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CAP_MARGIN \
+                        SLEW_MARGIN
+$(eval $(call stage_stamp,global_route,$(GLOBAL_ROUTE_INPUTS),$(GLOBAL_ROUTE_SETTINGS)))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	$(ORFS) do-5_1_grt
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+# detailed route
+DETAIL_ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb
+$(eval $(call stage_stamp,detail_route,$(DETAIL_ROUTE_INPUTS),))
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sha
+	$(ORFS) do-5_2_route
+
+# fill cells
+FILL_INPUTS = $(RESULTS)/5_2_route.odb
+$(eval $(call stage_stamp,fill,$(FILL_INPUTS),FILL_CELLS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/fill.sha
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# final database, DEF, netlist and parasitics
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+$(eval $(call stage_stamp,final,$(FINAL_INPUTS),))
+
+$(RESULTS)/6_final.def: $(STAMPS)/final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+final: $(RESULTS)/6_final.def
+
+# written by the same stage as the DEF
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef: $(RESULTS)/6_final.def ;
+
+# GDS, with the layouts of the cells and SRAMs merged in
+GDS_INPUTS = $(RESULTS)/6_final.def
+$(eval $(call stage_stamp,gds,$(GDS_INPUTS),ADDITIONAL_GDS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sha
+	$(ORFS) do-gds
+
+gds: $(RESULTS)/6_final.gds
 
 %.v: %.odb
 	DESIGN_DB=$< DESIGN_VERILOG=$@ $(LAYOUT_RUN) flow/write_verilog.tcl > $@.log 2>&1
@@ -150,3 +211,92 @@ CHECK_FLOORPLAN_ARGS = --chains $(SCAN_CHAIN_FILE) --config $(FLOW_CONFIG) --pdn
 check-floorplan: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< $(CHECK_FLOORPLAN_ARGS)
 	python3 tests/check_floorplan_cases.py --def $< --out $(CHECKS)/floorplan_cases -- $(CHECK_FLOORPLAN_ARGS)
+
+# picture of the routed layout for the README
+LAYOUT_PICTURE = doc/images/layout.png
+layout-picture: $(RESULTS)/6_final.def
+	mkdir -p $(dir $(LAYOUT_PICTURE)) $(CHECKS)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $(LAYOUT_PICTURE)) PICTURE_RESOLUTION=4 PICTURE_SIGNALS=0 \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEF) $(ADDITIONAL_LEFS)" \
+	  openroad -exit -no_init flow/picture.tcl > $(CHECKS)/layout_picture.log 2>&1
+
+# The project's own checks of the final layout, for the targets that sign-off
+# does not measure. Each prints a PASS or FAIL line and fails on a miss.
+LAYOUT_LEFS = $(CELL_LEF) $(ADDITIONAL_LEFS)
+FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_NETLIST = $(RESULTS)/6_final.v
+
+hold-area: $(FINAL_DEF)
+	python3 scripts/hold_area.py --def $< --lef $(LAYOUT_LEFS)
+
+layout-figures: $(FINAL_DEF)
+	python3 scripts/layout_figures.py --def $< --lef $(LAYOUT_LEFS)
+
+# the group of every flop goes with the hand-off
+chain-balance: $(FINAL_DEF)
+	python3 scripts/chain_balance.py --chains $(SCAN_CHAIN_FILE) --def $< --groups-out $(RESULTS)/scan_groups.tsv
+
+# clock trees at both corners in functional and capture mode, by default on
+# the final layout with its parasitics
+CLOCK_REPORT_STAGE ?= 6_final
+CLOCK_RUNS = func.slow func.fast capture.slow capture.fast
+CLOCK_ARRIVALS = $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clocks/$(CLOCK_REPORT_STAGE).$(run).tsv)
+
+$(CHECKS)/clocks/$(CLOCK_REPORT_STAGE).%.tsv: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_arrivals.tcl
+	mkdir -p $(dir $@)
+	REPORT_LIB_FILES="$(if $(filter %.slow,$*),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))" DESIGN_DB=$< \
+	  MODE_SDC=constraints/xhci_ccm_$(basename $*).sdc DESIGN_SPEF=$(RESULTS)/$(CLOCK_REPORT_STAGE).spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) ARRIVALS_FILE=$@ \
+	  $(LAYOUT_RUN) scripts/clock_arrivals.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+clock-report: $(CLOCK_ARRIVALS)
+	python3 scripts/clock_report.py $(foreach run,$(CLOCK_RUNS),$(subst .,:,$(run)):$(CHECKS)/clocks/$(CLOCK_REPORT_STAGE).$(run).tsv)
+
+# netlist simulations: scan shift through every chain, and the control
+# outputs after reset from unknown registers
+NETLIST_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(foreach m,$(SRAMS),$(SRAM_DIR)/verilog/$(m).v) \
+                 $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_BUILD = $(CHECKS)/netlist
+
+$(SIM_BUILD)/netlist_bench.svh: $(FINAL_NETLIST) $(SCAN_CHAIN_FILE) scripts/netlist_bench.py
+	mkdir -p $(SIM_BUILD)
+	python3 scripts/netlist_bench.py --netlist $< --chains $(SCAN_CHAIN_FILE) --include $@
+
+scan-sim: $(SIM_BUILD)/netlist_bench.svh tests/netlist/scan_shift_tb.sv
+	$(call netlist_sim,tests/netlist/scan_shift_tb.sv,$(SIM_BUILD),scan_shift_tb,$(FINAL_NETLIST) $(NETLIST_MODELS)) \
+	  > $(SIM_BUILD)/scan_shift.log 2>&1 || { grep -e '^FAIL' -e '^scan shift' $(SIM_BUILD)/scan_shift.log; exit 1; }
+	grep '^scan shift' $(SIM_BUILD)/scan_shift.log
+
+xcheck: $(SIM_BUILD)/netlist_bench.svh tests/netlist/reset_x_tb.sv
+	$(call netlist_sim,tests/netlist/reset_x_tb.sv,$(SIM_BUILD),reset_x_tb,$(FINAL_NETLIST) $(NETLIST_MODELS)) \
+	  > $(SIM_BUILD)/reset_x.log 2>&1 || { grep -e '^FAIL' -e '^reset x' $(SIM_BUILD)/reset_x.log; exit 1; }
+	grep '^reset x' $(SIM_BUILD)/reset_x.log
+
+OWN_CHECKS = clock-report hold-area chain-balance layout-figures scan-sim xcheck
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
+
+# Each check must refuse a bad input: cases of the project's own, and copies
+# of the final netlist with a chain link cut and with an output driven with x.
+REFUSE_BUILD = $(CHECKS)/refuse
+own-checks-refuse: $(FINAL_NETLIST)
+	mkdir -p $(REFUSE_BUILD)
+	python3 scripts/netlist_bench.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --include $(REFUSE_BUILD)/netlist_bench.svh --faulty $(REFUSE_BUILD)/chain_cut.v --break-chain 5
+	python3 scripts/netlist_bench.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --include $(REFUSE_BUILD)/netlist_bench.svh --faulty $(REFUSE_BUILD)/output_x.v --force-x ctx_lkp_ready
+	@refused() { if "$$@" > $(REFUSE_BUILD)/last.log 2>&1; then echo "FAIL passed a bad input: $$*"; exit 1; fi; \
+	  grep -h -e 'FAIL' $(REFUSE_BUILD)/last.log | head -2; }; \
+	refused python3 scripts/clock_report.py func:slow:tests/cases/clock_arrivals_early_memory.tsv \
+	  capture:slow:tests/cases/clock_arrivals_early_memory.tsv && \
+	refused python3 scripts/hold_area.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
+	refused python3 scripts/chain_balance.py --chains tests/cases/chains_unbalanced.tsv && \
+	refused python3 scripts/layout_figures.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
+	refused $(call netlist_sim,tests/netlist/scan_shift_tb.sv,$(REFUSE_BUILD),scan_shift_tb,$(REFUSE_BUILD)/chain_cut.v $(NETLIST_MODELS)) && \
+	refused $(call netlist_sim,tests/netlist/reset_x_tb.sv,$(REFUSE_BUILD),reset_x_tb,$(REFUSE_BUILD)/output_x.v $(NETLIST_MODELS)) && \
+	echo "own checks refuse every bad input"

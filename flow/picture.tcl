@@ -3,6 +3,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# the supply grid hides the cells at this scale
-save_image -resolution $::env(PICTURE_RESOLUTION) \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_FILE)
+# the supply grid hides the cells at this scale, and on a routed layout so do
+# the signal wires, which leaves the clock nets in view
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_SIGNALS)] && !$::env(PICTURE_SIGNALS)} {
+  lappend options -display_option {Nets/Signal false}
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_FILE)

@@ -6,7 +6,7 @@ set test_clock [[$block findBTerm test_clk] getNet]
 # Scan inputs are tied low until the chains are stitched. The tie is kept from
 # repair, which would else buffer a net of several thousand pins.
 set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_tie]
-set tie_net [odb::dbNet_create $block scan_tie]
+set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm L_LO] connect $tie_net
 
 # swap every flop but the shift ring, which runs on the test clock pin

@@ -74,7 +74,7 @@ proc serpentine {items} {
 set unit_group [dict create]
 foreach entry $::env(SCAN_GROUPS) {
   lassign [split $entry :] unit group
-  dict set unit_group $unit $group
+  dict lappend unit_group $unit $group
 }
 set gate_group [dict create]
 foreach gate $::env(SCAN_GROUP_GATES) group {0 1 2} {
@@ -98,7 +98,7 @@ foreach inst [$block getInsts] {
     error "scan stitch: $name is clocked from $source, which is no scan group clock"
   }
   lassign [dict get $gate_group $source] group domain
-  if {![dict exists $unit_group $unit] || [dict get $unit_group $unit] != $group} {
+  if {![dict exists $unit_group $unit] || $group ni [dict get $unit_group $unit]} {
     error "scan stitch: $name of $unit is clocked by group $group"
   }
   if {[regexp {^(.*)/u_stage_1$} $name -> sync] && [$block findInst $sync/u_stage_0] ne "NULL"} {
@@ -113,7 +113,7 @@ foreach inst [$block getInsts] {
   incr flops [llength $members]
 }
 
-[$block findNet scan_tie] setDoNotTouch 0
+[$block findNet scan_tie_low] setDoNotTouch 0
 
 # chains: register-domain flops first, then the core flops of the group, cut
 # into equal lengths
@@ -123,6 +123,12 @@ puts $chain_file "chain\tgroup\tposition\tinstance\tkind\tclock"
 set lockups 0
 set tie_high_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
+set and_master [$db findMaster sg13g2_and2_1]
+set test_mode [[$block findBTerm test_mode] getNet]
+set test_mode_loads [lmap iterm [$test_mode getITerms] { $iterm getInst }]
+if {[llength $test_mode_loads] == 1 && [regexp {^sg13g2_buf_} [[[lindex $test_mode_loads 0] getMaster] getName]]} {
+  set test_mode [[[lindex $test_mode_loads 0] findITerm X] getNet]
+}
 foreach group [lsort [dict keys $items]] {
   set ordered [concat [serpentine [in_domain [dict get $items $group] register]] \
     [serpentine [in_domain [dict get $items $group] core]]]
@@ -150,7 +156,7 @@ foreach group [lsort [dict keys $items]] {
       if {$previous_domain ne {} && $domain ne $previous_domain} {
         set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
         set tie [odb::dbInst_create $block $tie_high_master scan_lockup_tie_$chain]
-        set tie_net [odb::dbNet_create $block scan_lockup_tie_$chain]
+        set tie_net [odb::dbNet_create $block scan_lockup_high_$chain]
         [$tie findITerm L_HI] connect $tie_net
         [$latch findITerm RESET_B] connect $tie_net
         [$latch findITerm D] connect $previous
@@ -174,7 +180,17 @@ foreach group [lsort [dict keys $items]] {
       set previous_clock [dict get $item clock]
     }
 
-    # the scan output takes the last bit in place of its tie cell
+    # The scan output takes the last bit in place of its tie cell, through a
+    # gate that keeps it low outside test mode, as in the RTL: the last flop
+    # need not hold a known value in functional mode. test_mode is constant
+    # in every timed mode, where scan_en would open a path from port to port.
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $gated
+    place_near $gate [center $inst]
+    set previous $gated
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     set driver [driver_of $old]
@@ -184,8 +200,12 @@ foreach group [lsort [dict keys $items]] {
       $input disconnect
       $input connect $previous
     } else {
+      # the tie drove the port without a buffer
       $port disconnect
       $port connect $previous
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]] \
+        -buffer_name scan_port -net_name scan_port]
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
     }
     foreach iterm [$old getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
@@ -200,7 +220,7 @@ foreach group [lsort [dict keys $items]] {
 close $chain_file
 
 # the temporary tie of the scan swap must now be free
-set tie_net [$block findNet scan_tie]
+set tie_net [$block findNet scan_tie_low]
 if {[llength [$tie_net getITerms]] != 1} {
   error "scan stitch: [expr {[llength [$tie_net getITerms]] - 1}] scan pins are left on the tie"
 }
@@ -234,9 +254,9 @@ while {[llength $loads] > $fanout} {
   set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]]
   set next {}
   foreach cluster $done {
-    set name scan_en_tree_${level}_[llength $next]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set name ${level}_[llength $next]
+    set buffer [odb::dbInst_create $block $master scan_en_tree_$name]
+    set net [odb::dbNet_create $block scan_en_branch_$name]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
@@ -254,6 +274,19 @@ while {[llength $loads] > $fanout} {
   }
   set loads $next
   incr level
+}
+
+# port buffers
+# The scan ports came without loads, so the port buffering of placement passed
+# them by. Each now meets a buffer first, which repair keeps.
+set ports [list scan_en]
+for {set chain 0} {$chain < 3 * $chains_per_group} {incr chain} {
+  lappend ports "scan_in\[$chain\]"
+}
+foreach port $ports {
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name scan_port -net_name scan_port]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
 }
 
 utl::info FLW 902 "scan stitch: $flops flops in [expr {3 * $chains_per_group}] chains, $lockups lockup latches, scan_en tree of $level levels"

@@ -4,6 +4,7 @@ module ccm_ctx_cache
   parameter int SB_ENTRIES = 32
 ) (
   input  logic         clk,
+  input  logic         data_clk,
   input  logic         rst_n,
   input  logic         mem_clk,
   input  logic         test_mode,
@@ -313,6 +314,9 @@ module ccm_ctx_cache
         queue_flag[e] <= lkp_hold;
       end
     end
+  end
+
+  always_ff @(posedge data_clk) begin
     if (update_take) begin
       update_buffer[update_write_pointer[0]] <= upd_data;
     end
@@ -686,7 +690,7 @@ module ccm_ctx_cache
   end
 
   // lane registers take the sram outputs directly
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (data_read_issued) begin
       lane <= {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
     end
@@ -736,14 +740,20 @@ module ccm_ctx_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (response_queue_pop) begin
       rsp_data <= response_queue_data[response_queue_read];
+    end else if (response_load) begin
+      rsp_data <= response_in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_queue_pop) begin
       rsp_busy <= response_queue_busy[response_queue_read];
       response_granted <= response_queue_granted[response_queue_read];
       response_entry <= response_queue_entry[response_queue_read];
     end else if (response_load) begin
-      rsp_data <= response_in_data;
       rsp_busy <= s4_busy;
       response_granted <= s4_granted;
       response_entry <= s4_entry;
@@ -1163,21 +1173,28 @@ module ccm_ctx_cache
     if (slow_state == SLOW_VICTIM_READ) begin
       write_key <= {victim_tag, slow_key[7:0]};
     end
-    if (slow_state == SLOW_VICTIM_WAIT && slow_base_valid) begin
-      write_data <= lane;
-    end
     if (slow_state == SLOW_SERVE && victim_queue) begin
       write_address <= response_address;
     end
     if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
       write_key <= slow_key;
-      write_data <= cmd_data;
       write_address <= response_address;
     end
     if (command_line_write) begin
       write_key <= s2_key;
-      write_data <= cmd_data;
       write_address <= command_address;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (slow_state == SLOW_VICTIM_WAIT && slow_base_valid) begin
+      write_data <= lane;
+    end
+    if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
+      write_data <= cmd_data;
+    end
+    if (command_line_write) begin
+      write_data <= cmd_data;
     end
   end
 

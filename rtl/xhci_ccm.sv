@@ -412,7 +412,7 @@ module xhci_ccm #(
   );
 
   ccm_bw_alloc u_bw (
-    .clk               (group_clk[1]),
+    .clk               (group_clk[0]),
     .rst_n             (core_rst_sync_n),
     .mem_clk           (mem_clk),
     .test_mode         (test_mode),
@@ -443,6 +443,7 @@ module xhci_ccm #(
     .SB_ENTRIES(SB_ENTRIES)
   ) u_cache (
     .clk              (group_clk[2]),
+    .data_clk         (group_clk[1]),
     .rst_n            (core_rst_sync_n),
     .mem_clk          (mem_clk),
     .test_mode        (test_mode),

@@ -2,9 +2,14 @@ Runs
 ====
 
 Each row is a flow run that decided something; its record is named in the
-first column. Timing is placed timing with ideal clocks: setup at the slow
-corner and hold at the fast corner, 5% OCV and the uncertainty in. Routing has
-not been run, so no DRC count exists yet.
+first column. Timing of placed runs is placed timing with ideal clocks: setup
+at the slow corner and hold at the fast corner, 5% OCV and the uncertainty in.
+Later runs give the flow's own timing at the stage reached, with propagated
+clocks and hold with the 0.1 ns that repair keeps in hand, or sign-off's where
+the record ran its timing checks (marked s). Overflow is global placement's
+for placed runs and, for routed ones, the tracks that global route leaves over
+the adjusted layer capacity, all of them on free tracks. DRC is the router's
+count of violations.
 
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 Run                                   Stage reached       WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Cell area
@@ -14,9 +19,17 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `02_scan_tie_repair`_                 scan stitch         n/a       n/a       n/a       0.100     n/a    n/a
 `03_equivalence_open_values`_         detailed placement  n/a       n/a       n/a       n/a       n/a    n/a
 `04_placement_cache_stub`_            detailed placement  -0.545    -3.478    -0.235    0.099     n/a    521,397
+`09_clock_trees`_                     clock tree          +0.312    0.000     +0.100    n/a       n/a    n/a
+`10_global_route_congestion`_         detailed route      +0.478    0.000     +0.100    451       0      848,118
+`11_scan_ports`_                      GDS                 -0.154 s  -0.354 s  +0.107 s  786       0      862,602
+`12_routed_layout`_                   GDS                 +0.419 s  0.000 s   +0.102 s  704       0      848,793
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
 .. _02_scan_tie_repair: 02_scan_tie_repair.rst
 .. _03_equivalence_open_values: 03_equivalence_open_values.rst
 .. _04_placement_cache_stub: 04_placement_cache_stub.rst
+.. _09_clock_trees: 09_clock_trees.rst
+.. _10_global_route_congestion: 10_global_route_congestion.rst
+.. _11_scan_ports: 11_scan_ports.rst
+.. _12_routed_layout: 12_routed_layout.rst

@@ -31,8 +31,11 @@ WEST_ORDER = [["dma_rd_req_", "dma_rd_"], ["dma_wr_req_", "dma_wr_"],
               ["ctx_lkp_", "ctx_rsp_", "ctx_stop_"], ["ctx_upd_"], ["evt_"]]
 NORTH_PREFIXES = ["core_clk", "core_rst_n", "reg_", "test_", "scan_"]
 UNIT_GROUP = {"u_test": 0, "u_regs": 0, "u_fetch": 0, "u_decode": 0, "u_dma": 0, "u_event": 0,
-              "u_mbist": 0, "u_seq": 1, "u_check": 1, "u_bw": 1, "u_cache": 2}
-PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
+              "u_mbist": 0, "u_bw": 0, "u_seq": 1, "u_check": 1, "u_cache": 2}
+# the cache's lane, response, update and write data registers shift with group 1
+GROUP_ONE_CACHE = re.compile(r"^u_cache/(lane|rsp_data|update_buffer|write_data)\b")
+# buffers, and the gate that holds a scan output low in functional mode
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|and2)")
 FILLER = re.compile(r"^sg13g2_(fill|decap)")
 
 failures = []
@@ -286,7 +289,8 @@ def check_chains(design, chain_file):
             check(member_group == group, f"chains: {instance} of chain {chain} is in group {member_group}")
             if kind == "flop":
                 unit = instance.split("/")[0]
-                check(UNIT_GROUP.get(unit) == group, f"chains: {instance} of {unit} is in group {group}")
+                expected_group = 1 if GROUP_ONE_CACHE.match(instance) else UNIT_GROUP.get(unit)
+                check(expected_group == group, f"chains: {instance} of {unit} is in group {group}")
                 check(instance not in seen, f"chains: {instance} is in two chains")
                 seen.add(instance)
                 source = source_of(design, drivers, masters, instance, "SCD")
