@@ -191,8 +191,10 @@ module ccm_ctx_scoreboard #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stop_load) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_key <= '0;
+    end else if (stop_load) begin
       stop_key <= stop_next_key;
     end
   end

@@ -134,13 +134,26 @@ module ccm_dma_arb
     if (issue) begin
       if (request_out_valid & ~request_taken) begin
         request_skid_addr <= req_addr[grant_index];
-        request_skid_len <= req_len[grant_index];
       end else begin
         request_out_addr <= req_addr[grant_index];
-        request_out_len <= req_len[grant_index];
       end
     end else if (request_taken) begin
       request_out_addr <= request_skid_addr;
+    end
+  end
+
+  // the length leaves on a control port, so it is known from reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_skid_len <= 2'd0;
+      request_out_len <= 2'd0;
+    end else if (issue) begin
+      if (request_out_valid & ~request_taken) begin
+        request_skid_len <= req_len[grant_index];
+      end else begin
+        request_out_len <= req_len[grant_index];
+      end
+    end else if (request_taken) begin
       request_out_len <= request_skid_len;
     end
   end
