@@ -101,3 +101,25 @@ reason = "lockup latches join register-domain chain segments to core segments"
 [power]
 workload = "test=workload"
 # each rail is fed at the TopMetal1 block pins that the power grid places at its six taps
+
+# netlist structure
+
+[[allow]]
+what = "constant_output"
+names = [
+    "dma_rd_req_addr[0]", "dma_rd_req_addr[1]", "dma_rd_req_addr[2]", "dma_rd_req_addr[3]",
+    "dma_wr_req_addr[0]", "dma_wr_req_addr[1]", "dma_wr_req_addr[2]", "dma_wr_req_addr[3]",
+    "dma_wr_req_addr[4]", "dma_wr_req_len[0]", "dma_wr_req_len[1]", "evt_data[0]",
+    "evt_data[1]", "evt_data[2]", "evt_data[3]", "evt_data[64]", "evt_data[65]",
+    "evt_data[66]", "evt_data[67]", "evt_data[68]", "evt_data[69]", "evt_data[70]",
+    "evt_data[71]", "evt_data[72]", "evt_data[73]", "evt_data[74]", "evt_data[75]",
+    "evt_data[76]", "evt_data[77]", "evt_data[78]", "evt_data[79]", "evt_data[80]",
+    "evt_data[81]", "evt_data[82]", "evt_data[83]", "evt_data[84]", "evt_data[85]",
+    "evt_data[86]", "evt_data[87]", "evt_data[96]", "evt_data[97]", "evt_data[98]",
+    "evt_data[99]", "evt_data[100]", "evt_data[101]", "evt_data[102]", "evt_data[103]",
+    "evt_data[104]", "evt_data[105]", "evt_data[106]", "evt_data[107]", "evt_data[108]",
+    "evt_data[109]", "evt_data[110]", "evt_data[111]", "evt_data[112]", "evt_data[113]",
+    "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]", "evt_data[118]",
+    "evt_data[119]",
+]
+reason = "DMA addresses are aligned (16-byte reads, 32-byte writes), every write is one two-beat context, and the event TRB's reserved fields, VF ID and type (33) are fixed by the command completion event format"
