@@ -19,8 +19,8 @@ step() {
 }
 
 step "reference model" python3 -m pytest -q tests/test_model.py
-step "sign-off of sources, bench and mutants" \
-  signoff run signoff/xhci_ccm.toml --only lock,design,bench,mutants --out build/signoff/ci -j 8
+step "sign-off of sources, bench, coverage and mutants" \
+  signoff run signoff/xhci_ccm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 step "flow through placement" bash ci/flow_check.sh
 
 for name in "${failures[@]}"; do

@@ -19,17 +19,21 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `02_scan_tie_repair`_                 scan stitch         n/a       n/a       n/a       0.100     n/a    n/a
 `03_equivalence_open_values`_         detailed placement  n/a       n/a       n/a       n/a       n/a    n/a
 `04_placement_cache_stub`_            detailed placement  -0.545    -3.478    -0.235    0.099     n/a    521,397
+`08_full_rtl_placement`_              detailed placement  -0.130    -0.130    +0.093    n/a       n/a    n/a
 `09_clock_trees`_                     clock tree          +0.312    0.000     +0.100    n/a       n/a    n/a
 `10_global_route_congestion`_         detailed route      +0.478    0.000     +0.100    451       0      848,118
 `11_scan_ports`_                      GDS                 -0.154 s  -0.354 s  +0.107 s  786       0      862,602
 `12_routed_layout`_                   GDS                 +0.419 s  0.000 s   +0.102 s  704       0      848,793
+`13_scan_group_balance`_              detailed placement  +0.043    0.000     +0.096    n/a       n/a    n/a
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
 .. _02_scan_tie_repair: 02_scan_tie_repair.rst
 .. _03_equivalence_open_values: 03_equivalence_open_values.rst
 .. _04_placement_cache_stub: 04_placement_cache_stub.rst
+.. _08_full_rtl_placement: 08_full_rtl_placement.rst
 .. _09_clock_trees: 09_clock_trees.rst
 .. _10_global_route_congestion: 10_global_route_congestion.rst
 .. _11_scan_ports: 11_scan_ports.rst
 .. _12_routed_layout: 12_routed_layout.rst
+.. _13_scan_group_balance: 13_scan_group_balance.rst

@@ -98,8 +98,15 @@ what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches join register-domain chain segments to core segments"
 
+# the functional workload by default; the shift IR figure comes from a second
+# run with -D power_mode=shift -D power_workload=test=shift
+[vars]
+power_mode = "func"
+power_workload = "test=workload"
+
 [power]
-workload = "test=workload"
+mode = "$power_mode"
+workload = "$power_workload"
 # each rail is fed at the TopMetal1 block pins that the power grid places at its six taps
 
 # netlist structure
