@@ -293,7 +293,24 @@ The outline is a 3:2 rectangle with its long side west, at 52% utilization
      - 3.51
      - about 1,530 x 2,290 um
 
-The outline is fixed at RTL freeze from the measured area.
+The outline is fixed at RTL freeze from the measured area. The RTL was frozen
+at commit c1417a4, and the flow sizes the core from that RTL's synthesized
+area, which gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die
+     - 1,615.68 x 2,422.98 um (3.915 mm2), long side west
+   * - core
+     - 1,595.52 x 2,400.30 um (3.830 mm2)
+   * - utilization of the routed design
+     - 50.5% (0.849 mm2 of cells, 1.085 mm2 of SRAM)
+
+A later change of the RTL is an ECO on the frozen design.
 
 The west edge carries 955 signal pins. Spread over about 2,100 um of the
 2,290 um edge, they stand at a pitch near 2.2 um on Metal3, each group's share

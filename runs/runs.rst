@@ -25,6 +25,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `11_scan_ports`_                      GDS                 -0.154 s  -0.354 s  +0.107 s  786       0      862,602
 `12_routed_layout`_                   GDS                 +0.419 s  0.000 s   +0.102 s  704       0      848,793
 `13_scan_group_balance`_              detailed placement  +0.043    0.000     +0.096    n/a       n/a    n/a
+`14_first_signoff`_                   GDS, sign-off       +0.417 s  0.000 s   +0.086 s  n/a       0      848,660
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -37,3 +38,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _11_scan_ports: 11_scan_ports.rst
 .. _12_routed_layout: 12_routed_layout.rst
 .. _13_scan_group_balance: 13_scan_group_balance.rst
+.. _14_first_signoff: 14_first_signoff.rst
