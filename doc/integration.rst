@@ -34,8 +34,11 @@ Views
    * - IR figures
      - static drop of each rail for both workloads, with the current drawn
 
-``make handoff`` builds every view from a clean checkout into
-build/handoff/.
+``make gds`` builds the GDS, the final DEF, netlist and SPEF from a clean
+checkout (under build/flow/results/), and ``make chain-balance`` writes the
+group of every flop (scan_groups.tsv beside them). The SDC files are in
+constraints/. A make target that collects the views, and the LEF abstract
+and the Liberty view of each corner, is not written yet.
 
 Abutment
 --------
