@@ -29,11 +29,13 @@ Testbench
        when their request is accepted and before any write accepted in the
        same cycle, a stale mode that holds write data back so that a refetch
        can overtake a write-back, a gate that shuts the write port at its
-       request, its beats or its last beat, and one slow read of a chosen
-       address
+       request, its beats or its last beat, one slow read of a chosen
+       address, and random data and error flag on the read data bus while no
+       beat is valid
    * - tb/ccm_tb_registers.sv
      - register port master on reg_clk with the request and acknowledge
-       protocol
+       protocol and the cycle count of each access, and a direct drive of
+       the port on test clock edges in shift mode
    * - tb/ccm_tb_pipeline.sv
      - transfer pipeline: plain and hold lookups, updates, releases, answers
        to stop requests (a stop for a key it no longer holds is ignored),
@@ -43,15 +45,20 @@ Testbench
        the port rules during resets and memory BIST
    * - tb/ccm_tb_stable.sv
      - valid and payload held until the transfer, on every outgoing channel
+   * - tb/ccm_tb_cells.sv
+     - models of the three kit cells that the RTL instantiates, for the
+       Verilator build only
    * - tb/bench.f, tb/bench.mk
      - file list with the kit's SRAM and cell models, and the make targets
 
 The clocks are core_clk at +period_ns (8 ns), reg_clk at 10 ns and test_clk
 at 10 ns, the last only in the shift run. The bench is built with the kit's
 SRAM models (with FUNCTIONAL defined) and cell models, referenced through
-$PDK_ROOT. The cell models take their pins through the delayed nets of their
-timing checks, which Verilator does not drive, so ``make bench-verilator``
-builds with a variant in build/bench/ that uses the plain pins.
+$PDK_ROOT. The kit's cell models take their pins through the delayed nets of
+their timing checks, which Verilator does not drive, and Verilator evaluates
+their primitives so that two flops in a row on one clock act as one, which
+turns the two-flop synchronizers into one-flop ones. ``make bench-verilator``
+therefore builds with tb/ccm_tb_cells.sv in place of the kit's cell models.
 
 Every run has a watchdog, prints BENCH FAIL with a reason for each failed
 check and ends with BENCH PASS or BENCH FAIL. No output is judged before the
@@ -120,15 +127,32 @@ Checks
      - the listed ports stay shut during core reset, for 256 cycles after it,
        and while memory BIST runs
    * - registers
-     - read values, reg_ack one cycle long and only during an access
+     - read values, reg_ack one cycle long and only during an access; an
+       access that starts on the first reg_clk edge after reg_rst_n rises
+       takes at least one cycle more than the same access in steady state,
+       since the register port leaves reset on the second edge; a register
+       write cut by a core reset is either undone by it, with its
+       acknowledge within five core cycles of the reset, or takes effect,
+       with its acknowledge after the clear
+   * - request queue
+     - no more than 8 lookups, and at least 7 when more are offered, are
+       taken behind a key that a command owns; an update taken before a
+       command is part of the context that the command writes
+   * - test modes
+     - in capture mode RESET_STATUS, BW_BUDGET and STATUS read and write as
+       in functional mode, and memory BIST ends done, not passed, with first
+       failing macro 0, since every SRAM is disabled; in shift mode reg_ack
+       and reg_rdata change only on group 0's edges, as announced on
+       scan_phase
 
 Runs
 ----
 
 Each run is selected with +test=NAME and ends within a watchdog of 2 to 4 ms
-of simulated time. The results below are from the RTL of commit 2b4618c, in
+of simulated time. The results below are from the RTL of commit e35f2c7, in
 Verilator 5.046 (``make bench-verilator``) and in the four-state simulator
-(``make bench-sim``), seed 1. The Verilator runs take 4.1 s together.
+with the kit's cell models, seed 1. The Verilator runs take 4.1 s together,
+and 4.8 s in the sign-off build.
 
 .. list-table::
    :header-rows: 1
@@ -146,59 +170,68 @@ Verilator 5.046 (``make bench-verilator``) and in the four-state simulator
        dirty victims, holds, Configure Endpoint, Evaluate Context and Address
        Device
      - throughput targets, DR-12, DR-15
-     - 1.12
-     - fail
-     - fail
+     - 0.86
+     - pass
+     - pass
    * - commands
      - every command with every completion code but 8, register reset
        values, slot 64, read errors on the DCBAA entry, the input context and
-       a context fill, input-context load rate, slot reuse after Disable Slot
+       a context fill, input-context load rate, input contexts back to back
+       with the second read held back 0 to 150 cycles and behind a shut write
+       port, slot reuse after Disable Slot
      - DR-3, DR-9, DR-14, DR-18
-     - 0.48
+     - 0.41
      - pass
-     - fail
+     - pass
    * - ring
-     - Link TRBs at every position in a block, cycle-bit laps, a page
-       crossing, ring read errors and host system error after the halt, one
-       doorbell at each point of a long ring read, a doorbell during the
-       following read
+     - Link TRBs at every position in a block, cycle-bit laps, a second ring
+       of eight segments that start inside a block run through 100 doorbells,
+       a page crossing, ring read errors and host system error after the
+       halt, one doorbell at each point of a long ring read, a doorbell
+       during the following read
      - DR-5, DR-9
-     - 0.45
+     - 0.98
      - pass
      - pass
    * - bandwidth
      - code 8, drop and re-add, two adds refused together, microframe
        patterns, a lowered budget, ports, tier classes, releases
      - DR-10
-     - 0.33
+     - 0.16
      - pass
      - pass
    * - ownership
      - an update and a lookup of its key 0 to 6 cycles apart, a hold lookup
        in every cycle of a command, holders that release only when asked,
        a plain lookup by a holder before it releases, whole-slot commands
-       with holders, a buffered write-back before Disable Slot, and the
-       counterexamples release_by_update_miss, stop_before_hold_response and
+       with holders, 1 to 12 lookups behind a key whose command's fetch is
+       held back, with an update of the next command's key behind them, a
+       buffered write-back before Disable Slot, and the counterexamples
+       release_by_update_miss, stop_before_hold_response and
        hold_during_own_check
-     - DR-2, DR-3, DR-4
-     - 0.25
+     - DR-2, DR-3, DR-4, Command ownership
+     - 0.27
      - pass
      - pass
    * - cache
      - lookups of one set behind a miss, a repeat of the missing key, dirty
        victims refetched with stale DMA, both ways held plus a third key,
-       SB_ENTRIES + 1 holds, the counterexamples hold_same_key_back_to_back,
-       dirty_bit_then_miss, refetch_behind_write_back and
-       write_done_at_dma_port, random traffic
+       SB_ENTRIES + 1 holds, both ways of a set dirty and evicted with the
+       write port shut, single-endpoint commands, Evaluate Context and
+       Configure Endpoint behind a shut write port, the counterexamples
+       hold_same_key_back_to_back, dirty_bit_then_miss,
+       refetch_behind_write_back and write_done_at_dma_port, random traffic
      - DR-1, DR-7, DR-8
-     - 0.47
-     - fail
-     - fail
+     - 0.39
+     - pass
+     - pass
    * - resets
-     - register reset during traffic, core reset during a DMA burst with a
-       lookup and a register write waiting from the first cycle, Configure
+     - register reset during traffic with a read in the first cycle after
+       it timed against one in steady state, core reset during a DMA burst
+       with a lookup and a register write waiting from the first cycle, a
+       core reset at each of 12 cycles of a register write, Configure
        Endpoint and lookups right after
-     - resets, DR-17
+     - Resets, DR-17
      - 0.08
      - pass
      - pass
@@ -206,21 +239,24 @@ Verilator 5.046 (``make bench-verilator``) and in the four-state simulator
      - BIST pass after reset, refusal with a base address, with traffic and
        with the ring running, traffic right after BIST
      - DR-6
-     - 0.26
+     - 0.18
      - pass
      - pass
    * - random
      - 70 rounds of random commands, valid and invalid, under random
        lookup, hold and update traffic
      - command checks, ownership
-     - 0.55
+     - 0.50
      - pass
      - pass
    * - shift
-     - 3,000 test clock cycles of shift with random scan_in, scan_phase
+     - BIST and lookups, then capture mode from a reset in test mode
+       (RESET_STATUS, BW_BUDGET and STATUS, memory BIST with the SRAMs
+       disabled), then 3,000 test clock cycles of shift with random scan_in
+       and RESET_STATUS reads at every phase of the group ring, scan_phase
        preset, one-hot and rotating
-     - Test
-     - 0.08
+     - Test, Clocks
+     - 0.25
      - pass
      - pass
 
@@ -241,9 +277,9 @@ Verilator 5.046 (``make bench-verilator``) and in the four-state simulator
      - at most 6
      - met
    * - command_interval_cycles
-     - 26.00
+     - 14.00
      - at most 16
-     - missed
+     - met
 
 Counterexample tests
 --------------------
@@ -319,47 +355,101 @@ never held, for a key that no command could be waiting on, and for a key
 whose release was known to be in effect before its command started were
 injected in the same way and failed.
 
-Failures
---------
+Mutants
+-------
+
+``signoff run signoff/xhci_ccm.toml --only design,bench,mutants`` on the RTL
+of commit e35f2c7 catches 25 of the 30 mutants drawn over all modules, against
+a bar of 26, and 18 of the 20 drawn in control logic, against a bar of 14. One
+more mutant was proved equivalent and replaced. The bench of commit ee6c7e3
+caught 20 and 17 of the mutants drawn from the RTL of that time. The tests
+below were added for its survivors.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 36
+   :widths: 24 10 66
 
-   * - Run
-     - Symptom at the ports
-     - Rule
-   * - workload
-     - single-endpoint commands on hits complete every 26 cycles, with the
-       DMA and event ports always ready
-     - the specification's command throughput
-   * - cache
-     - refetch_behind_write_back, write port shut at its request: the
-       write-back's beats are accepted, its request is not, and the refetch
-       returns the old context from memory (Verilator 119,428 ns, simulator
-       119,468 ns)
-     - a write is accepted only with its request (Conventions), and a lookup
-       returns the current context (Context lookup)
-   * - cache
-     - write_done_at_dma_port, write port shut at its request: the event of
-       Set TR Dequeue Pointer leaves while the write request of the endpoint
-       context waits, and a lookup after eviction returns the old context
-       (Verilator 131,200 ns, simulator 131,512 ns)
-     - the event after every context write has been accepted (Commands,
-       Conventions)
-   * - cache
-     - in four-state simulation, the endpoint 0 write of an Address Device
-       has its beats accepted before the event and its request after it
-       (11,656 ns)
-     - the event after every context write has been accepted (Commands,
-       Conventions)
-   * - commands
-     - in four-state simulation, a lookup whose fill returned dma_rd_error
-       is answered with busy low and unknown bits 127:0 (123,732 ns)
-     - busy when the fill fails, zero data when busy (Context lookup)
+   * - Test
+     - Run
+     - Mutants it catches
+   * - lookups behind a held-back fetch, with the next command's update
+       behind them
+     - ownership
+     - the request queue's choice of live entries, which let the next
+       command start before the update it must include
+   * - random read data while no beat is valid, segments that start
+       inside a block
+     - ring
+     - the fetcher raising a ring read in a cycle in which a beat is used
+   * - register reads and memory BIST in capture mode
+     - shift
+     - the core clock mux's test input, BIST enables and compare logic of
+       the SRAM wrappers, and the BIST failed flag
+   * - RESET_STATUS reads in shift mode
+     - shift
+     - the register clock gate's enable, and the group enables in shift mode
+   * - a read in the first cycle after register reset
+     - resets
+     - the first stage of the register reset synchronizer
 
-The cache failures share one cause at the ports: a context write counts as
-accepted once its last beat is, before its request.
+The survivors of the last run are listed below. None of them changed a
+single transfer at the ports in any run, nor in the directed sequences tried
+for it, apart from mutant 92, which changes only the time that a failed
+Address Device takes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why it survives
+   * - 5
+     - bit 2 of the first failing macro inverted in one step of the search
+       for the lowest failing macro
+     - it shows only when no lower-numbered macro fails; the ports can make
+       memory BIST fail only in capture mode, where every macro fails and
+       macro 0 is reported
+   * - 9
+     - the register port's pending core access is never reset
+     - core resets tried at each of the first 24 cycles of a register write
+       (BW_BUDGET or MBIST), alone, together with a register reset, and
+       again during the clear, gave the same acknowledges and register
+       values
+   * - 12
+     - the skid entry of the DMA write request path is never valid
+     - write requests shut out at their request, their beats or both, under
+       commands, dirty victims and random traffic, never left a second
+       request waiting behind the first
+   * - 23
+     - the add flags are also taken while the input-context beat count is 0
+       and no beat is written
+     - the count is 0 only until the first beat, which writes the flags
+       again; loads back to back, held back, misaligned, with read errors
+       and with random data on an idle bus gave the same results
+   * - 30
+     - the write-back address is loaded in every cycle except the one that
+       fills the write-back buffer
+     - both ways of a set dirty and evicted with the write port shut, and
+       commands that write up to six contexts behind a shut write port, gave
+       the same writes
+   * - 92 (control)
+     - the sequencer's slot step taken under the inverted state match
+     - a failed Address Device completes about 100 cycles sooner, with the
+       same event; the specification gives no time for a failed command
+   * - 109 (control)
+     - the write-back buffer taken as busy in the choice of the cache's next
+       slow-path state
+     - the same sequences as for mutant 30 gave the same transfers
+
+Failures
+--------
+
+No run fails on the RTL of commit e35f2c7, in either simulator. The failures
+that the runs showed on earlier RTL (a refetch and an event ahead of a write
+request that was not yet accepted, a busy answer with unknown data in
+four-state simulation, and single-endpoint commands every 26 cycles) no
+longer occur, and their tests stay in the runs above.
 
 Assumptions
 -----------
@@ -409,6 +499,24 @@ bound that the ports cannot show, the bench assumes the following.
    * - read and write in one cycle
      - a read whose request is accepted in the cycle in which a write to
        its address is accepted does not see that write
+   * - register write across a core reset
+     - an acknowledge within five core cycles (three reg_clk cycles) of the
+       core reset's assertion belongs to a write that the core completed
+       before the reset, so the reset undoes it
+   * - first read after a register reset
+     - RESET_STATUS may read 0 while the core-ready level is synchronized
+       again, so only the timing of that read is judged
+   * - register port in test mode
+     - reg_ack and reg_rdata come from register-domain flops; in capture
+       mode the bench drives the port from reg_clk, which has test_clk's
+       period
+   * - memory BIST in capture mode
+     - a disabled SRAM holds its output, so every read element of March C-
+       fails on every macro; the shift run first leaves defined data at the
+       SRAM outputs with a BIST and lookups in functional mode
+   * - request queue
+     - the command's own access may take one of the 8 entries, so 7 waiting
+       requests can fill the queue
 
 Not covered
 -----------
@@ -416,7 +524,9 @@ Not covered
 The bench does not judge scan chain contents (the RTL has no stitched
 chains), a read error in a block fetched beyond the stopping TRB, a register
 write cut by reg_rst_n after the core has taken it, or the first failing
-macro of a failing BIST. The cache geometry is not part of the interface
+macro of a BIST in which macro 0 passes. In shift mode it judges only when
+the register port's outputs change, since scan flops shift chain data there
+instead of running the access. The cache geometry is not part of the interface
 specification, so the counterexample tests report in notes, and do not
 check, whether a line was evicted, refilled or written back as intended. A
 stop request sent before its hold response is judged only in

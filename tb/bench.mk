@@ -11,19 +11,15 @@ BENCH_BINARY := $(BENCH_DIR)/verilator/Vxhci_ccm_tb
 
 .PHONY: bench-verilator bench-sim bench-cases bench-model
 
-# Verilator ignores specify blocks, which drive the kit cells' delayed_* nets, so its build
-# takes a variant of the cell models with plain pins, derived here and never kept
-BENCH_KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-BENCH_PLAIN_CELLS := $(BENCH_DIR)/sg13g2_stdcell_plain.v
+# Verilator drives none of the kit cells' delayed_* nets and lets their primitives race, so
+# its build takes the bench's own models of the few kit cells that the RTL instantiates
+BENCH_CELLS := tb/ccm_tb_cells.sv
 
-$(BENCH_PLAIN_CELLS): $(BENCH_KIT_CELLS)
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB) tb/bench.f $(BENCH_CELLS)
 	@mkdir -p $(BENCH_DIR)
-	sed 's/\bdelayed_\([A-Za-z0-9_]*\)/\1/g' $< > $@
-
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_TB) tb/bench.f $(BENCH_PLAIN_CELLS)
-	grep -v '/sg13g2_stdcell\.v$$' tb/bench.f > $(BENCH_DIR)/verilator.f
+	grep -v -e '/sg13g2_stdcell\.v$$' -e '/sg13g2_udp\.v$$' tb/bench.f > $(BENCH_DIR)/verilator.f
 	verilator $(BENCH_VERILATOR_FLAGS) --top-module xhci_ccm_tb -Mdir $(BENCH_DIR)/verilator \
-	  $(BENCH_RTL) -f $(BENCH_DIR)/verilator.f $(BENCH_PLAIN_CELLS) \
+	  $(BENCH_RTL) -f $(BENCH_DIR)/verilator.f $(BENCH_CELLS) \
 	  > $(BENCH_DIR)/verilator.log 2>&1 || (tail -20 $(BENCH_DIR)/verilator.log; false)
 
 bench-verilator: $(BENCH_BINARY)

@@ -94,6 +94,7 @@ module ccm_tb_host
     end
     if (request.ring) begin
       ring_reads++;
+
       if (ring_reads_forbidden)
         fail($sformatf("ring read at %h while the ring is halted", address));
       if (address[11:0] < 64) begin
@@ -242,8 +243,8 @@ module ccm_tb_host
           dma_rd_error <= reads[0].error[reads[0].delivered];
         end else begin
           dma_rd_valid <= 0;
-          dma_rd_data <= {4{32'hDEAD_BEEF}};
-          dma_rd_error <= 0;
+          dma_rd_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
+          dma_rd_error <= $urandom_range(1, 0);
         end
       end
       case (dma_mode)

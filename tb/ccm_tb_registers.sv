@@ -23,6 +23,7 @@ module ccm_tb_registers
   logic [31:0] start_data = '0;
   bit result_acked = 0;
   logic [31:0] result_data = '0;
+  int result_cycles = 0;
   int waited = 0;
   bit active = 0;
   bit gap = 0;
@@ -44,6 +45,7 @@ module ccm_tb_registers
       end else if (reg_ack && reg_req) begin
         result_acked <= 1;
         result_data <= reg_rdata;
+        result_cycles <= waited + 1;
         reg_req <= 0;
         active <= 0;
         gap <= 1;
@@ -101,9 +103,19 @@ module ccm_tb_registers
     access(0, index, '0, data, acked);
   endtask
 
+  // in shift mode the bench drives the port on the test clock edges itself
+  bit shifting = 0;
+
+  task automatic shift_drive(bit request, logic [5:0] index);
+    reg_req = request;
+    reg_write = 0;
+    reg_addr = index;
+    reg_wdata = '0;
+  endtask
+
   // acknowledge is one cycle long and only ends an access
   always @(posedge reg_clk) begin
-    if (checking && reg_rst_n) begin
+    if (checking && reg_rst_n && !shifting) begin
       if ($isunknown(reg_ack))
         fail("reg_ack is unknown");
       else if (reg_ack && !reg_req)

@@ -47,9 +47,17 @@ module xhci_ccm_tb;
   localparam int HOOK_DIRTY_BIT_THEN_MISS = 23;
   localparam int HOOK_HOLD_SAME_KEY = 24;
   localparam int HOOK_HOLD_DURING_OWN_CHECK = 25;
+  localparam int HOOK_CAPTURE = 26;
+  localparam int HOOK_SHIFT = 27;
+  localparam int HOOK_ACCESS_RESET = 28;
+  localparam int HOOK_DIRTY_PAIR = 29;
+  localparam int HOOK_QUEUE_BEHIND_OWNER = 30;
+  localparam int HOOK_WRITE_GATE = 31;
+  localparam int HOOK_SLOW_READ = 32;
 
   localparam logic [5:0] REG_DOORBELL = 6'h04;
   localparam logic [5:0] REG_STATUS = 6'h05;
+  localparam logic [5:0] REG_MBIST = 6'h06;
   localparam logic [5:0] REG_BW_BUDGET = 6'h07;
   localparam logic [5:0] REG_RESET_STATUS = 6'h08;
 
@@ -586,6 +594,22 @@ module xhci_ccm_tb;
 
   longint acked_at = -1;
 
+  // a core reset ends every command and empties every slot
+  function automatic void forget_core();
+    traffic_profile = -1;
+    storm_key = -1;
+    storm_keeps = 0;
+    write_gate = GATE_OPEN;
+    armed.delete();
+    deferred.delete();
+    overlay.delete();
+    for (int slot = 0; slot < 256; slot++) begin
+      open_commands[slot] = 0;
+      open_base_commands[slot] = 0;
+      slot_valid[slot] = 0;
+    end
+  endfunction
+
   task automatic core_reset(int budget);
     int waited = 0;
     int id;
@@ -601,18 +625,7 @@ module xhci_ccm_tb;
     @(negedge core_clk);
     core_rst_n = 0;
     core_in_reset = 1;
-    traffic_profile = -1;
-    storm_key = -1;
-    storm_keeps = 0;
-    write_gate = GATE_OPEN;
-    armed.delete();
-    deferred.delete();
-    overlay.delete();
-    for (int slot = 0; slot < 256; slot++) begin
-      open_commands[slot] = 0;
-      open_base_commands[slot] = 0;
-      slot_valid[slot] = 0;
-    end
+    forget_core();
     cycles(2);
     acked_at = -1;
     fork
@@ -645,9 +658,69 @@ module xhci_ccm_tb;
     core_in_reset = 0;
   endtask
 
+  // a core reset at each point of a register write: the write either completed before the
+  // reset, which undoes it, or takes effect once the clear after the reset is done
+  longint register_acked = -1;
+
+  // an acknowledge that the core sent before the reset crosses in three reg_clk cycles
+  localparam int IN_FLIGHT = 5;
+
+  always @(posedge reg_clk)
+    if (reg_ack === 1'b1 && reg_req === 1'b1)
+      register_acked = cycle;
+
+  task automatic access_across_core_reset();
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [31:0] value = 32'h0000_1000 + 32'(delay);
+      logic [31:0] ignored;
+      logic [31:0] found;
+      bit acked;
+      longint asserted;
+      longint released;
+      longint answered;
+      register_acked = -1;
+      fork
+        registers.access(1, REG_BW_BUDGET, value, ignored, acked);
+      join_none
+      while (reg_req !== 1'b1)
+        @(posedge core_clk);
+      cycles(delay);
+      @(negedge core_clk);
+      core_rst_n = 0;
+      core_in_reset = 1;
+      forget_core();
+      asserted = cycle;
+      cycles(3);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      released = cycle;
+      while (registers.busy)
+        @(posedge core_clk);
+      answered = register_acked;
+      core_in_reset = 0;
+      registers.read_register(REG_BW_BUDGET, found);
+      if (!acked)
+        fail($sformatf("register write with a core reset %0d cycles into it never acknowledged",
+                       delay));
+      else if (found == value && answered < released + 256)
+        fail($sformatf("register write acknowledged %0d cycles after core reset, before the clear",
+                       answered - released));
+      else if (found == 9000 && answered > asserted + IN_FLIGHT)
+        fail($sformatf("register write acknowledged %0d cycles after core reset but undone by it",
+                       answered - asserted));
+      if (found != value && found != 9000)
+        fail($sformatf("BW_BUDGET reads %h after a write of %h cut by core reset", found, value));
+    end
+  endtask
+
+  // the register port leaves reset on the second reg_clk edge after reg_rst_n rises, so an
+  // access that starts on the first edge is acknowledged at least one cycle later than usual
   task automatic register_reset();
     logic [31:0] value;
     bit acked;
+    int usual;
+    registers.access(0, REG_RESET_STATUS, '0, value, acked);
+    usual = registers.result_cycles;
     fork
       registers.access(0, REG_STATUS, '0, value, acked);
     join_none
@@ -658,9 +731,17 @@ module xhci_ccm_tb;
     if (acked)
       fail("register access acknowledged across a register reset");
     reg_rst_n = 1;
+    registers.access(0, REG_RESET_STATUS, '0, value, acked);
+    if (!acked)
+      fail("first register read after register reset not acknowledged");
+    else if (registers.result_cycles < usual + 1)
+      fail($sformatf("read in the first cycle after register reset took %0d cycles, %0d as usual",
+                     registers.result_cycles, usual));
+    note($sformatf("read in the first cycle after register reset took %0d cycles, %0d as usual",
+                   registers.result_cycles, usual));
     registers.access(0, REG_BW_BUDGET, '0, value, acked);
     if (!acked || value != 9000)
-      fail($sformatf("first register read after register reset gave %h, acknowledged %0d", value,
+      fail($sformatf("register read after register reset gave %h, acknowledged %0d", value,
                      acked));
     read_expect(REG_RESET_STATUS, 1, 1, 0, "after register reset");
   endtask
@@ -974,6 +1055,86 @@ module xhci_ccm_tb;
     set_fast_port(0);
   endtask
 
+  // both ways of a set dirty and evicted while the write port is shut, so the second victim
+  // finds the first one's write-back still waiting; then both are looked up again
+  task automatic dirty_pair(int key, int gate);
+    set_fast_port(1);
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 512, 0));
+      void'(queue_lookup(key + 768, 0));
+    end
+    void'(queue_lookup(key, 0));
+    void'(queue_lookup(key + 256, 0));
+    drain();
+    wait_writes_done();
+    write_gate = gate;
+    wait_update(queue_update(key, 0, progress(key)));
+    wait_update(queue_update(key + 256, 0, progress(key + 256)));
+    void'(queue_lookup(key + 512, 0));
+    for (int round = 0; round < 2; round++) begin
+      void'(queue_lookup(key + 4 + 512 * round, 0));
+      void'(queue_lookup(key + 4 + 256 + 512 * round, 0));
+    end
+    void'(queue_lookup(key + 768, 0));
+    void'(queue_lookup(key + 256, 0));
+    void'(queue_lookup(key, 0));
+    void'(queue_lookup(key + 512, 0));
+    cycles(150);
+    write_gate = GATE_OPEN;
+    drain();
+    void'(queue_lookup(key + 512, 0));
+    void'(queue_lookup(key + 768, 0));
+    void'(queue_lookup(key, 0));
+    void'(queue_lookup(key + 256, 0));
+    drain();
+    wait_writes_done();
+    set_fast_port(0);
+  endtask
+
+  // lookups of a key wait in the request queue while its command's fetch of it is held back;
+  // behind them a lookup in the next command's set misses, its fill held back too, so that
+  // the update that the script sends next still waits when the next command starts. The
+  // count's low four bits give the lookups, the rest lookups beforehand that move the head.
+  task automatic queue_behind_owner(bit after, int key, int count);
+    int waited = 0;
+    int taken;
+    int missing = make_key(neighbours[0], key_dci(key) + 1);
+    if (!after) begin
+      set_fast_port(1);
+      foreach (neighbours[index]) begin
+        void'(queue_lookup(make_key(neighbours[index], key_dci(key)), 0));
+        if (index > 0)
+          void'(queue_lookup(make_key(neighbours[index], key_dci(key) + 1), 0));
+      end
+      for (int index = 0; index < count / 16; index++)
+        void'(queue_lookup(make_key(neighbours[1], key_dci(key)), 0));
+      drain();
+      slow_address = context_address(key);
+      slow_latency = 300;
+      slow_fired = -1;
+      slow_armed = 1;
+      return;
+    end
+    while (slow_fired < 0 && waited < COUNTER_LIMIT) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(10);
+    taken = lookups_accepted;
+    for (int index = 0; index < count % 16; index++)
+      void'(queue_lookup(key, 0));
+    slow_address = context_address(missing);
+    slow_latency = 200;
+    slow_armed = 1;
+    void'(queue_lookup(missing, 0));
+    cycles(40);
+    taken = lookups_accepted - taken;
+    if (taken > 8 || taken < (count % 16 + 1 < 7 ? count % 16 + 1 : 7))
+      fail($sformatf("%0d of %0d lookups taken behind a key that a command owns", taken,
+                     count % 16 + 1));
+    set_fast_port(0);
+  endtask
+
   longint write_case_since = 0;
 
   task automatic write_done_at_dma_port(bit after, int key, int gate);
@@ -1052,6 +1213,26 @@ module xhci_ccm_tb;
       HOOK_DIRTY_BIT_THEN_MISS: dirty_bit_then_miss(int'(address), parameter_value);
       HOOK_HOLD_SAME_KEY: hold_same_key_back_to_back(int'(address), parameter_value);
       HOOK_HOLD_DURING_OWN_CHECK: hold_during_own_check(int'(address));
+      HOOK_CAPTURE: capture_test();
+      HOOK_SHIFT: shift_test();
+      HOOK_ACCESS_RESET: access_across_core_reset();
+      HOOK_DIRTY_PAIR: dirty_pair(int'(address), parameter_value);
+      HOOK_QUEUE_BEHIND_OWNER: queue_behind_owner(flags[0], int'(address), parameter_value);
+      HOOK_SLOW_READ: begin
+        slow_address = address;
+        slow_latency = parameter_value;
+        slow_fired = -1;
+        slow_armed = 1;
+      end
+      HOOK_WRITE_GATE: begin
+        write_gate = int'(address);
+        fork
+          begin
+            cycles(parameter_value);
+            write_gate = GATE_OPEN;
+          end
+        join_none
+      end
       default: fail($sformatf("unknown hook %0d", number));
     endcase
   endtask
@@ -1164,10 +1345,54 @@ module xhci_ccm_tb;
     end
   endtask
 
-  // shift with random fill
+  // capture mode: every group and the register port run from test_clk, SRAMs disabled
+
+  task automatic capture_test();
+    logic [31:0] value;
+    int tries = 0;
+    @(negedge core_clk);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    forget_core();
+    test_clock_on = 1;
+    repeat (2) @(negedge test_clk);
+    test_mode = 1;
+    scan_en = 0;
+    repeat (4) @(negedge test_clk);
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    read_expect(REG_RESET_STATUS, 1, 1, 1, "in capture mode");
+    read_expect(REG_BW_BUDGET, 9000, 32'hFFFFFFFF, 0, "in capture mode");
+    registers.write_register(REG_BW_BUDGET, 32'h000A_5A5A);
+    read_expect(REG_BW_BUDGET, 32'h000A_5A5A, 32'hFFFFFFFF, 0, "in capture mode");
+    read_expect(REG_STATUS, 0, 32'hFFFFFFFF, 0, "in capture mode");
+
+    // a disabled SRAM cannot return what BIST wrote, so every macro fails
+    registers.write_register(REG_MBIST, 1);
+    do begin
+      registers.read_register(REG_STATUS, value);
+      tries++;
+    end while ((value[3] || !value[4]) && tries < 2000);
+    if ((value & 32'h0F78) !== 32'h0010)
+      fail($sformatf("memory BIST in capture mode: STATUS %h, expected done, failed, macro 0",
+                     value));
+    else
+      note($sformatf("memory BIST in capture mode: STATUS %h", value));
+  endtask
+
+  // shift with random fill; register accesses in shift mode may move reg_ack and reg_rdata
+  // only on group 0's edges, since the register-domain flops belong to group 0
 
   task automatic shift_test();
     logic [2:0] expected_phase;
+    logic [32:0] old_value;
+    logic [32:0] new_value;
+    logic [2:0] phase;
+    bit requesting = 0;
+    int gap = 4;
+    int held = 0;
+    int acks = 0;
+    int moved = 0;
     test_clock_on = 1;
     @(negedge test_clk);
     test_mode = 1;
@@ -1175,9 +1400,14 @@ module xhci_ccm_tb;
     repeat (6) @(negedge test_clk);
     if (scan_phase !== 3'b001)
       fail($sformatf("scan_phase is %b with scan_en low, expected group 0", scan_phase));
+    registers.shifting = 1;
     scan_en = 1;
     expected_phase = 3'b001;
-    for (int edge_count = 0; edge_count < 3000; edge_count++) begin
+    #1ns;
+    old_value = {reg_ack, reg_rdata};
+    phase = scan_phase;
+    // the last access ends, and its acknowledge falls, before scan_en does
+    for (int edge_count = 0; edge_count < 3000 || requesting || gap > 0; edge_count++) begin
       @(posedge test_clk);
       if (scan_phase !== expected_phase) begin
         fail($sformatf("scan_phase is %b at shift edge %0d, expected %b", scan_phase, edge_count,
@@ -1187,19 +1417,50 @@ module xhci_ccm_tb;
       if (!$onehot(scan_phase))
         fail($sformatf("scan_phase %b is not one-hot", scan_phase));
       expected_phase = {expected_phase[1:0], expected_phase[2]};
+      #1ns;
+      new_value = {reg_ack, reg_rdata};
+      if (new_value !== old_value && phase !== 3'b001 && moved < 4) begin
+        fail($sformatf("register port moved from %h to %h at shift edge %0d, a group %0d edge",
+                       old_value, new_value, edge_count, phase == 3'b010 ? 1 : 2));
+        moved++;
+      end
       @(negedge test_clk);
       scan_in = $urandom();
       if ($isunknown(scan_out))
         fail($sformatf("scan_out %h is unknown during shift", scan_out));
+
+      // accesses of RESET_STATUS, which the register domain serves alone
+      if (requesting) begin
+        held++;
+        if (new_value[32] === 1'b1 || held == 60) begin
+          if (new_value[32] === 1'b1)
+            acks++;
+          requesting = 0;
+          gap = 9 + $urandom_range(5, 0);
+        end
+      end else if (gap > 0) begin
+        gap--;
+      end else if (edge_count < 3000) begin
+        requesting = 1;
+        held = 0;
+      end
+      registers.shift_drive(requesting, REG_RESET_STATUS);
+      #1ns;
+      old_value = {reg_ack, reg_rdata};
+      phase = scan_phase;
     end
+    note($sformatf("%0d register accesses acknowledged in shift mode", acks));
     scan_en = 0;
     repeat (3) @(negedge test_clk);
+    registers.shift_drive(0, '0);
+    registers.shifting = 0;
     if (scan_phase !== 3'b001)
       fail($sformatf("scan_phase is %b after shift, expected group 0", scan_phase));
-    test_mode = 0;
-    test_clock_on = 0;
+    @(negedge core_clk);
     core_rst_n = 0;
     reg_rst_n = 0;
+    test_mode = 0;
+    test_clock_on = 0;
     cycles(8);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -1291,9 +1552,8 @@ module xhci_ccm_tb;
     reg_rst_n = 1;
     read_expect(REG_RESET_STATUS, 1, 1, 1, "after reset");
     case (test_name)
-      "shift": shift_test();
       "commands", "ring", "bandwidth", "ownership", "cache", "resets", "mbist", "workload",
-      "random":
+      "random", "shift":
         run_script(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -53,6 +53,13 @@ HOOK_WRITE_DONE_AT_DMA_PORT = 22
 HOOK_DIRTY_BIT_THEN_MISS = 23
 HOOK_HOLD_SAME_KEY = 24
 HOOK_HOLD_DURING_OWN_CHECK = 25
+HOOK_CAPTURE = 26
+HOOK_SHIFT = 27
+HOOK_ACCESS_RESET = 28
+HOOK_DIRTY_PAIR = 29
+HOOK_QUEUE_BEHIND_OWNER = 30
+HOOK_WRITE_GATE = 31
+HOOK_SLOW_READ = 32
 
 DMA_RANDOM = 0
 DMA_FAST = 1
@@ -689,6 +696,33 @@ def commands_case():
     run_one(case, command(m.CONFIGURE_ENDPOINT, 1, address), m.SUCCESS)
     case.hook(HOOK_DMA_MODE, DMA_RANDOM)
 
+    case.note("input contexts back to back")
+    bulk = {2: endpoint_context(m.EP_BULK_IN), 3: endpoint_context(m.EP_BULK_OUT)}
+    for latency in (0, 20, 60, 150):
+        first = case.new_input(configure_inputs(add=0x0D, entries=3, endpoints=bulk))
+        second = case.new_input(configure_inputs(drop=0x8, add=0x05, entries=3, endpoints=bulk))
+        third = case.new_input(input_context(0, 2, None, {1: control_endpoint(256)}))
+        fourth = case.new_input(configure_inputs(add=0x0F, entries=3, endpoints=bulk))
+        if latency:
+            case.hook(HOOK_SLOW_READ, latency, address=second)
+        _, events = case.run(command(m.CONFIGURE_ENDPOINT, 1, first),
+                             command(m.CONFIGURE_ENDPOINT, 1, second),
+                             command(m.EVALUATE_CONTEXT, 1, third),
+                             command(m.CONFIGURE_ENDPOINT, 1, fourth),
+                             command(m.CONFIGURE_ENDPOINT, 1, first))
+        case.expect_codes(events, [m.SUCCESS] * 3 + [m.PARAMETER_ERROR, m.SUCCESS])
+    wide = {dci: endpoint_context(m.EP_BULK_IN if dci % 2 == 0 else m.EP_BULK_OUT, packet=8 * dci)
+            for dci in range(2, 8)}
+    for gate in (GATE_REQUEST, GATE_BEATS, GATE_ALL):
+        case.hook(HOOK_WRITE_GATE, 300, address=gate)
+        first = case.new_input(configure_inputs(drop=0x8, add=0xF5, entries=7, endpoints=wide))
+        second = case.new_input(configure_inputs(drop=0xF0, add=0x09, entries=3, endpoints=bulk))
+        third = case.new_input(input_context(0, 2, None, {1: control_endpoint(128)}))
+        _, events = case.run(command(m.CONFIGURE_ENDPOINT, 1, first),
+                             command(m.CONFIGURE_ENDPOINT, 1, second),
+                             command(m.EVALUATE_CONTEXT, 1, third))
+        case.expect_codes(events, [m.SUCCESS] * 3)
+
     case.note("slot 64")
     slots = case.enable(60)
     assert slots == list(range(5, 65))
@@ -777,6 +811,17 @@ def ring_case():
         if turn % 7 == 0:
             events = case.doorbell()
             assert not events
+    case.status(0, mask=0x7)
+
+    case.note("segments off block starts")
+    ring = Ring(case, [(RING + 0x20000 + 0x1000 * index + 0x10 * (index % 4), 5 + index % 3)
+                       for index in range(8)])
+    case.ring = ring
+    start = ring.enqueue_address
+    case.reg_write(m.REG_CRCR_HI, start >> 32)
+    case.reg_write(m.REG_CRCR_LO, (start & 0xFFFFFFC0) | 1)
+    for turn in range(100):
+        case.run(*cheap_commands(case, sizes[(turn * 5) % len(sizes)], state))
     case.status(0, mask=0x7)
 
     case.note("ring read error")
@@ -1024,6 +1069,37 @@ def cache_counterexamples(case):
         case.progress_keys([key(33, dci)])
         case.hook(HOOK_REFETCH_BEHIND_WRITE_BACK, gate, address=key(33, dci))
 
+    case.note("dirty pair")
+    for gate, dci in ((GATE_REQUEST, 20), (GATE_BEATS, 21), (GATE_LAST_BEAT, 22), (GATE_ALL, 23)):
+        case.progress_keys([key(1, dci), key(9, dci)])
+        case.hook(HOOK_DIRTY_PAIR, gate, address=key(1, dci))
+
+    case.note("commands behind a shut write port")
+    for gate in (GATE_REQUEST, GATE_BEATS, GATE_LAST_BEAT, GATE_ALL):
+        case.hook(HOOK_WRITE_GATE, 400, address=gate)
+        trbs = [command(m.STOP_ENDPOINT, slot, dci=1) for slot in (2, 3)]
+        trbs += [command(m.SET_TR_DEQUEUE, slot, 0x0000_0009_0000_1000 + 0x100 * gate + slot,
+                         dci=1) for slot in (2, 3, 2)]
+        trbs += [command(m.EVALUATE_CONTEXT, 2, case.new_input(
+            input_context(0, 3, slot_context(entries=1, port=1, exit_latency=gate),
+                          {1: control_endpoint(64 << gate)})))]
+        case.run(*trbs)
+        case.hook(HOOK_WRITE_GATE, 400, address=gate)
+        endpoints = {dci: endpoint_context(m.EP_BULK_IN if dci % 2 == 0 else m.EP_BULK_OUT,
+                                           packet=64 * gate) for dci in range(2, 7)}
+        inputs = input_context(0, 0x7D, slot_context(entries=6), endpoints)
+        case.run(command(m.CONFIGURE_ENDPOINT, 3, case.new_input(inputs)))
+        case.hook(HOOK_WRITE_GATE, 400, address=gate)
+        case.run(command(m.CONFIGURE_ENDPOINT, 3, flag9=1))
+        case.lookup(key(2, 1))
+        case.lookup(key(3, 1))
+        case.lookup(key(2, 0))
+        case.lookup(key(3, 4))
+        trbs = [command(m.SET_TR_DEQUEUE, slot, 0x0000_0009_0000_2000 + 0x100 * gate + slot,
+                        dci=1) for slot in (2, 3)]
+        trbs += [command(m.STOP_ENDPOINT, slot, dci=1) for slot in (2, 3)]
+        case.run(*trbs)
+
     case.note("write done")
     target = key(1, 1)
     gates = (GATE_LAST_BEAT, GATE_BEATS, GATE_REQUEST, GATE_ALL, GATE_LAST_BEAT, GATE_BEATS)
@@ -1107,6 +1183,33 @@ def ownership_case():
     release_by_update_miss(case)
     stop_before_hold_response(case)
     hold_during_own_check(case)
+
+    case.note("queue behind owner")
+    target = key(3, 4)
+    other = key(3, 5)
+    for turn in range(16):
+        count = 1 + turn % 5 + 16 * (turn % 4)
+        case.hook(HOOK_QUEUE_BEHIND_OWNER, count, address=target)
+        case.post(command(m.SET_TR_DEQUEUE, 3, 0x0000_0009_0040_0000 + 0x220 * turn + (turn & 1),
+                          dci=4))
+        case.post(command(m.SET_TR_DEQUEUE, 3, 0x0000_0009_0080_0000 + 0x330 * turn, dci=5))
+        data = changed(case.model.current_context(other), 1, 0x0200_0000 + 0x40 * turn)[0:4]
+        case.model.update(other, data, False)
+        events = case.doorbell(wait=False)
+        case.expect_codes(events, [m.SUCCESS, m.SUCCESS])
+        case.hook(HOOK_QUEUE_BEHIND_OWNER, count, address=target, flags=1)
+        # taken while the first command holds the queue, so before the second one starts
+        address = case.model.context_address(3, 5)
+        case.emit(OP_MASK, flags=0, address=address)
+        case.emit(OP_UPDATE, arg16=other, data=m.dwords_to_int(data))
+        case.wait()
+    case.hook(HOOK_QUEUE_BEHIND_OWNER, 12, address=target)
+    case.post(command(m.SET_TR_DEQUEUE, 3, 0x0000_0009_00C0_0000, dci=4))
+    case.expect_codes(case.doorbell(wait=False), [m.SUCCESS])
+    case.hook(HOOK_QUEUE_BEHIND_OWNER, 12, address=target, flags=1)
+    case.wait()
+    case.lookup(target)
+    case.lookup(other)
 
     case.note("write-back before disable")
     case.lookup(key(3, 6), hold=True, release=case.model.current_context(key(3, 6))[0:4],
@@ -1209,6 +1312,9 @@ def resets_case():
     for index in (m.REG_CRCR_LO, m.REG_CRCR_HI, m.REG_DCBAAP_LO, m.REG_DCBAAP_HI):
         case.reg_read(index, 0, mask=0xFFFFFFF7)
 
+    case.note("register write across core reset")
+    case.hook(HOOK_ACCESS_RESET)
+
     case.note("after core reset")
     case.reg_write(m.REG_BW_BUDGET, 9000)
     case.start([(RING + 0x20000 + 0x40, 64)])
@@ -1294,6 +1400,25 @@ def mbist_case():
                               endpoints={6: periodic(m.EP_INTERRUPT_IN, 1)})
     run_one(case, command(m.CONFIGURE_ENDPOINT, slots[0], case.new_input(inputs)),
             m.BANDWIDTH_ERROR)
+    return case
+
+
+# the lookups leave context data, tags and base addresses at the SRAM outputs, which capture
+# mode then holds while its memory BIST runs
+def shift_case():
+    case = Case("shift")
+    key = m.make_key
+    case.start()
+    case.raw_reg_write(m.REG_MBIST, 1)
+    case.hook(HOOK_MBIST, 1)
+    case.status(m.STATUS_BIST_DONE | m.STATUS_BIST_PASS, mask=0x78)
+    case.model.start_bist()
+    assert case.enable(1) == [1]
+    assert case.address(1)["code"] == m.SUCCESS
+    for dci in (0, 1, 0, 1):
+        case.lookup(key(1, dci))
+    case.hook(HOOK_CAPTURE)
+    case.hook(HOOK_SHIFT)
     return case
 
 
@@ -1482,7 +1607,7 @@ def random_case(seed=11, rounds=70):
 
 
 CASES = [commands_case, ring_case, bandwidth_case, ownership_case, cache_case, resets_case,
-         mbist_case, workload_case, random_case]
+         mbist_case, workload_case, random_case, shift_case]
 
 
 def main():
