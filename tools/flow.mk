@@ -18,3 +18,6 @@ UNMATCHED_CONSTRAINT_CODES = STA-0349 STA-0350 STA-0351 STA-0363 STA-0366 STA-04
 # simulation of a netlist with the kit's cell models, timing checks off:
 # bench, include folder, top module, netlist and models
 netlist_sim = poppy sim -nospecify +incdir+$(2) --top $(3) $(1) $(4)
+
+# simulator for the testbench's four-state runs
+BENCH_SIM = poppy sim --top xhci_ccm_tb --seed 1 --threads 1 --build-threads 1
