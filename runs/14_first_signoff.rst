@@ -86,13 +86,12 @@ The gate simulation's shift failure has the same cause. The bench must stop
 judging the functional ports while test_mode is high. Until then the shift IR
 figure is open.
 
-Mutants were judged on the committed bench: 21 of 30 caught over all modules
-(85% needed) and 17 of 20 in control logic (70% needed) before the last RTL
-changes, and 19 of 30 and 17 of 20 in the CI run on the commit that carries
-this record. The survivors are listed in that run's mutants.csv. Most are in
-test control (clock muxes, clock gates, the reset synchronizers), whose test
-mode behaviour the RTL bench does not observe, and in memory BIST's failure
-report, which no port-level test can make fail.
+Mutants were judged on the committed bench: 19 of 30 caught over all modules
+(85% needed) and 17 of 20 in control logic (70% needed) at first, most
+survivors in test control, whose test-mode behaviour the bench did not yet
+observe. The bench then gained capture and shift mode tests, reset-edge tests
+and a full request queue, and catches 25 of 30 and 18 of 20. The five left
+change no handshake at any port in any run (doc/verification.rst).
 
 .. list-table::
    :header-rows: 1
