@@ -628,7 +628,7 @@ class CcmModel:
         input_slot = inputs[8:16]
         for dci in added:
             endpoint = inputs[8 * (dci + 1):8 * (dci + 2)]
-            for index, payload in self._reservations(input_slot, endpoint).items():
+            for index, payload in self._reservations(slot_context, endpoint).items():
                 changes[index] += payload
         for index, change in changes.items():
             if change > 0 and self.ledger[index] + change > self.bw_budget:
@@ -735,12 +735,12 @@ class CcmModel:
             return CONTEXT_STATE_ERROR, slot
         self._wait_for_holds(self._slot_keys(slot))
         slot_context = self.read_context(slot, 0)
-        dcis = range(2, context_entries(slot_context) + 1)
-        changes = self._release_changes(slot, slot_context, dcis)
-        for dci in dcis:
+        changes = self._release_changes(slot, slot_context, range(2, 32))
+        for dci in range(2, 32):
             endpoint = self.read_context(slot, dci)
-            set_ep_state(endpoint, EP_DISABLED)
-            self._stage(slot, dci, endpoint)
+            if ep_state(endpoint) != EP_DISABLED:
+                set_ep_state(endpoint, EP_DISABLED)
+                self._stage(slot, dci, endpoint)
         set_slot_state(slot_context, SLOT_DEFAULT)
         slot_context[0] = with_field(slot_context[0], 31, 27, 1)
         self._stage(slot, 0, slot_context)

@@ -369,12 +369,18 @@ module ccm_cmd_seq
     end
   end
 
-  // Disable Slot releases every endpoint of the slot, so that none stays
-  // reserved above context entries once the slot is gone. Reset Device and
-  // the DC form release DCI 2 to context entries, the endpoints they disable.
+  // Disable Slot and Reset Device release every endpoint of the slot, since
+  // after either the slot can be addressed again with another route string.
+  // The DC form releases DCI 2 to context entries, the endpoints it disables.
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      range_mask[i] = is_disable ? (i >= 1) : ((i >= 2) && (5'(i) <= response_entries));
+      if (is_disable) begin
+        range_mask[i] = (i >= 1);
+      end else if (is_reset_device) begin
+        range_mask[i] = (i >= 2);
+      end else begin
+        range_mask[i] = (i >= 2) && (5'(i) <= response_entries);
+      end
     end
   end
 

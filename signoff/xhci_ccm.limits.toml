@@ -115,3 +115,10 @@ max = 6
 [[goal]]
 figure = "bench_command_interval_cycles"
 max = 16
+
+# outline, fixed at RTL freeze: a 3:2 die at 52% utilization of the routed
+# cell area (848,660 um2) and the twelve SRAMs (1,084,702 um2)
+
+[[goal]]
+figure = "die_area_um2"
+max = 3810000

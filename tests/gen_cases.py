@@ -1522,7 +1522,7 @@ def random_endpoint(rng, dci):
     return context
 
 
-def random_case(seed=11, rounds=70):
+def random_case(seed=29, rounds=90):
     rng = random.Random(seed)
     case = Case("random")
     key = m.make_key

@@ -193,6 +193,53 @@ def test_bandwidth_release_fits_under_lowered_budget():
     assert codes(events) == [m.SUCCESS] and not case.model.ledger
 
 
+def reserved_by_contexts(model):
+    total = {}
+    for slot in model.base:
+        slot_context = model.current_context(KEY(slot, 0))
+        for dci in range(1, 32):
+            endpoint = model.current_context(KEY(slot, dci))
+            if m.ep_state(endpoint) == m.EP_DISABLED:
+                continue
+            for index, payload in model._reservations(slot_context, endpoint).items():
+                total[index] = total.get(index, 0) + payload
+    return total
+
+
+def test_configure_reserves_at_the_output_route():
+    case = fresh()
+    case.enable(1)
+    assert case.address(1, port=2, route=0x21)["code"] == m.SUCCESS
+    event = case.configure(1, {2: g.periodic(m.EP_INTERRUPT_IN, 300)}, port=2, route=0x4321)
+    assert event["code"] == m.SUCCESS
+    assert case.model.reserved(2, 2, 0) == 300 and case.model.reserved(2, 3, 0) == 0
+    assert m.field(case.model.current_context(KEY(1, 0))[0], 19, 0) == 0x21
+    _, events = case.run(g.command(m.DISABLE_SLOT, 1))
+    assert codes(events) == [m.SUCCESS] and not case.model.ledger
+
+
+def test_reset_device_releases_above_context_entries():
+    case = fresh()
+    case.enable(1)
+    assert case.address(1, route=0x1)["code"] == m.SUCCESS
+    assert case.configure(1, {4: g.periodic(m.EP_INTERRUPT_IN, 700)}, route=0x1)["code"] == 1
+    assert case.configure(1, {2: g.endpoint_context(m.EP_BULK_IN)}, route=0x1)["code"] == 1
+    assert m.context_entries(case.model.current_context(KEY(1, 0))) == 2
+    _, events = case.run(g.command(m.RESET_DEVICE, 1))
+    assert codes(events) == [m.SUCCESS] and not case.model.ledger
+    assert m.ep_state(case.model.current_context(KEY(1, 4))) == m.EP_DISABLED
+    assert case.address(1, route=0, fresh=False)["code"] == m.SUCCESS
+    _, events = case.run(g.command(m.DISABLE_SLOT, 1))
+    assert codes(events) == [m.SUCCESS] and not case.model.ledger
+
+
+def test_random_case_of_90_rounds():
+    case = g.random_case(seed=29, rounds=90)
+    reserved = reserved_by_contexts(case.model)
+    assert all(case.model.reserved(*index) >= payload for index, payload in reserved.items())
+    assert len(case.model.events) == 202
+
+
 def test_microframes_and_tiers():
     assert m.occupied_microframes(0) == list(range(32))
     assert m.occupied_microframes(3) == [0, 8, 16, 24]
