@@ -42,17 +42,21 @@ FLOORPLAN_UTILIZATION = 0.52
 FLOORPLAN_ASPECT = 1.5
 FLOORPLAN_MARGIN = 10.08 11.34
 FLOORPLAN_CHANNEL = 60
+# depth of the cell-free band at the west mouth of each SRAM channel, in um
+FLOORPLAN_CHANNEL_MOUTH = 40
+# the global router's gcell, 15 Metal2 tracks, on which the SRAM pin edges are set
+FLOORPLAN_GCELL = 7.2
 FLOORPLAN_PIN_LAYER_WEST = Metal3
 FLOORPLAN_PIN_LAYER_NORTH = Metal4
-# the core is sized from the measured cell area; "plan" keeps the plan's size
-FLOORPLAN_SIZE_FROM = synthesis
+# The core is sized from the standard-cell area of the routed layout, fill
+# excluded, as the last routed run measured it; "plan" keeps the plan's size.
+FLOORPLAN_SIZE_FROM = measured
 FLOORPLAN_CORE_PLAN = 1530 2290
-# the clock tree and repair add about a fifth to the cell area after scan
-FLOORPLAN_GROWTH = 0.18
+FLOORPLAN_CELL_AREA = 848660
 -include $(WORK_HOME)/floorplan/floorplan.mk
 export IO_CONSTRAINTS = $(WORK_HOME)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl
-export MACRO_PLACE_HALO = 10 10
+export MACRO_PLACE_HALO = 20 20
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

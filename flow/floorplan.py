@@ -77,12 +77,26 @@ def order_ports(ports, groups, take):
     return ordered
 
 
+def pin_edge_on_gcell(y, height, south, gcell):
+    # A gcell that the pin edge cuts keeps few tracks for the pins it holds,
+    # so the macro moves by whole rows, the least way, until its pin edge
+    # lies within 0.5 to 1.5 um past a gcell line, into the macro.
+    def fits(candidate):
+        edge = candidate + height if south else candidate
+        offset = edge % gcell if south else gcell - edge % gcell
+        return 0.5 <= offset <= 1.5
+    for rows in sorted(range(-40, 41), key=abs):
+        candidate = round(y + rows * ROW_HEIGHT, 3)
+        if fits(candidate):
+            return candidate
+    raise SystemExit(f"floorplan: no row near {y} puts the pin edge next to a gcell line")
+
+
 def core_size(args, design, macro_area):
     if args.size_from == "plan":
         area = args.core_plan[0] * args.core_plan[1]
     else:
-        cells = (design["cell_area"] + design["flops"] * design["scan_area_delta"]) * (1 + args.growth)
-        area = (cells + macro_area) / args.utilization
+        area = (args.cell_area + macro_area) / args.utilization
     # die of the given aspect, core inset by the margins; the margins are whole
     # sites across and whole rows up, so the rows start on the core's edge
     margin_x, margin_y = args.margin
@@ -103,9 +117,11 @@ def main():
     parser.add_argument("--margin", type=float, nargs=2, required=True)
     parser.add_argument("--channel", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
-    parser.add_argument("--size-from", choices=["plan", "synthesis"], required=True)
+    parser.add_argument("--mouth", type=float, required=True)
+    parser.add_argument("--gcell", type=float, required=True)
+    parser.add_argument("--size-from", choices=["plan", "measured"], required=True)
     parser.add_argument("--core-plan", type=float, nargs=2, required=True)
-    parser.add_argument("--growth", type=float, required=True)
+    parser.add_argument("--cell-area", type=float, required=True)
     parser.add_argument("--west-layer", required=True)
     parser.add_argument("--north-layer", required=True)
     args = parser.parse_args()
@@ -140,12 +156,24 @@ def main():
         south = index % 2 == 0
         x = snap_down(core[2] - macro["width"], SITE_WIDTH)
         row_y = core[1] + snap_down(y - core[1], ROW_HEIGHT)
+        if 0 < index < len(MACRO_COLUMN) - 1:
+            row_y = pin_edge_on_gcell(row_y, macro["height"], south, args.gcell)
         placements.append((name, x, round(row_y, 3), "MX" if south else "R0"))
-        y += macro["height"] + (channel if south else gap)
+        y = row_y + macro["height"] + (channel if south else gap)
     top = placements[-1][2] + macros[MACRO_COLUMN[-1]]["height"]
     if top > core[3]:
         raise SystemExit(f"floorplan: the macro column ends at {top:.2f} um, above the core")
     column_west = min(x for _, x, _, _ in placements)
+
+    # The nets to both pin edges of a channel enter it from the west, and the
+    # cells placed at its mouth take the tracks they need: keep the mouth free
+    # of cells on both sides of the column edge, wherever both macros of the
+    # pair end on one west edge.
+    mouths = []
+    for south, north in zip(placements[0::2], placements[1::2]):
+        if south[1] == north[1] and args.mouth > 0:
+            top = south[2] + macros[south[0]]["height"]
+            mouths.append((round(south[1] - args.mouth, 3), round(top, 3), round(south[1] + args.mouth, 3), north[2]))
 
     # pins
     ports = [port["name"] for port in design["ports"]]
@@ -183,6 +211,7 @@ def main():
     (out / "pins.tcl").write_text("\n".join(lines) + "\n")
 
     table = "\n".join(f"  {name} {{{{{x} {y}}} {orientation}}}" for name, x, y, orientation in placements)
+    mouth_table = "\n".join("  {" + " ".join(str(v) for v in box) + "}" for box in mouths)
     (out / "macros.tcl").write_text(f"""set column {{
 {table}
 }}
@@ -200,6 +229,17 @@ if {{[lsort $found] ne [lsort [dict keys $column]]}} {{
 dict for {{name place}} $column {{
   place_macro -macro_name $name -location [lindex $place 0] -orientation [lindex $place 1] -exact
 }}
+
+# channel mouths kept free of cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach box {{
+{mouth_table}
+}} {{
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {{round($x0 * $dbu)}}] [expr {{round($y0 * $dbu)}}] \\
+    [expr {{round($x1 * $dbu)}}] [expr {{round($y1 * $dbu)}}]
+}}
 """)
 
     (out / "floorplan.mk").write_text(
@@ -210,6 +250,7 @@ dict for {{name place}} $column {{
         "die": die,
         "core": core,
         "channel_um": round(channel, 2),
+        "channel_mouths": mouths,
         "west_pin_pitch_um": snap_down(core_height / sum(len(m) for _, m in west), TRACK_PITCH_Y),
         "macros": placements,
     }

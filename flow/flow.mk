@@ -3,6 +3,7 @@ include $(FLOW_CONFIG)
 
 RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/base
 STAMPS = $(WORK_HOME)/stamps
 FLOORPLAN_BUILD = $(WORK_HOME)/floorplan
 SYNTH_BUILD = $(WORK_HOME)/synth
@@ -11,7 +12,7 @@ CHECKS = $(WORK_HOME)/checks
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_SDC=$(FLOW_SDC) EXTRA_RTL="$(EXTRA_RTL)"
 
 .PHONY: synth floorplan place cts global-route route final gds picture layout-picture check-floorplan flow-checks \
-        equivalence timing-report hold-area layout-figures chain-balance clock-report scan-sim xcheck own-checks \
+        equivalence timing-report route-overflow hold-area layout-figures chain-balance clock-report scan-sim xcheck own-checks \
         own-checks-refuse FORCE
 
 # A stage runs again only when the content of its inputs or the values of its
@@ -43,7 +44,7 @@ synth: $(SYNTH_NETLIST_FILES)
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILES) flow/floorplan.py flow/query_design.tcl \
                    flow/tracks.tcl flow/fastroute.tcl
 FLOORPLAN_SETTINGS = FLOORPLAN_UTILIZATION FLOORPLAN_ASPECT FLOORPLAN_MARGIN FLOORPLAN_CHANNEL \
-                     FLOORPLAN_SIZE_FROM FLOORPLAN_CORE_PLAN FLOORPLAN_GROWTH MACRO_PLACE_HALO \
+                     FLOORPLAN_SIZE_FROM FLOORPLAN_CORE_PLAN FLOORPLAN_CELL_AREA FLOORPLAN_CHANNEL_MOUTH FLOORPLAN_GCELL MACRO_PLACE_HALO \
                      FLOORPLAN_PIN_LAYER_WEST FLOORPLAN_PIN_LAYER_NORTH MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
                      CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS
 $(eval $(call stage_stamp,floorplan,$(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS)))
@@ -58,8 +59,8 @@ $(RESULTS)/2_2_floorplan_macro.odb: $(STAMPS)/floorplan.sha
 	  $(LAYOUT_RUN) flow/query_design.tcl > $(LOGS)/1_3_query.log 2>&1
 	python3 flow/floorplan.py $(RESULTS)/1_synth.json $(FLOORPLAN_BUILD) \
 	  --utilization $(FLOORPLAN_UTILIZATION) --aspect $(FLOORPLAN_ASPECT) --margin $(FLOORPLAN_MARGIN) \
-	  --channel $(FLOORPLAN_CHANNEL) --halo $(firstword $(MACRO_PLACE_HALO)) \
-	  --size-from $(FLOORPLAN_SIZE_FROM) --core-plan $(FLOORPLAN_CORE_PLAN) --growth $(FLOORPLAN_GROWTH) \
+	  --channel $(FLOORPLAN_CHANNEL) --halo $(firstword $(MACRO_PLACE_HALO)) --mouth $(FLOORPLAN_CHANNEL_MOUTH) --gcell $(FLOORPLAN_GCELL) \
+	  --size-from $(FLOORPLAN_SIZE_FROM) --core-plan $(FLOORPLAN_CORE_PLAN) --cell-area $(FLOORPLAN_CELL_AREA) \
 	  --west-layer $(FLOORPLAN_PIN_LAYER_WEST) --north-layer $(FLOORPLAN_PIN_LAYER_NORTH)
 	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro
 
@@ -120,6 +121,7 @@ GLOBAL_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_SLACK_MARGIN H
 $(eval $(call stage_stamp,global_route,$(GLOBAL_ROUTE_INPUTS),$(GLOBAL_ROUTE_SETTINGS)))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	rm -f $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
 global-route: $(RESULTS)/5_1_grt.odb
@@ -140,12 +142,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/fill.sha
 
 route: $(RESULTS)/5_route.odb
 
-# final database, DEF, netlist and parasitics
-FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+# ECO on the routed database
+include flow/eco.mk
+
+# final database, DEF, netlist and parasitics. Metal fill is off, so the
+# stock fill step would only copy its input: the ECO database takes its place.
+FINAL_INPUTS = $(RESULTS)/5_3_eco.odb $(RESULTS)/5_route.sdc
 $(eval $(call stage_stamp,final,$(FINAL_INPUTS),))
 
 $(RESULTS)/6_final.def: $(STAMPS)/final.sha
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(RESULTS)/5_3_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 final: $(RESULTS)/6_final.def
 
@@ -220,6 +227,14 @@ layout-picture: $(RESULTS)/6_final.def
 	  PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEF) $(ADDITIONAL_LEFS)" \
 	  openroad -exit -no_init flow/picture.tcl > $(CHECKS)/layout_picture.log 2>&1
 
+# map of the gcell edges that the last global route leaves over the adjusted
+# capacity, drawn over the placement; any such edge fails
+CONGESTION_MAP = doc/images/congestion.png
+route-overflow: $(RESULTS)/5_1_grt.odb $(RESULTS)/3_place.def
+	python3 scripts/congestion_map.py --check --report $(REPORTS)/congestion_post_recover_power.rpt \
+	  --log $(LOGS)/5_1_grt.log \
+	  --def $(RESULTS)/3_place.def --lef $(CELL_LEF) $(ADDITIONAL_LEFS) --out $(CONGESTION_MAP)
+
 # The project's own checks of the final layout, for the targets that sign-off
 # does not measure. Each prints a PASS or FAIL line and fails on a miss.
 LAYOUT_LEFS = $(CELL_LEF) $(ADDITIONAL_LEFS)
@@ -274,7 +289,7 @@ xcheck: $(SIM_BUILD)/netlist_bench.svh tests/netlist/reset_x_tb.sv
 	  > $(SIM_BUILD)/reset_x.log 2>&1 || { grep -e '^FAIL' -e '^reset x' $(SIM_BUILD)/reset_x.log; exit 1; }
 	grep '^reset x' $(SIM_BUILD)/reset_x.log
 
-OWN_CHECKS = clock-report hold-area chain-balance layout-figures scan-sim xcheck
+OWN_CHECKS = route-overflow clock-report hold-area chain-balance layout-figures scan-sim xcheck
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -297,6 +312,9 @@ own-checks-refuse: $(FINAL_NETLIST)
 	refused python3 scripts/hold_area.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
 	refused python3 scripts/chain_balance.py --chains tests/cases/chains_unbalanced.tsv && \
 	refused python3 scripts/layout_figures.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
+	refused python3 scripts/layout_figures.py --def tests/cases/utilization_low.def --lef $(CELL_LEF) && \
+	refused python3 scripts/congestion_map.py --check --report tests/cases/congestion_over.rpt \
+	  --def tests/cases/utilization_low.def --lef $(CELL_LEF) --out $(REFUSE_BUILD)/congestion.png && \
 	refused $(call netlist_sim,tests/netlist/scan_shift_tb.sv,$(REFUSE_BUILD),scan_shift_tb,$(REFUSE_BUILD)/chain_cut.v $(NETLIST_MODELS)) && \
 	refused $(call netlist_sim,tests/netlist/reset_x_tb.sv,$(REFUSE_BUILD),reset_x_tb,$(REFUSE_BUILD)/output_x.v $(NETLIST_MODELS)) && \
 	echo "own checks refuse every bad input"

@@ -40,7 +40,9 @@ foreach tap $taps {
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $spine_spacing \
   -pitch $strap_pitch -offset [expr {$strap_pitch / 2 - $core_x - ($strap_width + $spine_spacing) / 2}]
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A via stack as wide as a spine would block every vertical track of Metal2 to
+# Metal5 under it at each rail, so the stacks keep to four columns of cuts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Metal5 straps over each SRAM cross its Metal4 supply pins, VDD! and VSS! in
 # the periphery band and VDDARRAY! over the array; a 12 um pitch puts both nets

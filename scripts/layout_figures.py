@@ -8,10 +8,8 @@ from layout_def import FILLER, Layout, read_lef_sizes
 # utilization of cells and macros over the core
 ASPECT = 1.5
 UTILIZATION = 0.52
-# half a point for rounding above the target, and five below it before the
-# core counts as oversized
-ABOVE = 0.005
-BELOW = 0.05
+# the routed layout must land within half a point of the target
+BAND = 0.005
 
 
 def main():
@@ -40,7 +38,7 @@ def main():
     print(f"die {width:.2f} x {height:.2f} um, {width * height / 1e6:.3f} mm2; "
           f"core {cx1 - cx0:.2f} x {cy1 - cy0:.2f} um, {core_area / 1e6:.3f} mm2")
     print(f"cells {cells / 1e6:.3f} mm2, SRAMs {macros / 1e6:.3f} mm2, fill {fill / 1e6:.3f} mm2")
-    print(f"utilization {100 * utilization:.1f}% of the core, cells alone "
+    print(f"utilization {100 * utilization:.2f}% of the core, cells alone "
           f"{100 * cells / (core_area - macros):.1f}% of the core outside the SRAMs")
 
     failures = []
@@ -48,10 +46,11 @@ def main():
         failures.append(f"the long side is not west ({width:.1f} x {height:.1f} um)")
     if abs(height / width - ASPECT) > 0.005 * ASPECT:
         failures.append(f"aspect {height / width:.4f}, not {ASPECT}")
-    if utilization > UTILIZATION + ABOVE:
-        failures.append(f"utilization {100 * utilization:.1f}% over the target of {100 * UTILIZATION:.0f}%")
-    if utilization < UTILIZATION - BELOW:
-        failures.append(f"utilization {100 * utilization:.1f}%: the core is oversized")
+    if utilization > UTILIZATION + BAND:
+        failures.append(f"utilization {100 * utilization:.2f}% over the target of {100 * UTILIZATION:.1f}%")
+    if utilization < UTILIZATION - BAND:
+        failures.append(f"utilization {100 * utilization:.2f}% under the target of {100 * UTILIZATION:.1f}%: "
+                        "the core is oversized")
     for failure in failures:
         print(f"FAIL {failure}")
     print("layout figures: " + ("FAIL" if failures else "PASS"))
