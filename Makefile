@@ -3,6 +3,9 @@
 include flow/flow.mk
 include tb/bench.mk
 include formal/model.mk
+include flow/handoff.mk
+include flow/signoff.mk
+include flow/analysis.mk
 
 .PHONY: ci
 
