@@ -222,10 +222,8 @@ check-floorplan: $(RESULTS)/3_place.def
 # picture of the routed layout for the README
 LAYOUT_PICTURE = doc/images/layout.png
 layout-picture: $(RESULTS)/6_final.def
-	mkdir -p $(dir $(LAYOUT_PICTURE)) $(CHECKS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$(abspath $(LAYOUT_PICTURE)) PICTURE_RESOLUTION=4 PICTURE_SIGNALS=0 \
-	  PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(CELL_LEF) $(ADDITIONAL_LEFS)" \
-	  openroad -exit -no_init flow/picture.tcl > $(CHECKS)/layout_picture.log 2>&1
+	mkdir -p $(dir $(LAYOUT_PICTURE))
+	python3 scripts/layout_picture.py --def $< --lef $(CELL_LEF) $(ADDITIONAL_LEFS) --out $(LAYOUT_PICTURE)
 
 # map of the gcell edges that the last global route leaves over the adjusted
 # capacity, drawn over the placement; any such edge fails
