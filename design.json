@@ -63,6 +63,8 @@
       "tb/ccm_tb_registers.sv",
       "tb/ccm_tb_pipeline.sv",
       "tb/ccm_tb_checker.sv",
+      "tb/ccm_tb_faults.sv",
+      "tb/ccm_tb_shift_power.sv",
       "tb/xhci_ccm_tb.sv"
     ],
     "inc": [],
@@ -79,6 +81,8 @@
       "+test=cache",
       "+test=resets",
       "+test=mbist",
+      "+test=mbist_stuck",
+      "+test=mbist_coupling",
       "+test=shift",
       "+test=random"
     ]

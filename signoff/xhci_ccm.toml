@@ -24,19 +24,23 @@ sdc = ["constraints/xhci_ccm_shift.sdc"]
 name = "capture"
 sdc = ["constraints/xhci_ccm_capture.sdc"]
 
-# memories
+# memories: the kit's array behind a fault option that the bench sets
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # register port handshake
 
@@ -99,7 +103,8 @@ names = ["*lockup*"]
 reason = "lockup latches join register-domain chain segments to core segments"
 
 # the functional workload by default; the shift IR figure comes from a second
-# run with -D power_mode=shift -D power_workload=test=shift
+# run with -D power_mode=shift -D power_workload=+test=shift_power, the bench's
+# continuous shift, given as plusargs because it is not one of the bench's runs
 [vars]
 power_mode = "func"
 power_workload = "test=workload"
@@ -130,3 +135,13 @@ names = [
     "evt_data[119]",
 ]
 reason = "DMA addresses are aligned (16-byte reads, 32-byte writes), every write is one two-beat context, and the event TRB's reserved fields, VF ID and type (33) are fixed by the command completion event format"
+
+# hand-off views, committed for chip integration and rebuilt by make handoff
+
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"

@@ -4,7 +4,7 @@
 BENCH_DIR := build/bench
 BENCH_RTL := rtl/ccm_pkg.sv $(sort $(filter-out rtl/ccm_pkg.sv,$(wildcard rtl/*.sv)))
 BENCH_TB := $(shell grep '^tb/' tb/bench.f)
-BENCH_RUNS := workload commands ring bandwidth ownership cache resets mbist random shift
+BENCH_RUNS := workload commands ring bandwidth ownership cache resets mbist mbist_stuck mbist_coupling random shift
 BENCH_PERIOD_NS := 8
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vxhci_ccm_tb

@@ -3,17 +3,32 @@ module ccm_tb_checker
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         reg_rst_n,
+  input  logic         test_clk,
+  input  logic         test_mode,
+  input  logic         scan_en,
+  input  logic [2:0]   scan_phase,
   input  logic         evt_valid,
   output logic         evt_ready,
   input  logic [127:0] evt_data,
   input  logic         dma_rd_req_valid,
+  input  logic [63:0]  dma_rd_req_addr,
+  input  logic [1:0]   dma_rd_req_len,
   input  logic         dma_rd_ready,
   input  logic         dma_wr_req_valid,
   input  logic [63:0]  dma_wr_req_addr,
+  input  logic [1:0]   dma_wr_req_len,
+  input  logic         dma_wr_valid,
+  input  logic [127:0] dma_wr_data,
   input  logic         ctx_lkp_ready,
   input  logic         ctx_upd_ready,
   input  logic         ctx_rsp_valid,
-  input  logic         ctx_stop_valid
+  input  logic [255:0] ctx_rsp_data,
+  input  logic         ctx_rsp_busy,
+  input  logic         ctx_stop_valid,
+  input  logic [10:0]  ctx_stop_key,
+  input  logic         reg_ack,
+  input  logic [31:0]  reg_rdata
 );
 
   bit clearing = 0;
@@ -135,10 +150,10 @@ module ccm_tb_checker
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !core_functional) begin
       evt_ready <= 0;
       arrived.delete();
-      if (checking) begin
+      if (checking && core_functional) begin
         clearing = 1;
         released_at = -1;
       end
@@ -150,8 +165,8 @@ module ccm_tb_checker
       evt_ready <= !event_stall && (event_ready_always || window_events > 0 || chance(75));
     end
 
-    // ports stay shut through a reset and the clear that follows it
-    if (checking && (clearing || !core_rst_n || bist_running)) begin
+    // ports stay shut through a reset in every mode, and through the clear that follows it
+    if (checking && (!core_rst_n || (core_functional && (clearing || bist_running)))) begin
       string open;
       open = "";
       if (dma_rd_ready !== 1'b0)
@@ -183,6 +198,87 @@ module ccm_tb_checker
         clearing = 0;
       end
     end
+  end
+
+  // test mode
+  // The core ports follow the functional rules again only after a core reset with test_mode
+  // low, and the register port after a register reset, since only shift scans its flops.
+  realtime mode_changed_at = -1.0;
+  realtime test_edge_at = -1.0;
+  logic [2:0] ring = 3'b001;
+  bit ring_wrong = 0;
+  int test_moves = 0;
+
+  always @(test_mode, core_rst_n, reg_rst_n)
+    mode_changed_at = $realtime;
+
+  always @(test_mode, scan_en, core_rst_n, reg_rst_n) begin
+    if (test_mode)
+      core_functional = 0;
+    else if (!core_rst_n)
+      core_functional = 1;
+    if (!reg_rst_n)
+      register_functional = 1;
+    else if (test_mode && scan_en)
+      register_functional = 0;
+  end
+
+  // outputs move only on rising test_clk edges, since every output comes from registers
+  always @(posedge test_clk)
+    if (!test_rule_fault)
+      test_edge_at = $realtime;
+
+  always @(negedge test_clk)
+    if (test_rule_fault)
+      test_edge_at = $realtime;
+
+  always @(dma_rd_req_valid, dma_rd_req_addr, dma_rd_req_len, dma_rd_ready, dma_wr_req_valid,
+           dma_wr_req_addr, dma_wr_req_len, dma_wr_valid, dma_wr_data, ctx_lkp_ready,
+           ctx_upd_ready, ctx_rsp_valid, ctx_rsp_data, ctx_rsp_busy, ctx_stop_valid,
+           ctx_stop_key, evt_valid, evt_data, reg_ack, reg_rdata)
+    if (checking && test_mode && core_rst_n && reg_rst_n && $realtime != mode_changed_at)
+      if ($realtime == test_edge_at)
+        test_moves++;
+      else
+        fail($sformatf("an output moved in test mode %0.1f ns after the last edge that may move it",
+                       $realtime - test_edge_at));
+
+  // tied bits of the DMA addresses and lengths and of the event TRB, in every mode
+  always @(posedge core_clk)
+    if (checking) begin
+      if (dma_rd_req_addr[3:0] !== 4'd0 || dma_wr_req_addr[4:0] !== 5'd0)
+        fail($sformatf("dma address bits below the alignment are %h and %h, expected 0",
+                       dma_rd_req_addr[3:0], dma_wr_req_addr[4:0]));
+      if (dma_wr_req_len !== 2'd1)
+        fail($sformatf("dma_wr_req_len is %b, expected 01", dma_wr_req_len));
+      if (evt_data[3:0] !== 4'd0 || evt_data[87:64] !== 24'd0 || evt_data[119:96] !== 24'h008400)
+        fail($sformatf("fixed fields of evt_data are %h, %h and %h, expected 0, 0 and 008400",
+                       evt_data[3:0], evt_data[87:64], evt_data[119:96]));
+    end
+
+  // control outputs stay known in test mode
+  always @(posedge core_clk)
+    if (checking && test_mode && $isunknown({dma_rd_req_valid, dma_rd_ready, dma_wr_req_valid,
+                                             dma_wr_valid, ctx_lkp_ready, ctx_upd_ready,
+                                             ctx_rsp_valid, ctx_stop_valid, evt_valid, reg_ack,
+                                             scan_phase}))
+      fail("a control output is unknown in test mode");
+
+  // scan_phase follows the group ring: group 0 while scan_en is low, then one group per edge
+  always @(posedge test_clk or negedge core_rst_n)
+    if (!core_rst_n)
+      ring <= 3'b001;
+    else if (!scan_en)
+      ring <= 3'b001;
+    else if (ring_wrong)
+      ring <= {scan_phase[1:0], scan_phase[2]};
+    else
+      ring <= {ring[1:0], ring[2]};
+
+  always @(negedge test_clk) begin
+    ring_wrong = checking && test_mode && core_rst_n && scan_phase !== ring;
+    if (ring_wrong)
+      fail($sformatf("scan_phase is %b, expected %b", scan_phase, ring));
   end
 
 endmodule

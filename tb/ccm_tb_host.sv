@@ -206,8 +206,9 @@ module ccm_tb_host
     early_beats.push_back(data);
   endfunction
 
+  // test mode ends every transfer as a reset does, and the DMA side answers nothing
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !core_functional) begin
       reads.delete();
       writes.delete();
       early_beats.delete();
@@ -219,6 +220,10 @@ module ccm_tb_host
       dma_rd_valid <= 0;
       dma_wr_req_ready <= 0;
       dma_wr_ready <= 0;
+      if (!core_functional) begin
+        dma_rd_data <= {$urandom(), $urandom(), $urandom(), $urandom()};
+        dma_rd_error <= $urandom_range(1, 0);
+      end
     end else begin
       // a read sees only the writes accepted before its own request
       if (dma_rd_req_valid && dma_rd_req_ready)

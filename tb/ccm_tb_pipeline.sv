@@ -307,9 +307,10 @@ module ccm_tb_pipeline
 
   bit in_reset = 0;
 
-  // requests queued during a core reset wait at the port for the first cycle after it
+  // requests queued during a core reset wait at the port for the first cycle after it; test
+  // mode drops them, and the pipeline neither sends nor answers until the reset that ends it
   always @(posedge core_clk) begin
-    if (!core_rst_n && !in_reset) begin
+    if (!core_functional || (!core_rst_n && !in_reset)) begin
       flights.delete();
       lookup_queue.delete();
       update_queue.delete();
@@ -321,6 +322,13 @@ module ccm_tb_pipeline
       ctx_upd_valid <= 0;
       ctx_rsp_ready <= 0;
       ctx_stop_ready <= 0;
+      if (!core_functional) begin
+        ctx_lkp_key <= 11'($urandom());
+        ctx_lkp_hold <= $urandom_range(1, 0);
+        ctx_upd_key <= 11'($urandom());
+        ctx_upd_release <= $urandom_range(1, 0);
+        ctx_upd_data <= {4{$urandom()}};
+      end
     end else begin
       // update before lookup: a lookup in the same cycle sees the update
       if (ctx_upd_valid && ctx_upd_ready) begin

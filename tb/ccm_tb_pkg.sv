@@ -568,4 +568,10 @@ package ccm_tb_pkg;
   longint bist_open_cycles [$];
   string bist_open_ports [$];
 
+  // ports judged by the functional rules or by those of test mode, and a wrong edge
+  // expectation (+test_rule_fault) that shows the latter failing
+  bit core_functional = 1;
+  bit register_functional = 1;
+  bit test_rule_fault = 0;
+
 endpackage

@@ -104,8 +104,6 @@ module ccm_tb_registers
   endtask
 
   // in shift mode the bench drives the port on the test clock edges itself
-  bit shifting = 0;
-
   task automatic shift_drive(bit request, logic [5:0] index);
     reg_req = request;
     reg_write = 0;
@@ -113,9 +111,10 @@ module ccm_tb_registers
     reg_wdata = '0;
   endtask
 
-  // acknowledge is one cycle long and only ends an access
+  // acknowledge is one cycle long and only ends an access, also in capture mode until a
+  // shift scans the register flops
   always @(posedge reg_clk) begin
-    if (checking && reg_rst_n && !shifting) begin
+    if (checking && reg_rst_n && register_functional) begin
       if ($isunknown(reg_ack))
         fail("reg_ack is unknown");
       else if (reg_ack && !reg_req)

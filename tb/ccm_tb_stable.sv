@@ -14,9 +14,9 @@ module ccm_tb_stable
   bit waiting = 0;
   logic [WIDTH-1:0] held = '0;
 
-  // a sender keeps valid and its payload until the transfer
+  // a sender keeps valid and its payload until the transfer; no transfer in test mode
   always @(posedge clk) begin
-    if (!rst_n || !checking) begin
+    if (!rst_n || !checking || !core_functional) begin
       waiting = 0;
     end else begin
       if ($isunknown(valid))

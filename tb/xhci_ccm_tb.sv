@@ -219,6 +219,10 @@ module xhci_ccm_tb;
 
   ccm_tb_checker events (.*);
 
+  ccm_tb_faults faults (.*);
+
+  ccm_tb_shift_power shift_power (.*);
+
   // transfer rules of every outgoing channel
   ccm_tb_stable #(66, "dma_rd_req") dma_rd_req_stable (
     core_clk, core_rst_n, dma_rd_req_valid, dma_rd_req_ready, {dma_rd_req_addr, dma_rd_req_len});
@@ -234,7 +238,7 @@ module xhci_ccm_tb;
     core_clk, core_rst_n, evt_valid, evt_ready, evt_data);
 
   always @(posedge core_clk)
-    if (checking && core_rst_n && !test_mode)
+    if (checking && core_rst_n && core_functional)
       if ($isunknown({dma_rd_ready, ctx_lkp_ready, ctx_upd_ready}))
         fail("a ready output is unknown");
 
@@ -1384,7 +1388,6 @@ module xhci_ccm_tb;
   // only on group 0's edges, since the register-domain flops belong to group 0
 
   task automatic shift_test();
-    logic [2:0] expected_phase;
     logic [32:0] old_value;
     logic [32:0] new_value;
     logic [2:0] phase;
@@ -1398,25 +1401,13 @@ module xhci_ccm_tb;
     test_mode = 1;
     scan_en = 0;
     repeat (6) @(negedge test_clk);
-    if (scan_phase !== 3'b001)
-      fail($sformatf("scan_phase is %b with scan_en low, expected group 0", scan_phase));
-    registers.shifting = 1;
     scan_en = 1;
-    expected_phase = 3'b001;
     #1ns;
     old_value = {reg_ack, reg_rdata};
     phase = scan_phase;
     // the last access ends, and its acknowledge falls, before scan_en does
     for (int edge_count = 0; edge_count < 3000 || requesting || gap > 0; edge_count++) begin
       @(posedge test_clk);
-      if (scan_phase !== expected_phase) begin
-        fail($sformatf("scan_phase is %b at shift edge %0d, expected %b", scan_phase, edge_count,
-                       expected_phase));
-        expected_phase = scan_phase;
-      end
-      if (!$onehot(scan_phase))
-        fail($sformatf("scan_phase %b is not one-hot", scan_phase));
-      expected_phase = {expected_phase[1:0], expected_phase[2]};
       #1ns;
       new_value = {reg_ack, reg_rdata};
       if (new_value !== old_value && phase !== 3'b001 && moved < 4) begin
@@ -1449,13 +1440,11 @@ module xhci_ccm_tb;
       old_value = {reg_ack, reg_rdata};
       phase = scan_phase;
     end
-    note($sformatf("%0d register accesses acknowledged in shift mode", acks));
+    note({$sformatf("%0d register accesses acknowledged in shift mode, ", acks),
+          $sformatf("%0d output changes judged in test mode", events.test_moves)});
     scan_en = 0;
     repeat (3) @(negedge test_clk);
     registers.shift_drive(0, '0);
-    registers.shifting = 0;
-    if (scan_phase !== 3'b001)
-      fail($sformatf("scan_phase is %b after shift, expected group 0", scan_phase));
     @(negedge core_clk);
     core_rst_n = 0;
     reg_rst_n = 0;
@@ -1523,6 +1512,7 @@ module xhci_ccm_tb;
     scan_en = 0;
     scan_in = '0;
     verbose = $test$plusargs("verbose");
+    test_rule_fault = $test$plusargs("test_rule_fault");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "commands";
     if ($value$plusargs("period_ns=%f", core_period))
@@ -1550,11 +1540,16 @@ module xhci_ccm_tb;
     @(negedge core_clk);
     core_rst_n = 1;
     reg_rst_n = 1;
-    read_expect(REG_RESET_STATUS, 1, 1, 1, "after reset");
+    // shift loads every flop anyway, so the shift workload skips the wait for the reset clear
+    if (test_name != "shift_power")
+      read_expect(REG_RESET_STATUS, 1, 1, 1, "after reset");
     case (test_name)
       "commands", "ring", "bandwidth", "ownership", "cache", "resets", "mbist", "workload",
       "random", "shift":
         run_script(test_name);
+      "mbist_stuck": faults.run(ccm_sram_fault_pkg::FAULT_STUCK);
+      "mbist_coupling": faults.run(ccm_sram_fault_pkg::FAULT_COUPLING);
+      "shift_power": shift_power.run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     traffic_profile = -1;
