@@ -387,8 +387,8 @@ that fails gives the completion code. A failed command changes nothing.
    * - Reset Device (17)
      - slot not enabled: 11; slot state not Addressed or Configured: 19
      - the periodic bandwidth of its endpoints is released, every endpoint
-       from DCI 2 to context entries gets state Disabled, and the slot
-       context gets slot state Default and context entries 1
+       from DCI 2 to 31 that is not Disabled gets state Disabled, and the
+       slot context gets slot state Default and context entries 1
    * - any other type
      - 5 (TRB Error)
      - none
@@ -452,9 +452,21 @@ Configure Endpoint fits when, in every microframe, the reserved bytes less
 those of the endpoints it drops plus those of all endpoints it adds are at
 most BW_BUDGET. A microframe whose net change is not an increase always
 fits, so a release never fails after BW_BUDGET has been lowered. Only then is the net change committed. A refused command
-leaves the ledger unchanged. Disable Slot, Reset Device and the DC form of
-Configure Endpoint release the reservations of the slot's periodic endpoints,
-found from their output contexts. The ledger is cleared after a core reset.
+leaves the ledger unchanged. Disable Slot and Reset Device release the
+reservations of every periodic endpoint of the slot that is not Disabled, also
+those above context entries, and the DC form of Configure Endpoint those from
+DCI 2 to context entries. They are found from the output contexts. The ledger
+is cleared after a core reset.
+
+Every reservation and every release of a slot is made in the root port and
+tier class of its output slot context. Configure Endpoint and Evaluate Context
+ignore the root hub port number and route string of the input slot context,
+as in xHCI, where only Address Device sets them. Address Device is refused on
+an Addressed or Configured slot, and a slot in the Default state holds no
+reservation, because Configure Endpoint needs an Addressed or Configured slot
+and Reset Device releases them all. The port and route
+string of a slot therefore never change while it holds a reservation, and a
+release returns its bytes to the word in which they were reserved.
 
 Context lookup
 --------------
@@ -609,3 +621,90 @@ groups 1 and 2. scan_phase shows the group that the next edge shifts. Chains 0
 to 7 are in group 0, 8 to 15 in group 1 and 16 to 23 in group 2, and each
 chain's scan_in and scan_out are timed to its group's edge. While test_mode is
 high every SRAM is disabled.
+
+Ports in test mode
+------------------
+
+No core port carries a transfer while test_mode is high, and the register
+port carries one only in capture mode after a reset, as the table below
+states. test_mode forces no functional output to an idle level. Apart from
+the tied bits, every functional output is driven from registers on the scan
+chains, and no path from an input reaches an output without passing through a
+register. An output therefore shows the state that shift or capture left in
+those registers, and changes only on a rising edge of test_clk or when a reset
+is asserted. In shift each scan flop takes its chain input, so the block
+ignores its functional inputs. In capture each register takes its next state
+from the scanned state and the inputs. Every SRAM is disabled in both, so no
+memory is written and each SRAM keeps the data of its last read at its
+outputs.
+
+The tied bits are constant in every mode: dma_rd_req_addr bits 3:0 and
+dma_wr_req_addr bits 4:0 are 0, dma_wr_req_len is 1, and evt_data bits 3:0,
+87:64 and 119:96 hold the fixed fields of the event TRB (type 33 in bits
+111:106, the rest 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Outputs
+     - Shift (scan_en high)
+     - Capture (scan_en low)
+     - Other side, while test_mode is high
+   * - dma_rd_req_valid, dma_rd_req_addr, dma_rd_req_len, dma_rd_ready
+     - toggle with the shifted data
+     - follow the captured state, and can request a read that no unit
+       needs
+     - the DMA side ignores them, holds dma_rd_req_ready and dma_rd_valid
+       low and returns no data
+   * - dma_wr_req_valid, dma_wr_req_addr, dma_wr_req_len, dma_wr_valid,
+       dma_wr_data
+     - toggle with the shifted data
+     - follow the captured state
+     - the DMA side ignores them, holds dma_wr_req_ready and dma_wr_ready
+       low and writes nothing to host memory
+   * - ctx_lkp_ready, ctx_upd_ready
+     - toggle with the shifted data
+     - follow the captured state
+     - the transfer-ring complex holds ctx_lkp_valid and ctx_upd_valid low
+   * - ctx_rsp_valid, ctx_rsp_data, ctx_rsp_busy, ctx_stop_valid,
+       ctx_stop_key
+     - toggle with the shifted data
+     - follow the captured state, and can show a response or a stop request
+       that no lookup or command caused
+     - the transfer-ring complex ignores them, holds ctx_rsp_ready and
+       ctx_stop_ready low and changes no hold
+   * - evt_valid, evt_data
+     - toggle with the shifted data
+     - follow the captured state
+     - the event side holds evt_ready low and posts nothing to the event
+       ring
+   * - reg_ack, reg_rdata
+     - come from group 0 registers, so they change only on group 0's edges
+       as scan_phase shows; they carry no access, and reg_req, reg_write,
+       reg_addr and reg_wdata are ignored
+     - from a release of core_rst_n and reg_rst_n in test mode, with no
+       shift since, the port serves accesses as in functional mode with
+       test_clk in place of reg_clk and core_clk; after a shift they show
+       scanned state until reg_rst_n is asserted
+     - the register master ignores them in shift; in capture it may use the
+       port from that reset on, driven from test_clk
+
+The data inputs of the core ports may take any value in test mode. Their
+valid and ready inputs are held low, as the table states. In shift the block
+ignores them anyway, but in capture a transfer taken from them would be lost
+at the reset that ends test mode, and would keep the block busy, so that a
+memory BIST start in capture mode is refused.
+
+In test mode both reset pins reach every register directly, past the
+synchronizers. While core_rst_n is low, dma_rd_ready, ctx_lkp_ready,
+ctx_upd_ready, ctx_stop_valid, evt_valid and both DMA request valids are low
+in every mode.
+
+test_mode changes only while the clocks are stopped. When it rises, the DMA
+side and the transfer-ring complex drop every unfinished transfer of this
+block, as at a core reset. When it falls, the registers hold scanned or
+captured state, so no port may be used until both resets have been asserted
+with test_mode low and released through their synchronizers. The core then
+clears its tags and ledger as after any core reset, and its ports open when
+the clear is done.

@@ -251,7 +251,8 @@ response, update and write data registers (1,024 flops) are clocked from
 group 1's gate and the rest of it from group 2's, and the bandwidth
 allocator joins group 0. This gives 2,628, 2,388 and 2,508 flops in groups 0,
 1 and 2, within 5% of a third (run 13). The group of every flop is in the
-hand-off.
+hand-off. The scan and IR reference gives the chains, trees, shift charge,
+shift hold and static IR drop of the final layout.
 
 Memory BIST runs March C- over all 12 macros in parallel through their BIST
 ports, with one shared address counter. MEN and the BIST enables are held low
@@ -286,16 +287,18 @@ The outline is a 3:2 rectangle with its long side west, at 52% utilization
    * - SRAMs
      - 1.085
      -
-   * - cells after scan, clock tree and repair
-     - 0.74
-     - estimate
+   * - standard cells of the routed layout, fill excluded
+     - 0.849
+     - measured
    * - core at 52%
-     - 3.51
-     - about 1,530 x 2,290 um
+     - 3.718
+     - 1,572.00 x 2,366.28 um
 
-The outline is fixed at RTL freeze from the measured area. The RTL was frozen
-at commit c1417a4, and the flow sizes the core from that RTL's synthesized
-area, which gives:
+The core is sized from the standard-cell area that the routed layout of
+commit c1417a4 measured (848,660 um2, runs/14), which replaces the growth
+estimate of the first floorplan. Cells and SRAMs together, 1.933 mm2, fill 52%
+of a 3.718 mm2 core. A 3:2 die whose core is inset by 10.08 um east and west
+and 11.34 um north and south, both snapped to whole sites and rows, gives:
 
 .. list-table::
    :header-rows: 1
@@ -304,13 +307,18 @@ area, which gives:
    * - Item
      - Value
    * - die
-     - 1,615.68 x 2,422.98 um (3.915 mm2), long side west
+     - 1,592.16 x 2,388.96 um (3.804 mm2), long side west
    * - core
-     - 1,595.52 x 2,400.30 um (3.830 mm2)
+     - 1,572.00 x 2,366.28 um (3.720 mm2)
    * - utilization of the routed design
-     - 50.5% (0.849 mm2 of cells, 1.085 mm2 of SRAM)
+     - 51.9% (0.847 mm2 of cells, 1.085 mm2 of SRAM), checked to 52% within
+       half a point
 
-A later change of the RTL is an ECO on the frozen design.
+This is the last change of the outline before hand-off. The RTL was frozen at
+commit c1417a4 and changed once after it, at commit 0bfd5a4, where Reset
+Device releases the bandwidth of every endpoint. That change moved the cell
+area by well under 1%, so the outline stands, and the layout was built again
+from the changed RTL.
 
 The west edge carries 955 signal pins. Spread over about 2,100 um of the
 2,290 um edge, they stand at a pitch near 2.2 um on Metal3, each group's share
@@ -328,7 +336,14 @@ address SRAM, and the four ledger SRAMs in the north-east with the allocator.
 The SRAMs have all their pins on one edge. They are mirrored in pairs so that
 their pin edges face a shared logic channel of at least 60 um, and every SRAM's
 lane registers are placed in that channel. The SRAMs block Metal1 to Metal4,
-so signals cross them only on Metal5.
+so signals cross them only on Metal5 and TopMetal1.
+
+The nets to both pin edges of a channel enter it from the west. Each channel
+mouth is kept free of cells for 40 um on either side of the column's west
+edge, and every SRAM has a 20 um halo. Each pin edge lies 0.5 to 1.5 um past a
+line of the global router's 7.2 um gcell grid, so that the gcell which the
+edge cuts keeps nearly all its tracks for the pins. A halo of 30 um narrowed
+the channels to 68 um and overflowed global route by 2,946 tracks (runs/16).
 
 Power
 -----
@@ -339,7 +354,10 @@ three on the south, at one sixth, one half and five sixths of the width. Wide
 TopMetal1 spines run north to south under the taps, narrower TopMetal1 straps
 stand between them, Metal5 straps run east to west, and Metal1 carries the
 rails. Metal5 stripes cross each SRAM's Metal4 power pins (VDD!, VDDARRAY! and
-VSS!). Sign-off feeds the grid only at the twelve taps.
+VSS!). Sign-off feeds the grid only at the twelve taps. The via stacks from
+the rails to TopMetal1 keep to four columns of cuts, because a stack as wide as
+a 20 um spine blocks every vertical track of Metal2 to Metal5 under it at each
+rail.
 
 The specification allows 2% static drop per rail at 1.25 times the current of
 each workload, so the drop at the measured workload must stay under 1.6%. The

@@ -4,7 +4,9 @@ Verification
 The block is verified at its ports by one self-checking testbench,
 tb/xhci_ccm_tb.sv (top module xhci_ccm_tb), written from the interface
 specification alone. It instantiates xhci_ccm with its default SB_ENTRIES of
-16 and reads nothing inside it. Command behaviour is checked against a
+16 and reads nothing inside it. The SRAM macros are simulated with a model
+that can hold one memory fault, which the bench switches on through a
+package (see Memory faults). Command behaviour is checked against a
 reference model in Python, model/ccm_model.py. Lookup traffic is checked
 against a prediction kept in the bench.
 
@@ -41,19 +43,29 @@ Testbench
        to stop requests (a stop for a key it no longer holds is ignored),
        and the check of every lookup response and stop request
    * - tb/ccm_tb_checker.sv
-     - event port, events against the model, host memory at each event, and
-       the port rules during resets and memory BIST
+     - event port, events against the model, host memory at each event, the
+       port rules during resets and memory BIST, and the port rules of test
+       mode
    * - tb/ccm_tb_stable.sv
      - valid and payload held until the transfer, on every outgoing channel
    * - tb/ccm_tb_cells.sv
      - models of the three kit cells that the RTL instantiates, for the
        Verilator build only
+   * - tb/ccm_tb_faults.sv
+     - the memory fault runs: one memory BIST for each macro, with a fault
+       in that macro alone
+   * - tb/ccm_sram_models.sv
+     - the four SRAM macros, each the kit's behavioural array behind the
+       kit's pins, with a stuck bit or a coupling fault that the bench can
+       switch on; the sign-off configuration names it as their model
    * - tb/bench.f, tb/bench.mk
-     - file list with the kit's SRAM and cell models, and the make targets
+     - file list with the SRAM models, the kit's behavioural array and cell
+       models, and the make targets
 
 The clocks are core_clk at +period_ns (8 ns), reg_clk at 10 ns and test_clk
-at 10 ns, the last only in the shift run. The bench is built with the kit's
-SRAM models (with FUNCTIONAL defined) and cell models, referenced through
+at 10 ns, the last only in the shift run. The bench is built with the
+SRAM models of tb/ccm_sram_models.sv around the kit's behavioural array (with
+FUNCTIONAL defined) and with the kit's cell models, referenced through
 $PDK_ROOT. The kit's cell models take their pins through the delayed nets of
 their timing checks, which Verilator does not drive, and Verilator evaluates
 their primitives so that two flops in a row on one clock act as one, which
@@ -81,6 +93,16 @@ is one step: a host memory write, a register access, an expected event with
 the context words that its command wrote, a lookup or update with its
 expected result, a read error to inject, or a hook that starts cycle-level
 traffic or a directed sequence at the ports. The files are generated and are rebuilt with ``make bench-cases``.
+
+The random case (90 rounds from seed 29) is also run by tests/test_model.py,
+where the model asserts that no ledger word goes below zero. In it, Configure
+Endpoint lowers context entries below a periodic endpoint that stays enabled,
+Reset Device and Address Device then give the slot a route string of 0, and
+later Configure Endpoint commands still carry the first route string in their
+input slot context. The case checks the rule of the interface specification
+(Bandwidth) that every reservation and release is made in the port and tier
+class of the output slot context, and that Reset Device releases every
+endpoint of the slot, also those above context entries.
 
 Checks
 ------
@@ -139,11 +161,36 @@ Checks
        taken behind a key that a command owns; an update taken before a
        command is part of the context that the command writes
    * - test modes
-     - in capture mode RESET_STATUS, BW_BUDGET and STATUS read and write as
-       in functional mode, and memory BIST ends done, not passed, with first
-       failing macro 0, since every SRAM is disabled; in shift mode reg_ack
-       and reg_rdata change only on group 0's edges, as announced on
-       scan_phase
+     - the rules of the interface specification (Ports in test mode), from
+       test_mode rising to the reset that ends test mode (see below)
+
+While test_mode is high, and until the next core reset with test_mode low,
+the bench judges the core ports by the rules of test mode instead of the
+functional ones. The register port is judged by them from the first shift to
+the next register reset, so that register accesses in capture mode before a
+shift are still checked as functional ones. The bench's DMA side, transfer
+pipeline and event side drop what was in flight, hold their valid and ready
+inputs low and drive random data on the other inputs. The bench checks that no functional
+output moves except on a rising test_clk edge, a change of test_mode or a
+reset, and that no valid, ready or acknowledge output and no bit of
+scan_phase is unknown. scan_phase must show group 0 while scan_en is low and
+move on by one group at each edge while it is high, and the core ports must
+be shut during a core reset. In capture mode RESET_STATUS, BW_BUDGET and
+STATUS read and write as in functional mode, and memory BIST ends done, not
+passed, with first failing macro 0, since every SRAM is disabled. In shift
+mode reg_ack and reg_rdata change only on group 0's edges. The tied bits of
+the DMA and event ports are checked in every cycle of every mode. The shift
+run passes by these rules on the final netlist, whose chains load random data
+into every flop, from three random starts and from all ones.
+
+The edge rule was seen to fail on a wrong expectation. With +test_rule_fault
+the bench takes the falling test_clk edge as the one on which outputs may
+move, and the shift run fails on the RTL at the first register access in
+capture mode:
+
+::
+
+   BENCH FAIL at 49315.0 ns, cycle 6164: an output moved in test mode 5.0 ns after the last edge that may move it
 
 Runs
 ----
@@ -152,7 +199,8 @@ Each run is selected with +test=NAME and ends within a watchdog of 2 to 4 ms
 of simulated time. The results below are from the RTL of commit e35f2c7, in
 Verilator 5.046 (``make bench-verilator``) and in the four-state simulator
 with the kit's cell models, seed 1. The Verilator runs take 4.1 s together,
-and 4.8 s in the sign-off build.
+and 4.8 s in the sign-off build. The memory fault runs were added on the RTL
+of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +290,22 @@ and 4.8 s in the sign-off build.
      - 0.18
      - pass
      - pass
+   * - mbist_stuck
+     - one memory BIST for each of the 12 macros, with one bit of one
+       address stuck in that macro alone
+     - Memory BIST
+     - 0.88
+     - pass
+     - pass
+   * - mbist_coupling
+     - the same with an inversion coupling fault between two addresses
+     - Memory BIST
+     - 0.96
+     - pass
+     - pass
    * - random
-     - 70 rounds of random commands, valid and invalid, under random
-       lookup, hold and update traffic
+     - 90 rounds of random commands (seed 29), valid and invalid, under
+       random lookup, hold and update traffic
      - command checks, ownership
      - 0.50
      - pass
@@ -280,6 +341,26 @@ and 4.8 s in the sign-off build.
      - 14.00
      - at most 16
      - met
+
+The shift workload of the static IR figure is a separate run,
++test=shift_power (tb/ccm_tb_shift_power.sv). It is not one of the bench's
+runs, and sign-off's power check takes it as plusargs. Right after the first
+reset it raises test_mode while both clocks are low, gives one test_clk edge
+with scan_en low to preset the group ring, and then shifts with scan_en high
+and test_clk at 10 ns to the end of the run. The shift lasts 3,960 test clock
+cycles, four loads of the longest chain (330 flops) in each group, and the run
+ends at 40.1 us. The eight scan_in bits of a group take new random data after
+each of that group's edges. core_clk keeps its period but reaches no register
+in test mode, and the data inputs of the core ports take random values in
+every core cycle, as in the other test mode runs. Besides the rules of test
+mode above, the run checks that the scan_out bits of each group change only
+on that group's edges and the register port only on group 0's. On the final
+netlist it judged 3,054 scan_out and 1,319 register port changes and passed.
+A copy of the bench that expected the next group failed at the first edges:
+
+::
+
+   BENCH FAIL at 140.0 ns, cycle 18: register port moved from 000000000 to 002000001 on a group 1 edge
 
 Counterexample tests
 --------------------
@@ -355,15 +436,116 @@ never held, for a key that no command could be waiting on, and for a key
 whose release was known to be in effect before its command started were
 injected in the same way and failed.
 
+Memory faults
+-------------
+
+tb/ccm_sram_models.sv defines the four macros of the kit with the kit's pins
+around the kit's behavioural array (SRAM_1P_behavioral_bm_bist). The sign-off
+configuration lists it as the model of every macro, so the bench, the
+coverage and mutant runs and the netlist simulations all use it, and the
+bench.f file list takes it in place of the kit's four macro files. With no
+fault switched on it behaves as the kit's model.
+
+A fault is set through variables of the package ccm_sram_fault_pkg: its kind,
+the victim address and bit, the stuck value or the aggressor address, and
+the macro, given as part of its instance path. Each macro model records its
+path, and only the macro whose path contains the given name takes the fault.
+The wrapper instance names (u_data_0 to u_data_3, u_tags, u_staging_0,
+u_staging_1, u_ledger_0 to u_ledger_3, u_base) stay in every macro path of
+the synthesized netlist, which keeps the units as modules, and of the flat
+final netlist (for example ``u_u_cache.u_data_0.u_macro``). The fault acts on
+each falling edge of A_CLK, between the write edge and the next read edge. A
+stuck bit is forced into the array. An inversion coupling fault inverts the
+victim bit each time the aggressor bit rises from 0 to 1.
+
+Each run starts from reset, checks that exactly one macro model answers to
+each of the 12 names, and then runs one memory BIST for each macro with the
+fault in that macro alone. It polls STATUS until done and expects bit 4 (done)
+set, bits 3, 5 and 6 (busy, pass, refused) clear and that macro in bits 11:8. The registers give no failing address,
+so the address is only printed with the result. The faults are chosen so
+that the aggressor lies above the victim in some macros and below it in
+others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 16 16 16 16
+
+   * - Macro
+     - SRAM
+     - Victim address
+     - Bit
+     - Stuck at
+     - Aggressor address
+   * - 0 to 3
+     - context data
+     - 11, 48, 85, 122
+     - 5, 18, 31, 44
+     - 0, 1, 0, 1
+     - 267, 305, 343, 381
+   * - 4
+     - tags
+     - 159
+     - 25
+     - 0
+     - 35
+   * - 5, 6
+     - input-context staging
+     - 196, 233
+     - 6, 19
+     - 1, 0
+     - 73, 111
+   * - 7 to 10
+     - bandwidth ledger
+     - 14, 51, 88, 125
+     - 0, 13, 26, 7
+     - 1, 0, 1, 0
+     - 149, 187, 225, 7
+   * - 11
+     - base addresses
+     - 34
+     - 20
+     - 1
+     - 13
+
+Every fault was found, with the expected macro, in Verilator and in the
+four-state simulator on the RTL, on the synthesized netlist and on the final
+netlist (simulator seed 1), and in the sign-off netlist simulations from
+three random starts and from all ones. A memory BIST takes about 5,400 core
+cycles, and each run holds 12 of them. A run takes under 1 s on the RTL, 4 to
+6 s on the synthesized netlist and 12 to 15 s on the final netlist in the
+sign-off simulations. The check was seen to fail with the fault
+put into the next macro of the list: every BIST then reported that macro,
+for example
+
+::
+
+   BENCH FAIL at 45856.3 ns, cycle 5732: memory BIST with bit 5 of address 11 in macro 0 stuck at 0: STATUS 00000110, expected 00000010 under mask 00000f78, fault acted 2 times
+
 Mutants
 -------
 
-``signoff run signoff/xhci_ccm.toml --only design,bench,mutants`` on the RTL
-of commit e35f2c7 catches 25 of the 30 mutants drawn over all modules, against
-a bar of 26, and 18 of the 20 drawn in control logic, against a bar of 14. One
-more mutant was proved equivalent and replaced. The bench of commit ee6c7e3
-caught 20 and 17 of the mutants drawn from the RTL of that time. The tests
-below were added for its survivors.
+``signoff run signoff/xhci_ccm.toml --only design,mutants`` on the RTL of
+commit 0bfd5a4, with the memory fault runs, catches 26 of the 30 mutants
+drawn over all modules, against a bar of 26, and 18 of the 20 drawn in
+control logic, against a bar of 14. One more mutant was proved equivalent
+and replaced. Without the memory fault runs the same draw gave 25 and 18 (RTL
+of commit e35f2c7), and the bench of commit ee6c7e3 caught 20 and 17 of the
+mutants drawn from the RTL of that time. The tests below were added for the
+survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Figure
+     - Before the fault runs
+     - With them
+   * - mutants caught over all modules
+     - 25 of 30
+     - 26 of 30
+   * - mutants caught in control logic
+     - 18 of 20
+     - 18 of 20
 
 .. list-table::
    :header-rows: 1
@@ -391,11 +573,15 @@ below were added for its survivors.
    * - a read in the first cycle after register reset
      - resets
      - the first stage of the register reset synchronizer
+   * - one memory BIST for each macro with a fault in that macro alone
+     - mbist_stuck, mbist_coupling
+     - bit 2 of the first failing macro inverted in the search for the
+       lowest failing macro (mutant 5)
 
-The survivors of the last run are listed below. None of them changed a
-single transfer at the ports in any run, nor in the directed sequences tried
-for it, apart from mutant 92, which changes only the time that a failed
-Address Device takes.
+The survivors of the last run are listed below. Mutant 92 changes only the
+time that a failed Address Device takes, and mutant 9 shows only in capture
+mode, under a core reset that no run applies yet. No port can show the
+others.
 
 .. list-table::
    :header-rows: 1
@@ -404,35 +590,37 @@ Address Device takes.
    * - Mutant
      - Change
      - Why it survives
-   * - 5
-     - bit 2 of the first failing macro inverted in one step of the search
-       for the lowest failing macro
-     - it shows only when no lower-numbered macro fails; the ports can make
-       memory BIST fail only in capture mode, where every macro fails and
-       macro 0 is reported
    * - 9
      - the register port's pending core access is never reset
-     - core resets tried at each of the first 24 cycles of a register write
-       (BW_BUDGET or MBIST), alone, together with a register reset, and
-       again during the clear, gave the same acknowledges and register
-       values
+     - in functional mode the core stays in reset over at least one clock
+       edge, at which the access clears anyway because the synchronized
+       request is in reset too; in capture mode the reset pin reaches the
+       registers directly, and a core reset between two test_clk edges in
+       the cycle in which the core takes a BW_BUDGET write lets the write
+       take effect with its acknowledge 7 cycles after the reset, before the
+       clear, which the bench's rule for a write cut by a core reset fails
    * - 12
      - the skid entry of the DMA write request path is never valid
-     - write requests shut out at their request, their beats or both, under
-       commands, dirty victims and random traffic, never left a second
-       request waiting behind the first
+     - the cache holds one write-back at a time and offers the next request
+       only after the last beat of the previous line, whose beats pass only
+       once the DMA side has accepted its request, so the arbiter takes
+       every write request in its first cycle and the skid entry never fills
    * - 23
      - the add flags are also taken while the input-context beat count is 0
        and no beat is written
-     - the count is 0 only until the first beat, which writes the flags
-       again; loads back to back, held back, misaligned, with read errors
-       and with random data on an idle bus gave the same results
+     - the sequencer takes the flags only at the done handshake of the
+       input-context check, after the last beat of the load, and the first
+       beat has written them again by then
    * - 30
      - the write-back address is loaded in every cycle except the one that
        fills the write-back buffer
-     - both ways of a set dirty and evicted with the write port shut, and
-       commands that write up to six contexts behind a shut write port, gave
-       the same writes
+     - the buffer is filled from the slow write path (SLOW_WRITE_BUFFER),
+       which no command reaches: a command WRITE enters the pipeline only
+       with the write-back buffer free, and only after its slot's base
+       address has settled, so it is queued straight from the pipeline;
+       coverage shows the path unreached in every run, and a command write
+       sent while a dirty victim waited at a shut write port was held at the
+       pipeline entry until the victim was written
    * - 92 (control)
      - the sequencer's slot step taken under the inverted state match
      - a failed Address Device completes about 100 cycles sooner, with the
@@ -440,7 +628,7 @@ Address Device takes.
    * - 109 (control)
      - the write-back buffer taken as busy in the choice of the cache's next
        slow-path state
-     - the same sequences as for mutant 30 gave the same transfers
+     - it changes only the unreached slow write path, as for mutant 30
 
 Failures
 --------
@@ -523,10 +711,10 @@ Not covered
 
 The bench does not judge scan chain contents (the RTL has no stitched
 chains), a read error in a block fetched beyond the stopping TRB, a register
-write cut by reg_rst_n after the core has taken it, or the first failing
-macro of a BIST in which macro 0 passes. In shift mode it judges only when
-the register port's outputs change, since scan flops shift chain data there
-instead of running the access. The cache geometry is not part of the interface
+write cut by reg_rst_n after the core has taken it, or the address of a
+memory fault, which no register gives. In shift mode it judges when the
+outputs change, not their values, since scan flops shift chain data there
+instead of running the logic. The cache geometry is not part of the interface
 specification, so the counterexample tests report in notes, and do not
 check, whether a line was evicted, refilled or written back as intended. A
 stop request sent before its hold response is judged only in
