@@ -2,80 +2,391 @@ Integration notes
 =================
 
 xhci_ccm is delivered as a hard block that abuts the transfer-ring complex
-along its west edge. The chip places it, feeds its power taps from TopMetal2,
-drives its clocks and resets, and connects its scan and register ports to the
-chip's test and register fabrics. Nothing in the block's pin order or pin
-places is expected to change at integration.
+along its west edge. The chip places it, feeds its power taps from its
+TopMetal2 grid, drives its clocks and resets, and connects its register, scan
+and test pins to the chip's register and test fabrics. The pin order and pin
+places are fixed, so the block abuts the transfer complex with no pin change.
+
+Positions, timing, current and drop figures in these notes are those of the
+routed layout from which the views were last built, as ``make handoff`` and
+``make handoff-model-check`` report them. They move with the layout, and
+where they differ the hand-off files are authoritative.
 
 Views
 -----
+
+``make handoff`` builds the views from the final layout into build/handoff/.
+The abstract and the timing models are also kept in handoff/ in the
+repository (``make handoff-commit``), and sign-off checks that those copies
+equal the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
-     - Use
-   * - GDS
-     - layout of the block, TopMetal1 and below
-   * - LEF
-     - abstract: outline, pins on Metal3 (west) and the north edge, power
-       taps on TopMetal1, obstructions up to TopMetal1
-   * - Liberty, slow and fast
-     - timing model of the block in functional mode, one file per corner
-   * - netlist
-     - final Verilog netlist with scan inserted
-   * - SPEF, slow and fast
-     - extracted parasitics of the final layout
-   * - SDC
-     - constraints for each mode (func, mbist, shift, capture)
-   * - scan groups
-     - every flop with its chain, position and scan group
-   * - IR figures
-     - static drop of each rail for both workloads, with the current drawn
+   * - File
+     - Content
+   * - xhci_ccm.gds
+     - layout with the standard cells and SRAMs merged in, Metal1 to
+       TopMetal1
+   * - xhci_ccm.lef
+     - abstract: outline, signal pins with their antenna areas, VDD and VSS
+       taps on TopMetal1, and obstructions over the whole outline on Metal1
+       to TopMetal1
+   * - xhci_ccm_func_slow.lib, _typ.lib, _fast.lib
+     - timing model in functional mode at 1.08 V and 125 C, 1.20 V and 25 C,
+       1.32 V and -40 C
+   * - xhci_ccm_test_slow.lib, _fast.lib
+     - timing model in test mode (capture constraints), every port against
+       test_clk; test_mode is static there and has no arc
+   * - xhci_ccm.v
+     - final netlist, scan chains stitched
+   * - xhci_ccm_slow.spef, xhci_ccm_fast.spef
+     - parasitics of the final layout from the sign-off extraction: the
+       platform's extraction rules with capacitance scaled by 1.12 at the
+       slow and 0.88 at the fast corner (the files' C_UNIT)
+   * - xhci_ccm_func.sdc, _mbist.sdc, _shift.sdc, _capture.sdc
+     - constraints of each mode as the timer reads them, self-contained,
+       with each port delay referenced to the register nearest the mean
+       clock arrival at both corners
+   * - xhci_ccm_pins.tsv
+     - every pin with its side, order, layer and position
+   * - xhci_ccm_scan_chains.tsv, xhci_ccm_scan_flops.tsv
+     - each chain with its group, length and ports, and every chain element
+       in order from scan_in
 
-``make gds`` builds the GDS, the final DEF, netlist and SPEF from a clean
-checkout (under build/flow/results/), and ``make chain-balance`` writes the
-group of every flop (scan_groups.tsv beside them). The SDC files are in
-constraints/. A make target that collects the views, and the LEF abstract
-and the Liberty view of each corner, is not written yet.
+The models are written from the mode's constraints without their driving
+cells, one corner per session, so that each corner's clock-to-output is its
+own. Setup and hold arcs include the block's 5% on-chip derate. Delay arcs
+(clock to output and the clock tree arcs) do not, so the chip must time the
+model with its own 5% cell delay derate, and no derate on timing checks. Timed
+in this way, the models agree with the block's flat timing within 6 ps at
+every port (see Clocks).
 
 Abutment
 --------
 
-The west pins follow the transfer complex's order from south to north: DMA
-read, DMA write, context return, context update and event, bit 0 south, on
-Metal3. The transfer complex must place its matching pins at the same
-y-coordinates, which the LEF gives.
+The die is 1,592.16 by 2,388.96 um, long side west, with its origin at the
+lower left corner. The block routes on Metal1 to TopMetal1 and the abstract
+blocks all of these over its outline. TopMetal2 belongs to the chip, which
+may route across the block on it.
 
-Clocks and resets
------------------
+The 955 west pins are on Metal3, 0.72 um deep and 0.20 um wide, at a pitch of
+2.10 um. They follow the transfer complex's order from south to north, each
+bus with bit 0 south. The transfer complex places its matching pins at the
+same y coordinates, which xhci_ccm_pins.tsv gives for every pin.
 
-core_clk (125 MHz), reg_clk (100 MHz, asynchronous to core_clk) and test_clk
-(100 MHz) enter on the north edge. The port budgets of the specification
-count from the mean clock arrival at the block's port registers, so the chip
-must balance its own clock tree to the latency that the Liberty view gives at
-the clock pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 27 28
 
-When the chip asserts core_rst_n, the DMA side must drop every unfinished read
-and write of this block before it accepts a new request from it. The block
-does not finish a burst across its own reset.
+   * - West group, south to north
+     - Pins
+     - First pin, y (um)
+     - Last pin, y (um)
+   * - DMA read
+     - 199
+     - 49.98
+     - 465.78
+   * - DMA write
+     - 198
+     - 543.06
+     - 956.76
+   * - context return (lookup, response, stop)
+     - 286
+     - 1,050.00
+     - 1,648.50
+   * - context update
+     - 142
+     - 1,731.66
+     - 2,027.76
+   * - event
+     - 130
+     - 2,081.10
+     - 2,352.00
 
-Power
------
+The 131 north pins are on Metal4, 0.20 um wide and 0.72 um deep, at a pitch of
+5.76 um from x = 24.48 to 773.28 um, west to east: the clocks and resets
+(core_clk, core_rst_n, reg_clk, reg_rst_n), the register port, and the test
+pins (test_clk, test_mode, scan_en, scan_in, scan_out, scan_phase). No
+signal pin lies on the east or south edge.
 
-VDD and VSS each enter at six TopMetal1 taps, three on the north edge and
-three on the south, at one sixth, one half and five sixths of the width. The
-chip must connect each tap to its TopMetal2 grid. The block's static drop is
-held within 1.6% of the supply at the measured workloads, which is 2% at 1.25
-times their current. The chip's own drop up to the taps comes on top of this
-and belongs to the chip's budget.
+Supply
+------
+
+VDD and VSS each enter at six taps, three on the north edge and three on the
+south, at the top of 20 um wide TopMetal1 spines that run the height of the
+block. Each tap is a TopMetal1 pin 20 um wide and 1.64 um deep. The chip
+connects every tap to its TopMetal2 grid with TopVia2 cuts over the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rail
+     - Tap centres, x (um), the same on the north and the south edge
+   * - VDD
+     - 253.36, 784.08, 1,314.80
+   * - VSS
+     - 277.36, 808.08, 1,338.80
+
+The specification allows 2% static drop per rail at 1.25 times the current of
+each workload, counted from the taps. Sign-off feeds each rail at its six taps
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Workload
+     - Current at 1.20 V
+     - Drop, VDD and VSS
+     - At 1.25 times
+     - Left of 2%
+   * - sustained commands and lookups, all SRAMs active
+     - 53 mA (63.4 mW)
+     - 0.38%, 0.49%
+     - 0.48%, 0.62%
+     - 1.52%, 1.38%
+   * - continuous shift with random fill
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+
+The functional figures come from the power and ir checks of sign-off
+(``signoff run signoff/xhci_ccm.toml --only power,ir``) on the current
+layout, at the typical corner. The shift workload has not yet run to a
+figure. The chip's own drop from its pads to the taps is not part of the
+block's budget. Where the chip shares one budget over both levels, it has at
+most the remainder in the last column.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Clock
+     - Period
+     - Use
+   * - core_clk
+     - 8.0 ns
+     - every core port, and the memory clock of the SRAMs
+   * - reg_clk
+     - 10.0 ns
+     - register port, asynchronous to core_clk
+   * - test_clk
+     - 10.0 ns
+     - every register in test mode, and the shift ring in functional mode
+
+Each clock pin drives the block's own tree, so the chip delivers its clock
+to the pin and balances its tree against the latency of the block's port
+registers, which the models hold in their arcs. The insertion delays below
+are the earliest and latest arrival at any sink from the clock pin, with the
+5% derate. The earliest core_clk sinks are the SRAM clock pins, which the
+tree drives 0.8 to 1.0 ns ahead of the registers at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock (mode)
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Model against flat
+   * - core_clk (func)
+     - 1.070 to 2.368
+     - 0.453 to 1.022
+     - equal
+   * - reg_clk (func)
+     - 0.774 to 0.897
+     - 0.336 to 0.396
+     - equal
+   * - test_clk (capture)
+     - 1.060 to 2.358
+     - 0.447 to 1.015
+     - equal
+
+The next table gives the functional model's port timing in ns from the clock
+pin, at zero input slew, for the worst port of each interface. Setup and hold
+are the time for which an input must be stable before and after the clock
+edge at the pin. Clock to output is given at the load of the constraints
+(10 fF on the DMA, context and event ports, 25 fF elsewhere).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14 12 12
+
+   * - Interface (func)
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Output, slow latest
+     - Output, fast earliest
+   * - DMA read
+     - 1.121
+     - 1.490
+     - 0.436
+     - 0.663
+     - 4.189
+     - 1.160
+   * - DMA write
+     - 1.202
+     - 1.504
+     - 0.456
+     - 0.669
+     - 5.445
+     - 1.080
+   * - context
+     - 0.968
+     - 1.733
+     - 0.374
+     - 0.727
+     - 5.165
+     - 1.053
+   * - event
+     - 0.895
+     - 1.391
+     - 0.359
+     - 0.584
+     - 4.509
+     - 1.071
+   * - register
+     - 1.798
+     - 0.188
+     - 0.690
+     - 0.096
+     - 2.232
+     - 0.731
+
+The hold figures are large because the block's own tree delays the clock
+by up to 2.4 ns inside it. The chip balances its tree so that the block's
+clock pin leads the transfer complex's registers by about the block's
+insertion delay, as for any register, and the port budgets of the
+specification then hold on both sides.
+
+``make handoff-model-check`` times every port both flat, from the layout with
+its sign-off parasitics, and through the model in a wrapper, and fails on a
+difference over 10 ps. On the current layout the largest difference was
+5.7 ps (reg_addr[0] setup, slow), and the clock tree arcs matched the flat
+insertion delays to the picosecond.
+
+Resets
+------
+
+core_rst_n and reg_rst_n are active low. The chip may assert them
+asynchronously. The block releases each through a two-stage synchronizer of
+its own clock, so the release needs no timing at the chip level beyond the
+8 ns bound from the pin in the constraints. What a reset of one domain alone
+does is stated in the Resets section of the interface specification.
+
+When core_rst_n is asserted, the DMA side must drop every read and write of
+this block that is unfinished, before it accepts a new request from the
+block. Every hold of the transfer-ring complex on a context is gone as well,
+since the scoreboard is emptied. The block asserts no request until its
+post-reset clear is done (about 260 core cycles), and the register port
+withholds reg_ack for core registers until then.
 
 Test
 ----
 
-Scan runs in three groups that shift on one test clock edge in three. The
-tester must drive each chain's scan_in and sample its scan_out at the edge of
-its group, which scan_phase shows: group 0 shifts on the first test clock edge
-after scan_en rises. Chains 0 to 7 are in group 0, 8 to 15 in group 1 and 16
-to 23 in group 2. Memory BIST is started and read through the register port.
+Ports in test mode
+~~~~~~~~~~~~~~~~~~
+
+The outputs and inputs of every port while test_mode is high, and what the
+DMA side, the transfer complex and the register master must do, are stated
+in the section Ports in test mode of the interface specification. test_mode
+and scan_en are static in functional mode, and test_mode changes only while
+the clocks are stopped.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+The tester drives test_clk at up to 100 MHz with test_mode high. The scan
+flops shift on the rising edge of test_clk in three groups, one group per
+edge, so that only a third of them switch on any edge.
+
+#. With scan_en low, the shift ring holds group 0 (scan_phase = 001).
+#. With scan_en high, rising edge 3k+1 of test_clk shifts group 0, edge 3k+2
+   group 1 and edge 3k+3 group 2 (k = 0, 1, 2 and so on). scan_phase shows
+   the group that the next edge shifts.
+#. The tester presents scan_in of each chain before its group's edge and
+   strobes scan_out before the group's next edge, three test clock periods
+   later. A load and unload takes 329 shifts of every group, 987 test clock
+   cycles, with the shorter chains' patterns padded at their start.
+#. For capture, scan_en falls, and one rising edge of test_clk clocks every
+   register of all three groups at once. scan_en is timed as an input with a
+   4.0 ns budget, and the ring returns to group 0 at that edge.
+
+The test model times every port against test_clk with all groups clocked.
+In shift, the same arcs hold for the edge of the chain's group. The scan_in
+setup is at most 0.002 ns at the slow corner and its hold at most 1.694 ns.
+scan_out changes 2.88 to 4.73 ns after the test_clk edge at the slow corner,
+and no earlier than 1.19 ns at the fast corner. scan_en needs 1.755 ns of
+setup and 1.403 ns of hold at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 20 48
+
+   * - Group
+     - Chains
+     - Flops per chain
+     - Content
+   * - 0
+     - 0 to 7
+     - 328 or 329
+     - register port (chain 0, through one lockup latch), fetcher, decoder,
+       DMA arbiter, event port, memory BIST, bandwidth allocator
+   * - 1
+     - 8 to 15
+     - 298 or 299
+     - sequencer, validator, cache lane, response, update and write data
+   * - 2
+     - 16 to 23
+     - 313 or 314
+     - the rest of the cache and the scoreboard
+
+Chain k runs from scan_in[k] to scan_out[k]. xhci_ccm_scan_chains.tsv gives
+each chain's first and last flop, and ``make handoff`` checks in the layout
+that scan_in[k] reaches the first flop's scan input and that scan_out[k] is
+launched by the last flop.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs in functional mode at core_clk and is started from the
+register port. The register master writes 1 to bit 0 of MBIST (index 0x06)
+while the block is idle as the Memory BIST section of the interface
+specification defines, and then reads STATUS (index 0x05) until bit 4 (done)
+is set. Bit 5 then gives pass, and bits 11:8 the lowest-numbered failing
+macro. A start that the block refuses sets bit 6 instead. While BIST runs,
+every core port is held not ready. March C- over the 512 addresses of the
+largest macro and the clear that follows take about 5,400 core clock cycles.
+
+Not checked at block level
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason and who covers it
+   * - metal and active density
+     - the block carries no fill, and the density windows cross its edge
+       and TopMetal2 above it, so the chip's fill and DRC cover them; the
+       block's DRC ran without the density rules
+   * - antennas on nets that cross the edge
+     - the block's own wires pass its antenna check, and the abstract gives
+       each pin's antenna areas for the chip's router to repair the rest
+   * - static drop in the shift workload
+     - the power run of that workload has not yet given a figure
+   * - the chip's drop up to the taps
+     - outside the block; the chip's grid analysis covers it
+   * - timing against the transfer complex
+     - the port budgets of the specification are met inside the block; the
+       chip times the interface with both models and its own tree
