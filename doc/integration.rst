@@ -63,6 +63,17 @@ model with its own 5% cell delay derate, and no derate on timing checks. Timed
 in this way, the models agree with the block's flat timing within 6 ps at
 every port (see Clocks).
 
+A Liberty arc of one pin cannot follow the slews at the other pins, so each
+input's setup and hold arcs are characterized with every other input at the
+max_transition that the model gives its pin (2.26 to 2.51 ns). Where inputs
+meet in one gate, the timer carries the slowest of their slews on. The setup
+arcs therefore hold for any drive within the pins' limits, and lie above the
+flat timing of inputs that switch faster. The largest such margin is in the
+register address decoder, where the bits of reg_addr meet. It is 22 ps at the
+slow corner and 12 ps at the fast one (reg_addr[1], [4] and [5]). Every other
+setup arc is within 2.4 ps of the flat timing with all inputs at zero slew,
+and the hold arcs are within 0.1 ps.
+
 Abutment
 --------
 
@@ -197,16 +208,16 @@ tree drives 0.8 to 1.0 ns ahead of the registers at the slow corner.
      - Fast corner (ns)
      - Model against flat
    * - core_clk (func)
-     - 1.070 to 2.368
-     - 0.453 to 1.022
+     - 1.089 to 2.414
+     - 0.464 to 1.030
      - equal
    * - reg_clk (func)
-     - 0.774 to 0.897
-     - 0.336 to 0.396
+     - 0.757 to 0.884
+     - 0.325 to 0.388
      - equal
    * - test_clk (capture)
-     - 1.060 to 2.358
-     - 0.447 to 1.015
+     - 1.076 to 2.399
+     - 0.455 to 1.020
      - equal
 
 The next table gives the functional model's port timing in ns from the clock
@@ -227,40 +238,40 @@ edge at the pin. Clock to output is given at the load of the constraints
      - Output, slow latest
      - Output, fast earliest
    * - DMA read
-     - 1.121
-     - 1.490
-     - 0.436
-     - 0.663
-     - 4.189
-     - 1.160
+     - 0.698
+     - 1.743
+     - 0.265
+     - 0.743
+     - 4.394
+     - 1.136
    * - DMA write
-     - 1.202
-     - 1.504
-     - 0.456
-     - 0.669
-     - 5.445
-     - 1.080
+     - 0.769
+     - 1.607
+     - 0.301
+     - 0.699
+     - 5.385
+     - 1.134
    * - context
-     - 0.968
-     - 1.733
-     - 0.374
-     - 0.727
-     - 5.165
-     - 1.053
+     - 0.743
+     - 1.806
+     - 0.275
+     - 0.749
+     - 4.515
+     - 1.054
    * - event
-     - 0.895
-     - 1.391
-     - 0.359
-     - 0.584
-     - 4.509
-     - 1.071
+     - 0.749
+     - 1.401
+     - 0.290
+     - 0.598
+     - 3.723
+     - 1.124
    * - register
-     - 1.798
-     - 0.188
-     - 0.690
-     - 0.096
-     - 2.232
-     - 0.731
+     - 1.579
+     - 0.271
+     - 0.637
+     - 0.128
+     - 2.192
+     - 0.655
 
 The hold figures are large because the block's own tree delays the clock
 by up to 2.4 ns inside it. The chip balances its tree so that the block's
@@ -270,9 +281,13 @@ specification then hold on both sides.
 
 ``make handoff-model-check`` times every port both flat, from the layout with
 its sign-off parasitics, and through the model in a wrapper, and fails on a
-difference over 10 ps. On the current layout the largest difference was
-5.7 ps (reg_addr[0] setup, slow), and the clock tree arcs matched the flat
-insertion delays to the picosecond.
+difference over 10 ps. The flat inputs are timed as the model is
+characterized, each at zero slew with the others at their pins'
+max_transition. The model may lie above a second flat timing, with every
+input at zero slew, by any amount, but not below it by more than 10 ps. On
+the current layout the setup and hold arcs matched the flat timing within
+0.1 ps and clock to output within 5.5 ps (evt_data[49], slow), and the clock
+tree arcs matched the flat insertion delays to the picosecond.
 
 Resets
 ------

@@ -15,12 +15,9 @@ TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 SLACK_RUN = signoff run $(SIGNOFF_CONFIG) --only slack -j $(ANALYSIS_JOBS)
 IR_RUN_func = signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(ANALYSIS_JOBS)
 IR_RUN_shift = signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(ANALYSIS_JOBS) \
-               -D power_mode=shift -D power_workload=test=shift
+               -D power_mode=shift -D power_workload=test=shift_power
 IR_WORKLOAD_func = test=workload
-IR_WORKLOAD_shift = test=shift
-# The shift figures hold only for the run's shift phase, so the scripts
-# refuse a power counted over the whole run.
-IR_WINDOW_shift = --window
+IR_WORKLOAD_shift = test=shift_power
 
 define signoff_run
 	mkdir -p $(ANALYSIS)
@@ -40,7 +37,7 @@ SCAN_ANALYSIS_ARGS = --chains $(SCAN_CHAIN_FILE) --netlist $(FINAL_NETLIST) --de
 
 scan-analysis: $(ANALYSIS)/slack/report.json $(ANALYSIS)/ir_shift/report.json
 	python3 scripts/scan_analysis.py $(SCAN_ANALYSIS_ARGS) --timing $(ANALYSIS)/slack/timing/shift \
-	  --power $(ANALYSIS)/ir_shift \
+	  --power $(ANALYSIS)/ir_shift --continuous \
 	  --run "final layout of commit $(LAYOUT_COMMIT); hold from $(SLACK_RUN); power from $(IR_RUN_shift)" \
 	  > $(ANALYSIS)/scan_analysis.txt; status=$$?; cat $(ANALYSIS)/scan_analysis.txt; exit $$status
 

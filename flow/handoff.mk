@@ -86,7 +86,8 @@ $(HANDOFF_TIMING)/%.sdc: $(HANDOFF)/$(DESIGN_NAME)_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # One set of rules for each model's mode: the timing model at a corner, and
-# the port timing of the model and of the flat layout for the comparison.
+# the port timing of the model and of the flat layout for the comparison. The
+# flat inputs are timed at the slew limits of the model's pins.
 define model_rules
 $(HANDOFF)/$(DESIGN_NAME)_$(1)_%.lib: $(RESULTS)/6_final.odb $(HANDOFF_TIMING)/$(2).sdc flow/handoff_model.tcl \
   $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
@@ -96,8 +97,8 @@ $(HANDOFF)/$(DESIGN_NAME)_$(1)_%.lib: $(RESULTS)/6_final.odb $(HANDOFF_TIMING)/$
 	$$(call stamp,$$@,/*, */)
 
 $(HANDOFF_TIMING)/flat_$(1)_%.tsv: $(RESULTS)/6_final.odb $(HANDOFF_TIMING)/$(2).sdc flow/handoff_port_timing.tcl \
-  $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	TIMING_SDC=$(HANDOFF_TIMING)/$(2).sdc PORT_TIMING=$$@ DESIGN_DB=$$< \
+  $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(HANDOFF)/$(DESIGN_NAME)_$(1)_%.lib
+	TIMING_SDC=$(HANDOFF_TIMING)/$(2).sdc PORT_TIMING=$$@ DESIGN_DB=$$< SLEW_LIMITS=$(HANDOFF)/$(DESIGN_NAME)_$(1)_$$*.lib \
 	  DESIGN_SPEF=$$(call corner_spef,$$*) TIMING_LIB_FILES="$$(call corner_libs,$$*)" \
 	  $$(LAYOUT_RUN) flow/handoff_port_timing.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 

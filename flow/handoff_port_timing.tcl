@@ -70,6 +70,18 @@ if {[info exists ::env(TIMING_MODEL)]} {
   }
   read_db $::env(DESIGN_DB)
   read_spef $::env(DESIGN_SPEF)
+
+  # input slew limits of the model
+  set limits {}
+  set stream [open $::env(SLEW_LIMITS)]
+  set text [read $stream]
+  close $stream
+  foreach {match pin limit} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;[^\}]*?max_transition : ([\d.]+);} $text] {
+    dict set limits $pin $limit
+  }
+  if {![dict size $limits]} {
+    error "no input max_transition in $::env(SLEW_LIMITS)"
+  }
 }
 read_sdc $measure_sdc
 set_propagated_clock [all_clocks]
@@ -88,17 +100,22 @@ dict for {port clocks} $port_clocks {
   }
 }
 
+proc input_figures {port clock suffix} {
+  set period [get_property [get_clocks $clock] period]
+  set late [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max -group_path_count 1]
+  set early [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay min -group_path_count 1]
+  return [list setup$suffix [expr {[llength $late] ? $period - [get_property $late slack] : "none"}] \
+               hold$suffix [expr {[llength $early] ? -[get_property $early slack] : "none"}]]
+}
+
 # setup and hold at inputs, from the clock pin; clock to output, both ways
+set flat [expr {![info exists ::env(TIMING_MODEL)]}]
 set out [open $::env(PORT_TIMING) w]
 puts $out "figure\tport\tclock\tns"
 dict for {port clocks} $port_clocks {
   foreach clock $clocks {
-    set period [get_property [get_clocks $clock] period]
     if {[get_property [get_ports $port] direction] eq "input"} {
-      set late [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay max -group_path_count 1]
-      set early [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] -path_delay min -group_path_count 1]
-      set figures [list setup [expr {[llength $late] ? $period - [get_property $late slack] : "none"}] \
-                        hold [expr {[llength $early] ? -[get_property $early slack] : "none"}]]
+      set figures [input_figures $port $clock [expr {$flat ? "_ideal" : ""}]]
     } else {
       set late [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay max -group_path_count 1]
       set early [find_timing_paths -from [get_clocks $clock] -to [get_ports $port] -path_delay min -group_path_count 1]
@@ -111,9 +128,38 @@ dict for {port clocks} $port_clocks {
   }
 }
 
+# The model times each input with every other input at its max_transition,
+# because one pin's arcs cannot follow the slews of the others, and where
+# inputs meet in a gate the timer carries the slowest slew on. The flat inputs
+# are timed in the same way here, and above with every input at zero slew
+# (ideal), which the model must not undercut.
+if {$flat} {
+  set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set inputs [lmap port [all_inputs] {get_full_name $port}]
+  foreach port $inputs {
+    if {$port ni $clock_ports} {
+      set_input_transition [dict get $limits $port] [get_ports $port]
+    }
+  }
+  dict for {port clocks} $port_clocks {
+    if {$port ni $inputs} {
+      continue
+    }
+    set_input_transition 0 [get_ports $port]
+    foreach clock $clocks {
+      foreach {figure value} [input_figures $port $clock ""] {
+        puts $out "$figure\t$port\t$clock\t$value"
+      }
+    }
+    if {$port ni $clock_ports} {
+      set_input_transition [dict get $limits $port] [get_ports $port]
+    }
+  }
+}
+
 # Clock insertion delay to the earliest and latest sink. A timer does not use
 # the model's clock tree arcs, so the comparison reads those from the model.
-if {![info exists ::env(TIMING_MODEL)]} {
+if {$flat} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
     with_output_to_variable text [list report_clock_latency -clock $name -digits 4]

@@ -22,7 +22,12 @@ INTERFACES = [
 
 # worst value of each figure: the latest setup, hold and output, the earliest output
 WORST = {"setup": max, "hold": max, "output_late": max, "output_early": min,
-         "insertion_early": min, "insertion_late": max}
+         "insertion_early": min, "insertion_late": max, "setup_ideal": max, "hold_ideal": max}
+
+# Flat input figures with every input at zero slew. The model is timed with
+# the other inputs at their slew limit, so it may lie above these by any
+# amount, but never below by more than the tolerance.
+IDEAL = "_ideal"
 
 
 def read_figures(path):
@@ -81,6 +86,9 @@ def main():
     failures = []
     for name, flat_path, model_path, liberty, sdc in args.model:
         flat = read_figures(flat_path)
+        ideal = {key: flat.pop(key) for key in [key for key in flat if key[0].endswith(IDEAL)]}
+        if not ideal:
+            failures.append(f"{name}: {flat_path} has no figures with ideal inputs")
         model = read_figures(model_path)
         clocks = sorted({key[2] for key in flat if key[0].startswith("insertion")})
         model.update(clock_tree_arcs(liberty, clocks, *derates(sdc)))
@@ -93,18 +101,24 @@ def main():
 
         print(f"{name}, ns: worst flat, worst model, largest difference")
         rows = {}
-        for key, value in flat.items():
-            if value is None or model.get(key) is None:
-                continue
+        for key, value in list(flat.items()) + list(ideal.items()):
             figure, port, clock = key
+            plain = (figure.removesuffix(IDEAL), port, clock)
+            if value is None or model.get(plain) is None:
+                continue
             group = clock if figure.startswith("insertion") else interface_of(port)
-            rows.setdefault((figure, group), []).append((value, model[key], port))
+            rows.setdefault((figure, group), []).append((value, model[plain], port))
         for (figure, group), values in sorted(rows.items()):
             pick = WORST[figure]
             difference = max(values, key=lambda entry: abs(entry[1] - entry[0]))
             print(f"  {figure:16} {group:12} {pick(v[0] for v in values):8.3f} {pick(v[1] for v in values):8.3f} "
                   f"{difference[1] - difference[0]:+8.4f}  ({difference[2]})")
-            if abs(difference[1] - difference[0]) > TOLERANCE_NS:
+            if figure.endswith(IDEAL):
+                lowest = min(values, key=lambda entry: entry[1] - entry[0])
+                if lowest[1] - lowest[0] < -TOLERANCE_NS:
+                    failures.append(f"{name}: {figure.removesuffix(IDEAL)} of {lowest[2]} is {lowest[0]:.4f} flat "
+                                    f"with ideal inputs and {lowest[1]:.4f} in the model")
+            elif abs(difference[1] - difference[0]) > TOLERANCE_NS:
                 failures.append(f"{name}: {figure} of {difference[2]} is {difference[0]:.4f} flat and "
                                 f"{difference[1]:.4f} in the model")
 

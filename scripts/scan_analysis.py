@@ -558,7 +558,7 @@ def shift_hold(chains, netlist, trees, placement, timing, count):
 
 
 
-def shift_power(folder, chains, trees, volts, period):
+def shift_power(folder, chains, trees, volts, period, continuous):
     """Sign-off's power of a shift workload, shared out over the groups: each
     group's flops and tree cells switch in one test clock cycle of three."""
     failures = []
@@ -572,7 +572,7 @@ def shift_power(folder, chains, trees, volts, period):
     if check.get("status") != "pass" or not total_item or "mode shift" not in total_item[0]:
         return [f"{folder}: the power check did not pass in shift mode ({check.get('status')})"]
     window = [note for note in check.get("notes", []) if note.startswith("activity is counted")]
-    if not window:
+    if not window and not continuous:
         failures.append(f"{folder}: the power is counted over the whole run, not over its shift phase")
 
     owner = {}
@@ -624,6 +624,8 @@ def main():
     parser.add_argument("--timing", required=True, help="sign-off's timing folder of the shift mode")
     parser.add_argument("--paths", type=int, default=8, help="chain steps to list")
     parser.add_argument("--power", help="sign-off output folder of a power run of the shift workload")
+    parser.add_argument("--continuous", action="store_true",
+                        help="the shift workload shifts from its start to its end, so the whole run counts")
     parser.add_argument("--run", required=True, help="what made the layout, printed with the figures")
     args = parser.parse_args()
 
@@ -643,7 +645,7 @@ def main():
     failures += shift_charge(netlist, liberty, caps, trees, flops, volts, period, typical)
     failures += shift_hold(chains, netlist, trees, placement, fast, args.paths)
     if args.power:
-        failures += shift_power(args.power, chains, trees, volts, period)
+        failures += shift_power(args.power, chains, trees, volts, period, args.continuous)
     else:
         print("\nShift power by group: no power run of the shift workload given")
 
