@@ -15,9 +15,9 @@ TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
 SLACK_RUN = signoff run $(SIGNOFF_CONFIG) --only slack -j $(ANALYSIS_JOBS)
 IR_RUN_func = signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(ANALYSIS_JOBS)
 IR_RUN_shift = signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(ANALYSIS_JOBS) \
-               -D power_mode=shift -D power_workload=test=shift_power
+               -D power_mode=shift -D power_workload=+test=shift_power
 IR_WORKLOAD_func = test=workload
-IR_WORKLOAD_shift = test=shift_power
+IR_WORKLOAD_shift = +test=shift_power
 
 define signoff_run
 	mkdir -p $(ANALYSIS)

@@ -7,7 +7,7 @@ SIGNOFF_JOBS = 8
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff/logs
 SHIFT_IR_OUT = build/signoff/shift_ir
-SHIFT_WORKLOAD = test=shift_power
+SHIFT_WORKLOAD = +test=shift_power
 
 .PHONY: signoff shift-ir
 
