@@ -25,8 +25,9 @@ First review
        second copy.
      - serious
      - A miss flushes the younger lookups and replays them after the fill.
-     - pipeline model; bench cache (lookups of one set behind a miss, with
-       a repeat of the missing key, and dirty_bit_then_miss)
+     - pipeline model, and bench cache/set_conflict (lookups of one set
+       behind a miss, with a repeat of the missing key) and
+       cache/dirty_bit_then_miss
    * - DR-2
      - A stop endpoint and a hold lookup of the same key interleave, and
        the pipeline's release writes Running over Stopped; a lookup right
@@ -35,9 +36,10 @@ First review
      - A command owns its keys from the moment none is held until its
        write is queued; hold lookups of them are busy while it waits;
        lookups after an update return the updated context.
-     - both models; bench ownership (a hold lookup in every cycle of a
-       command, an update and a lookup of its key 0 to 6 cycles apart,
-       hold_during_own_check, release_by_update_miss)
+     - both models, and bench ownership/hold storm (a hold lookup in every
+       cycle of a command), ownership/update_then_lookup (an update and a
+       lookup of its key 0 to 6 cycles apart),
+       ownership/hold_during_own_check and ownership/release_by_update_miss
    * - DR-3
      - Command results stay in the cache, so the driver reads an old
        dequeue pointer; a dirty line of a disabled slot is written into a
@@ -45,22 +47,26 @@ First review
      - serious
      - Every changed context is written through before the event; Disable
        Slot, Reset Device and dropped endpoints invalidate their lines.
-     - bench checker (memory at each event, all runs); bench commands
-       (slot reuse after Disable Slot)
+     - bench checker (memory at each event, all runs) and bench
+       commands/slot reuse (a slot reused after Disable Slot)
    * - DR-4
      - An isochronous holder never releases, so a stop endpoint waits for
        ever and every command behind it.
      - serious
      - ctx_stop request port; the holder releases at its next packet
        boundary or at once.
-     - message model (deadlock); bench ownership (holder that releases only
-       when asked, stop_before_hold_response)
+     - message model (deadlock), and bench ownership/stop with holder
+       (holders that release only on a stop request) and
+       ownership/stop_before_hold_response
    * - DR-5
      - A doorbell rung while a ring read is in flight is lost.
      - serious
      - A pending-doorbell flag, cleared only by a ring read issued with no
        other outstanding, restarts the fetch.
-     - bench ring (a doorbell at each cycle of an in-flight ring read)
+     - bench ring/doorbell_race without a prefetch (a doorbell rung 0 to 35
+       cycles after a ring read with 40 cycles' latency was taken). It
+       reaches the block from about the fifth cycle of the read on, so the
+       first cycles of a read are not covered.
    * - DR-6
      - BIST started under traffic corrupts lookups and clears every tag,
        ledger word and base address.
@@ -68,87 +74,102 @@ First review
      - A start is accepted only when the block is idle and no slot has a
        base address; ports are held not ready; the clear runs again at the
        end.
-     - bench mbist (refused under traffic, traffic right after BIST)
+     - bench mbist/refused with a base (under lookup traffic),
+       mbist/refused while running (under commands) and mbist/bist then
+       traffic (every port shut while BIST runs, no base address after it)
    * - DR-7
      - Both ways of a set held and a third key missing stall the port; a
        33rd hold does the same.
      - serious
      - Holds are recorded apart from lines, so held lines can be evicted;
        a full scoreboard answers busy.
-     - bench cache (both ways held plus a third key; SB_ENTRIES + 1 holds,
-       hold_same_key_back_to_back)
+     - bench cache/both_ways_held (both ways held plus a third key),
+       cache/scoreboard_full (SB_ENTRIES + 1 holds) and
+       cache/hold_same_key_back_to_back
    * - DR-8
      - A refetch of an evicted dirty line reads memory before its
        write-back lands.
      - serious
      - A write-back buffer serves misses of its keys; the DMA channels keep
        a read behind an accepted write to the same address.
-     - pipeline model; bench cache with the stale-data DMA mode
-       (refetch_behind_write_back, write_done_at_dma_port)
+     - pipeline model, and bench cache/set_conflict in the stale-data DMA
+       mode, cache/refetch_behind_write_back and cache/write_done_at_dma_port
+       (both with the DMA write port shut at each stage of the write)
    * - DR-9
      - A read crosses into an unmapped page after a Link TRB; a read error
        has no outcome.
      - serious
      - Aligned 64-byte reads, no read into a new page before the last
        block of the current one, and a read error halts the ring.
-     - bench ring (Link TRB at every position, an error on each kind of
-       read) and commands (DCBAA, input context and fill errors)
+     - bench ring/links and laps and ring/segments off block starts (a Link
+       TRB at each position of a 64-byte block and at a page end), ring/ring
+       read error and ring/first block error, and bench commands/read errors
+       (DCBAA entry, input context and context fills)
    * - DR-10
      - The bandwidth check ignores the command's own drops and adds.
      - serious
      - Each microframe compares the ledger less drops plus all adds, and
        the net change is committed only when all fit.
-     - reference model test; bench bandwidth
+     - reference model tests test_bandwidth_drop_and_readd_fits,
+       test_bandwidth_two_adds_refused_together and
+       test_bandwidth_release_fits_under_lowered_budget, and bench
+       bandwidth/drop and re-add and bandwidth/two adds
    * - DR-11
      - The register tree is early in test mode, so capture misses the port
        window and a register-to-core chain step fails hold.
      - serious
      - Delay cells on the test input of the register clock mux; lockup
        latches between register and core segments.
-     - make clock-report (register tree +0.101 ns slow, +0.053 ns fast from
-       the group trees' mean in test mode); sign-off's clocks and slack
-       checks in shift and capture
+     - make clock-report (register tree within 0.3 ns of the group trees'
+       mean in capture mode at both corners), and sign-off's clocks and
+       slack checks in shift and capture
    * - DR-12
      - Lookup figures over mixed traffic exceed the targets.
      - serious
      - Both lookup figures are measured over a window of back-to-back
        uncontended hits.
-     - bench workload
+     - bench workload/hit_window (1,024 lookups of hits back to back)
    * - DR-13
      - Scan ports on a divided clock have no phase or start group.
      - serious
      - The ring starts at group 0 and drives scan_phase.
-     - bench shift (RTL); make scan-sim on the final netlist (group 0
-       first, one group per edge, scan_phase following)
+     - bench shift/shift_test with the checker's scan_phase check (RTL),
+       and make scan-sim on the final netlist (group 0 first, one group per
+       edge, scan_phase following)
    * - DR-14
      - One 64-bit staging SRAM needs 132 writes for 66 beats.
      - minor
      - Each beat is split over both staging SRAMs.
-     - bench commands (input-context load rate)
+     - bench commands/input context rate (66 beats with no offered beat
+       refused)
    * - DR-15
      - The command figure is undefined.
      - minor
      - command_interval_cycles counts the three single-endpoint commands on
        hits.
-     - bench workload
+     - bench workload/command window
    * - DR-16
      - Scanned BIST flops drive the BIST enables under random fill.
      - minor
      - test_mode holds A_MEN, A_BIST_EN and A_BIST_MEN low in every
        wrapper.
-     - bench shift (RTL); make scan-sim watches the 36 SRAM enables on the
-       final netlist in shift and capture
+     - bench shift/capture_test (RTL, memory BIST in capture mode fails on
+       every macro, so A_BIST_EN and A_BIST_MEN are held low, while A_MEN
+       is not observed), and make scan-sim, which watches the 36 SRAM
+       enables on the final netlist in shift and capture
    * - DR-17
      - Ledger and base addresses are random after reset.
      - minor
      - The ledger is cleared with the tags; a slot-valid flop guards each
        base address.
-     - bench resets (Configure Endpoint and lookup right after reset)
+     - bench resets/core_reset (a lookup queued in reset is answered busy
+       after the clear) and resets/after core reset (Configure Endpoint up
+       to the full budget, then one byte over it)
    * - DR-18
      - Slot 64 does not fit 6 bits.
      - minor
      - The key's slot field is the slot ID minus 1.
-     - bench commands (slot 64)
+     - bench commands/slot 64
 
 Second review
 -------------
@@ -168,38 +189,59 @@ Second review
      - serious
      - The holder releases at its next packet boundary, or at once when no
        packet is in flight, with its progress saved.
-     - bench ownership (holder with a pending packet)
+     - bench ownership/stop with holder (holds released 37, 5 and 0 cycles
+       after the stop request, each with its progress)
    * - R2-2
      - A plain lookup stalled behind a waiting command blocks the lookup
        that the holder needs before it releases.
      - serious
      - While a command waits, plain lookups are served; it owns and stalls
        lookups only once none of its keys is held.
-     - message model (deadlock); bench ownership (plain lookup by a holder
-       before it releases)
+     - message model (deadlock), and bench ownership/stop with holder (a
+       holder that waits for a plain lookup of its key before it releases)
    * - R2-3
      - A prefetch read issued after a doorbell clears the pending flag
        although an older read sampled the unowned TRB.
      - serious
      - The flag clears only on a ring read issued with no other ring read
        outstanding.
-     - bench ring (doorbell during a prefetch)
+     - bench ring/doorbell_race without a prefetch, in which a prefetch can
+       be taken after the doorbell behind the read that sampled the TRB. The
+       form with a prefetch in flight does not reach this case.
    * - R2-4
      - BIST overwrites the base addresses and ledger of enabled slots.
      - serious
      - A start is refused while any slot has a base address.
-     - bench mbist (refusal with a base address)
+     - bench mbist/refused with a base
    * - R2-5
      - A buffered write-back lands after Disable Slot's event, in memory
        that software has freed.
      - serious
      - Write-backs and write-throughs leave in one queue, and an event
        waits until every write queued before it has been accepted.
-     - bench ownership (buffered write-back before Disable Slot)
+     - None yet. The case ownership/write-back before disable runs, but its
+       write-backs are done before the Disable Slot event is loaded, so no
+       run shows the event waiting for a write-back.
    * - R2-6
      - After a core reset in mid-burst, old DMA beats are taken as data of
        new requests.
      - serious
      - The DMA side must drop this block's unfinished transfers when
        core_rst_n is asserted (integration notes, interface specification).
-     - bench resets (core reset during a DMA burst)
+     - bench resets/core_reset (core_rst_n asserted mid-burst, every port
+       shut through the reset and the clear)
+
+Last check
+----------
+
+Every bench case above was run in its run (workload, commands, ring,
+bandwidth, ownership, cache, resets, mbist and shift, built with Verilator as
+the testbench's make include builds it) and passed, as did the other three
+runs and the 26 reference model tests. A copy of the RTL with the fault of
+DR-1, DR-3, DR-5, DR-8, DR-9, R2-2 or R2-3 failed the run named for it, and a
+copy whose wrappers leave A_MEN enabled in test mode passed the shift run.
+The clock report (register tree +0.059 ns slow and +0.030 ns fast) and the
+scan shift simulation (24 chains, 36 enables) passed on the final layout.
+Sign-off's clocks and slack checks and the protocol models, which run outside
+CI with make model, were not run again. R2-5 has no covering run yet, and
+DR-5 misses the first cycles of a ring read.
