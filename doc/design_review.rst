@@ -63,10 +63,14 @@ First review
      - serious
      - A pending-doorbell flag, cleared only by a ring read issued with no
        other outstanding, restarts the fetch.
-     - bench ring/doorbell_race without a prefetch (a doorbell rung 0 to 35
-       cycles after a ring read with 40 cycles' latency was taken). It
-       reaches the block from about the fifth cycle of the read on, so the
-       first cycles of a read are not covered.
+     - bench ring/doorbell_race without a prefetch. The ring read is held at
+       the DMA port and taken so that the doorbell reaches the fetcher in
+       cycle 1 to 36 after the read handshake, one race per cycle, which
+       spans the whole read and at least one cycle after its last beat.
+       The bench checks the cycle that each race reached and that the
+       race's events arrive before the next doorbell. The fetcher takes the
+       read at the DMA arbiter several cycles before the port handshake, and
+       those first cycles are not covered.
    * - DR-6
      - BIST started under traffic corrupts lookups and clears every tag,
        ledger word and base address.
@@ -205,9 +209,15 @@ Second review
      - serious
      - The flag clears only on a ring read issued with no other ring read
        outstanding.
-     - bench ring/doorbell_race without a prefetch, in which a prefetch can
-       be taken after the doorbell behind the read that sampled the TRB. The
-       form with a prefetch in flight does not reach this case.
+     - bench ring/doorbell_race with a prefetch, and without a prefetch. In
+       the prefetch form the prefetch is held at the DMA port until the
+       doorbell write is acknowledged and is taken 0 to 25 cycles later,
+       while the read that sampled the TRB is still outstanding, and the
+       race's events must arrive before the next doorbell. The fetcher
+       counts a read as issued when the DMA arbiter takes it, which is
+       usually before the doorbell, so this form reaches the case only when
+       the prefetch is raised late (one race of 26 in the ring run). The
+       form without a prefetch reaches it in its first race.
    * - R2-4
      - BIST overwrites the base addresses and ledger of enabled slots.
      - serious
@@ -219,9 +229,12 @@ Second review
      - serious
      - Write-backs and write-throughs leave in one queue, and an event
        waits until every write queued before it has been accepted.
-     - None yet. The case ownership/write-back before disable runs, but its
-       write-backs are done before the Disable Slot event is loaded, so no
-       run shows the event waiting for a write-back.
+     - bench ownership/write-back before disable. A write-back of the slot
+       waits at a closed write request port through Disable Slot, which
+       opens only once the command has read every context of the slot and
+       the read port has been quiet for 200 cycles. The checker fails an
+       event that leaves while a write of the slot is outstanding or
+       offered, and any later write into the slot's device context.
    * - R2-6
      - After a core reset in mid-burst, old DMA beats are taken as data of
        new requests.
@@ -243,5 +256,14 @@ copy whose wrappers leave A_MEN enabled in test mode passed the shift run.
 The clock report (register tree +0.059 ns slow and +0.030 ns fast) and the
 scan shift simulation (24 chains, 36 enables) passed on the final layout.
 Sign-off's clocks and slack checks and the protocol models, which run outside
-CI with make model, were not run again. R2-5 has no covering run yet, and
-DR-5 misses the first cycles of a ring read.
+CI with make model, were not run again.
+
+The cases of DR-5, R2-3 and R2-5 were then extended, and all twelve runs
+passed again. A copy of the RTL whose events do not wait for queued writes
+failed ownership/write-back before disable. A copy that ignores a doorbell
+while a ring read is outstanding failed the ring run. The copy with the fault
+of R2-3 failed ring/doorbell_race, and with the races without a prefetch made
+harmless it still failed one race with a prefetch. A copy that clears the
+pending flag one cycle after the fetcher takes its read passed, because the
+doorbell reaches the fetcher several cycles after that, while the read waits
+at the port.

@@ -235,9 +235,10 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
      - Link TRBs at every position in a block, cycle-bit laps, a second ring
        of eight segments that start inside a block run through 100 doorbells,
        a page crossing, ring read errors and host system error after the
-       halt, one doorbell at each point of a long ring read, a doorbell
-       during the following read
-     - DR-5, DR-9
+       halt, a doorbell in each cycle of a ring read from the first cycle
+       after its handshake to the one after its last beat, a prefetch taken
+       after a doorbell while the read that sampled the TRB is outstanding
+     - DR-5, DR-9, R2-3
      - 0.98
      - pass
      - pass
@@ -254,10 +255,10 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        a plain lookup by a holder before it releases, whole-slot commands
        with holders, 1 to 12 lookups behind a key whose command's fetch is
        held back, with an update of the next command's key behind them, a
-       buffered write-back before Disable Slot, and the counterexamples
-       release_by_update_miss, stop_before_hold_response and
-       hold_during_own_check
-     - DR-2, DR-3, DR-4, Command ownership
+       write-back of the slot held at a shut write port through Disable
+       Slot, and the counterexamples release_by_update_miss,
+       stop_before_hold_response and hold_during_own_check
+     - DR-2, DR-3, DR-4, R2-5, Command ownership
      - 0.27
      - pass
      - pass

@@ -110,6 +110,8 @@ module ccm_tb_host
         request.race = 1;
         race_armed = 0;
         race_fired = 1;
+        race_hold_first = 0;
+        race_accepted_at = cycle;
       end else if (race_fired && !race_next) begin
         race_next = 1;
         if (race_next_latency >= 0)
@@ -242,7 +244,8 @@ module ccm_tb_host
       mid_burst = (reads.size() > 0 && reads[0].delivered > 0) || beats_taken % 2 == 1;
 
       if (!(dma_rd_valid && !dma_rd_ready)) begin
-        if (reads.size() > 0 && reads[0].due <= cycle && (dma_mode != DMA_RANDOM || chance(85))) begin
+        if (reads.size() > 0 && reads[0].due <= cycle
+            && (dma_mode != DMA_RANDOM || reads[0].race || chance(85))) begin
           dma_rd_valid <= 1;
           dma_rd_data <= reads[0].data[reads[0].delivered];
           dma_rd_error <= reads[0].error[reads[0].delivered];
@@ -269,6 +272,20 @@ module ccm_tb_host
           dma_wr_ready <= chance(75);
         end
       endcase
+      if (race_fired && !race_next && race_hold_next)
+        dma_rd_req_ready <= 0;
+
+      // The ring read of a race waits at the port until the edge chosen for it. Other reads
+      // are taken, with ready low for a cycle after each handshake, so that a read raised
+      // behind one is seen before ready rises for it.
+      if (race_hold_first) begin
+        race_offered = dma_rd_req_valid && race_armed && race_address >= dma_rd_req_addr
+                       && race_address < dma_rd_req_addr + 64'(16 * (int'(dma_rd_req_len) + 1));
+        if (race_offered)
+          dma_rd_req_ready <= race_accept_at >= 0 && cycle + 1 >= race_accept_at;
+        else
+          dma_rd_req_ready <= dma_rd_req_valid && !dma_rd_req_ready;
+      end
       if (write_gate inside {GATE_REQUEST, GATE_ALL})
         dma_wr_req_ready <= 0;
       if (write_gate inside {GATE_BEATS, GATE_ALL}

@@ -382,8 +382,65 @@ module xhci_ccm_tb;
   // slots whose keys share sets with slot 3 in the ownership case
   int neighbours [3] = '{11, 19, 27};
 
-  // one doorbell per ring read: after a delay inside a long read, or while the read that
-  // follows it (a prefetch) is outstanding
+  // Bench timing of the doorbell path. The block takes reg_req at the reg_clk edge after
+  // the one that raises it, and the ring fetcher sees the doorbell DOORBELL_EDGES core edges
+  // after the first core edge that follows.
+  localparam int DOORBELL_EDGES = 4;
+  localparam real REGISTER_PERIOD = 10.0;
+
+  realtime last_register_edge = 0;
+  bit doorbell_watch = 0;
+  bit doorbell_aiming = 0;
+  bit doorbell_taken = 0;
+  longint doorbell_first_edge = -1;
+
+  always @(posedge reg_clk) begin
+    last_register_edge = $realtime;
+    if (doorbell_watch && reg_req === 1'b1)
+      doorbell_taken = 1;
+  end
+
+  always @(posedge core_clk)
+    if (doorbell_watch && doorbell_taken && doorbell_first_edge < 0)
+      doorbell_first_edge = cycle;
+
+  // edge at which a doorbell write started at edge start reaches the ring fetcher, seen
+  // from the current edge
+  function automatic longint doorbell_edge(longint start);
+    realtime start_time = $realtime + real'(start - cycle) * core_period;
+    realtime raised = last_register_edge
+                      + REGISTER_PERIOD * ($floor((start_time - last_register_edge) / REGISTER_PERIOD) + 1);
+    realtime taken = raised + REGISTER_PERIOD;
+    return cycle + longint'($floor((taken - $realtime) / core_period)) + 1 + DOORBELL_EDGES;
+  endfunction
+
+  // The race read is held at the port and taken so that the doorbell reaches the fetcher
+  // in cycle target of the read. The doorbell write can then start before the TRB that
+  // it announces is written, which the rule for a doorbell during an outstanding read
+  // allows, since a fresh read follows.
+  task automatic aim_doorbell(int target);
+    longint start;
+    while (registers.busy)
+      @(posedge core_clk);
+    start = cycle;
+    while (doorbell_edge(start) - target < cycle + 2)
+      start++;
+    race_accept_at = doorbell_edge(start) - target;
+    while (cycle < start)
+      @(posedge core_clk);
+    doorbell_taken = 0;
+    doorbell_first_edge = -1;
+    doorbell_watch = 1;
+    registers.write_register(REG_DOORBELL, 1);
+    doorbell_watch = 0;
+    if (doorbell_first_edge + DOORBELL_EDGES - race_accepted_at != target)
+      fail($sformatf("doorbell aimed at cycle %0d of a ring read came in cycle %0d", target,
+                     doorbell_first_edge + DOORBELL_EDGES - race_accepted_at));
+    doorbell_aiming = 0;
+  endtask
+
+  // one doorbell per ring read: in each cycle of a read from the first on, or while the
+  // read that follows it (a prefetch) is outstanding
   task automatic doorbell_race(int parameter_value, logic [63:0] address, int count, inout int pc);
     logic [255:0] captured [$];
     bit prefetch = parameter_value[16];
@@ -395,8 +452,13 @@ module xhci_ccm_tb;
     pc += count;
     race_busy = 1;
     race_address = address;
-    race_latency = prefetch ? delay : 40;
+    race_latency = prefetch ? 120 : 29;
     race_next_latency = prefetch ? 40 : -1;
+    race_hold_next = prefetch;
+    race_hold_first = !prefetch;
+    race_offered = 0;
+    race_accept_at = -1;
+    race_accepted_at = -1;
     race_fired = 0;
     race_done = 0;
     race_next = 0;
@@ -404,6 +466,17 @@ module xhci_ccm_tb;
     fork
       begin
         int waited = 0;
+        if (!prefetch) begin
+          while (!race_offered && waited < 5000) begin
+            @(posedge core_clk);
+            waited++;
+          end
+          doorbell_aiming = race_offered;
+          if (race_offered)
+            fork
+              aim_doorbell(delay + 1);
+            join_none
+        end
         while (!race_fired && waited < 5000) begin
           @(posedge core_clk);
           waited++;
@@ -411,22 +484,42 @@ module xhci_ccm_tb;
         if (!race_fired) begin
           fail($sformatf("no ring read of %h", address));
           race_armed = 0;
+          race_hold_first = 0;
         end
         foreach (captured[index]) begin
           logic [63:0] word_address = captured[index][191:128];
           host_write(word_address, captured[index][127:0]);
           expect_word(word_address, captured[index][127:0], 4'hF);
         end
-        waited = 0;
+
+        // The prefetch is held back until the doorbell has been taken, so it is issued
+        // after the doorbell while the read that sampled the ring is still outstanding.
         if (prefetch) begin
+          registers.write_register(REG_DOORBELL, 1);
+          cycles(delay);
+          race_hold_next = 0;
+          waited = 0;
           while (!race_next && waited < 60) begin
             @(posedge core_clk);
             waited++;
           end
+          if (!race_next || race_done)
+            fail($sformatf("no prefetch behind the ring read of %h before it returned", address));
         end else begin
-          cycles(delay);
+          while (doorbell_aiming)
+            @(posedge core_clk);
         end
-        registers.write_register(REG_DOORBELL, 1);
+
+        // the next doorbell of the script would restart a stopped ring, so the events of
+        // this race must arrive before it
+        waited = 0;
+        while (armed.size() > 0 && waited < 2000) begin
+          @(posedge core_clk);
+          waited++;
+        end
+        if (armed.size() > 0)
+          fail($sformatf("ring stopped after a doorbell race at %h (%s, cycle %0d)", address,
+                         prefetch ? "prefetch" : "no prefetch", prefetch ? delay : delay + 1));
         race_next_latency = -1;
         race_busy = 0;
       end
@@ -625,7 +718,7 @@ module xhci_ccm_tb;
       waited++;
     end
     if (!mid_burst)
-      note("no dma burst in progress at core reset");
+      fail("no dma burst in progress at core reset");
     @(negedge core_clk);
     core_rst_n = 0;
     core_in_reset = 1;
@@ -801,8 +894,10 @@ module xhci_ccm_tb;
 
   task automatic evict_slot(int slot);
     int ids [$];
+    int key;
+    int waited = 0;
     for (int dci = 8; dci < 12; dci++) begin
-      int key = make_key(slot, dci);
+      key = make_key(slot, dci);
       ids.push_back(queue_update(key, 0, progress(key)));
     end
     foreach (ids[index])
@@ -812,7 +907,44 @@ module xhci_ccm_tb;
         void'(queue_lookup(make_key(neighbours[index], dci), 0));
     while (lookup_queue.size() > 4)
       @(posedge core_clk);
+
+    // Shut the write port before the next write-back of the slot and keep it shut until
+    // Disable Slot has read every context of the slot and the read port is quiet, so the
+    // command's event is due while that write still waits.
+    drain();
+    write_gate = GATE_REQUEST;
+    key = make_key(slot, 8);
+    wait_update(queue_update(key, 0, progress(key)));
+    foreach (neighbours[index])
+      void'(queue_lookup(make_key(neighbours[index], 8), 0));
+    while (!slot_write_offered(slot) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!slot_write_offered(slot))
+      fail($sformatf("no write of slot %0d waits at the shut write port", slot));
+    fork
+      begin
+        int quiet = 0;
+        waited = 0;
+        while ((quiet < 200 || waited < 400) && waited < 20000) begin
+          @(posedge core_clk);
+          waited++;
+          quiet = dma_rd_req_valid === 1'b1 || dma_rd_valid === 1'b1 ? 0 : quiet + 1;
+        end
+        if (!slot_write_offered(slot))
+          fail($sformatf("write of slot %0d no longer waits when the write port opens", slot));
+        note($sformatf("write port opened with %0d events due and %0d received", armed.size(),
+                       events_received));
+        write_gate = GATE_OPEN;
+      end
+    join_none
   endtask
+
+  function automatic bit slot_write_offered(int slot);
+    return dma_wr_req_valid === 1'b1 && dma_wr_req_addr >= slot_base[slot]
+           && dma_wr_req_addr < slot_base[slot] + 1024;
+  endfunction
 
   // counterexamples of the protocol models; keys 256 apart share a set of the cache
 
