@@ -722,3 +722,17 @@ stop request sent before its hold response is judged only in
 stop_before_hold_response. The bench cannot bound the time a release takes
 beyond the assumption above, and it has no second lookup requester, so
 hold_same_key_back_to_back sends both hold lookups through the one port.
+
+Other weaknesses are known and listed here. The SRAM enables held low in test
+mode (A_MEN among them) are watched only by the scan simulation of the final
+netlist, not on the RTL. The prefetch form of the doorbell race reaches the
+case of its review row in one race of 26, because the DMA arbiter takes the
+prefetch into its skid register while the port is held, and doorbells are
+aimed from the read's handshake at the port, so the cycles between the
+fetcher's request and that handshake are not hit. In the context cache, the
+state COMMAND_DRAIN can't be reached, because the sequencer never sends
+CACHE_DRAIN. Configure Endpoint with the add flag of an endpoint that is
+already enabled, and without its drop flag, reserves again without releasing
+the old reservation. The model and the RTL agree, and the ledger can only
+over-count, but the interface specification does not yet say whether such a
+command is refused or taken as a drop and an add.
