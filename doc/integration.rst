@@ -8,9 +8,11 @@ and test pins to the chip's register and test fabrics. The pin order and pin
 places are fixed, so the block abuts the transfer complex with no pin change.
 
 Positions, timing, current and drop figures in these notes are those of the
-routed layout from which the views were last built, as ``make handoff`` and
-``make handoff-model-check`` report them. They move with the layout, and
-where they differ the hand-off files are authoritative.
+final layout of commit 3aad4e6. Positions and the functional figures come
+from make signoff (runs/17) and the views that it built, the port timing from
+``make handoff-model-check`` on those views, and the shift workload's current
+and drop from make shift-ir on the same layout. Where they differ from the
+hand-off files, the files are authoritative.
 
 Views
 -----
@@ -78,8 +80,10 @@ Abutment
 --------
 
 The die is 1,592.16 by 2,388.96 um, long side west, with its origin at the
-lower left corner. The block routes on Metal1 to TopMetal1 and the abstract
-blocks all of these over its outline. TopMetal2 belongs to the chip, which
+lower left corner. The core, which holds the rows and the SRAMs, runs from
+(10.08, 11.34) to (1,582.08, 2,377.62) um, 1,572.00 by 2,366.28 um. The
+block routes on Metal1 to TopMetal1 and the abstract blocks all of these over
+its outline. TopMetal2 belongs to the chip, which
 may route across the block on it.
 
 The 955 west pins are on Metal3, 0.72 um deep and 0.20 um wide, at a pitch of
@@ -117,7 +121,7 @@ same y coordinates, which xhci_ccm_pins.tsv gives for every pin.
      - 2,352.00
 
 The 131 north pins are on Metal4, 0.20 um wide and 0.72 um deep, at a pitch of
-5.76 um from x = 24.48 to 773.28 um, west to east: the clocks and resets
+5.76 um from x = 19.20 to 768.00 um, west to east: the clocks and resets
 (core_clk, core_rst_n, reg_clk, reg_rst_n), the register port, and the test
 pins (test_clk, test_mode, scan_en, scan_in, scan_out, scan_phase). No
 signal pin lies on the east or south edge.
@@ -155,22 +159,23 @@ alone.
      - At 1.25 times
      - Left of 2%
    * - sustained commands and lookups, all SRAMs active
-     - 53 mA (63.4 mW)
-     - 0.38%, 0.49%
-     - 0.48%, 0.62%
-     - 1.52%, 1.38%
+     - 52.55 mA (63.06 mW)
+     - 0.72%, 0.90%
+     - 0.89%, 1.13%
+     - 1.11%, 0.87%
    * - continuous shift with random fill
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - 31.87 mA (38.25 mW)
+     - 0.44%, 0.53%
+     - 0.56%, 0.67%
+     - 1.44%, 1.33%
 
-The functional figures come from the power and ir checks of sign-off
-(``signoff run signoff/xhci_ccm.toml --only power,ir``) on the current
-layout, at the typical corner. The shift workload has not yet run to a
-figure. The chip's own drop from its pads to the taps is not part of the
-block's budget. Where the chip shares one budget over both levels, it has at
-most the remainder in the last column.
+The functional figures come from the power and ir checks of make signoff
+(runs/17), and the shift figures from make shift-ir on the same layout, both
+at the typical corner. The block's largest drop at 1.25 times the current is
+1.13% of VSS in the functional workload, against the 2% limit. The drops of
+the two levels add, so where the chip shares one 2% budget over both, its
+own drop from the pads to the taps may be at most 0.87% on VSS and 1.11% on
+VDD at 1.25 times the functional current.
 
 Clocks
 ------
@@ -285,7 +290,7 @@ difference over 10 ps. The flat inputs are timed as the model is
 characterized, each at zero slew with the others at their pins'
 max_transition. The model may lie above a second flat timing, with every
 input at zero slew, by any amount, but not below it by more than 10 ps. On
-the current layout the setup and hold arcs matched the flat timing within
+the final layout the setup and hold arcs matched the flat timing within
 0.1 ps and clock to output within 5.5 ps (evt_data[49], slow), and the clock
 tree arcs matched the flat insertion delays to the picosecond.
 
@@ -337,11 +342,12 @@ edge, so that only a third of them switch on any edge.
    4.0 ns budget, and the ring returns to group 0 at that edge.
 
 The test model times every port against test_clk with all groups clocked.
-In shift, the same arcs hold for the edge of the chain's group. The scan_in
-setup is at most 0.002 ns at the slow corner and its hold at most 1.694 ns.
-scan_out changes 2.88 to 4.73 ns after the test_clk edge at the slow corner,
-and no earlier than 1.19 ns at the fast corner. scan_en needs 1.755 ns of
-setup and 1.403 ns of hold at the slow corner.
+In shift, the same arcs hold for the edge of the chain's group. At the slow
+corner the scan_in setup arcs are at most -0.143 ns, so the bit for an edge
+may arrive at the pin up to 0.143 ns after that edge, and the hold of scan_in
+is at most 1.740 ns. scan_out changes 2.80 to 4.40 ns after the test_clk
+edge at the slow corner, and no earlier than 1.15 ns at the fast corner.
+scan_en needs 2.207 ns of setup and 1.488 ns of hold at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -398,8 +404,6 @@ Not checked at block level
    * - antennas on nets that cross the edge
      - the block's own wires pass its antenna check, and the abstract gives
        each pin's antenna areas for the chip's router to repair the rest
-   * - static drop in the shift workload
-     - the power run of that workload has not yet given a figure
    * - the chip's drop up to the taps
      - outside the block; the chip's grid analysis covers it
    * - timing against the transfer complex

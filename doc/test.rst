@@ -29,16 +29,27 @@ they can be taken again on every new layout:
        refuse
 
 Each script fails where a file or report section is missing, where a flop
-is on the wrong tree, where a chain step misses hold, where the shift
-workload's power is counted over the whole run, or where the drop at 1.25
-times the current is over 2%. Each section below names the runs that its
-figures come from. The sign-off runs used 4 jobs.
+is on the wrong tree, where a chain step misses hold, where the shift power
+does not come from a passing power check in shift mode, or where the drop at
+1.25 times the current is over 2%. The make targets run their checks with 4
+jobs. The figures below were taken instead from two runs on the final layout
+of commit 3aad4e6, each with 8 jobs:
+
+* the whole sign-off run of ``make signoff`` (runs/17), for the shift hold
+  and the functional workload's power and drop;
+* ``make shift-ir`` on the same layout, which runs ``signoff run
+  signoff/xhci_ccm.toml --only power,ir -D power_mode=shift -D
+  power_workload=+test=shift_power``, for the shift workload's power and
+  drop.
+
+Each section below names the run that its figures come from.
 
 Scan structure
 --------------
 
 The figures of this section and the next come from the final layout of
-commit a5fdddf with uncommitted changes, through ``make scan-analysis``.
+commit 3aad4e6, with the clock arrivals of make signoff (runs/17), through
+scripts/scan_analysis.py.
 
 Every flop but the shift ring is a scan flop (sg13g2_sdfrbpq_1, or _2 where
 repair upsized it). The chains are stitched by location after global
@@ -96,51 +107,51 @@ and the typical Liberty capacitance of every pin on the tree's nets.
      - Total (pF)
    * - group 0
      - 2,545 flops
-     - 405
-     - 7.98
-     - 12.99
-     - 20.97
+     - 434
+     - 8.38
+     - 13.18
+     - 21.56
    * - group 1
      - 2,391 flops
-     - 455
-     - 8.54
-     - 9.33
-     - 17.87
+     - 400
+     - 8.32
+     - 12.26
+     - 20.58
    * - group 2
      - 2,511 flops
-     - 424
-     - 7.10
-     - 9.47
-     - 16.57
+     - 430
+     - 6.90
+     - 9.53
+     - 16.43
    * - register
      - 82 flops and the lockup latch
      - 18
-     - 0.24
-     - 0.43
-     - 0.67
+     - 0.20
+     - 0.42
+     - 0.63
    * - test clock
      - 3 ring flops, 4 clock gates, 24 SRAM clock pins
-     - 37
-     - 1.41
-     - 0.42
-     - 1.83
+     - 39
+     - 1.47
+     - 0.45
+     - 1.93
 
 The shift ring (u_test/shift_ring[2:0]) keeps its plain sg13g2_dfrbpq_1
 flops on the test clock tree, outside the chains. They are placed together
-near the north edge, at x 504 to 528 um and y 2,368 to 2,372 um, and drive
+near the north edge, at x 499 to 518 um and y 2,368 to 2,372 um, and drive
 scan_phase[2:0] through two or three buffers each. While scan_en is high the
 ring rotates 001, 010, 100 from the first test clock edge, so gate g passes
 edge g of every three and scan_phase shows the tester which group the next
 edge shifts.
 
 Chain 0 starts at scan_in[0] with the 82 register-domain flops. Behind the
-last of them (u_regs/u_ready_sync/u_stage_1) stands the lockup latch
-scan_lockup_0 (sg13g2_dllrq_1), whose GATE_N is on the register tree. It is
-transparent while the register clock is low, so the register bit reaches the
-first core flop (u_regs/access_wdata[29]) half a test clock period after the
-edge that launched it. The stitch places the latch 6 um from that core flop,
-which leaves the long wire (257 um) ahead of the latch, where it only adds to
-the latch's input hold.
+last of them (u_regs/held_wdata[28]) stands the lockup latch scan_lockup_0
+(sg13g2_dllrq_1), whose GATE_N is on the register tree. It is transparent
+while the register clock is low, so the register bit reaches the first core
+flop (u_regs/access_addr[4]) half a test clock period after the edge that
+launched it. The stitch places the latch 7 um from that core flop, which
+leaves the long wire (271 um) ahead of the latch, where it only adds to the
+latch's input hold.
 
 Shift charge
 ------------
@@ -168,41 +179,41 @@ clock cycle is that charge over the 10 ns period.
      - Mean over 10 ns (mA)
      - Clock arrivals, typical (ns)
    * - group 0
-     - 21.63
-     - 85.46
-     - 53.8
-     - 5.38
-     - 1.331 to 1.400
+     - 22.18
+     - 80.25
+     - 53.0
+     - 5.30
+     - 1.308 to 1.424
    * - group 1
-     - 17.87
-     - 111.63
-     - 57.1
-     - 5.71
-     - 1.355 to 1.408
+     - 20.58
+     - 109.60
+     - 59.9
+     - 5.99
+     - 1.355 to 1.421
    * - group 2
-     - 16.57
-     - 65.83
-     - 41.8
-     - 4.18
-     - 1.334 to 1.366
+     - 16.43
+     - 58.46
+     - 39.6
+     - 3.96
+     - 1.364 to 1.388
    * - all groups on one edge
-     - 56.07
-     - 262.92
-     - 148.4
-     - 14.84
+     - 59.19
+     - 248.31
+     - 147.8
+     - 14.78
      -
 
 Group 1 switches the most capacitance, although it holds the fewest flops,
 because the cache's 256 lane registers stand beside the data SRAMs and drive
-their quarters to the response registers in the west port band, 30 pF of
+their quarters to the response registers in the west port band, 29.6 pF of
 output wire and pins between them. Staggered, the worst test clock cycle
-carries 57.1 pC of capacitive charge. On one edge all groups would carry
-148.4 pC, 2.60 times as much.
+carries 59.9 pC of capacitive charge. On one edge all groups would carry
+147.8 pC, 2.47 times as much.
 
 Capacitance alone leaves out the cells' internal energy (the flops' clock
 and output stages and the clock buffers) and the logic behind the flop
-outputs. Sign-off's power on the shift phase of the testbench's shift run
-gives the whole. Each group's share is the power of its flops and tree
+outputs. Sign-off's power on the testbench's continuous-shift run gives the
+whole. Each group's share is the power of its flops and tree
 cells, which switch in one test clock cycle of three, so the charge of its
 own cycle is three times its power times 10 ns over 1.2 V. The test clock
 tree and its sinks switch in every cycle. The rest (the logic behind the
@@ -217,46 +228,45 @@ per cycle.
      - Power (mW)
      - Charge in its cycle (pC)
    * - group 0, with the register tree
-     - 9.05
-     - 226.3
+     - 9.19
+     - 229.7
    * - group 1
-     - 8.91
-     - 222.8
+     - 8.80
+     - 220.0
    * - group 2
-     - 8.50
-     - 212.5
+     - 8.63
+     - 215.9
    * - test clock tree and its sinks
-     - 4.18
-     - 34.8
+     - 4.22
+     - 35.1
    * - logic behind the flops, scan enable tree, repair buffers
-     - 7.39
-     - 61.6
+     - 7.41
+     - 61.7
    * - total
-     - 38.04
+     - 38.25
      -
 
-These figures come from the same layout and ``signoff run
-signoff/xhci_ccm.toml --only power,ir -j 4 -D power_mode=shift -D
-power_workload=test=shift``, with the testbench of the work tree and the
-power counted from 106,700 to 136,600 ns of the run, its shift phase.
+These figures come from make shift-ir on the same layout, whose workload is
+the testbench's continuous-shift run (+test=shift_power). After about 100 ns
+of reset and setup it shifts with random fill to the end of the run at
+40.1 us, so the power is counted over the whole run (``--continuous``).
 
-Staggered, the worst test clock cycle draws 323 pC, a mean of 32.3 mA over
+Staggered, the worst test clock cycle draws 327 pC, a mean of 32.7 mA over
 the 10 ns period. With all groups on one edge, and the logic behind them
-switching together, a cycle would draw 881 pC, 88.1 mA, which is 2.73 times
-as much. Capacitance makes a fifth to a quarter of each group's charge. The
-flops of a group are clocked within 70 ps of each other (the spread of their
-arrivals at the typical corner), so most of that charge flows within this
-window and the flops' own transition. The current within the edge is
-therefore many times the cycle mean, and the stagger divides it in the same
-ratio.
+switching together, a cycle would draw 886 pC, 88.6 mA, which is 2.71 times
+as much. Capacitance makes 18 to 27% of each group's charge. The flops of a
+group are clocked within 120 ps of each other (the spread of their arrivals
+at the typical corner, 24 ps in group 2 and 116 ps in group 0), so most of
+that charge flows within this window and the flops' own transition. The
+current within the edge is therefore many times the cycle mean, and the
+stagger divides it in the same ratio.
 
 Shift hold
 ----------
 
-The figures of this section come from the final layout of commit a5fdddf
-with uncommitted changes, with hold from the shift mode at the fast corner
-(1.32 V, -40 C) of ``signoff run signoff/xhci_ccm.toml --only slack -j 4``,
-through ``make scan-analysis``.
+The figures of this section come from the final layout of commit 3aad4e6,
+with hold from the shift mode at the fast corner (1.32 V, -40 C) of make
+signoff (runs/17), through scripts/scan_analysis.py.
 
 A step between two groups holds by at least 10 ns, since the groups shift on
 different edges (constraints reference, Shift). A step within a group
@@ -269,10 +279,12 @@ early and the late arrival at each clock pin, and the hold check adds the 5%
 derate and the 50 ps uncertainty to them. Distances are between cell
 centres, along x plus along y.
 
-All 7,529 steps are timed, and the worst holds by 0.146 ns. Of them, 111 span
-more than 100 um, 44 more than 300 um and 15 more than 600 um, and the worst
-of those holds by 0.156 ns. Hold repair placed 11 hold cells on 10 steps. The
-worst steps of the shift session:
+All 7,529 steps are timed, and the worst holds by 0.129 ns. Of them, 163 span
+more than 100 um, 57 more than 300 um and 19 more than 600 um, and the worst
+of those over 300 um holds by 0.212 ns. Hold repair placed 10 hold cells on 10
+steps. A step from a scan_in pin is timed against the input delay of the
+constraints and has only a capture arrival. The worst steps of the shift
+session:
 
 .. list-table::
    :header-rows: 1
@@ -286,46 +298,54 @@ worst steps of the shift session:
      - Launch (ns)
      - Capture (ns)
      - Skew (ns)
-   * - 11
-     - 0.146
-     - u_seq/work[252], (722, 1098)
-     - u_check/read_high[83], (727, 1087)
-     - 17
-     - 0.910
-     - 0.933
+   * - 3
+     - 0.129
+     - scan_in[3]
+     - u_bw/ledger[1], (1092, 1797)
+     -
+     -
+     - 0.894
+     -
+   * - 2
+     - 0.130
+     - scan_in[2]
+     - u_event/entry[155], (26, 2002)
+     -
+     -
+     - 0.866
+     -
+   * - 3
+     - 0.133
+     - u_mbist/failed, (710, 1669)
+     - u_mbist/fail_macro[0], (703, 1676)
+     - 15
+     - 0.886
+     - 0.909
      - +0.023
+   * - 20
+     - 0.133
+     - scan_in[20]
+     - u_cache/tag_word[4], (755, 1540)
+     -
+     -
+     - 0.924
+     -
+   * - 5
+     - 0.135
+     - u_dma/rsp_data[116], (380, 565)
+     - u_fetch/commit_pointer[2], (407, 565)
+     - 27
+     - 0.887
+     - 0.892
+     - +0.004
    * - 9
-     - 0.147
-     - scan_in[9]
-     - u_seq/slot_valid[27], (774, 1582)
-     -
-     -
-     - 0.913
-     -
-   * - 9
-     - 0.147
-     - u_seq/bw_endpoint_bytes[16], (837, 1453)
-     - u_seq/bw_endpoint_bytes[17], (841, 1446)
-     - 11
-     - 0.897
-     - 0.906
+     - 0.138
+     - u_seq/work[31], (750, 1344)
+     - u_check/read_context[5], (752, 1325)
+     - 21
+     - 0.916
+     - 0.926
      - +0.010
-   * - 21
-     - 0.149
-     - u_cache/response_queue_data[642], (199, 1351)
-     - u_cache/response_queue_data[871], (197, 1329)
-     - 25
-     - 0.897
-     - 0.906
-     - +0.009
-   * - 4
-     - 0.151
-     - u_decode/parameter_pointer[46], (413, 728)
-     - u_decode/parameter_pointer[60], (414, 747)
-     - 20
-     - 0.922
-     - 0.929
-     - +0.007
 
 The worst steps between neighbours more than 300 um apart:
 
@@ -341,62 +361,65 @@ The worst steps between neighbours more than 300 um apart:
      - Launch (ns)
      - Capture (ns)
      - Skew (ns)
-   * - 0
-     - 0.156
-     - u_regs/access_addr[0], (432, 2115)
-     - u_bw/change[46], (1007, 2088)
-     - 602
-     - 0.878
-     - 0.921
-     - +0.043
+   * - 12
+     - 0.212
+     - u_seq/work[190], (769, 985)
+     - u_cache/lane[212], (983, 886)
+     - 312
+     - 0.918
+     - 0.942
+     - +0.024
    * - 1
-     - 0.210
-     - u_regs/read_data[1], (325, 2017)
-     - u_bw/class_change[168], (891, 1998)
-     - 584
-     - 0.881
-     - 0.920
-     - +0.039
-   * - 0
-     - 0.220
-     - u_regs/access_addr[2], (284, 2311)
-     - u_mbist/zero_capture[10], (1238, 2232)
-     - 1,033
-     - 0.879
-     - 0.907
-     - +0.029
-   * - 1
-     - 0.227
-     - u_event/entry[295], (200, 1960)
-     - u_bw/class_change[73], (838, 1949)
-     - 649
-     - 0.891
-     - 0.921
+     - 0.223
+     - u_event/entry[254], (342, 2088)
+     - u_bw/change[64], (987, 2088)
+     - 644
+     - 0.868
+     - 0.898
      - +0.030
-   * - 9
-     - 0.232
-     - u_seq/port[1], (938, 1389)
-     - u_cache/rsp_data[30], (640, 1351)
-     - 336
+   * - 3
+     - 0.224
+     - u_dma/write_request_skid_addr[23], (66, 1397)
+     - u_dma/pending_len[15], (338, 1363)
+     - 306
+     - 0.894
+     - 0.905
+     - +0.011
+   * - 0
+     - 0.226
+     - u_regs/read_data[10], (312, 2183)
+     - u_bw/ledger[51], (1059, 2172)
+     - 758
+     - 0.867
+     - 0.890
+     - +0.022
+   * - 0
+     - 0.235
+     - u_regs/core_ready, (341, 2243)
+     - u_bw/ledger[77], (1318, 2217)
+     - 1,004
+     - 0.868
      - 0.899
-     - 0.909
-     - +0.010
+     - +0.030
 
-The long steps of group 0 run from the register port's core registers in the
-north-west to the allocator and memory BIST beside the ledger SRAMs, and
-capture up to 43 ps later than they launch. Their wire delay covers that
-skew, and they hold by at least as much as the short steps.
+Most long steps are in group 0. They run from the register port's core
+registers and the event port in the north-west to the allocator beside the
+ledger SRAMs, and across the fetcher, the DMA arbiter and memory BIST. Over
+all 57 steps the capture clock arrives at most 30 ps later than the launch
+clock. Their wire delay covers that skew, and they hold by at least 0.212 ns,
+more than the short steps.
 
 The register tree starts at test_clk ahead of the core clock mux, the group
 delay cell and the group gates, and would arrive early against the group
-trees. One sg13g2_dlygate4sd2_1 on the test input of the register clock mux
-(u_test/u_reg_mux/clock_register_delay19038, 0.127 ns at the fast corner)
-brings it level. Its mean arrival of shift_clk0 at the fast corner is 0.921 ns
-over its 83 pins, against 0.917 ns over the 2,545 pins of group 0's tree. The
-41 functional paths from register-domain flops into group-0 flops, which
-share shift_clk0 in shift, hold by at least 0.243 ns, and the register flop
-ahead of the lockup latch holds into it by 0.172 ns. The step behind the
-latch holds by 5.112 ns, half a test clock period plus the latch's delay,
+trees. One sg13g2_dlygate4sd1_1 on the test input of the register clock mux
+(u_test/u_reg_mux/clock_register_delay19628, 0.086 ns at the fast corner)
+delays it. Its mean arrival of shift_clk0 at the fast corner is 0.943 ns over
+its 83 pins, 52 ps after the 0.891 ns over the 2,545 pins of group 0's tree.
+A later launch only adds to the hold of the paths out of the register tree.
+The 41 functional paths from register-domain flops into group-0 flops, which
+share shift_clk0 in shift, hold by at least 0.272 ns, and the register flop
+ahead of the lockup latch holds into it by 0.189 ns. The step behind the
+latch holds by 5.129 ns, half a test clock period plus the latch's delay,
 whatever the offset between the register tree and group 0's tree.
 
 Static IR
@@ -415,9 +438,9 @@ taps of each rail must add up to the rail's current within 1%.
 Functional workload
 ~~~~~~~~~~~~~~~~~~~
 
-These figures come from the final layout of commit a5fdddf with uncommitted
-changes and ``signoff run signoff/xhci_ccm.toml --only power,ir -j 4``
-(test=workload, 63.44 mW), through ``make ir-func``.
+These figures come from the final layout of commit 3aad4e6 and the power and
+ir checks of make signoff (runs/17) (test=workload, 63.06 mW), through
+scripts/ir_figures.py.
 
 .. list-table::
    :header-rows: 1
@@ -429,16 +452,16 @@ changes and ``signoff run signoff/xhci_ccm.toml --only power,ir -j 4``
      - At 1.25 times
      - Worst point
    * - VDD
-     - 4.61
-     - 5.76
-     - 0.48%
-     - (19, 1346) um, on the west edge midway between the north and south
+     - 8.59
+     - 10.74
+     - 0.89%
+     - (97, 1210) um, near the west edge midway between the north and south
        taps
    * - VSS
-     - 5.94
-     - 7.42
-     - 0.62%
-     - (658, 941) um, in the logic corridor 140 um west of the data SRAMs
+     - 10.80
+     - 13.50
+     - 1.13%
+     - (670, 714) um, in the logic corridor 127 um west of the data SRAMs
 
 .. list-table::
    :header-rows: 1
@@ -453,99 +476,97 @@ changes and ``signoff run signoff/xhci_ccm.toml --only power,ir -j 4``
    * - VDD
      - north
      - 253.4
-     - 14.53
-     - 18.16
-     - 27.5%
+     - 11.90
+     - 14.88
+     - 22.6%
    * - VDD
      - north
      - 784.1
-     - 10.48
-     - 13.10
-     - 19.8%
+     - 8.28
+     - 10.35
+     - 15.8%
    * - VDD
      - north
      - 1,314.8
-     - 4.33
-     - 5.42
-     - 8.2%
+     - 5.67
+     - 7.09
+     - 10.8%
    * - VDD
      - south
      - 253.4
-     - 10.00
-     - 12.49
-     - 18.9%
+     - 11.04
+     - 13.80
+     - 21.0%
    * - VDD
      - south
      - 784.1
-     - 7.30
-     - 9.13
-     - 13.8%
+     - 8.17
+     - 10.22
+     - 15.6%
    * - VDD
      - south
      - 1,314.8
-     - 6.22
-     - 7.77
-     - 11.8%
+     - 7.48
+     - 9.35
+     - 14.2%
    * - VSS
      - north
      - 277.4
-     - 14.40
-     - 18.00
-     - 27.2%
+     - 13.43
+     - 16.79
+     - 25.6%
    * - VSS
      - north
      - 808.1
-     - 8.63
-     - 10.78
-     - 16.3%
+     - 9.68
+     - 12.10
+     - 18.4%
    * - VSS
      - north
      - 1,338.8
-     - 4.75
-     - 5.94
+     - 4.92
+     - 6.16
+     - 9.4%
+   * - VSS
+     - south
+     - 277.4
+     - 14.52
+     - 18.15
+     - 27.6%
+   * - VSS
+     - south
+     - 808.1
+     - 4.71
+     - 5.88
      - 9.0%
    * - VSS
      - south
-     - 277.4
-     - 14.09
-     - 17.61
-     - 26.7%
-   * - VSS
-     - south
-     - 808.1
-     - 5.31
-     - 6.64
-     - 10.0%
-   * - VSS
-     - south
      - 1,338.8
-     - 5.69
-     - 7.11
-     - 10.8%
+     - 5.29
+     - 6.62
+     - 10.1%
 
-Each rail carries 52.86 mA (66.08 mA at 1.25 times). The western taps carry
-the most, since the logic corridor draws most of the current, and the
-eastern taps over the SRAM column the least.
+Each rail carries 52.55 mA (65.69 mA at 1.25 times). The two western taps
+carry the most (44% of VDD and 53% of VSS), since the logic corridor draws
+most of the current, and the two eastern taps over the SRAM column the least
+(25% and 20%).
 
 .. figure:: images/ir_func.png
    :width: 400
 
    Static drop at 1.25 times the functional workload's current, VDD on the
    left and VSS on the right, north up, 8 um a pixel, from dark blue (0 mV)
-   to dark red (7.42 mV). Grey areas are the SRAMs, white squares the taps
+   to dark red (13.5 mV). Grey areas are the SRAMs, white squares the taps
    and the black cross the worst point of each rail.
 
 Shift workload
 ~~~~~~~~~~~~~~
 
-These figures come from the final layout of commit a5fdddf with uncommitted
-changes, the testbench of the work tree, and ``signoff run
-signoff/xhci_ccm.toml --only power,ir -j 4 -D power_mode=shift -D
-power_workload=test=shift`` with the power counted from 106,700 to
-136,600 ns of the run (its shift phase, 38.04 mW), through ``make ir-shift``.
-The shift run also runs memory BIST and command traffic before it shifts, so
-a power counted over the whole run (63.72 mW, of which 16.6 mW in the SRAMs)
-would not be the shift workload, and the figure script refuses it.
+These figures come from make shift-ir on the same layout (+test=shift_power,
+38.25 mW), through scripts/ir_figures.py. The workload is the testbench's
+continuous-shift run, which shifts with random fill from about 100 ns after
+its start to its end at 40.1 us. Its power is therefore counted over the
+whole run, and no window of a longer run is needed.
 
 .. list-table::
    :header-rows: 1
@@ -557,16 +578,16 @@ would not be the shift workload, and the figure script refuses it.
      - At 1.25 times
      - Worst point
    * - VDD
-     - 2.64
-     - 3.30
-     - 0.28%
-     - (528, 1459) um, in the middle of the logic corridor, midway between
-       the north and south taps
+     - 5.33
+     - 6.66
+     - 0.56%
+     - (12, 1058) um, on the west edge midway between the north and south
+       taps
    * - VSS
-     - 3.58
-     - 4.47
-     - 0.37%
-     - (658, 941) um, in the logic corridor 140 um west of the data SRAMs
+     - 6.39
+     - 7.99
+     - 0.67%
+     - (667, 994) um, in the logic corridor 130 um west of the data SRAMs
 
 .. list-table::
    :header-rows: 1
@@ -581,88 +602,82 @@ would not be the shift workload, and the figure script refuses it.
    * - VDD
      - north
      - 253.4
-     - 8.39
-     - 10.48
-     - 26.5%
+     - 6.95
+     - 8.69
+     - 21.8%
    * - VDD
      - north
      - 784.1
-     - 6.36
-     - 7.95
-     - 20.1%
+     - 5.01
+     - 6.26
+     - 15.7%
    * - VDD
      - north
      - 1,314.8
-     - 2.97
-     - 3.71
-     - 9.4%
+     - 3.80
+     - 4.75
+     - 11.9%
    * - VDD
      - south
      - 253.4
-     - 5.81
-     - 7.26
-     - 18.3%
+     - 6.58
+     - 8.22
+     - 20.6%
    * - VDD
      - south
      - 784.1
-     - 4.41
-     - 5.51
-     - 13.9%
+     - 4.98
+     - 6.23
+     - 15.6%
    * - VDD
      - south
      - 1,314.8
-     - 3.77
-     - 4.71
-     - 11.9%
+     - 4.55
+     - 5.69
+     - 14.3%
    * - VSS
      - north
      - 277.4
-     - 8.39
-     - 10.49
-     - 26.5%
+     - 7.88
+     - 9.85
+     - 24.7%
    * - VSS
      - north
      - 808.1
-     - 5.27
-     - 6.58
-     - 16.6%
+     - 5.89
+     - 7.36
+     - 18.5%
    * - VSS
      - north
      - 1,338.8
-     - 3.17
-     - 3.97
-     - 10.0%
+     - 3.31
+     - 4.14
+     - 10.4%
    * - VSS
      - south
      - 277.4
-     - 8.24
-     - 10.29
-     - 26.0%
+     - 8.71
+     - 10.89
+     - 27.3%
    * - VSS
      - south
      - 808.1
-     - 3.19
-     - 3.99
+     - 2.86
+     - 3.58
+     - 9.0%
+   * - VSS
+     - south
+     - 1,338.8
+     - 3.22
+     - 4.03
      - 10.1%
-   * - VSS
-     - south
-     - 1,338.8
-     - 3.43
-     - 4.29
-     - 10.8%
 
-Each rail carries 31.70 mA (39.62 mA at 1.25 times). The drop of the shift
-workload is about 60% of the functional one, with its worst points in the
-same region.
+Each rail carries 31.87 mA (39.84 mA at 1.25 times). The drop of the shift
+workload is about 60% of the functional one (62% on VDD, 59% on VSS), with
+its worst points in the same region.
 
 .. figure:: images/ir_shift.png
    :width: 400
 
    Static drop at 1.25 times the shift workload's current, drawn as for the
-   functional workload, from dark blue (0 mV) to dark red (4.47 mV).
-
-The sign-off configuration does not hold the window of the shift phase
-yet, so ``make ir-shift`` and ``make scan-analysis`` refuse the whole-run
-power that they get today. The window needs the testbench to mark the phase
-(a FIGURE line at its start and at its end) and the configuration's power
-table to take those figures as its from_ns and to_ns.
+   functional workload, from dark blue (0 mV) to dark red (7.99 mV).

@@ -27,7 +27,8 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `13_scan_group_balance`_              detailed placement  +0.043    0.000     +0.096    n/a       n/a    n/a
 `14_first_signoff`_                   GDS, sign-off       +0.417 s  0.000 s   +0.086 s  n/a       0      848,660
 `15_eco_stage`_                       ECO on a copy       +0.487 s  0.000 s   +0.146 s  n/a       0      849,700
-`16_global_route_overflow`_           GDS                 +0.355    0.000     +0.062    0         0      847,000
+`16_global_route_overflow`_           GDS                 +0.355    0.000     +0.062    0         0      847,245
+`17_closure_signoff`_                 GDS, sign-off       +0.366 s  0.000 s   +0.069 s  0         0      847,245
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -43,3 +44,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _14_first_signoff: 14_first_signoff.rst
 .. _15_eco_stage: 15_eco_stage.rst
 .. _16_global_route_overflow: 16_global_route_overflow.rst
+.. _17_closure_signoff: 17_closure_signoff.rst
