@@ -63,7 +63,8 @@ Testbench
        models, and the make targets
 
 The clocks are core_clk at +period_ns (8 ns), reg_clk at 10 ns and test_clk
-at 10 ns, the last only in the shift run. The bench is built with the
+at 10 ns, the last only in the shift run and the continuous-shift workload
+(+test=shift_power). The bench is built with the
 SRAM models of tb/ccm_sram_models.sv around the kit's behavioural array (with
 FUNCTIONAL defined) and with the kit's cell models, referenced through
 $PDK_ROOT. The kit's cell models take their pins through the delayed nets of

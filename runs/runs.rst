@@ -29,6 +29,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `15_eco_stage`_                       ECO on a copy       +0.487 s  0.000 s   +0.146 s  n/a       0      849,700
 `16_global_route_overflow`_           GDS                 +0.355    0.000     +0.062    0         0      847,245
 `17_closure_signoff`_                 GDS, sign-off       +0.366 s  0.000 s   +0.069 s  0         0      847,245
+`18_release`_                         GDS, release        +0.366 s  0.000 s   +0.069 s  0         0      847,245
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -45,3 +46,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _15_eco_stage: 15_eco_stage.rst
 .. _16_global_route_overflow: 16_global_route_overflow.rst
 .. _17_closure_signoff: 17_closure_signoff.rst
+.. _18_release: 18_release.rst
