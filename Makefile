@@ -12,3 +12,4 @@ include flow/analysis.mk
 # the checks that run at every landing
 ci:
 	bash ci/check.sh
+include flow/eco1.mk

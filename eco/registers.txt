@@ -1,0 +1,2 @@
+# registers whose next state the patches change
+u_seq/drop_mask\[*
