@@ -100,7 +100,7 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(STAMPS)/eco1_timing.sha
 	  ECO_WORK=$(ECO1_WORK) ECO_SPEF_DIR=$(ECO1_SPEF_DIR) \
 	  SETUP_SLACK_MARGIN=$(ECO1_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO1_HOLD_MARGIN) \
 	  $(LAYOUT_RUN) flow/eco.tcl > $(ECO1_LOGS)/eco1_timing.log 2>&1 || { tail -20 $(ECO1_LOGS)/eco1_timing.log; exit 1; }
-	mv $@.new $@
+	mv $@.new $@ && touch $@
 	sed -n '/^$$/q;p' $(ECO1_REPORTS)/eco1_timing.txt
 
 # final database, DEF, netlist, parasitics and GDS of release 1.1
@@ -134,3 +134,24 @@ eco1-frozen: $(ECO1_RESULTS)/eco1_patch.odb
 	  --start build/flow/results/$(PLATFORM)/$(DESIGN_NAME)/base/6_final.def --out signoff/xhci_ccm_eco1.frozen.toml
 
 .PHONY: eco1-frozen
+
+# hand-off views of release 1.1. The abstract must equal the committed one of
+# 1.0, since any difference moves a pin at the chip.
+ECO1_HANDOFF = $(PROJECT_DIR)/build/handoff/eco1
+ECO1_HANDOFF_COMMITTED = $(PROJECT_DIR)/handoff/1.1
+
+eco1-handoff: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO1_HANDOFF) HANDOFF_RESULTS=$(ECO1_RESULTS) \
+	  HANDOFF_CONFIG=signoff/xhci_ccm_eco1.toml HANDOFF_DESIGN=$(RESULTS)/1_synth.json
+	@if cmp -s $(ECO1_HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef; then \
+	  echo "abstract of 1.1: equal to 1.0's"; \
+	else \
+	  diff $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef $(ECO1_HANDOFF)/$(DESIGN_NAME).lef | head -20; \
+	  echo "abstract of 1.1: FAIL, differs from 1.0's"; exit 1; \
+	fi
+
+eco1-handoff-commit: eco1-handoff
+	mkdir -p $(ECO1_HANDOFF_COMMITTED)
+	cp $(foreach m,$(HANDOFF_MODELS),$(ECO1_HANDOFF)/$(DESIGN_NAME)_$(m).lib) $(ECO1_HANDOFF_COMMITTED)/
+
+.PHONY: eco1-handoff eco1-handoff-commit

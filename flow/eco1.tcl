@@ -120,10 +120,11 @@ dict for {name leaf} $eco_leaves {
 
 set before [snapshot $block]
 
-# new cells and nets, named after the patched netlist's with an eco1_ prefix
-proc eco_name {name} {
+# new cells and nets, named after the patched netlist's with the prefixes
+# eco1_ and eco1_net
+proc eco_name {name {kind ""}} {
   set parts [split $name /]
-  return [join [lreplace $parts end end "eco1_[lindex $parts end]"] /]
+  return [join [lreplace $parts end end "eco1_$kind[lindex $parts end]"] /]
 }
 
 set nets [dict create]
@@ -133,9 +134,9 @@ proc eco_net {name} {
     return [dict get $leaf_nets $name]
   }
   if {![dict exists $nets $name]} {
-    set net [odb::dbNet_create $block [eco_name $name]]
+    set net [odb::dbNet_create $block [eco_name $name net]]
     if {$net eq "NULL"} {
-      error "eco1: net [eco_name $name] exists already"
+      error "eco1: net [eco_name $name net] exists already"
     }
     dict set nets $name $net
   }
@@ -277,7 +278,7 @@ dict for {name net} $leaf_nets {
   }
   for {set group 0} {$group < $groups} {incr group} {
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "eco1_fanout_$fanout_buffers"]
-    set output [odb::dbNet_create $block "eco1_fanout_$fanout_buffers"]
+    set output [odb::dbNet_create $block "eco1_fanout_net_$fanout_buffers"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
     foreach iterm [lrange $new_loads [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]] {
