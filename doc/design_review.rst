@@ -115,9 +115,11 @@ First review
      - Each microframe compares the ledger less drops plus all adds, and
        the net change is committed only when all fit.
      - reference model tests test_bandwidth_drop_and_readd_fits,
-       test_bandwidth_two_adds_refused_together and
-       test_bandwidth_release_fits_under_lowered_budget, and bench
-       bandwidth/drop and re-add and bandwidth/two adds
+       test_bandwidth_two_adds_refused_together,
+       test_bandwidth_release_fits_under_lowered_budget and, from release
+       1.1, test_bandwidth_add_without_drop_replaces_reservation, and bench
+       bandwidth/drop and re-add, bandwidth/two adds and, from release 1.1,
+       bandwidth/fill to budget after an add without its drop flag
    * - DR-11
      - The register tree is early in test mode, so capture misses the port
        window and a register-to-core chain step fails hold.
@@ -210,14 +212,14 @@ Second review
      - The flag clears only on a ring read issued with no other ring read
        outstanding.
      - bench ring/doorbell_race with a prefetch, and without a prefetch. In
-       the prefetch form the prefetch is held at the DMA port until the
-       doorbell write is acknowledged and is taken 0 to 25 cycles later,
+       the prefetch form the fetcher raises its prefetch only when the
+       bench reopens the event port, aimed from 8 cycles before to 17
+       cycles after the cycle in which the doorbell reaches the fetcher,
        while the read that sampled the TRB is still outstanding, and the
-       race's events must arrive before the next doorbell. The fetcher
-       counts a read as issued when the DMA arbiter takes it, which is
-       usually before the doorbell, so this form reaches the case only when
-       the prefetch is raised late (one race of 26 in the ring run). The
-       form without a prefetch reaches it in its first race.
+       race's events must arrive before the next doorbell. Release 1.1's
+       bench reaches the case in 23 races of 26 (Verilator, 24 in the
+       simulator), and the ring run fails below half. The form without a
+       prefetch reaches it in its first race.
    * - R2-4
      - BIST overwrites the base addresses and ledger of enabled slots.
      - serious
@@ -267,3 +269,10 @@ harmless it still failed one race with a prefetch. A copy that clears the
 pending flag one cycle after the fetcher takes its read passed, because the
 doorbell reaches the fetcher several cycles after that, while the read waits
 at the port.
+
+Release 1.1 reran every run of its bench (the 1.0 bench with the patches of
+release 1.1) on the patched RTL in Verilator and in the simulator, and all
+passed, as did the 28 reference model tests of the patched model. The new
+bandwidth case failed 25 checks on the 1.0 RTL. A copy of the RTL with the
+fault of R2-3 failed exactly the 22 prefetch races that the ring run counted
+as reaching the case in Verilator.

@@ -360,7 +360,8 @@ that fails gives the completion code. A failed command changes nothing.
    * - Configure Endpoint (12)
      - slot not enabled: 11; slot state not Addressed or Configured: 19;
        input context invalid: 17; bandwidth exceeded: 8 (Bandwidth Error)
-     - dropped endpoints get state Disabled; added endpoints get the input
+     - dropped endpoints get state Disabled; added endpoints, also those
+       that were not Disabled (see Input context), get the input
        context with state Running; the slot context takes context entries
        from the input and slot state Configured. With DC (dword 3 bit 9)
        set, no input context is read, every endpoint from DCI 2 to context
@@ -438,6 +439,22 @@ An input context is invalid when any rule below fails.
   - TR dequeue pointer (dword 2 and 3, bits 63:4) is not 0;
   - average TRB length (dword 4 bits 15:0) is not 0.
 
+In Configure Endpoint, an add flag on an endpoint that is not Disabled, with
+its drop flag clear, is taken as a drop and an add of that endpoint. Its old
+reservation is released, the new one is reserved and its context is replaced.
+The output context of every added endpoint is read after the input context
+checks and before the bandwidth check, so a read error on it gives code 5
+(TRB Error), as for any other context read.
+
+This follows the xHCI specification (eXtensible Host Controller Interface for
+Universal Serial Bus, sections Configure Endpoint and Input Control Context).
+There an add flag asks the controller to evaluate the endpoint context and
+enable the endpoint, a drop flag asks it to disable the endpoint, and the
+resources are checked for the configuration that results. A driver that
+reconfigures an endpoint sets both flags. Taking the add flag alone as a drop
+and an add gives the same end state and needs no completion code, since the
+specification defines none for this case.
+
 Bandwidth
 ---------
 
@@ -450,9 +467,11 @@ payload in each.
 
 Configure Endpoint fits when, in every microframe, the reserved bytes less
 those of the endpoints it drops plus those of all endpoints it adds are at
-most BW_BUDGET. A microframe whose net change is not an increase always
-fits, so a release never fails after BW_BUDGET has been lowered. Only then is the net change committed. A refused command
-leaves the ledger unchanged. Disable Slot and Reset Device release the
+most BW_BUDGET. The endpoints it drops include every added endpoint that is
+not Disabled (see Input context). A microframe whose net change is not an
+increase always fits, so a release never fails after BW_BUDGET has been
+lowered. Only then is the net change committed. A refused command leaves the
+ledger unchanged. Disable Slot and Reset Device release the
 reservations of every periodic endpoint of the slot that is not Disabled, also
 those above context entries, and the DC form of Configure Endpoint those from
 DCI 2 to context entries. They are found from the output contexts. The ledger
