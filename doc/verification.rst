@@ -105,6 +105,12 @@ input slot context. The case checks the rule of the interface specification
 class of the output slot context, and that Reset Device releases every
 endpoint of the slot, also those above context entries.
 
+test_bandwidth_add_without_drop_replaces_reservation and
+test_added_endpoint_output_context_read_error check the rule of the interface
+specification (Input context) for an add flag on an endpoint that is not
+Disabled. Both failed on a copy of the model that takes only the drop flags
+as drops, and all 28 tests pass on the model.
+
 Checks
 ------
 
@@ -193,15 +199,29 @@ capture mode:
 
    BENCH FAIL at 49315.0 ns, cycle 6164: an output moved in test mode 5.0 ns after the last edge that may move it
 
+The SRAM enables are also checked in the RTL. Each SRAM wrapper asserts
+(idle_in_test_mode) that A_MEN, A_BIST_EN and A_BIST_MEN are low at every
+edge of its clock while test_mode is high. Synthesis ignores the assertion,
+and both simulators check it in every run, the shift run with capture mode
+and memory BIST in capture included. It never fires on the RTL. A copy whose
+wrappers leave A_MEN enabled in test mode failed the shift run in Verilator
+and in the simulator, and so did a copy that leaves A_BIST_EN enabled:
+
+::
+
+   [49265.0 ns] %Error: ccm_sram_256x32.sv:59: Assertion failed in xhci_ccm_tb.dut.u_cache.u_tags.idle_in_test_mode: 'assert' failed.
+
 Runs
 ----
 
 Each run is selected with +test=NAME and ends within a watchdog of 2 to 4 ms
-of simulated time. The results below are from the RTL of commit e35f2c7, in
-Verilator 5.046 (``make bench-verilator``) and in the four-state simulator
-with the kit's cell models, seed 1. The Verilator runs take 4.1 s together,
-and 4.8 s in the sign-off build. The memory fault runs were added on the RTL
-of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
+of simulated time. The results below are from the RTL of release 1.1 and its
+bench, in Verilator 5.046 (``make bench-verilator``) and in the four-state
+simulator with the kit's cell models, seed 1 (``make bench-sim``). The
+continuous-shift workload (+test=shift_power) passed in both as well. The
+times are from that Verilator run on a shared machine, 8.8 s together. All
+runs took 7.5 s in the sign-off build (``--only design,bench``), against
+6.8 s on the RTL of commit 0bfd5a4, before the cases of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +239,7 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        dirty victims, holds, Configure Endpoint, Evaluate Context and Address
        Device
      - throughput targets, DR-12, DR-15
-     - 0.86
+     - 0.96
      - pass
      - pass
    * - commands
@@ -229,7 +249,7 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        with the second read held back 0 to 150 cycles and behind a shut write
        port, slot reuse after Disable Slot
      - DR-3, DR-9, DR-14, DR-18
-     - 0.41
+     - 0.55
      - pass
      - pass
    * - ring
@@ -237,17 +257,23 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        of eight segments that start inside a block run through 100 doorbells,
        a page crossing, ring read errors and host system error after the
        halt, a doorbell in each cycle of a ring read from the first cycle
-       after its handshake to the one after its last beat, a prefetch taken
-       after a doorbell while the read that sampled the TRB is outstanding
+       after its handshake to the one after its last beat, 26 races in which
+       the DMA arbiter takes the prefetch from one cycle before the doorbell
+       reaches the fetcher to 22 cycles after it, while the read that
+       sampled the TRB is outstanding
      - DR-5, DR-9, R2-3
-     - 0.98
+     - 1.81
      - pass
      - pass
    * - bandwidth
      - code 8, drop and re-add, two adds refused together, microframe
-       patterns, a lowered budget, ports, tier classes, releases
-     - DR-10
-     - 0.16
+       patterns, a lowered budget, ports, tier classes, releases, an add
+       flag without its drop flag on an enabled endpoint with another
+       interval, the microframes then filled to exactly BW_BUDGET and one
+       byte more, released by Disable Slot and by Reset Device and filled
+       again, a read error on the output context of an added endpoint
+     - DR-10, Input context
+     - 0.49
      - pass
      - pass
    * - ownership
@@ -260,7 +286,7 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        Slot, and the counterexamples release_by_update_miss,
        stop_before_hold_response and hold_during_own_check
      - DR-2, DR-3, DR-4, R2-5, Command ownership
-     - 0.27
+     - 0.38
      - pass
      - pass
    * - cache
@@ -272,7 +298,7 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        hold_same_key_back_to_back, dirty_bit_then_miss,
        refetch_behind_write_back and write_done_at_dma_port, random traffic
      - DR-1, DR-7, DR-8
-     - 0.39
+     - 1.02
      - pass
      - pass
    * - resets
@@ -282,21 +308,21 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        core reset at each of 12 cycles of a register write, Configure
        Endpoint and lookups right after
      - Resets, DR-17
-     - 0.08
+     - 0.18
      - pass
      - pass
    * - mbist
      - BIST pass after reset, refusal with a base address, with traffic and
        with the ring running, traffic right after BIST
      - DR-6
-     - 0.18
+     - 0.28
      - pass
      - pass
    * - mbist_stuck
      - one memory BIST for each of the 12 macros, with one bit of one
        address stuck in that macro alone
      - Memory BIST
-     - 0.88
+     - 1.17
      - pass
      - pass
    * - mbist_coupling
@@ -309,7 +335,7 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
      - 90 rounds of random commands (seed 29), valid and invalid, under
        random lookup, hold and update traffic
      - command checks, ownership
-     - 0.50
+     - 0.65
      - pass
      - pass
    * - shift
@@ -319,9 +345,29 @@ of commit 0bfd5a4, and with them all runs take 6.8 s in the sign-off build.
        and RESET_STATUS reads at every phase of the group ring, scan_phase
        preset, one-hot and rotating
      - Test, Clocks
-     - 0.25
+     - 0.38
      - pass
      - pass
+
+In the prefetch form of the doorbell race the raced TRB opens a block behind
+eight TRB Error commands, and the event port is shut before the race. The
+sequencer, its event queue and the TRB decoder take seven commands while the
+port is shut, so the fetcher keeps the eighth and raises its prefetch only
+after the port opens again. The bench opens it from 8 cycles before to 17
+cycles after the cycle in which the doorbell reaches the fetcher, one race
+per cycle, and at once where that cycle has already passed. A race reaches the case of R2-3 when the DMA arbiter takes the
+prefetch after that cycle while the read that sampled the TRB is
+outstanding. The bench judges this at the ports, since the arbiter takes a
+read one cycle before the port offers it and the doorbell's arrival follows
+from the register timing that also aims the races without a prefetch. The
+ring run prints the count, 23 of 26 races in Verilator and 24 in the
+simulator, and fails when it is below half. A copy of the RTL with the fault
+of R2-3 failed the ring run. Given the prefetch races one at a time in
+Verilator, it failed exactly the 22 races that the bench counted there and
+passed the other four.
+
+The figures below are from the workload run of release 1.1 in Verilator. The
+simulator and the sign-off build gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -635,11 +681,29 @@ others.
 Failures
 --------
 
-No run fails on the RTL of commit e35f2c7, in either simulator. The failures
+No run fails on the RTL of release 1.1, in either simulator. The failures
 that the runs showed on earlier RTL (a refetch and an event ahead of a write
 request that was not yet accepted, a busy answer with unknown data in
 four-state simulation, and single-endpoint commands every 26 cycles) no
 longer occur, and their tests stay in the runs above.
+
+The bandwidth run of release 1.1 fails on the RTL of release 1.0 in both
+simulators, with 25 failed checks. There the old reservation of an endpoint
+added again without its drop flag is never released, so the command that
+fills the microframes to exactly BW_BUDGET is refused, and the full budget is
+not free again after Disable Slot or Reset Device:
+
+::
+
+   BENCH FAIL at 131280.0 ns, cycle 16410: event 81 (command type 12, slot 6, case "fill to budget"): completion code 8, expected 1
+   BENCH FAIL at 338720.0 ns, cycle 42340: event 99 (command type 12, slot 10, case "full budget"): completion code 8, expected 1
+
+The ring run of release 1.0's bench fails in the simulator with ten races
+without a prefetch, for example "doorbell aimed at cycle 1 of a ring read came
+in cycle 0". The simulator sets no time precision of its own, so it rounded
+the 1.3 ns offset of reg_clk to 1 ns, and every fourth reg_clk edge then met a
+core_clk edge. The testbench module now sets its own time precision, and the
+run passes in both simulators.
 
 Assumptions
 -----------
@@ -724,16 +788,101 @@ stop_before_hold_response. The bench cannot bound the time a release takes
 beyond the assumption above, and it has no second lookup requester, so
 hold_same_key_back_to_back sends both hold lookups through the one port.
 
-Other weaknesses are known and listed here. The SRAM enables held low in test
-mode (A_MEN among them) are watched only by the scan simulation of the final
-netlist, not on the RTL. The prefetch form of the doorbell race reaches the
-case of its review row in one race of 26, because the DMA arbiter takes the
-prefetch into its skid register while the port is held, and doorbells are
-aimed from the read's handshake at the port, so the cycles between the
-fetcher's request and that handshake are not hit. In the context cache, the
-state COMMAND_DRAIN can't be reached, because the sequencer never sends
-CACHE_DRAIN. Configure Endpoint with the add flag of an endpoint that is
-already enabled, and without its drop flag, reserves again without releasing
-the old reservation. The model and the RTL agree, and the ledger can only
-over-count, but the interface specification does not yet say whether such a
-command is refused or taken as a drop and an add.
+Other weaknesses are known and listed here. The prefetch form of the doorbell
+race holds the prefetch back only because the commands ahead of the raced
+block outnumber what the sequencer, its event queue and the TRB decoder take
+while the event port is shut. If that path held more commands, the prefetch
+would leave early. The ring run would show this in its count, and it fails
+when fewer than half of the races reach the case. The context cache holds
+logic that no command reaches, listed in the next section.
+
+A command that fails its state check writes nothing, as the interface
+specification requires. If the transfer ring complex has set an endpoint to
+Halted in a cached line that is still dirty, a Stop Endpoint that then ends
+with code 19 leaves the memory copy at Running until the line is written
+back. Whether software may rely on the endpoint state in memory after such a
+failure is a rule for the transfer side's updates, which the interface
+specification does not give, and it is not tested.
+
+Logic that serves no function
+-----------------------------
+
+Three pieces of the release 1.0 RTL can't be reached from the ports. The
+sequencer never sends CACHE_DRAIN, so the cache's COMMAND_DRAIN state and the
+response state behind it are never entered. The cache offers the DMA arbiter
+one write request at a time and only after the previous line's last beat, so
+the skid entry of the write request path never fills (mutant 12). A command
+WRITE enters the cache pipeline only with the write-back buffer free and its
+slot's base address settled, so it never takes the slow write path
+(SLOW_WRITE_BUFFER, SLOW_WRITE_LINE and the WRITE arms of the slow path,
+mutants 30 and 109).
+
+No command needs COMMAND_DRAIN. The state only waits until every write that
+was queued when it started has been accepted, and every completion event
+already waits for the same writes. Every context that a command changes is
+written through in full, from its cached line after ownership has taken in the
+holder's last update (from the input context for Address Device), so the host
+memory copy of that context is current when the event leaves. A hit is
+rewritten clean, so no older dirty copy can be written back later. Disable
+Slot drops the lines of its slot without write-back, as the interface
+specification requires.
+
+The cost was measured by synthesis of the RTL of commit 1278e7d and of a
+scratch copy in which each entry condition is tied to 0, with the flow's
+synthesis script, libraries, cell exclusions and constraints at 4 threads.
+Where a register holds state that only the tied entry reaches, the copy drops
+it too (the drain target and the third bit of the command state, the skid
+address and the reload of the request register from it). Each item was tied
+alone, then all three together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 16 12 16
+
+   * - Tied off
+     - Flip-flops
+     - Cells, own module
+     - Area, own module (um2)
+     - Cells, block
+     - Area, block (um2)
+   * - COMMAND_DRAIN (ccm_ctx_cache)
+     - -9
+     - -5
+     - +424
+     - -134
+     - -56
+   * - write request skid (ccm_dma_arb)
+     - -60
+     - -270
+     - -4,810
+     - -255
+     - -1,896
+   * - slow write path (ccm_ctx_cache)
+     - 0
+     - +9
+     - -50
+     - -6
+     - -22
+   * - all three
+     - -69
+     - -156
+     - -3,109
+     - -249
+     - -3,625
+
+At 4 threads the released RTL synthesizes to 39,224 cells, 7,532 flip-flops
+and 1,741,306 um2 (macros included). With all three pieces tied off it gives
+38,975 cells, 7,463 flip-flops and 1,737,680 um2, so the logic that serves no
+function is 0.6% of the cells and 0.6% of the standard-cell area. The
+flip-flop counts are exact. Cell and area figures are not, because synthesis
+is timing driven and a change in one module moves the mapping of the others.
+Modules whose RTL did not change moved by up to 100 cells and 1,500 um2
+between these runs, so only the skid entry stands clear of that spread.
+
+The bench passes every run in Verilator with all three pieces tied off. An
+equivalence check from reset of the released RTL against a netlist of the tied
+copy (skid address kept, so that the ports match in every cycle) ended without
+an answer after 900 s, with no difference found, so the claim that these
+pieces are unreachable rests on the arguments above and on the bench. The
+logic stays in the release 1.1 ECO, which changes only what its fix needs, and
+is listed for removal in the next release that reruns the flow from synthesis.
