@@ -1,6 +1,7 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include flow/eco1.mk
 include tb/bench.mk
 include formal/model.mk
 include flow/handoff.mk
@@ -12,4 +13,3 @@ include flow/analysis.mk
 # the checks that run at every landing
 ci:
 	bash ci/check.sh
-include flow/eco1.mk

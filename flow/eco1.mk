@@ -155,3 +155,31 @@ eco1-handoff-commit: eco1-handoff
 	cp $(foreach m,$(HANDOFF_MODELS),$(ECO1_HANDOFF)/$(DESIGN_NAME)_$(m).lib) $(ECO1_HANDOFF_COMMITTED)/
 
 .PHONY: eco1-handoff eco1-handoff-commit
+
+# the project's own checks on the ECO's layout and netlist; the overflow check
+# reads the incremental global route of the patch
+ECO1_CHECKS = $(ECO1_HOME)/checks
+eco1-own-checks: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory own-checks CHECK_RESULTS=$(ECO1_RESULTS) CHECKS=$(ECO1_CHECKS) \
+	  CONGESTION_REPORT=$(ECO1_WORK)/eco1_congestion.rpt CONGESTION_LOG=$(ECO1_LOGS)/eco1_patch.log \
+	  CONGESTION_DEF=$(ECO1_RESULTS)/6_final.def CONGESTION_INPUTS=$(ECO1_RESULTS)/6_final.def \
+	  CONGESTION_MAP=$(ECO1_CHECKS)/congestion.png
+
+.PHONY: eco1-own-checks
+
+# The 1.1 bench on the 1.0 RTL: every patch but the RTL fix, whose reason is
+# the failure of this run.
+ECO1_FIX_PATCHES = eco/01-configure-endpoint-readd.patch
+ECO1_BENCH_10 = $(ECO1_HOME)/bench_on_1.0
+
+eco1-bench-on-1.0:
+	rm -rf $(ECO1_BENCH_10) && mkdir -p $(ECO1_BENCH_10)
+	cd $(PROJECT_DIR) && cp -r --parents $(ECO1_TREE_FILES) $(ECO1_BENCH_10)
+	for patch in $(filter-out $(addprefix $(PROJECT_DIR)/,$(ECO1_FIX_PATCHES)),$(ECO1_PATCHES)); do \
+	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_BENCH_10) < $$patch || exit 1; \
+	done
+	$(MAKE) --no-print-directory -C $(ECO1_BENCH_10) -f tb/bench.mk BENCH_DIR=build BENCH_RUNS=bandwidth bench-verilator \
+	  > $(ECO1_BENCH_10)/bandwidth.log 2>&1; \
+	  grep -h 'BENCH FAIL' $(ECO1_BENCH_10)/build/logs/bandwidth.log | head -12
+
+.PHONY: eco1-bench-on-1.0

@@ -346,7 +346,12 @@ foreach name $changed {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+# The router fails on overflow and writes its report only when an edge is
+# over, so the command is logged with the report's name for the own check.
+set congestion_report [file join $::env(ECO_WORK) eco1_congestion.rpt]
+file delete $congestion_report
+puts "global_route -end_incremental -congestion_report_file $congestion_report"
+global_route -end_incremental -congestion_report_file $congestion_report
 detailed_route -output_drc [file join $::env(ECO_WORK) eco1_route_drc.rpt] -or_seed $::env(OR_SEED) -verbose 1
 set antenna_repairs 0
 if {[check_antennas] > 0} {

@@ -228,16 +228,20 @@ layout-picture: $(RESULTS)/6_final.def
 # map of the gcell edges that the last global route leaves over the adjusted
 # capacity, drawn over the placement; any such edge fails
 CONGESTION_MAP = doc/images/congestion.png
-route-overflow: $(RESULTS)/5_1_grt.odb $(RESULTS)/3_place.def
-	python3 scripts/congestion_map.py --check --report $(REPORTS)/congestion_post_recover_power.rpt \
-	  --log $(LOGS)/5_1_grt.log \
-	  --def $(RESULTS)/3_place.def --lef $(CELL_LEF) $(ADDITIONAL_LEFS) --out $(CONGESTION_MAP)
+CONGESTION_REPORT ?= $(REPORTS)/congestion_post_recover_power.rpt
+CONGESTION_LOG ?= $(LOGS)/5_1_grt.log
+CONGESTION_DEF ?= $(RESULTS)/3_place.def
+CONGESTION_INPUTS ?= $(RESULTS)/5_1_grt.odb $(CONGESTION_DEF)
+route-overflow: $(CONGESTION_INPUTS)
+	python3 scripts/congestion_map.py --check --report $(CONGESTION_REPORT) --log $(CONGESTION_LOG) \
+	  --def $(CONGESTION_DEF) --lef $(CELL_LEF) $(ADDITIONAL_LEFS) --out $(CONGESTION_MAP)
 
 # The project's own checks of the final layout, for the targets that sign-off
 # does not measure. Each prints a PASS or FAIL line and fails on a miss.
 LAYOUT_LEFS = $(CELL_LEF) $(ADDITIONAL_LEFS)
-FINAL_DEF = $(RESULTS)/6_final.def
-FINAL_NETLIST = $(RESULTS)/6_final.v
+CHECK_RESULTS ?= $(RESULTS)
+FINAL_DEF = $(CHECK_RESULTS)/6_final.def
+FINAL_NETLIST = $(CHECK_RESULTS)/6_final.v
 
 hold-area: $(FINAL_DEF)
 	python3 scripts/hold_area.py --def $< --lef $(LAYOUT_LEFS)
@@ -247,7 +251,7 @@ layout-figures: $(FINAL_DEF)
 
 # the group of every flop goes with the hand-off
 chain-balance: $(FINAL_DEF)
-	python3 scripts/chain_balance.py --chains $(SCAN_CHAIN_FILE) --def $< --groups-out $(RESULTS)/scan_groups.tsv
+	python3 scripts/chain_balance.py --chains $(SCAN_CHAIN_FILE) --def $< --groups-out $(CHECK_RESULTS)/scan_groups.tsv
 
 # clock trees at both corners in functional and capture mode, by default on
 # the final layout with its parasitics
@@ -255,10 +259,10 @@ CLOCK_REPORT_STAGE ?= 6_final
 CLOCK_RUNS = func.slow func.fast capture.slow capture.fast
 CLOCK_ARRIVALS = $(foreach run,$(CLOCK_RUNS),$(CHECKS)/clocks/$(CLOCK_REPORT_STAGE).$(run).tsv)
 
-$(CHECKS)/clocks/$(CLOCK_REPORT_STAGE).%.tsv: $(RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_arrivals.tcl
+$(CHECKS)/clocks/$(CLOCK_REPORT_STAGE).%.tsv: $(CHECK_RESULTS)/$(CLOCK_REPORT_STAGE).odb scripts/clock_arrivals.tcl
 	mkdir -p $(dir $@)
 	REPORT_LIB_FILES="$(if $(filter %.slow,$*),$(SLOW_LIB_FILES),$(FAST_LIB_FILES))" DESIGN_DB=$< \
-	  MODE_SDC=constraints/xhci_ccm_$(basename $*).sdc DESIGN_SPEF=$(RESULTS)/$(CLOCK_REPORT_STAGE).spef \
+	  MODE_SDC=constraints/xhci_ccm_$(basename $*).sdc DESIGN_SPEF=$(CHECK_RESULTS)/$(CLOCK_REPORT_STAGE).spef \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/$(PLATFORM) ARRIVALS_FILE=$@ \
 	  $(LAYOUT_RUN) scripts/clock_arrivals.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
 

@@ -1,33 +1,51 @@
-# Sign-off from a clean checkout: the flow to GDS with its ECO stage, the
-# hand-off views, the whole sign-off run, the shift workload's power and IR,
-# and the project's own checks, ending in one verdict line. SIGNOFF_ARGS takes
-# --record or --release.
+# Sign-off from a clean checkout: release 1.0 to GDS with its ECO stage, the
+# 1.1 ECO on that database, the hand-off views of both, the whole sign-off
+# run of each configuration, the shift workload's power and IR, and the
+# project's own checks, ending in one verdict line. SIGNOFF_ARGS takes
+# --record or --release for both runs.
 SIGNOFF_CONFIG = signoff/xhci_ccm.toml
-SIGNOFF_JOBS = 8
+ECO1_SIGNOFF_CONFIG = signoff/xhci_ccm_eco1.toml
+SIGNOFF_JOBS = 4
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff/logs
+SHIFT_IR_CONFIG = $(SIGNOFF_CONFIG)
 SHIFT_IR_OUT = build/signoff/shift_ir
+SHIFT_IR_LOG = $(SIGNOFF_LOGS)/shift_ir.log
 SHIFT_WORKLOAD = +test=shift_power
 
-.PHONY: signoff shift-ir
+.PHONY: signoff shift-ir eco1-shift-ir
 
 shift-ir: $(FINAL_DEF)
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run $(SIGNOFF_CONFIG) --only power,ir -D power_mode=shift -D power_workload=$(SHIFT_WORKLOAD) \
-	  --out $(SHIFT_IR_OUT) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/shift_ir.log 2>&1; \
-	  status=$$?; grep -e '^ *\(PASS\|FAIL\|ERROR\)' -e 'figures:' -e '^SIGNOFF' $(SIGNOFF_LOGS)/shift_ir.log; \
-	  [ $$status -eq 0 ] && grep -q '^ *PASS  power' $(SIGNOFF_LOGS)/shift_ir.log && grep -q '^ *PASS  ir' $(SIGNOFF_LOGS)/shift_ir.log
+	signoff run $(SHIFT_IR_CONFIG) --only power,ir -D power_mode=shift -D power_workload=$(SHIFT_WORKLOAD) \
+	  --out $(SHIFT_IR_OUT) -j $(SIGNOFF_JOBS) > $(SHIFT_IR_LOG) 2>&1; \
+	  status=$$?; grep -e '^ *\(PASS\|FAIL\|ERROR\)' -e 'figures:' -e '^SIGNOFF' $(SHIFT_IR_LOG); \
+	  [ $$status -eq 0 ] && grep -q '^ *PASS  power' $(SHIFT_IR_LOG) && grep -q '^ *PASS  ir' $(SHIFT_IR_LOG)
 
+eco1-shift-ir:
+	$(MAKE) --no-print-directory shift-ir CHECK_RESULTS=$(ECO1_RESULTS) SHIFT_IR_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
+	  SHIFT_IR_OUT=build/signoff/shift_ir_eco1 SHIFT_IR_LOG=$(SIGNOFF_LOGS)/shift_ir_eco1.log
+
+# The two sign-off runs go side by side, since most of each is the DRC deck's
+# extra rules on one core.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@verdict=""; \
-	$(MAKE) --no-print-directory gds handoff > $(SIGNOFF_LOGS)/build.log 2>&1 || verdict="$$verdict build"; \
+	$(MAKE) --no-print-directory gds handoff eco1 eco1-handoff > $(SIGNOFF_LOGS)/build.log 2>&1 || verdict="$$verdict build"; \
 	tail -3 $(SIGNOFF_LOGS)/build.log; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1; \
-	grep -v '^ *PASS' $(SIGNOFF_LOGS)/signoff.log | tail -40; \
-	tail -1 $(SIGNOFF_LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || verdict="$$verdict sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & \
+	wait; \
+	for log in signoff signoff_eco1; do \
+	  echo "== $$log"; grep -v '^ *PASS' $(SIGNOFF_LOGS)/$$log.log | tail -40; \
+	  tail -1 $(SIGNOFF_LOGS)/$$log.log | grep -q '^SIGNOFF PASS' || verdict="$$verdict $$log"; \
+	done; \
 	$(MAKE) --no-print-directory shift-ir || verdict="$$verdict shift-ir"; \
+	$(MAKE) --no-print-directory eco1-shift-ir || verdict="$$verdict shift-ir-eco1"; \
 	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; status=$$?; \
 	grep -e '^==' -e 'PASS' -e 'FAIL' $(SIGNOFF_LOGS)/own_checks.log; \
 	[ $$status -eq 0 ] || verdict="$$verdict own-checks"; \
+	$(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_LOGS)/own_checks_eco1.log 2>&1; status=$$?; \
+	grep -e '^==' -e 'PASS' -e 'FAIL' $(SIGNOFF_LOGS)/own_checks_eco1.log; \
+	[ $$status -eq 0 ] || verdict="$$verdict own-checks-eco1"; \
 	if [ -z "$$verdict" ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$verdict"; exit 1; fi

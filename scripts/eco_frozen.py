@@ -34,15 +34,13 @@ lines = [
     f'start = "{args.start}"',
     'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]',
     "except = [",
-    '    "*eco1_*",',
-    '    "FILLER_*",',
 ]
 lines += [f"    {quoted(name)}," for name in sorted(removed)]
 lines += [
     "]",
-    f'reason = "release 1.1 adds the fan-in cones of the changed drop mask registers (cells named eco1_) '
-    f'and removes the {len(removed)} gates of the 1.0 cones that then drive nothing; fill cells give way '
-    f'to the new cells and fill the rest of their rows again"',
+    f'reason = "release 1.1 replaces the fan-in cones of the changed drop mask registers: the '
+    f'{len(removed)} gates of the 1.0 cones that then drive nothing are removed, and the new cones '
+    f'(cells named eco1_) are placed in the room that the fill cells leave"',
 ]
 with open(args.out, "w") as stream:
     stream.write("\n".join(lines) + "\n")
