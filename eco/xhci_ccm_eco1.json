@@ -65,6 +65,7 @@
       "build/eco1/src/tb/ccm_tb_checker.sv",
       "build/eco1/src/tb/ccm_tb_faults.sv",
       "build/eco1/src/tb/ccm_tb_shift_power.sv",
+      "build/eco1/src/tb/ccm_tb_capture_reset.sv",
       "build/eco1/src/tb/xhci_ccm_tb.sv"
     ],
     "inc": [],
@@ -73,18 +74,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=commands",
-      "+test=ring",
-      "+test=bandwidth",
-      "+test=ownership",
-      "+test=cache",
-      "+test=resets",
-      "+test=mbist",
-      "+test=mbist_stuck",
-      "+test=mbist_coupling",
-      "+test=shift",
-      "+test=random"
+      "+test=workload +cases=build/eco1/src/tests/cases",
+      "+test=commands +cases=build/eco1/src/tests/cases",
+      "+test=ring +cases=build/eco1/src/tests/cases",
+      "+test=bandwidth +cases=build/eco1/src/tests/cases",
+      "+test=ownership +cases=build/eco1/src/tests/cases",
+      "+test=cache +cases=build/eco1/src/tests/cases",
+      "+test=resets +cases=build/eco1/src/tests/cases",
+      "+test=mbist +cases=build/eco1/src/tests/cases",
+      "+test=mbist_stuck +cases=build/eco1/src/tests/cases",
+      "+test=mbist_coupling +cases=build/eco1/src/tests/cases",
+      "+test=shift +cases=build/eco1/src/tests/cases",
+      "+test=random +cases=build/eco1/src/tests/cases"
     ]
   },
   "spec": "doc/spec.rst",

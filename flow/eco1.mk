@@ -15,7 +15,7 @@ $(ECO1_SOURCE)/applied: $(STAMPS)/eco1_source.sha
 	: > $@.part
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 --quiet --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; \
-	  echo $$(basename $$patch) >> $@.part; \
+	  sha256sum $$patch | sed 's|$(PROJECT_DIR)/||' >> $@.part; \
 	done
 	mv $@.part $@
 
@@ -26,7 +26,9 @@ ECO1_VERILOG_FILES = $(ECO1_SOURCE)/rtl/ccm_pkg.sv $(sort $(filter-out %/ccm_pkg
 ECO1_SYNTH_BUILD = $(ECO1_HOME)/synth
 ECO1_SYNTH_NETLIST = $(ECO1_SYNTH_BUILD)/$(DESIGN_NAME).v
 
-$(eval $(call stage_stamp,eco1_synth,$(ECO1_SOURCE)/applied $(SDC_FILES) tools/synth.tcl $(SLOW_LIB_FILES),SYNTH_DONT_USE))
+$(ECO1_VERILOG_FILES): $(ECO1_SOURCE)/applied ;
+
+$(eval $(call stage_stamp,eco1_synth,$(ECO1_VERILOG_FILES) $(SDC_FILES) tools/synth.tcl $(SLOW_LIB_FILES),SYNTH_DONT_USE))
 
 $(ECO1_SYNTH_NETLIST): $(STAMPS)/eco1_synth.sha
 	rm -rf $(ECO1_SYNTH_BUILD) && mkdir -p $(ECO1_SYNTH_BUILD)
@@ -183,3 +185,33 @@ eco1-bench-on-1.0:
 	  grep -h 'BENCH FAIL' $(ECO1_BENCH_10)/build/logs/bandwidth.log | head -12
 
 .PHONY: eco1-bench-on-1.0
+
+# worst paths of 1.0 and 1.1 at both corners in functional mode, with the
+# parasitics of each sign-off run (PATHS_SPEF_10 and PATHS_SPEF_11 name their
+# folders)
+PATHS_SPEF_10 ?= build/signoff/xhci_ccm/parasitics
+PATHS_SPEF_11 ?= build/signoff/xhci_ccm_eco1/parasitics
+ECO1_PATHS = $(ECO1_HOME)/paths
+eco1-paths:
+	mkdir -p $(ECO1_PATHS)
+	for release in 1.0 1.1; do \
+	  db=$$([ $$release = 1.0 ] && echo $(RESULTS) || echo $(ECO1_RESULTS))/6_final.odb; \
+	  spef=$$([ $$release = 1.0 ] && echo $(PATHS_SPEF_10) || echo $(PATHS_SPEF_11)); \
+	  for corner in slow fast; do \
+	    libs="$$([ $$corner = slow ] && echo '$(SLOW_LIB_FILES)' || echo '$(FAST_LIB_FILES)')"; \
+	    delay=$$([ $$corner = slow ] && echo max || echo min); \
+	    REPORT_LIB_FILES="$$libs" DESIGN_DB=$$db DESIGN_SPEF=$$(ls $$spef/$${corner}_*.spef) \
+	      DESIGN_SDC=constraints/$(DESIGN_NAME)_func.sdc REPORT_PATH_DELAY=$$delay REPORT_REGISTERS='u_seq/drop_mask*' \
+	      $(LAYOUT_RUN) flow/eco1_paths.tcl > $(ECO1_PATHS)/$$release.$$corner.rpt 2>&1 || exit 1; \
+	    printf '%s %s: ' $$release $$corner; grep -h '^worst slack' $(ECO1_PATHS)/$$release.$$corner.rpt; \
+	  done; \
+	done
+
+.PHONY: eco1-paths
+
+# layers and areas that the ECO changed, from the final DEF of each release
+eco1-changes: $(ECO1_RESULTS)/6_final.gds
+	python3 scripts/eco_changes.py --before $(RESULTS)/6_final.def --after $(ECO1_RESULTS)/6_final.def \
+	  --lef $(LAYOUT_LEFS) --out $(ECO1_HOME)/changes.txt
+
+.PHONY: eco1-changes

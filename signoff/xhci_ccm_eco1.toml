@@ -108,7 +108,7 @@ reason = "lockup latches join register-domain chain segments to core segments"
 # continuous shift, given as plusargs because it is not one of the bench's runs
 [vars]
 power_mode = "func"
-power_workload = "test=workload"
+power_workload = "test=workload +cases=build/eco1/src/tests/cases"
 
 [power]
 mode = "$power_mode"
@@ -149,18 +149,20 @@ committed = "handoff/1.1/*.lib"
 built = "build/handoff/eco1/*.lib"
 
 # size of the ECO
-# The patch's cones hold 355 cells and the fanout buffers at most one for each
-# of the 31 registers. Fill changes only in the rows that the new cells enter,
-# about two fill cells for each new cell. Every net of a new cell is routed,
-# with the 1.0 nets that gain or lose a pin, about 1.5 nets a new cell, and
-# the router may move some neighbours to make room.
+# The patched netlist's cones of the 31 drop mask registers hold 355 cells,
+# and each register output that they load past the fanout limit gets at most
+# one buffer: at most 386 cells added. At most the 356 cells of the 1.0 cones
+# are removed. No other cell moves or changes size. The nets of the new
+# cells, the 123 register outputs that they read and the nets of removed
+# gates are routed again, about 600, and the router may move up to half as
+# many neighbours again to make room.
 [[goal]]
 figure = "cells_added"
-max = 1200
+max = 386
 
 [[goal]]
 figure = "cells_removed"
-max = 1100
+max = 356
 
 [[goal]]
 figure = "cells_moved"
