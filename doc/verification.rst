@@ -569,6 +569,151 @@ for example
 
    BENCH FAIL at 45856.3 ns, cycle 5732: memory BIST with bit 5 of address 11 in macro 0 stuck at 0: STATUS 00000110, expected 00000010 under mask 00000f78, fault acted 2 times
 
+Core reset in capture mode
+--------------------------
+
+In capture mode every register runs from test_clk, and both reset pins reach the
+registers past their synchronizers (interface specification, Ports in test
+mode). A core reset can therefore fall between two test_clk edges, so that no
+edge sees the core in reset. From release 1.1 the resets run ends with such pulses across a
+register write, in tb/ccm_tb_capture_reset.sv.
+
+
+After the scripted part of the resets run has drained, the bench enters
+capture mode from a reset in test mode (both resets low, test_clk running,
+test_mode high and scan_en low, then both resets released) and waits for
+RESET_STATUS bit 0. It then writes BW_BUDGET twelve times, with the value
+0x2000 plus the delay. In each write core_rst_n is pulsed low for 2 ns in the
+high phase of test_clk, 0 to 11 test_clk cycles after the first rising edge
+that sees reg_req. This covers every cycle of the access, from the request to
+some cycles after its acknowledge. Test mode ends with a core and register
+reset with test_mode low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - ports during the pulse
+     - dma_rd_ready, ctx_lkp_ready, ctx_upd_ready, ctx_stop_valid, evt_valid
+       and both DMA request valids are low
+   * - the write cut by the pulse
+     - it is acknowledged, and either BW_BUDGET then reads 9,000 and the
+       acknowledge came within three test_clk cycles of the reset (a write
+       that the core completed before it), or BW_BUDGET reads the written
+       value and the acknowledge came at least 256 test_clk cycles after the
+       reset, after the clear
+   * - after test mode
+     - RESET_STATUS reads 1, BW_BUDGET reads its reset value of 9,000, and a
+       write of BW_BUDGET in functional mode reads back
+
+The bound of three cycles is the one of the functional test (three reg_clk
+cycles), since test_clk takes the place of reg_clk in capture mode. The pulse
+starts and ends on whole nanoseconds away from every core_clk edge, because the
+reset rule of the checker samples the ports on rising core_clk edges, and
+because the four-state simulator rounds the bench's delays to whole
+nanoseconds (see Port difference).
+
+On the RTL of release 1.0 a pulse 0 to 5 cycles into the write is acknowledged
+263 test_clk cycles after the reset, with the written value in BW_BUDGET. A
+pulse 6 to 11 cycles into it finds the write done and its acknowledge on the
+way (2 cycles after the reset down to 3 cycles before it), and BW_BUDGET reads
+9,000.
+
+
+Mutant 9 takes u_regs.access_valid from its next state at every edge, with no
+reset, as the mutant draw does with its register. It was applied by hand to a
+copy of the RTL. The four-state runs use seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Design
+     - Run
+     - Result
+   * - RTL 1.0
+     - every run, Verilator 5.046 (``make bench-verilator``)
+     - BENCH PASS, every run (resets in 0.23 s, was 0.08 s)
+   * - RTL 1.0
+     - every run, four-state simulator (``make bench-sim``)
+     - BENCH PASS, every run but ring (see Not covered)
+   * - RTL 1.0 with mutant 9
+     - resets, Verilator
+     - BENCH FAIL at 72246.3 ns, cycle 9031: capture mode: write
+       acknowledged 4 cycles after core reset, before the clear
+   * - RTL 1.0 with mutant 9
+     - resets, four-state simulator
+     - BENCH FAIL at 72766.0 ns, cycle 9096, the same check
+   * - final netlist of 1.0
+     - resets, four-state simulator with the kit's cell models, no timing
+     - BENCH PASS, with the same acknowledge cycles as the RTL
+   * - synthesized and final netlists of 1.0
+     - every run, sign-off netlist simulation (``--only gatesim``), from
+       seeds 1 to 3 and from all ones
+     - 24 of 24 items pass
+   * - mutant draw of 1.0
+     - ``--only design,mutants``
+     - mutant 9 caught by test=resets (BENCH FAIL at 72536.3 ns, cycle 9067,
+       the same check); 27 of 30 caught over all modules (was 26), 18 of 20
+       in control logic (unchanged)
+
+Mutant 9 fails only at the pulse 4 cycles into the write, which is the cycle
+in which the core holds the access. The pulse clears the access on the RTL, so
+the core takes the write again after the clear. The mutant keeps it, writes
+BW_BUDGET at the next test_clk edge and acknowledges 4 cycles after the reset.
+In a port trace of both under the resets run, the first difference is at
+reg_ack. The mutant raises it at 69625.0 ns, 4 test_clk cycles after the pulse
+at 69587.0 ns, with reg_rdata 0x00002328, where the RTL holds it until
+72215.0 ns, 263 cycles after the pulse.
+
+The check of the ports was seen to fail on a copy of the RTL in which
+dma_rd_ready is forced high while core_rst_n is low in test mode:
+
+::
+
+   BENCH FAIL at 58768.0 ns, cycle 7346: open during a core reset in capture mode, 0 cycles into a write: dma_rd_ready
+
+
+A first version of the test pulsed core_rst_n 2 ns after the test_clk edge. On
+the RTL it passed, but in the mutant build, which runs the RTL as the synthesis
+front end reads it, the reference run with no mutant on failed:
+
+::
+
+   BENCH FAIL at 58532.0 ns, cycle 7316: open during core reset: dma_rd_ready ctx_lkp_ready ctx_upd_ready
+
+The same failure followed at 72732.0 ns and 89452.0 ns, and at 58532.0 ns and
+86532.0 ns with mutant 9 on. Each of these is a pulse whose assertion fell
+exactly on a rising core_clk edge (the first pulse, 0 cycles into the write,
+2 ns after the test_clk edge at 58530 ns), and no other pulse failed. The three
+outputs come from the ports-enable register of the BIST controller
+(dma_rd_ready is that register, and both context readies are gated by it). A
+port trace shows them falling in the time step of the assertion, at
+58532.0 ns. The checker's reset rule samples the ports at that core_clk edge,
+so the order of evaluation within the time step decided the result. In the
+RTL build no pulse met a core_clk edge, because the random traffic of the
+scripted part took another course (69 lookups against 62) and the capture
+part started 285 ns earlier. A later version with the pulse 2.5 ns after
+the edge failed in the same way on the RTL in the four-state simulator
+(61588.0 ns), which rounds that delay to 3 ns.
+
+The design meets the interface specification (Ports in test mode): "In test
+mode both reset pins reach every register directly, past the synchronizers.
+While core_rst_n is low, dma_rd_ready, ctx_lkp_ready, ctx_upd_ready,
+ctx_stop_valid, evt_valid and both DMA request valids are low in every mode."
+The outputs were low from the assertion on. The fault was in the bench, which
+changed an asynchronous input in the time step of an edge at which it judges
+the outputs. The pulse now starts and ends off the core_clk edges, as the
+functional resets do by changing on falling core_clk edges, and the test
+checks the seven ports itself in the middle of the pulse. With this placement
+the reference run passes in every build.
+
+The checker's reset rule still races with a core reset asserted on a rising
+core_clk edge, so every test keeps its reset edges off those edges. Mutant 9
+was not run on the netlists.
+
 Mutants
 -------
 
@@ -626,10 +771,11 @@ survivors.
      - bit 2 of the first failing macro inverted in the search for the
        lowest failing macro (mutant 5)
 
-The survivors of the last run are listed below. Mutant 92 changes only the
-time that a failed Address Device takes, and mutant 9 shows only in capture
-mode, under a core reset that no run applies yet. No port can show the
-others.
+The survivors of the last run of release 1.0 are listed below. Mutant 92
+changes only the time that a failed Address Device takes. Mutant 9 shows only
+in capture mode, under a core reset between two test_clk edges, and the core
+reset test of release 1.1 catches it (Core reset in capture mode). No port can
+show the others.
 
 .. list-table::
    :header-rows: 1

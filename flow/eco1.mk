@@ -182,7 +182,9 @@ eco1-bench-on-1.0:
 	done
 	$(MAKE) --no-print-directory -C $(ECO1_BENCH_10) -f tb/bench.mk BENCH_DIR=build BENCH_RUNS=bandwidth bench-verilator \
 	  > $(ECO1_BENCH_10)/bandwidth.log 2>&1; \
-	  grep -h 'BENCH FAIL' $(ECO1_BENCH_10)/build/logs/bandwidth.log | head -12
+	  grep -h 'BENCH FAIL' $(ECO1_BENCH_10)/build/logs/bandwidth.log | head -12; \
+	  grep -q 'case "fill to budget"' $(ECO1_BENCH_10)/build/logs/bandwidth.log \
+	    || { echo "the 1.1 bandwidth case passes on the 1.0 RTL"; exit 1; }
 
 .PHONY: eco1-bench-on-1.0
 

@@ -93,7 +93,49 @@ while {[llength $pending]} {
 }
 note "1.0 cone: [dict size $old_cone] cells"
 
-# leaves of the new cones: register and macro outputs as they stand, and
+# Where the routed database buffers a leaf, the new cells read the copy
+# whose driver lies nearest to the changed registers, so that the trees of
+# the 1.0 layout, the reset tree among them, take no load near their root.
+set xs {}
+set ys {}
+foreach root $eco_roots {
+  lassign [[$block findInst [lindex $root 0]] getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+
+proc nearest_copy {net} {
+  global centre
+  set best $net
+  set best_distance [distance_to_centre [[driver_of $net] getInst]]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        continue
+      }
+      set copy [[driver_of_inst $inst] getNet]
+      set distance [distance_to_centre $inst]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+      lappend pending $copy
+    }
+  }
+  return $best
+}
+
+proc distance_to_centre {inst} {
+  global centre
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+}
+
+# leaves of the new cones: register, macro and instantiated cell outputs, and
 # ports behind their input buffer
 set leaf_nets [dict create]
 dict for {name leaf} $eco_leaves {
@@ -115,7 +157,7 @@ dict for {name leaf} $eco_leaves {
   if {$net eq "NULL"} {
     error "eco1: leaf $name has no net in the database"
   }
-  dict set leaf_nets $name $net
+  dict set leaf_nets $name [nearest_copy $net]
 }
 
 set before [snapshot $block]

@@ -12,11 +12,14 @@ read_verilog $::env(ECO_NETLIST)
 link_design $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
-# A cone ends at a register, a macro or a port. Tie cells are copied with
-# the gates that they feed.
+# A cone ends at a register, a macro, a port or a cell that the RTL
+# instantiates (the clock and reset muxes), since those keep their names and
+# places in the routed database. Tie cells are copied with the gates that
+# they feed.
 proc is_leaf {inst} {
   set master [$inst getMaster]
-  return [expr {[$master isSequential] || [$master isBlock]}]
+  set name [lindex [split [$inst getName] /] end]
+  return [expr {[$master isSequential] || [$master isBlock] || ![regexp {^_\d+_$} $name]}]
 }
 
 # one pattern a line, with the register names as the RTL gives them
