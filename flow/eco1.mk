@@ -217,3 +217,12 @@ eco1-changes: $(ECO1_RESULTS)/6_final.gds
 	  --lef $(LAYOUT_LEFS) --out $(ECO1_HOME)/changes.txt
 
 .PHONY: eco1-changes
+
+# the committed timing models of 1.1 against those of 1.0
+eco1-model-diff:
+	for model in $(HANDOFF_MODELS); do \
+	  echo "== $$model"; python3 scripts/liberty_diff.py $(HANDOFF_COMMITTED)/$(DESIGN_NAME)_$$model.lib \
+	    $(ECO1_HANDOFF_COMMITTED)/$(DESIGN_NAME)_$$model.lib || exit 1; \
+	done
+
+.PHONY: eco1-model-diff
