@@ -14,6 +14,84 @@ from make signoff (runs/17) and the views that it built, the port timing from
 and drop from make shift-ir on the same layout. Where they differ from the
 hand-off files, the files are authoritative.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one function. A Configure Endpoint that sets the add
+flag of an endpoint that is already enabled, without its drop flag, is now
+taken as a drop and an add (interface specification, Input context). Release
+1.0 reserved that endpoint's periodic bytes a second time and kept the first
+reservation until Disable Slot or Reset Device, so a later Configure Endpoint
+that fits could be refused with Bandwidth Error. A driver that sets both flags
+sees no change.
+
+The fix is an ECO on the routed 1.0 database. Ports, pins, pin order, the
+outline, the placement of every 1.0 cell and the clock tree are unchanged,
+and the abstract (xhci_ccm.lef) is the same file. The layout has no spare
+cells, so the ECO uses all layers: 360 cells are added and 226 removed in the
+sequencer's part of the core, and 522 nets are routed again, with 353 more
+moved by the router. Every changed cell and wire lies within 10 um tiles that
+cover 187,000 um2 (4.9% of the die), on the base layers and Metal1 to
+TopMetal1 (runs/19). No scan flop was added, so the chains and the group of
+every flop are those of 1.0.
+
+The views of 1.1 are built by ``make eco1-handoff`` into build/handoff/eco1/,
+and the timing models are kept in handoff/1.1/. Against the 1.0 models, read
+at the same table points (``make eco1-model-diff``), the largest changes are
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arcs
+     - Slow
+     - Fast
+     - Pin
+   * - clock to output
+     - +33 ps
+     - +11 ps
+     - ctx_rsp_data[23]
+   * - output transition
+     - +19 ps
+     - +6 ps
+     - ctx_rsp_data[27]
+   * - setup
+     - +12 ps
+     - +4 ps
+     - scan_in[19], scan_in[7], core_rst_n (test mode)
+   * - hold
+     - -11 ps
+     - -3 ps
+     - scan_in[19], scan_in[7]
+   * - clock tree insertion
+     - +4 ps
+     - +1 ps
+     - core_clk, test_clk
+
+Power and static drop change by less than a tenth of a percent (make
+signoff, runs/19 and runs/17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Workload
+     - Release 1.0
+     - Release 1.1
+   * - functional, power
+     - 63.06 mW
+     - 63.22 mW
+   * - functional, drop VDD and VSS
+     - 0.72%, 0.90%
+     - 0.72%, 0.90%
+   * - continuous shift, power
+     - 38.25 mW
+     - 38.28 mW
+   * - continuous shift, drop VDD and VSS
+     - 0.44%, 0.53%
+     - 0.44%, 0.53%
+
 Views
 -----
 

@@ -771,6 +771,12 @@ survivors.
      - bit 2 of the first failing macro inverted in the search for the
        lowest failing macro (mutant 5)
 
+For release 1.1, ``signoff run signoff/xhci_ccm_eco1.toml --only
+design,bench,coverage,mutants`` on the patched sources, as CI runs it, catches
+27 of the 30 mutants drawn over all modules and 18 of the 20 in control
+logic, with mutant 9 caught by the resets run. The other survivors are those
+of release 1.0.
+
 The survivors of the last run of release 1.0 are listed below. Mutant 92
 changes only the time that a failed Address Device takes. Mutant 9 shows only
 in capture mode, under a core reset between two test_clk edges, and the core

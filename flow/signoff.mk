@@ -26,12 +26,13 @@ eco1-shift-ir:
 	$(MAKE) --no-print-directory shift-ir CHECK_RESULTS=$(ECO1_RESULTS) SHIFT_IR_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
 	  SHIFT_IR_OUT=build/signoff/shift_ir_eco1 SHIFT_IR_LOG=$(SIGNOFF_LOGS)/shift_ir_eco1.log
 
-# The two sign-off runs go side by side, since most of each is the DRC deck's
-# extra rules on one core.
+# The two hand-offs, the two sign-off runs and the checks after them go side
+# by side, since most of each sign-off run is the DRC deck on one core.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@verdict=""; \
-	$(MAKE) --no-print-directory gds handoff eco1 eco1-handoff > $(SIGNOFF_LOGS)/build.log 2>&1 || verdict="$$verdict build"; \
+	{ $(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory -j 2 handoff eco1-handoff; } \
+	  > $(SIGNOFF_LOGS)/build.log 2>&1 || verdict="$$verdict build"; \
 	tail -3 $(SIGNOFF_LOGS)/build.log; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & \
 	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff_eco1.log 2>&1 & \
@@ -40,12 +41,18 @@ signoff:
 	  echo "== $$log"; grep -v '^ *PASS' $(SIGNOFF_LOGS)/$$log.log | tail -40; \
 	  tail -1 $(SIGNOFF_LOGS)/$$log.log | grep -q '^SIGNOFF PASS' || verdict="$$verdict $$log"; \
 	done; \
-	$(MAKE) --no-print-directory shift-ir || verdict="$$verdict shift-ir"; \
-	$(MAKE) --no-print-directory eco1-shift-ir || verdict="$$verdict shift-ir-eco1"; \
-	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; status=$$?; \
-	grep -e '^==' -e 'PASS' -e 'FAIL' $(SIGNOFF_LOGS)/own_checks.log; \
-	[ $$status -eq 0 ] || verdict="$$verdict own-checks"; \
-	$(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_LOGS)/own_checks_eco1.log 2>&1; status=$$?; \
-	grep -e '^==' -e 'PASS' -e 'FAIL' $(SIGNOFF_LOGS)/own_checks_eco1.log; \
-	[ $$status -eq 0 ] || verdict="$$verdict own-checks-eco1"; \
+	$(MAKE) --no-print-directory shift-ir > $(SIGNOFF_LOGS)/shift_ir.out 2>&1 & \
+	$(MAKE) --no-print-directory eco1-shift-ir > $(SIGNOFF_LOGS)/shift_ir_eco1.out 2>&1 & \
+	$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & \
+	$(MAKE) --no-print-directory eco1-own-checks > $(SIGNOFF_LOGS)/own_checks_eco1.log 2>&1 & \
+	wait; \
+	for log in shift_ir shift_ir_eco1; do \
+	  echo "== $$log"; grep -e '^ *\(PASS\|FAIL\|ERROR\)' -e 'figures:' -e '^SIGNOFF' $(SIGNOFF_LOGS)/$$log.log; \
+	  grep -q '^ *PASS  power' $(SIGNOFF_LOGS)/$$log.log && grep -q '^ *PASS  ir' $(SIGNOFF_LOGS)/$$log.log \
+	    || verdict="$$verdict $$log"; \
+	done; \
+	for log in own_checks own_checks_eco1; do \
+	  echo "== $$log"; grep -e '^==' -e 'PASS' -e 'FAIL' $(SIGNOFF_LOGS)/$$log.log; \
+	  grep -q '^own checks: PASS' $(SIGNOFF_LOGS)/$$log.log || verdict="$$verdict $$log"; \
+	done; \
 	if [ -z "$$verdict" ]; then echo "make signoff: PASS"; else echo "make signoff: FAIL:$$verdict"; exit 1; fi

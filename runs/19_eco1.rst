@@ -135,3 +135,57 @@ What failed on the way
   path named the 1.0 cases, so its bandwidth run passed on stale cases and
   the random run failed. The 1.1 bench takes +cases, and the 1.1 design file
   names the patched folder.
+
+Sign-off
+--------
+
+``signoff run signoff/xhci_ccm_eco1.toml --record`` on the ECO layout of
+commit e27dd5c passed 28 checks, DRC with the kit's extra rules and LVS
+among them, and wrote the figures to runs/signoff.csv. Power and IR had been
+given the functional workload by a run name that the patched bench no longer
+has, and the rebuilt check ran before the 1.1 models were written; both were
+run again with ``--only power,ir,rebuilt --record`` and passed.
+
+::
+
+   PASS  frozen       7 of 7 items passed, 659 s
+   PASS  rtl          6 of 6 items passed, 929 s
+   PASS  slack        78 of 78 items passed, 1170 s
+   PASS  gatesim      24 of 24 items passed, 1467 s
+   PASS  routing      6 of 6 items passed, 1509 s
+   PASS  lvs          13 of 13 items passed, 2171 s
+   PASS  mutants      2 of 2 items passed, 2449 s
+   PASS  drc          3 of 3 items passed, 4490 s
+   PASS  goals        9 of 9 items passed, 0 s
+
+The goals hold the ECO to its planned size: 360 cells added (at most 386),
+226 removed (at most 356), none moved or resized, and 875 nets routed again
+(at most 1,000).
+
+Worst paths
+-----------
+
+Sign-off's worst slacks are those of 1.0 within 2 ps: setup +0.366 ns at the
+slow corner (1.0: +0.366 ns) and hold +0.068 ns at the fast corner (1.0:
++0.069 ns), both on paths that the ECO does not touch. The paths into the
+drop mask, timed by ``make eco1-paths`` in functional mode with each
+release's sign-off parasitics, keep their slack within 13 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Into the drop mask
+     - Release 1.0
+     - Release 1.1
+   * - setup, slow corner
+     - +2.123 ns (drop_mask[15]/D)
+     - +2.135 ns (drop_mask[13]/D)
+   * - hold, fast corner
+     - +0.157 ns (drop_mask[19]/SCD)
+     - +0.152 ns (drop_mask[28]/SCD)
+
+The worst hold paths into the drop mask end on the scan input, since the
+functional data paths are longer, and both are above the block's worst. The
+first cones of the ECO, which read the registers through the reset bypass
+mux and its ports, had left 0.804 ns of setup slack into the drop mask.

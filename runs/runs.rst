@@ -30,6 +30,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `16_global_route_overflow`_           GDS                 +0.355    0.000     +0.062    0         0      847,245
 `17_closure_signoff`_                 GDS, sign-off       +0.366 s  0.000 s   +0.069 s  0         0      847,245
 `18_release`_                         GDS, release        +0.366 s  0.000 s   +0.069 s  0         0      847,245
+`19_eco1`_                            ECO, sign-off       +0.366 s  0.000 s   +0.068 s  0         0      848,346
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -47,3 +48,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _16_global_route_overflow: 16_global_route_overflow.rst
 .. _17_closure_signoff: 17_closure_signoff.rst
 .. _18_release: 18_release.rst
+.. _19_eco1: 19_eco1.rst

@@ -15,3 +15,19 @@ xhci_ccm,setup_slack_ns,0.366459
 xhci_ccm,synth_cells,39212
 xhci_ccm,timed_endpoints,77573
 xhci_ccm,wire_length_um,4.50505e+06
+xhci_ccm_eco1,bench_command_interval_cycles,14
+xhci_ccm_eco1,bench_lookup_interval_cycles,1
+xhci_ccm_eco1,bench_lookup_latency_cycles,5
+xhci_ccm_eco1,cell_area_um2,848346
+xhci_ccm_eco1,core_area_um2,3.71979e+06
+xhci_ccm_eco1,die_area_um2,3.80361e+06
+xhci_ccm_eco1,excepted_endpoints,4980
+xhci_ccm_eco1,exceptions,11
+xhci_ccm_eco1,hold_slack_ns,0.068358
+xhci_ccm_eco1,max_delays_ns,8
+xhci_ccm_eco1,period_ns,8
+xhci_ccm_eco1,power_mw,63.2199
+xhci_ccm_eco1,setup_slack_ns,0.366365
+xhci_ccm_eco1,synth_cells,39256
+xhci_ccm_eco1,timed_endpoints,77573
+xhci_ccm_eco1,wire_length_um,4.52048e+06
