@@ -26,7 +26,7 @@ that fits could be refused with Bandwidth Error. A driver that sets both flags
 sees no change.
 
 The fix is an ECO on the routed 1.0 database. Ports, pins, pin order, the
-outline, the placement of every 1.0 cell and the clock tree are unchanged,
+outline, the place of every 1.0 cell that stays and the clock tree are unchanged,
 and the abstract (xhci_ccm.lef) is the same file. The layout has no spare
 cells, so the ECO uses all layers: 360 cells are added and 226 removed in the
 sequencer's part of the core, and 522 nets are routed again, with 353 more

@@ -17,11 +17,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 
 # A stage runs again only when the content of its inputs or the values of its
 # settings change: each stamp holds their hash and is rewritten only on a change.
+# The hash goes through a file of the shell's own, since the checks after
+# sign-off run several makes at once.
 define stage_stamp
 $(STAMPS)/$(1).sha: FORCE $(2)
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+	@{ sha256sum $(2); echo '$(foreach v,$(3),$(v)=$($(v)))'; } | sha256sum > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "stage $(1): inputs changed"; fi
 endef
 
 # synthesis
