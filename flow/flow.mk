@@ -235,6 +235,7 @@ CONGESTION_LOG ?= $(LOGS)/5_1_grt.log
 CONGESTION_DEF ?= $(RESULTS)/3_place.def
 CONGESTION_INPUTS ?= $(RESULTS)/5_1_grt.odb $(CONGESTION_DEF)
 route-overflow: $(CONGESTION_INPUTS)
+	mkdir -p $(dir $(CONGESTION_MAP))
 	python3 scripts/congestion_map.py --check --report $(CONGESTION_REPORT) --log $(CONGESTION_LOG) \
 	  --def $(CONGESTION_DEF) --lef $(CELL_LEF) $(ADDITIONAL_LEFS) --out $(CONGESTION_MAP)
 
