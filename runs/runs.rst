@@ -31,6 +31,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `17_closure_signoff`_                 GDS, sign-off       +0.366 s  0.000 s   +0.069 s  0         0      847,245
 `18_release`_                         GDS, release        +0.366 s  0.000 s   +0.069 s  0         0      847,245
 `19_eco1`_                            ECO, sign-off       +0.366 s  0.000 s   +0.068 s  0         0      848,346
+`20_release_1_1`_                     ECO, release        +0.366 s  0.000 s   +0.068 s  0         0      848,346
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -49,3 +50,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _17_closure_signoff: 17_closure_signoff.rst
 .. _18_release: 18_release.rst
 .. _19_eco1: 19_eco1.rst
+.. _20_release_1_1: 20_release_1_1.rst
