@@ -19,10 +19,14 @@ Verdict
    SIGNOFF PASS xhci_ccm: 30 passed; not applicable: lock, frozen, levels, faults
    SIGNOFF PASS xhci_ccm_eco1: 31 passed; not applicable: lock, levels, faults
 
-The shift IR runs and the own checks of both layouts, which the target runs
-after the two sign-off runs, had not ended when this record was written.
-They passed on the same layouts in the clean build of commit 2025422, the
-1.1 own checks there after the fix of commit cb137a0 (below).
+   figures: power_mw=38.246
+   figures: power_mw=38.283
+   own checks: PASS
+   own checks: PASS
+   make signoff: PASS
+
+The shift IR runs (1.0 and 1.1) and the own checks of both layouts passed,
+and the target ended in PASS after 62 minutes.
 
 The release runs take DRC with the kit's main rules, as a release of over
 10,000 cells does. The full deck with its extra rules passed on the same
