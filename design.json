@@ -65,6 +65,7 @@
       "tb/ccm_tb_checker.sv",
       "tb/ccm_tb_faults.sv",
       "tb/ccm_tb_shift_power.sv",
+      "tb/ccm_tb_capture_reset.sv",
       "tb/xhci_ccm_tb.sv"
     ],
     "inc": [],

@@ -622,7 +622,9 @@ class CcmModel:
             return PARAMETER_ERROR, slot
         drop = inputs[0]
         add = inputs[1]
-        dropped = [dci for dci in range(2, 32) if drop >> dci & 1]
+        # an added endpoint that is not Disabled is dropped first, which releases its old
+        # reservation. The output context of every added endpoint is read for this.
+        dropped = [dci for dci in range(2, 32) if (drop | add) >> dci & 1]
         added = [dci for dci in range(2, 32) if add >> dci & 1]
         changes = self._release_changes(slot, slot_context, dropped)
         input_slot = inputs[8:16]

@@ -55,4 +55,8 @@ module ccm_sram_256x32 (
   assign bist_zero = ~|dout;
   assign bist_one = &dout;
 
+  // the array and its BIST port stay idle in shift and capture
+  idle_in_test_mode: assert property (@(posedge clk)
+    test_mode |-> !(memory_enable | bist_enable | bist_memory_enable));
+
 endmodule

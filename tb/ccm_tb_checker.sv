@@ -106,9 +106,16 @@ module ccm_tb_checker
     if (verbose)
       note($sformatf("event %0d: %h", events_received, data));
     slot = expected_event.slot;
-    if (data !== expected_event.data)
-      fail($sformatf("event %0d is %h, expected %h (command type %0d, slot %0d)", events_received,
-                     data, expected_event.data, expected_event.kind, slot));
+    if (data !== expected_event.data) begin
+      if ({data[127:96], data[87:0]} === {expected_event.data[127:96], expected_event.data[87:0]})
+        fail($sformatf("event %0d (command type %0d, slot %0d, case \"%s\"): %s %0d, expected %0d",
+                       events_received, expected_event.kind, slot, script_case,
+                       "completion code", data[95:88], expected_event.data[95:88]));
+      else
+        fail($sformatf("event %0d is %h, expected %h (command type %0d, slot %0d, case \"%s\")",
+                       events_received, data, expected_event.data, expected_event.kind, slot,
+                       script_case));
+    end
     foreach (expected_event.expect_address[index]) begin
       logic [63:0] address = expected_event.expect_address[index];
       int key = expected_event.expect_key[index];

@@ -272,8 +272,6 @@ module ccm_tb_host
           dma_wr_ready <= chance(75);
         end
       endcase
-      if (race_fired && !race_next && race_hold_next)
-        dma_rd_req_ready <= 0;
 
       // The ring read of a race waits at the port until the edge chosen for it. Other reads
       // are taken, with ready low for a cycle after each handshake, so that a read raised

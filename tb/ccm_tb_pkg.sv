@@ -37,6 +37,9 @@ package ccm_tb_pkg;
   longint cycle = 0;
   bit verbose = 0;
 
+  // the last note of the script, named in failed event checks
+  string script_case = "";
+
   function automatic void fail(string message);
     if (failures >= 60)
       return;
@@ -100,15 +103,24 @@ package ccm_tb_pkg;
     return 1;
   endfunction
 
+  // a wrong word is reported again only when it or its expected value changes, so that one
+  // missed context write does not fail every later event
+  logic [255:0] reported [logic [59:0]];
+
   function automatic int check_memory(string where);
     int mismatches = 0;
     foreach (expected[word]) begin
       logic [127:0] found = memory.exists(word) ? memory[word] : '0;
       if (!dwords_equal(found, expected[word], expected_mask[word])) begin
-        if (mismatches < 4)
+        bit repeated = reported.exists(word) && reported[word] === {found, expected[word]};
+        if (mismatches < 4 && !repeated) begin
           fail($sformatf("%s: memory at %h is %h, expected %h (dword mask %b)", where,
                          {word, 4'h0}, found, expected[word], expected_mask[word]));
+          reported[word] = {found, expected[word]};
+        end
         mismatches++;
+      end else if (reported.exists(word)) begin
+        reported.delete(word);
       end
     end
     return mismatches;
@@ -415,7 +427,6 @@ package ccm_tb_pkg;
   bit race_fired = 0;
   bit race_done = 0;
   bit race_next = 0;
-  bit race_hold_next = 0;
   bit race_hold_first = 0;
   bit race_offered = 0;
   longint race_accept_at = -1;

@@ -1,5 +1,10 @@
 module xhci_ccm_tb;
 
+  // the 1.3 ns offset of reg_clk keeps its edges off core_clk's, also where the simulator
+  // sets no precision of its own
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import ccm_tb_pkg::*;
 
   // script operations, as written by tests/gen_cases.py
@@ -223,6 +228,8 @@ module xhci_ccm_tb;
 
   ccm_tb_shift_power shift_power (.*);
 
+  ccm_tb_capture_reset capture_reset (.*);
+
   // transfer rules of every outgoing channel
   ccm_tb_stable #(66, "dma_rd_req") dma_rd_req_stable (
     core_clk, core_rst_n, dma_rd_req_valid, dma_rd_req_ready, {dma_rd_req_addr, dma_rd_req_len});
@@ -439,11 +446,33 @@ module xhci_ccm_tb;
     doorbell_aiming = 0;
   endtask
 
-  // one doorbell per ring read: in each cycle of a read from the first on, or while the
-  // read that follows it (a prefetch) is outstanding
+  // Prefetch form of the race. The event port is shut before the race, so the commands
+  // ahead of the raced block stay in the fetcher, which raises its prefetch only once the
+  // port opens again, PREFETCH_LEAD cycles before the doorbell reaches the fetcher plus the
+  // race's delay. The fetcher counts a read as issued when the DMA arbiter takes it, one
+  // cycle before the request is offered at the port.
+  localparam int PREFETCH_LEAD = 8;
+
+  longint prefetch_offered_at = -1;
+  bit prefetch_offered_early = 0;
+  int prefetch_races = 0;
+  int prefetch_reached = 0;
+
+  // the raced read is told apart by its address, since the DMA model may mark it taken
+  // before or after this block runs at the same edge
+  always @(posedge core_clk)
+    if (race_busy && race_fired && prefetch_offered_at < 0 && dma_rd_req_valid === 1'b1
+        && is_ring(dma_rd_req_addr) && dma_rd_req_addr[63:6] != race_address[63:6]) begin
+      prefetch_offered_at = cycle;
+      prefetch_offered_early = !race_done;
+    end
+
+  // one doorbell per ring read: in each cycle of a read from the first on, or around the
+  // fetcher's request of the read that follows it (a prefetch)
   task automatic doorbell_race(int parameter_value, logic [63:0] address, int count, inout int pc);
     logic [255:0] captured [$];
     bit prefetch = parameter_value[16];
+    bit last = parameter_value[17];
     int delay = parameter_value & 16'hFFFF;
     while (race_busy)
       @(posedge core_clk);
@@ -452,9 +481,8 @@ module xhci_ccm_tb;
     pc += count;
     race_busy = 1;
     race_address = address;
-    race_latency = prefetch ? 120 : 29;
+    race_latency = prefetch ? 200 : 29;
     race_next_latency = prefetch ? 40 : -1;
-    race_hold_next = prefetch;
     race_hold_first = !prefetch;
     race_offered = 0;
     race_accept_at = -1;
@@ -463,6 +491,8 @@ module xhci_ccm_tb;
     race_done = 0;
     race_next = 0;
     race_armed = 1;
+    prefetch_offered_at = -1;
+    event_stall = prefetch;
     fork
       begin
         int waited = 0;
@@ -492,19 +522,46 @@ module xhci_ccm_tb;
           expect_word(word_address, captured[index][127:0], 4'hF);
         end
 
-        // The prefetch is held back until the doorbell has been taken, so it is issued
-        // after the doorbell while the read that sampled the ring is still outstanding.
         if (prefetch) begin
+          longint start;
+          longint arrival;
+          longint opening;
+          while (registers.busy)
+            @(posedge core_clk);
+          start = cycle;
+          arrival = doorbell_edge(start);
+          opening = arrival + delay - PREFETCH_LEAD;
+          fork
+            begin
+              while (cycle < opening)
+                @(posedge core_clk);
+              event_stall = 0;
+            end
+          join_none
+          doorbell_taken = 0;
+          doorbell_first_edge = -1;
+          doorbell_watch = 1;
           registers.write_register(REG_DOORBELL, 1);
-          cycles(delay);
-          race_hold_next = 0;
+          doorbell_watch = 0;
+          if (doorbell_first_edge + DOORBELL_EDGES != arrival)
+            fail($sformatf("doorbell aimed at cycle %0d reached the fetcher in cycle %0d", arrival,
+                           doorbell_first_edge + DOORBELL_EDGES));
           waited = 0;
-          while (!race_next && waited < 60) begin
+          while (prefetch_offered_at < 0 && waited < 400) begin
             @(posedge core_clk);
             waited++;
           end
-          if (!race_next || race_done)
-            fail($sformatf("no prefetch behind the ring read of %h before it returned", address));
+          prefetch_races++;
+          if (prefetch_offered_at < 0)
+            fail($sformatf("no prefetch behind the ring read of %h", address));
+          else if (prefetch_offered_early && prefetch_offered_at - 1 > arrival)
+            prefetch_reached++;
+          if (verbose)
+            note({$sformatf("doorbell race %0d with a prefetch: event port opened at %0d, ", delay,
+                            opening),
+                  $sformatf("doorbell at %0d, prefetch taken at %0d%s", arrival,
+                            prefetch_offered_at - 1,
+                            pick(prefetch_offered_early, "", " after the raced read returned"))});
         end else begin
           while (doorbell_aiming)
             @(posedge core_clk);
@@ -520,8 +577,18 @@ module xhci_ccm_tb;
         if (armed.size() > 0)
           fail($sformatf("ring stopped after a doorbell race at %h (%s, cycle %0d)", address,
                          prefetch ? "prefetch" : "no prefetch", prefetch ? delay : delay + 1));
+        event_stall = 0;
         race_next_latency = -1;
         race_busy = 0;
+
+        if (last) begin
+          note({$sformatf("doorbell races with a prefetch: %0d of %0d took the prefetch after ",
+                          prefetch_reached, prefetch_races),
+                "the doorbell, while the read that sampled the ring was outstanding"});
+          if (2 * prefetch_reached < prefetch_races)
+            fail($sformatf("only %0d of %0d doorbell races took the prefetch after the doorbell",
+                           prefetch_reached, prefetch_races));
+        end
       end
     join_none
   endtask
@@ -1376,9 +1443,13 @@ module xhci_ccm_tb;
   // script interpreter
 
   task automatic run_script(string name);
-    string path = {"tests/cases/", name, ".hex"};
+    string folder = "tests/cases";
+    string path;
     armed_event current;
     int pc = 0;
+    // a patched copy of the sources names its own case folder
+    void'($value$plusargs("cases=%s", folder));
+    path = {folder, "/", name, ".hex"};
     foreach (script[index])
       script[index] = '0;
     $readmemh(path, script);
@@ -1407,7 +1478,7 @@ module xhci_ccm_tb;
           end
         OP_REG_WRITE: registers.write_register(6'(arg16), data[31:0]);
         OP_REG_READ: read_expect(6'(arg16), data[31:0], data[63:32], flags[0],
-                                 $sformatf("script word %0d", pc - 1));
+                                 $sformatf("script word %0d, case \"%s\"", pc - 1, script_case));
         OP_EVENT: begin
           current = new();
           current.data = data;
@@ -1469,6 +1540,9 @@ module xhci_ccm_tb;
           string text = "";
           for (int index = 15; index >= 0; index--)
             text = {text, string'(data[8 * index +: 8])};
+          script_case = text;
+          while (script_case.len() > 0 && script_case[script_case.len() - 1] == " ")
+            script_case = script_case.substr(0, script_case.len() - 2);
           if (verbose)
             note(text);
         end
@@ -1684,6 +1758,8 @@ module xhci_ccm_tb;
       "shift_power": shift_power.run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (test_name == "resets")
+      capture_reset.run();
     traffic_profile = -1;
     drain();
     release_all();

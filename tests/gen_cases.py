@@ -787,6 +787,12 @@ def cheap_commands(case, count, state):
     return trbs
 
 
+# commands that fit before the link of the current segment
+def ring_room(ring):
+    _, size = ring.segments[ring.segment]
+    return size - 1 - ring.index
+
+
 def ring_case():
     case = Case("ring")
     segments = [
@@ -866,21 +872,33 @@ def ring_case():
     assert len(case.doorbell()) == 3
     case.status(0, mask=0x7)
 
+    # In the prefetch form the raced TRB opens a block behind eight commands, one more than
+    # the sequencer, its event queue and the TRB decoder take while the bench holds the
+    # event port, so the fetcher raises its prefetch only once the bench opens that port
+    # again. They are TRB Errors, because a Disable Slot among them would hold the prefetch
+    # back for its cache walk, and no Link TRB may fall among them.
     case.note("doorbell races")
     for mode, sweep in ((0, 36), (1, 26)):
         for latency in range(0, sweep):
-            trbs = cheap_commands(case, 2, state)
-            case.post(trbs[0])
+            if mode:
+                while case.ring.enqueue_address % 64 or ring_room(case.ring) < 9:
+                    case.run(*cheap_commands(case, 1, state))
+                trbs = [command(23)] * 8 + cheap_commands(case, 1, state)
+            else:
+                trbs = cheap_commands(case, 2, state)
+            for trb in trbs[:-1]:
+                case.post(trb)
             before = len(case.lines)
-            case.hook(HOOK_DOORBELL_RACE, latency | (mode << 16),
+            last = int(mode == 1 and latency == sweep - 1)
+            case.hook(HOOK_DOORBELL_RACE, latency | (mode << 16) | (last << 17),
                       address=case.ring.enqueue_address)
             hook_line = len(case.lines) - 1
-            case.post(trbs[1])
+            case.post(trbs[-1])
             captured = len(case.lines) - hook_line - 1
             case.lines[hook_line] |= captured << 240
             assert captured >= 1 and before == hook_line
             events = case.doorbell()
-            assert len(events) == 2
+            assert len(events) == len(trbs)
     case.status(0, mask=0x3)
     return case
 
@@ -994,6 +1012,64 @@ def bandwidth_case():
     case.reg_write(m.REG_BW_BUDGET, 0xFFFFF)
     configure(8, {4: periodic(m.EP_ISOCH_IN, 9216)})
     case.reg_read(m.REG_BW_BUDGET)
+
+    # An add flag on an endpoint that is not Disabled, with its drop flag clear, replaces
+    # its reservation. Port 3 is released by Disable Slot and Reset Device, port 4 by
+    # Reset Device alone, and both must then take exactly BW_BUDGET in every microframe.
+    case.note("add without drop")
+    case.reg_write(m.REG_BW_BUDGET, 9000)
+    first, second, third = case.enable(3)
+    layout.update({first: (3, 0), second: (3, 0), third: (4, 0)})
+    for slot in (first, second, third):
+        assert case.address(slot, port=layout[slot][0])["code"] == m.SUCCESS
+    configure(first, {2: periodic(m.EP_INTERRUPT_IN, 3000, interval=3)})
+    configure(first, {2: periodic(m.EP_INTERRUPT_IN, 4000, interval=2)})
+    assert case.model.reserved(3, 0, 0) == 4000 and case.model.reserved(3, 0, 4) == 4000
+
+    case.note("fill to budget")
+    configure(second, {2: periodic(m.EP_INTERRUPT_IN, 5000, interval=2)})
+    case.note("one byte more")
+    configure(second, {4: periodic(m.EP_INTERRUPT_IN, 1, interval=2)}, code=m.BANDWIDTH_ERROR)
+    case.note("re-add at budget")
+    configure(first, {2: periodic(m.EP_INTERRUPT_IN, 4000, interval=2)})
+    configure(second, {2: periodic(m.EP_INTERRUPT_IN, 5000, interval=2)})
+    case.note("one byte more")
+    configure(second, {4: periodic(m.EP_INTERRUPT_IN, 1, interval=5)}, code=m.BANDWIDTH_ERROR)
+
+    case.note("disable, reset")
+    run_one(case, command(m.DISABLE_SLOT, first), m.SUCCESS)
+    run_one(case, command(m.RESET_DEVICE, second), m.SUCCESS)
+    assert case.address(second, port=3, fresh=False)["code"] == m.SUCCESS
+    case.note("full budget")
+    configure(second, {2: periodic(m.EP_INTERRUPT_IN, 9000)})
+    case.note("one byte more")
+    configure(second, {4: periodic(m.EP_INTERRUPT_IN, 1, interval=15)}, code=m.BANDWIDTH_ERROR)
+    run_one(case, command(m.DISABLE_SLOT, second), m.SUCCESS)
+
+    case.note("add reads output")
+    output = case.model.context_address(third, 2)
+    case.set_error(output, key=m.make_key(third, 2))
+    configure(third, {2: periodic(m.EP_INTERRUPT_IN, 100)}, code=m.TRB_ERROR)
+    case.status()
+    case.set_error(output, on=False)
+
+    case.note("add without drop")
+    configure(third, {2: periodic(m.EP_INTERRUPT_IN, 2000, interval=1)})
+    configure(third, {2: periodic(m.EP_INTERRUPT_IN, 2500)})
+    assert case.model.reserved(4, 0, 0) == 2500 and case.model.reserved(4, 0, 1) == 2500
+    case.note("fill to budget")
+    configure(third, {4: periodic(m.EP_INTERRUPT_IN, 6500, interval=1)})
+    case.note("one byte more")
+    configure(third, {6: periodic(m.EP_INTERRUPT_IN, 1, interval=1)}, code=m.BANDWIDTH_ERROR)
+    case.note("reset")
+    run_one(case, command(m.RESET_DEVICE, third), m.SUCCESS)
+    assert case.address(third, port=4, fresh=False)["code"] == m.SUCCESS
+    case.note("full budget")
+    configure(third, {2: periodic(m.EP_INTERRUPT_IN, 9000)})
+    case.note("one byte more")
+    configure(third, {4: periodic(m.EP_INTERRUPT_IN, 1, interval=1)}, code=m.BANDWIDTH_ERROR)
+    run_one(case, command(m.DISABLE_SLOT, third), m.SUCCESS)
+    assert not any(port in (3, 4) for port, _, _ in case.model.ledger)
     return case
 
 

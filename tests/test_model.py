@@ -193,6 +193,30 @@ def test_bandwidth_release_fits_under_lowered_budget():
     assert codes(events) == [m.SUCCESS] and not case.model.ledger
 
 
+def test_bandwidth_add_without_drop_replaces_reservation():
+    case = addressed((1, 2))
+    assert case.configure(1, {2: g.periodic(m.EP_INTERRUPT_IN, 3000, interval=3)})["code"] == 1
+    event = case.configure(1, {2: g.periodic(m.EP_INTERRUPT_IN, 4000, interval=2)})
+    assert event["code"] == m.SUCCESS
+    assert [case.model.reserved(1, 0, frame) for frame in (0, 4, 8)] == [4000, 4000, 4000]
+    assert m.ep_state(case.model.current_context(KEY(1, 2))) == m.EP_RUNNING
+    adds = {2: g.periodic(m.EP_INTERRUPT_IN, 5000, interval=2)}
+    assert case.configure(2, adds)["code"] == m.SUCCESS
+    assert case.configure(2, {4: g.periodic(m.EP_INTERRUPT_IN, 1)})["code"] == m.BANDWIDTH_ERROR
+    assert case.configure(2, adds)["code"] == m.SUCCESS
+    assert case.model.reserved(1, 0, 0) == 9000
+    _, events = case.run(g.command(m.DISABLE_SLOT, 1), g.command(m.RESET_DEVICE, 2))
+    assert codes(events) == [m.SUCCESS, m.SUCCESS] and not case.model.ledger
+
+
+def test_added_endpoint_output_context_read_error():
+    case = addressed()
+    case.set_error(g.device_base(1) + 64, key=KEY(1, 2))
+    event = case.configure(1, {2: g.periodic(m.EP_INTERRUPT_IN, 100)})
+    assert event["code"] == m.TRB_ERROR and case.model.host_system_error
+    assert not case.model.ledger and not event["written"]
+
+
 def reserved_by_contexts(model):
     total = {}
     for slot in model.base:
