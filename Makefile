@@ -1,7 +1,6 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
-include flow/eco1.mk
 include tb/bench.mk
 include formal/model.mk
 include flow/handoff.mk

@@ -1,2 +1,0 @@
-# registers whose next state the patches change
-u_seq/drop_mask\[*
