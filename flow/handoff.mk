@@ -25,12 +25,20 @@ HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).lef $(HA
 
 .PHONY: handoff handoff-commit handoff-model-check
 
-# the views, with the models checked against the block's own timing
+# The views, with the models checked against the block's own timing. The
+# abstract must equal the committed one of release 1.0, since any difference
+# moves a pin or a blockage at the chip.
 handoff: $(HANDOFF_VIEWS) handoff-model-check
 	@ls -l $(HANDOFF_VIEWS)
+	@if cmp -s $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef; then \
+	  echo "abstract: equal to the committed one"; \
+	else \
+	  diff $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).lef | head -20; \
+	  echo "abstract: FAIL, differs from the committed one"; exit 1; \
+	fi
 
-# the committed copies of the abstract and the timing models
-handoff-commit: $(HANDOFF)/$(DESIGN_NAME).lef $(foreach m,$(HANDOFF_MODELS),$(HANDOFF)/$(DESIGN_NAME)_$(m).lib)
+# the committed copies of the timing models; the abstract is never replaced
+handoff-commit: $(foreach m,$(HANDOFF_MODELS),$(HANDOFF)/$(DESIGN_NAME)_$(m).lib)
 	mkdir -p $(HANDOFF_COMMITTED)
 	cp $^ $(HANDOFF_COMMITTED)/
 
