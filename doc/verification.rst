@@ -777,11 +777,19 @@ design,bench,coverage,mutants`` on the patched sources, as CI runs it, catches
 logic, with mutant 9 caught by the resets run. The other survivors are those
 of release 1.0.
 
+For release 1.2, ``signoff run signoff/xhci_ccm.toml --only
+design,bench,coverage,mutants`` on the 1.2 RTL catches 29 of the 30 mutants
+drawn over all modules and 19 of the 20 in control logic. Mutants 12, 30 and
+109 were in the logic that release 1.2 removes (Logic that serves no
+function), and the new mutants drawn under those numbers are caught. The
+survivors are mutants 23 and 92.
+
 The survivors of the last run of release 1.0 are listed below. Mutant 92
 changes only the time that a failed Address Device takes. Mutant 9 shows only
 in capture mode, under a core reset between two test_clk edges, and the core
 reset test of release 1.1 catches it (Core reset in capture mode). No port can
-show the others.
+show the others, and the logic of mutants 12, 30 and 109 is gone in release
+1.2.
 
 .. list-table::
    :header-rows: 1
@@ -945,8 +953,8 @@ race holds the prefetch back only because the commands ahead of the raced
 block outnumber what the sequencer, its event queue and the TRB decoder take
 while the event port is shut. If that path held more commands, the prefetch
 would leave early. The ring run would show this in its count, and it fails
-when fewer than half of the races reach the case. The context cache holds
-logic that no command reaches, listed in the next section.
+when fewer than half of the races reach the case. The logic that no command
+reached was removed in release 1.2 (Logic that serves no function).
 
 A command that fails its state check writes nothing, as the interface
 specification requires. If the transfer ring complex has set an endpoint to
@@ -959,82 +967,150 @@ specification does not give, and it is not tested.
 Logic that serves no function
 -----------------------------
 
-Three pieces of the release 1.0 RTL can't be reached from the ports. The
-sequencer never sends CACHE_DRAIN, so the cache's COMMAND_DRAIN state and the
-response state behind it are never entered. The cache offers the DMA arbiter
-one write request at a time and only after the previous line's last beat, so
-the skid entry of the write request path never fills (mutant 12). A command
-WRITE enters the cache pipeline only with the write-back buffer free and its
-slot's base address settled, so it never takes the slow write path
-(SLOW_WRITE_BUFFER, SLOW_WRITE_LINE and the WRITE arms of the slow path,
-mutants 30 and 109).
+Release 1.2 removes three pieces of RTL that no command reaches. They were
+found in release 1.0, where mutants 12, 30 and 109 survived in them, and
+stayed in release 1.1, whose ECO changed only what its fix needed. The ports
+and their behaviour are unchanged.
 
-No command needs COMMAND_DRAIN. The state only waits until every write that
-was queued when it started has been accepted, and every completion event
-already waits for the same writes. Every context that a command changes is
-written through in full, from its cached line after ownership has taken in the
-holder's last update (from the input context for Address Device), so the host
-memory copy of that context is current when the event leaves. A hit is
-rewritten clean, so no older dirty copy can be written back later. Disable
-Slot drops the lines of its slot without write-back, as the interface
-specification requires.
+Cache drain
+~~~~~~~~~~~
 
-The cost was measured by synthesis of the RTL of commit 1278e7d and of a
-scratch copy in which each entry condition is tied to 0, with the flow's
-synthesis script, libraries, cell exclusions and constraints at 4 threads.
-Where a register holds state that only the tied entry reaches, the copy drops
-it too (the drain target and the third bit of the command state, the skid
-address and the reload of the request register from it). Each item was tied
-alone, then all three together.
+In release 1.1 a cache command with cmd_op equal to CACHE_DRAIN took the
+cache's command state to COMMAND_DRAIN. That state waited until
+write_done_count reached drain_target, taken from write_queued_count at the
+start, and COMMAND_RESPOND then gave the response. The sequencer drives
+cache_cmd_op with CACHE_OWN in S_OWN, CACHE_WRITE in S_WRITE, CACHE_INVALIDATE
+in S_INVALIDATE, CACHE_RELEASE in S_RELEASE and CACHE_READ in every other
+state, so the op never took the value 4. No command needs the wait either,
+because each completion event already waits until write_done_count reaches the
+event_target that the sequencer takes from write_queued_count when the event
+is loaded. Every context that a command changes is written through in full,
+and a hit is rewritten clean, so the host memory copy is current when the
+event leaves and no older dirty copy can be written back later.
+
+The CACHE_DRAIN arm, the states COMMAND_DRAIN and COMMAND_RESPOND,
+drain_target and the third bit of command_state were removed, and so was the
+op code CACHE_DRAIN in ccm_pkg. Code 4 is now unused.
+
+Write request skid
+~~~~~~~~~~~~~~~~~~
+
+The DMA arbiter holds a write request in write_request_out_addr until the DMA
+side accepts it. In release 1.1 a request that arrived while another waited
+there went to a skid entry (write_request_skid_valid and
+write_request_skid_addr), from which the request register was reloaded. The
+cache raises wr_req_valid only in WRITE_REQUEST, which it enters after the
+last beat of the line before. The arbiter passes write beats only while
+write_lines_open is not zero, which is after the DMA side has accepted the
+line's request. When the next request arrives, write_request_out_valid is
+therefore low, and write_request_in never coincides with a request that is
+still waiting.
+
+The skid entry, the reload of the request register from it and the skid terms
+of wr_req_ready and dma_idle were removed. wr_req_ready is now ports_enable.
+
+Slow write path
+~~~~~~~~~~~~~~~
+
+A command WRITE queues its line at edge 3 of the cache pipeline
+(command_line_write). In release 1.1 this also required command_address_valid
+(command_base_valid with command_settle at 4) and write_valid low. A WRITE
+that failed either condition took the slow path. SLOW_KEY_BASE and
+SLOW_KEY_WAIT looked up the slot's base address and answered with an error
+when there was none. SLOW_WRITE_BUFFER waited for write_valid to fall and
+queued the line at response_address, and SLOW_WRITE_LINE wrote the line and a
+clean tag word on a hit. Both conditions hold whenever a WRITE is at edge 3:
+
+- command_choice holds a WRITE back while write_valid is high, and write_valid
+  rises only in SLOW_VICTIM_READ, in SLOW_VICTIM_WAIT or with
+  command_line_write. A slow path that begins while the WRITE is at edge 1 or
+  2 flushes it, and it is granted again after the slow path has ended.
+- The sequencer sends a WRITE only after a READ of the same slot has answered
+  under the same OWN (S_READ_SLOT or S_READ_ENDPOINT). A slot that has a base
+  address when the OWN is taken gets it loaded by the OWN's own lookup
+  (base_fetch_response with base_fetch_live), and the WRITE reaches edge 3 no
+  sooner than nine cycles after that load, while command_address is current
+  after five. A slot without one (Address Device) has no cached line, because
+  the INVALIDATE of Disable Slot or of a failed Address Device drops every
+  line of the slot and a fill needs a base address. Its READ misses, and
+  SLOW_KEY_WAIT loads the base (command_base_load) long before the fill
+  answers.
+
+SLOW_WRITE_BUFFER, SLOW_WRITE_LINE, the WRITE arms of SLOW_START, SLOW_KEY_WAIT
+and SLOW_KEY_SUM, and the slow terms of write_handshake were removed, so that
+cmd_ready takes a WRITE only with command_line_write. So were the loads of write_key,
+write_address and write_data from the slow path, its terms in the dirty-line
+count and at the tag and data SRAMs, and the two conditions of
+command_line_write, with command_base_valid and command_settle, which only
+chose the slow path. The slow path now serves fills, write-backs, the misses
+of command READs and INVALIDATE.
+
+Results
+~~~~~~~
+
+The locked bench passes every run on the 1.2 RTL, in Verilator
+(``make bench-verilator``) and in the simulator (``make bench-sim``), and so
+does the continuous-shift workload. With +verbose, every run in
+Verilator prints the same trace of holds, releases, stop requests, DMA writes
+and events, with the same times, as on the 1.1 RTL. ``signoff run
+signoff/xhci_ccm.toml --only design,bench,coverage,mutants`` passes, with a
+lookup interval of 1.0 cycles, a lookup latency of 5 cycles, a command
+interval of 14.0 cycles, 97.9% of lines and 96.8% of branches covered, and
+the mutants given under Mutants. The protocol models and the model tests in
+tests/ pass as before.
+
+A copy of the 1.1 RTL that printed every entry into the removed logic, every
+write request that met a full request register and every WRITE at edge 3
+without both conditions ran through all bench runs and printed none. Its
+1,342 WRITEs reached edge 3 at the earliest nine cycles after their base
+load. No equivalence check of the two RTL versions is part of these results.
+
+The saving was measured with the flow's synthesis (``make synth``, 8
+threads) of the 1.1 RTL, of the 1.2 RTL and of three copies of the 1.1 RTL
+with one piece removed each. Cells exclude the 12 SRAM macros (1,084,702 um2,
+unchanged), and the area is standard-cell area.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 12 12 16 12 16
 
-   * - Tied off
+   * - Removed
      - Flip-flops
      - Cells, own module
      - Area, own module (um2)
      - Cells, block
      - Area, block (um2)
-   * - COMMAND_DRAIN (ccm_ctx_cache)
+   * - cache drain (ccm_ctx_cache)
      - -9
-     - -5
-     - +424
-     - -134
-     - -56
+     - +1
+     - -473
+     - -14
+     - -1,198
    * - write request skid (ccm_dma_arb)
      - -60
-     - -270
-     - -4,810
-     - -255
-     - -1,896
+     - -294
+     - -5,375
+     - -406
+     - -7,700
    * - slow write path (ccm_ctx_cache)
-     - 0
-     - +9
-     - -50
-     - -6
-     - -22
-   * - all three
-     - -69
-     - -156
-     - -3,109
-     - -249
-     - -3,625
+     - -4
+     - +73
+     - +706
+     - -65
+     - -634
+   * - all three (release 1.2)
+     - -73
+     - -325
+     - -5,424
+     - -327
+     - -5,508
 
-At 4 threads the released RTL synthesizes to 39,224 cells, 7,532 flip-flops
-and 1,741,306 um2 (macros included). With all three pieces tied off it gives
-38,975 cells, 7,463 flip-flops and 1,737,680 um2, so the logic that serves no
-function is 0.6% of the cells and 0.6% of the standard-cell area. The
-flip-flop counts are exact. Cell and area figures are not, because synthesis
-is timing driven and a change in one module moves the mapping of the others.
-Modules whose RTL did not change moved by up to 100 cells and 1,500 um2
-between these runs, so only the skid entry stands clear of that spread.
-
-The bench passes every run in Verilator with all three pieces tied off. An
-equivalence check from reset of the released RTL against a netlist of the tied
-copy (skid address kept, so that the ports match in every cycle) ended without
-an answer after 900 s, with no difference found, so the claim that these
-pieces are unreachable rests on the arguments above and on the bench. The
-logic stays in the release 1.1 ECO, which changes only what its fix needs, and
-is listed for removal in the next release that reruns the flow from synthesis.
+The 1.1 RTL gives 39,256 cells, 7,532 flip-flops and 658,522 um2, and the
+1.2 RTL 38,929 cells, 7,459 flip-flops and 653,013 um2, so the removed logic
+was 0.8% of the cells and of their area. A second run of each gave the same
+netlist. The flip-flop counts are exact. Cell and area figures are not,
+because synthesis is timing driven and a change in one module moves the
+mapping of the others. Modules whose RTL did not change moved by up to 59
+cells and 574 um2 between these runs, so only the skid entry stands clear of
+that spread. The estimated worst slack went from -0.18 ns to -0.22 ns, on a
+path from a data SRAM to memory BIST that the removal does not touch.

@@ -111,8 +111,6 @@ module ccm_ctx_cache
     SLOW_TAG,
     SLOW_LINE_READ,
     SLOW_LINE_WAIT,
-    SLOW_WRITE_BUFFER,
-    SLOW_WRITE_LINE,
     SLOW_INVALIDATE,
     SLOW_SET_READ,
     SLOW_SET_WAIT,
@@ -120,12 +118,10 @@ module ccm_ctx_cache
     SLOW_RESPOND
   } slow_state_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     COMMAND_IDLE,
     COMMAND_WAIT,
-    COMMAND_SLOW,
-    COMMAND_DRAIN,
-    COMMAND_RESPOND
+    COMMAND_SLOW
   } command_state_t;
 
   typedef enum logic [1:0] {
@@ -242,7 +238,6 @@ module ccm_ctx_cache
   logic command_line_write;
   logic command_read_issued;
   logic base_fetch_busy;
-  logic command_address_valid;
   logic write_valid;
 
   assign lkp_ready = lookup_ready_register & ports_enable & ~clear_busy;
@@ -353,17 +348,15 @@ module ccm_ctx_cache
   logic [2:0]     command_op;
   logic [10:0]    command_key;
   logic           command_wide;
-  logic [7:0]     drain_target;
   logic           slow_respond;
   logic           slow_error;
-  logic           write_handshake;
 
   // a WRITE is taken only when its line is queued, the other ops at once;
   // OWN also waits for the base address lookup of the previous OWN
   assign command_start = command_state == COMMAND_IDLE && cmd_valid && !clear_busy
                        && !(cmd_op == CACHE_OWN && base_fetch_busy);
   assign command_load = command_start && cmd_op == CACHE_OWN;
-  assign cmd_ready = (command_start && cmd_op != CACHE_WRITE) || write_handshake;
+  assign cmd_ready = (command_start && cmd_op != CACHE_WRITE) || command_line_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -392,9 +385,6 @@ module ccm_ctx_cache
                 own_owned <= 1'b0;
                 cmd_rsp_valid <= 1'b1;
               end
-              CACHE_DRAIN: begin
-                command_state <= COMMAND_DRAIN;
-              end
               default: begin
                 command_pending <= 1'b1;
                 command_state <= COMMAND_SLOW;
@@ -418,15 +408,6 @@ module ccm_ctx_cache
             cmd_rsp_error <= slow_respond && slow_error;
             command_state <= COMMAND_IDLE;
           end
-        end
-        COMMAND_DRAIN: begin
-          if (write_done_count == drain_target) begin
-            command_state <= COMMAND_RESPOND;
-          end
-        end
-        default: begin
-          cmd_rsp_valid <= 1'b1;
-          command_state <= COMMAND_IDLE;
         end
       endcase
     end
@@ -458,7 +439,6 @@ module ccm_ctx_cache
       command_op <= cmd_op;
       command_key <= cmd_key;
       command_wide <= cmd_slot_wide;
-      drain_target <= write_queued_count;
     end
     if (command_load) begin
       own_key <= cmd_key;
@@ -625,12 +605,10 @@ module ccm_ctx_cache
   assign miss = (s2_lookup & ~lookup_busy & ~hit) | (s2_valid & s2_update & ~s2_fail & ~hit);
 
   // A READ that hits is answered from the lane registers like a lookup. A
-  // WRITE with its slot's base address at hand queues its line here and, on a
-  // hit, rewrites the tag word clean. Every other command op takes the slow
-  // path.
+  // WRITE queues its line here and, on a hit, rewrites the tag word clean.
+  // Every other command op takes the slow path.
   assign command_line_read = s2_valid & s2_command & command_op == CACHE_READ & hit;
-  assign command_line_write = s2_valid & s2_command & command_op == CACHE_WRITE
-                            & command_address_valid & ~write_valid;
+  assign command_line_write = s2_valid & s2_command & command_op == CACHE_WRITE;
   assign slow_begin = miss | (s2_valid & s2_command & ~command_line_read & ~command_line_write);
 
   // setting a dirty bit or writing a line rewrites the tag word, so the
@@ -824,8 +802,6 @@ module ccm_ctx_cache
             slow_state <= SLOW_KEY_BASE;
           end else if (slow_op == CACHE_READ) begin
             slow_state <= slow_hit ? SLOW_LINE_READ : SLOW_KEY_BASE;
-          end else if (slow_op == CACHE_WRITE) begin
-            slow_state <= SLOW_KEY_BASE;
           end else if (slow_wide) begin
             slow_state <= SLOW_SET_READ;
           end else begin
@@ -841,12 +817,12 @@ module ccm_ctx_cache
           end else if (slow_base_valid && response_carry) begin
             slow_state <= SLOW_KEY_SUM;
           end else if (slow_base_valid) begin
-            slow_state <= (slow_command && slow_op == CACHE_WRITE) ? SLOW_WRITE_BUFFER : SLOW_VICTIM;
+            slow_state <= SLOW_VICTIM;
           end
         end
         SLOW_KEY_SUM: begin
           if (response_ready) begin
-            slow_state <= (slow_command && slow_op == CACHE_WRITE) ? SLOW_WRITE_BUFFER : SLOW_VICTIM;
+            slow_state <= SLOW_VICTIM;
           end
         end
         SLOW_VICTIM: begin
@@ -905,14 +881,6 @@ module ccm_ctx_cache
           slow_state <= SLOW_LINE_WAIT;
         end
         SLOW_LINE_WAIT: begin
-          slow_state <= SLOW_RESPOND;
-        end
-        SLOW_WRITE_BUFFER: begin
-          if (!write_valid) begin
-            slow_state <= slow_hit ? SLOW_WRITE_LINE : SLOW_RESPOND;
-          end
-        end
-        SLOW_WRITE_LINE: begin
           slow_state <= SLOW_RESPOND;
         end
         SLOW_INVALIDATE: begin
@@ -1022,29 +990,24 @@ module ccm_ctx_cache
   assign rd_req_addr = {key_address, 1'b0};
   assign rd_req_len = 2'd1;
 
-  assign write_handshake = command_line_write
-                         || (slow_command
-                             && ((slow_state == SLOW_WRITE_BUFFER && !write_valid)
-                                 || (slow_state == SLOW_KEY_WAIT && slow_base_valid && !base_rsp_present
-                                     && slow_op == CACHE_WRITE)));
-
   // base address of the owned slot
   // It is looked up once the OWN is taken, beside the ownership check, so
-  // that the WRITEs of the command need no lookup of their own. The slot's
-  // base can only change through an INVALIDATE of the slot, which drops it.
+  // that the WRITEs of the command need no lookup of their own. A slot that
+  // gets its base during the command (Address Device) has no line cached, so
+  // the command's first READ misses and its slow path loads the base. The
+  // slot's base can only change through an INVALIDATE of the slot, which
+  // drops it.
   logic          slow_base_request;
   logic          base_fetch_pending;
   logic          base_fetch_issue;
   logic          base_fetch_lookup;
   logic          base_fetch_response;
   logic          base_fetch_live;
-  logic          command_base_valid;
   logic          command_base_load;
   logic [63:6]   command_base;
   logic [28:10]  command_low_next;
   logic [46:28]  command_middle_next;
   logic [63:10]  command_base_next;
-  logic [2:0]    command_settle;
   logic [63:5]   command_address;
 
   assign slow_base_request = slow_state == SLOW_KEY_BASE || slow_state == SLOW_VICTIM_BASE;
@@ -1075,8 +1038,6 @@ module ccm_ctx_cache
       base_fetch_lookup <= 1'b0;
       base_fetch_response <= 1'b0;
       base_fetch_live <= 1'b0;
-      command_base_valid <= 1'b0;
-      command_settle <= '0;
     end else begin
       base_fetch_lookup <= base_fetch_issue;
       base_fetch_response <= base_fetch_lookup;
@@ -1087,19 +1048,14 @@ module ccm_ctx_cache
       end
       if (command_start && (cmd_op == CACHE_OWN || cmd_op == CACHE_INVALIDATE || cmd_op == CACHE_RELEASE)) begin
         base_fetch_live <= command_load;
-        command_base_valid <= 1'b0;
-      end else if (command_base_load) begin
-        command_base_valid <= 1'b1;
-      end
-      if (command_base_load) begin
-        command_settle <= '0;
-      end else if (command_settle != 3'd4) begin
-        command_settle <= command_settle + 3'd1;
       end
     end
   end
 
-  // the address follows the base by four cycles, as for the slow path
+  // The address is current five cycles after the base load and carries no
+  // valid flag. A WRITE comes only after a READ of its slot has answered
+  // under the same OWN, so it reaches edge 3 nine cycles after the load at
+  // the earliest.
   always_ff @(posedge clk) begin
     if (command_base_load) begin
       command_base <= base_rsp_addr;
@@ -1110,8 +1066,6 @@ module ccm_ctx_cache
                           command_low_next[27:10]};
     command_address <= context_address(command_base, command_base_next, command_key[4:0]);
   end
-
-  assign command_address_valid = command_base_valid & (command_settle == 3'd4);
 
   // write queue: one line at a time, write-backs and write-throughs in order
 
@@ -1137,7 +1091,7 @@ module ccm_ctx_cache
         write_queued <= 1'b1;
         write_queued_count <= write_queued_count + 8'd1;
       end
-      if ((slow_state == SLOW_WRITE_BUFFER && !write_valid) || command_line_write) begin
+      if (command_line_write) begin
         write_valid <= 1'b1;
         write_queued <= 1'b1;
         write_queued_count <= write_queued_count + 8'd1;
@@ -1176,10 +1130,6 @@ module ccm_ctx_cache
     if (slow_state == SLOW_SERVE && victim_queue) begin
       write_address <= response_address;
     end
-    if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
-      write_key <= slow_key;
-      write_address <= response_address;
-    end
     if (command_line_write) begin
       write_key <= s2_key;
       write_address <= command_address;
@@ -1189,9 +1139,6 @@ module ccm_ctx_cache
   always_ff @(posedge data_clk) begin
     if (slow_state == SLOW_VICTIM_WAIT && slow_base_valid) begin
       write_data <= lane;
-    end
-    if (slow_state == SLOW_WRITE_BUFFER && !write_valid) begin
-      write_data <= cmd_data;
     end
     if (command_line_write) begin
       write_data <= cmd_data;
@@ -1232,7 +1179,6 @@ module ccm_ctx_cache
                          : 2'd0;
   assign dirty_drop = (slow_state == SLOW_VICTIM_READ)
                     | (command_line_write && hit && hit_dirty)
-                    | (slow_state == SLOW_WRITE_LINE && slow_tags.way[slow_way].dirty)
                     | (slow_state == SLOW_INVALIDATE && slow_hit && slow_tags.way[slow_way].dirty);
 
   // the count follows its changes one cycle later, and a pending rise counts
@@ -1274,13 +1220,11 @@ module ccm_ctx_cache
   logic [8:0]  data_addr;
   logic [3:0][63:0] data_wdata;
   tag_set_t    fill_word;
-  tag_set_t    clean_word;
   tag_set_t    tag_set_wdata;
 
-  assign clean_word = fill_way(slow_tags, slow_way, 1'b0, slow_key[10:8]);
   assign fill_word = read_error_seen
                    ? set_way(slow_tags, slow_way, 1'b0, 1'b0, 3'd0)
-                   : clean_word;
+                   : fill_way(slow_tags, slow_way, 1'b0, slow_key[10:8]);
 
   always_comb begin
     tag_enable = 1'b0;
@@ -1296,11 +1240,11 @@ module ccm_ctx_cache
       tag_write = 1'b1;
       tag_addr = s2_key[7:0];
       tag_set_wdata = stage_word;
-    end else if (slow_state == SLOW_TAG || slow_state == SLOW_WRITE_LINE) begin
+    end else if (slow_state == SLOW_TAG) begin
       tag_enable = 1'b1;
       tag_write = 1'b1;
       tag_addr = slow_key[7:0];
-      tag_set_wdata = (slow_state == SLOW_TAG) ? fill_word : clean_word;
+      tag_set_wdata = fill_word;
     end else if (slow_state == SLOW_INVALIDATE) begin
       tag_enable = slow_hit;
       tag_write = 1'b1;
@@ -1353,8 +1297,7 @@ module ccm_ctx_cache
           data_enable = 4'b1111;
           data_read = 1'b1;
         end
-        SLOW_COPY,
-        SLOW_WRITE_LINE: begin
+        SLOW_COPY: begin
           data_enable = 4'b1111;
           data_write = 1'b1;
           data_wdata[0] = write_data[63:0];

@@ -233,43 +233,32 @@ module ccm_dma_arb
     end
   end
 
-  // write request skid
+  // write request
+  // The register takes a request without checking that it is free. The cache
+  // offers a line's request only after the last beat of the line before, and
+  // those beats pass only after the DMA side has accepted that request.
   logic         write_request_out_valid;
   logic [63:5]  write_request_out_addr;
-  logic         write_request_skid_valid;
-  logic [63:5]  write_request_skid_addr;
   logic         write_request_in;
   logic         write_request_taken;
 
-  assign wr_req_ready = ports_enable & ~write_request_skid_valid;
+  assign wr_req_ready = ports_enable;
   assign write_request_in = wr_req_valid & wr_req_ready;
   assign write_request_taken = write_request_out_valid & dma_wr_req_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_request_out_valid <= 1'b0;
-      write_request_skid_valid <= 1'b0;
     end else if (write_request_in) begin
-      if (write_request_out_valid & ~write_request_taken) begin
-        write_request_skid_valid <= 1'b1;
-      end else begin
-        write_request_out_valid <= 1'b1;
-      end
+      write_request_out_valid <= 1'b1;
     end else if (write_request_taken) begin
-      write_request_out_valid <= write_request_skid_valid;
-      write_request_skid_valid <= 1'b0;
+      write_request_out_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_request_in) begin
-      if (write_request_out_valid & ~write_request_taken) begin
-        write_request_skid_addr <= wr_req_addr;
-      end else begin
-        write_request_out_addr <= wr_req_addr;
-      end
-    end else if (write_request_taken) begin
-      write_request_out_addr <= write_request_skid_addr;
+      write_request_out_addr <= wr_req_addr;
     end
   end
 
@@ -309,7 +298,6 @@ module ccm_dma_arb
   assign wr_ready = dma_wr_ready & write_data_allowed;
 
   // idle for the bist start check
-  assign dma_idle = pending_empty & ~|rsp_valid & ~write_request_out_valid & ~write_request_skid_valid
-                  & ~write_data_allowed;
+  assign dma_idle = pending_empty & ~|rsp_valid & ~write_request_out_valid & ~write_data_allowed;
 
 endmodule
