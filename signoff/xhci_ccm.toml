@@ -136,6 +136,15 @@ names = [
 ]
 reason = "DMA addresses are aligned (16-byte reads, 32-byte writes), every write is one two-beat context, and the event TRB's reserved fields, VF ID and type (33) are fixed by the command completion event format"
 
+# Goals of release 1.2. The removal of the unreachable logic saved 327 cells
+# at synthesis (39,256 for the 1.1 RTL, 8 threads), and the netlist must keep
+# at least 80% of that saving. Sign-off measures no figure of the spare cells,
+# so their share of the cell area is judged by make spare-check.
+
+[[goal]]
+figure = "synth_cells"
+max = 38994
+
 # hand-off views, committed for chip integration and rebuilt by make handoff
 
 [[rebuilt]]
