@@ -345,6 +345,117 @@ line of the global router's 7.2 um gcell grid, so that the gcell which the
 edge cuts keeps nearly all its tracks for the pins. A halo of 30 um narrowed
 the channels to 68 um and overflowed global route by 2,946 tracks (runs/16).
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates are placed in islands, so that a later fix can be made in the
+metal layers alone. The islands are placed after the power grid and before
+global placement, as fixed cells on the rows, so that the placer, the clock
+tree and every repair work around them. They stand on a staggered grid of
+230 um pitch over the standard-cell area, moved to the nearest free place
+within a third of the pitch, and one more island stands in the middle of each
+gap of 60 um or more between stacked SRAMs. These gaps are the six channels of
+the SRAM pairs, and the 66 um gaps between the two data pairs and between the
+two ledger pairs. Grid points in the 51 um gap between the staging and the
+data SRAMs find no room, because the gap holds only two rows outside the
+halos. The layout has 53 islands, 8 of them between SRAMs.
+
+Each island is 28.3 x 11.34 um (three rows), narrow enough for the 34 um
+between a TopMetal1 spine and its next strap. Islands keep 2 um clear of
+every TopMetal1 stripe, whose via stacks take the Metal2 to Metal5 tracks over
+the rails, and clear of the channel mouths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Cell
+     - Per island
+     - Whole layout
+     - Area (um2)
+   * - sg13g2_or2_1
+     - 3
+     - 159
+     - 1,442
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 212
+     - 1,539
+   * - sg13g2_and2_1, sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 159
+     - 1,442
+   * - sg13g2_inv_1
+     - 2
+     - 106
+     - 577
+   * - sg13g2_inv_4
+     - 1
+     - 53
+     - 577
+   * - sg13g2_buf_1, sg13g2_buf_4
+     - 1 each
+     - 106
+     - 1,154
+   * - sg13g2_mux2_1
+     - 1
+     - 53
+     - 962
+   * - sg13g2_xor2_1
+     - 1
+     - 53
+     - 769
+   * - sg13g2_sdfrbpq_1 (scan flop with reset)
+     - 1
+     - 53
+     - 3,366
+   * - sg13g2_tielo
+     - 5
+     - 265
+     - 1,923
+   * - total
+     - 23
+     - 1,219
+     - 13,751
+
+The spares take 1.6% of the routed cell area (864,672 um2, fill excluded),
+within the planned 1% to 2%, and add 0.37 points of utilization. The mix is
+set by the last functional fix. A hand-made version of the fix of release 1.1
+needs about 30 two-input OR gates beside the sequencer's drop mask registers
+(u_seq/drop_mask[*]), so each island holds three OR2 gates, and two NOR2 gates
+that become ORs with the island's inverters. The other gates cover the usual
+small changes of a condition, a select or a parity bit, and the flop covers a
+missing pipeline stage.
+
+In the layout the drop mask registers lie within 598 to 756 um east and 423
+to 556 um north. Two islands (spare_14 and spare_18) lie within 100 um of
+them, with 6 OR2 gates, or 10 OR functions with the NOR2 and inverter pairs.
+A metal-only form of the 1.1 fix would therefore still lack about 20 OR gates
+near the registers. The three next islands lie 118 to 259 um away and add 15
+OR functions, so the fix could be wired only with long nets, and a fix of
+that size is better made as a placement ECO with new cells.
+
+Every spare input is tied low through a tie cell of its own island, with at
+most eight inputs to a tie cell (the kit's Liberty fanout limit). Outputs stay
+open. The flop's clock, reset, data and scan pins are tied low, so it sits in
+reset off every clock tree. Every spare and tie cell is marked dont_touch, so
+that no repair or buffer removal takes it out, except the flop, since the
+clock tree builder stops on a register that it may not touch. Instances, tie
+cells and tie nets are named spare_<island>_<cell>_<n> and
+spare_<island>_low_<n>, so that an ECO script finds them by prefix.
+
+The scan swap and stitch, the floorplan check and the chain balance skip
+every instance whose name starts with spare\_, and the spare flops are in no
+chain. ``make spare-check`` checks the final DEF instead. It fails if any of
+the 53 islands is missing or lacks a cell of the mix, if a spare is not fixed,
+if a spare input is not driven by exactly one tie cell of the spares or a tie
+cell drives more than eight inputs or any other cell, if a spare pin is on a
+net of a clock tree (traced from core_clk, reg_clk and test_clk through
+buffers, inverters, clock gates and muxes), if a gap of 60 um or more between
+stacked SRAMs holds no island, or if the spares' share of the cell area is
+outside 1% to 2%. ``make handoff`` writes the islands with their place and
+cells to xhci_ccm_spares.tsv.
+
 Power
 -----
 

@@ -70,6 +70,11 @@ export POST_TAPCELL_TCL = $(FLOW_DIR)/scan_insert.tcl
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# spare cells, fixed on the rows once the grid stands, in islands on a
+# staggered grid of this pitch in um
+export POST_PDN_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH = 230
+
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

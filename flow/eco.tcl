@@ -32,9 +32,18 @@ proc note {line} {
 # annotate every driver. A file of a layout that an earlier round has changed
 # would time the split nets short, so the flow's extraction stands in then.
 proc unannotated_drivers {} {
-  sta::with_output_to_variable report { report_parasitic_annotation }
+  sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
     error "eco: report_parasitic_annotation gave no count"
+  }
+
+  # the open outputs of the spare cells have no net to annotate
+  set block [ord::get_db_block]
+  foreach line [split $report \n] {
+    set pin [string trim $line]
+    if {[string match spare_* $pin] && [[$block findITerm $pin] getNet] eq "NULL"} {
+      incr count -1
+    }
   }
   return $count
 }

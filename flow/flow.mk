@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 
 .PHONY: synth floorplan place cts global-route route final gds picture layout-picture check-floorplan flow-checks \
         equivalence timing-report route-overflow hold-area layout-figures chain-balance clock-report scan-sim xcheck own-checks \
-        own-checks-refuse FORCE
+        own-checks-refuse spare-check FORCE
 
 # A stage runs again only when the content of its inputs or the values of its
 # settings change: each stamp holds their hash and is rewritten only on a change.
@@ -74,8 +74,8 @@ $(RESULTS)/2_3_floorplan_tapcell.odb: $(STAMPS)/scan.sha
 	$(ORFS) do-2_3_floorplan_tapcell
 
 # power grid
-PDN_INPUTS = $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
-$(eval $(call stage_stamp,pdn,$(PDN_INPUTS),))
+PDN_INPUTS = $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/spares.tcl
+$(eval $(call stage_stamp,pdn,$(PDN_INPUTS),SPARE_PITCH))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/pdn.sha
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
@@ -256,6 +256,11 @@ layout-figures: $(FINAL_DEF)
 chain-balance: $(FINAL_DEF)
 	python3 scripts/chain_balance.py --chains $(SCAN_CHAIN_FILE) --def $< --groups-out $(CHECK_RESULTS)/scan_groups.tsv
 
+# spare cells: inputs on their own tie cells, off the clock trees, every
+# island of the plan, and their share of the cell area
+spare-check: $(FINAL_DEF)
+	python3 scripts/spare_check.py --def $< --lef $(LAYOUT_LEFS)
+
 # clock trees at both corners in functional and capture mode, by default on
 # the final layout with its parasitics
 CLOCK_REPORT_STAGE ?= 6_final
@@ -294,18 +299,20 @@ xcheck: $(SIM_BUILD)/netlist_bench.svh tests/netlist/reset_x_tb.sv
 	  > $(SIM_BUILD)/reset_x.log 2>&1 || { grep -e '^FAIL' -e '^reset x' $(SIM_BUILD)/reset_x.log; exit 1; }
 	grep '^reset x' $(SIM_BUILD)/reset_x.log
 
-OWN_CHECKS = route-overflow clock-report hold-area chain-balance layout-figures scan-sim xcheck
+OWN_CHECKS = route-overflow clock-report hold-area chain-balance layout-figures scan-sim xcheck spare-check
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
 
-# Each check must refuse a bad input: cases of the project's own, and copies
-# of the final netlist with a chain link cut and with an output driven with x.
+# Each check must refuse a bad input: cases of the project's own, copies of
+# the final netlist with a chain link cut and with an output driven with x,
+# and copies of the final DEF with a rule of the spares broken.
 REFUSE_BUILD = $(CHECKS)/refuse
-own-checks-refuse: $(FINAL_NETLIST)
+own-checks-refuse: $(FINAL_NETLIST) $(FINAL_DEF)
 	mkdir -p $(REFUSE_BUILD)
+	python3 tests/spare_cases.py --def $(FINAL_DEF) --out $(REFUSE_BUILD)/spares -- --lef $(LAYOUT_LEFS)
 	python3 scripts/netlist_bench.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
 	  --include $(REFUSE_BUILD)/netlist_bench.svh --faulty $(REFUSE_BUILD)/chain_cut.v --break-chain 5
 	python3 scripts/netlist_bench.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \

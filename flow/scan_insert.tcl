@@ -9,12 +9,13 @@ set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_tie]
 set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm L_LO] connect $tie_net
 
-# swap every flop but the shift ring, which runs on the test clock pin
+# swap every flop but the shift ring, which runs on the test clock pin, and
+# the spares
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match {sg13g2_*df*} $master]} {
+  if {![string match {sg13g2_*df*} $master] || [string match spare_* [$inst getName]]} {
     continue
   }
   if {$master ne "sg13g2_dfrbpq_1"} {

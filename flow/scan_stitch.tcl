@@ -84,11 +84,12 @@ dict set gate_group $::env(SCAN_REGISTER_GATE) [list 0 register]
 set chains_per_group $::env(SCAN_CHAINS_PER_GROUP)
 
 # flops, with a synchronizer's two stages kept next to each other so that no
-# chain ends on a first stage and the first stage feeds only the second
+# chain ends on a first stage and the first stage feeds only the second. The
+# spare flops stay off the chains.
 set items [dict create]
 set flops 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set name [$inst getName]

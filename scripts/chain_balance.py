@@ -12,6 +12,8 @@ CHAINS_PER_GROUP = 8
 CHAIN_BALANCE = 0.05
 GROUP_SHARE = 0.10
 SCAN_FLOP = "sg13g2_sdfrbpq"
+# spare cells of the layout, which no chain takes
+SPARE = "spare_"
 
 
 def main():
@@ -61,7 +63,7 @@ def main():
     if args.def_file:
         layout = Layout(args.def_file)
         placed = {name.replace("\\", "") for name, (master, _) in layout.components.items()
-                  if master.startswith(SCAN_FLOP)}
+                  if master.startswith(SCAN_FLOP) and not name.startswith(SPARE)}
         listed = {name.replace("\\", "") for name in group_of}
         check(placed == listed, f"{len(placed - listed)} scan flops of the layout have no group, "
                                 f"{len(listed - placed)} chain entries are not in the layout")

@@ -37,6 +37,8 @@ GROUP_ONE_CACHE = re.compile(r"^u_cache/(lane|rsp_data|update_buffer|write_data)
 # buffers, and the gate that holds a scan output low in functional mode
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate|and2)")
 FILLER = re.compile(r"^sg13g2_(fill|decap)")
+# spare cells, which stay off the chains
+SPARE = "spare_"
 
 failures = []
 
@@ -312,7 +314,7 @@ def check_chains(design, chain_file):
                 break
             out = design["pin_net"].get((reached[0], "A"))
         check(reached is not None and reached[0] == last, f"chains: scan_out[{chain}] is not driven by {last}")
-    scan_flops = {n for n, m in masters.items() if m.startswith("sg13g2_sdfrbpq")}
+    scan_flops = {n for n, m in masters.items() if m.startswith("sg13g2_sdfrbpq") and not n.startswith(SPARE)}
     check(scan_flops == seen, f"chains: {len(scan_flops - seen)} scan flops are in no chain, "
                               f"{len(seen - scan_flops)} chain entries are no scan flop")
     plain = [n for n, m in masters.items() if re.match(r"sg13g2_dfrbp", m) and "shift_ring" not in n]

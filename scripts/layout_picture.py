@@ -14,6 +14,10 @@ SRAM = (52, 160, 72)
 SRAM_EDGE = (18, 70, 28)
 RAILS = {"POWER": (240, 72, 56), "GROUND": (64, 150, 255)}
 PIN = (255, 220, 0)
+SPARE = (225, 70, 235)
+# An island of spares is about 29 x 11 um, so it is drawn this much larger on
+# every side to stay visible at the default scale.
+SPARE_MARGIN = 4.0
 SMOOTHING = 10.0
 
 # DEF orientations as maps of a point relative to the placement origin
@@ -181,6 +185,7 @@ def main():
 
     cells = []
     srams = []
+    islands = {}
     for name, (master, location) in layout.components.items():
         if location is None or FILLER.match(master):
             continue
@@ -190,7 +195,11 @@ def main():
         if location[2] in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = (location[0], location[1], location[0] + width, location[1] + height)
-        (srams if master.startswith("RM_IHPSG13") else cells).append(box)
+        island = re.match(r"^spare_(\d+)_", name)
+        if island:
+            islands.setdefault(island.group(1), []).append(box)
+        else:
+            (srams if master.startswith("RM_IHPSG13") else cells).append(box)
 
     canvas = Canvas(layout.die, args.scale)
     canvas.shade(cell_density(canvas, cells), CELLS)
@@ -198,6 +207,9 @@ def main():
     for box in srams:
         canvas.fill(box, SRAM)
         canvas.frame(box, SRAM_EDGE)
+    for boxes in islands.values():
+        canvas.fill((min(b[0] for b in boxes) - SPARE_MARGIN, min(b[1] for b in boxes) - SPARE_MARGIN,
+                     max(b[2] for b in boxes) + SPARE_MARGIN, max(b[3] for b in boxes) + SPARE_MARGIN), SPARE)
 
     # straps first, so the spines stay whole where a strap meets them
     for box, colour in sorted(supplies, key=lambda item: min(item[0][2] - item[0][0], item[0][3] - item[0][1])):
@@ -215,6 +227,7 @@ def main():
 
     write_png(args.out, canvas.pixels, canvas.width, canvas.height)
     print(f"layout picture: {canvas.width} x {canvas.height} px, {len(cells)} cells, {len(srams)} SRAMs, "
+          f"{len(islands)} spare islands, "
           f"{len(supplies)} {args.supply_layer} supply wires, {len(pins)} pin shapes")
     return 0
 
