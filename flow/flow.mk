@@ -323,6 +323,9 @@ own-checks-refuse: $(FINAL_NETLIST) $(FINAL_DEF)
 	  capture:slow:tests/cases/clock_arrivals_early_memory.tsv && \
 	refused python3 scripts/hold_area.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
 	refused python3 scripts/chain_balance.py --chains tests/cases/chains_unbalanced.tsv && \
+	python3 scripts/abstract_compare.py --reference handoff/1.0/$(DESIGN_NAME).lef --built handoff/$(DESIGN_NAME).lef \
+	  --moved-pin 'ctx_rsp_data[23]' --out $(REFUSE_BUILD)/moved_pin.lef && \
+	refused python3 scripts/abstract_compare.py --reference handoff/1.0/$(DESIGN_NAME).lef --built $(REFUSE_BUILD)/moved_pin.lef && \
 	refused python3 scripts/layout_figures.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
 	refused python3 scripts/layout_figures.py --def tests/cases/utilization_low.def --lef $(CELL_LEF) && \
 	refused python3 scripts/congestion_map.py --check --report tests/cases/congestion_over.rpt \

@@ -21,26 +21,27 @@ HANDOFF_VIEWS = $(HANDOFF)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME).lef $(HA
                 $(foreach m,$(HANDOFF_MODELS),$(HANDOFF)/$(DESIGN_NAME)_$(m).lib) \
                 $(foreach c,slow fast,$(HANDOFF)/$(DESIGN_NAME)_$(c).spef) \
                 $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(m).sdc) \
-                $(HANDOFF)/$(DESIGN_NAME)_scan_chains.tsv $(HANDOFF)/$(DESIGN_NAME)_pins.tsv
+                $(HANDOFF)/$(DESIGN_NAME)_scan_chains.tsv $(HANDOFF)/$(DESIGN_NAME)_pins.tsv \
+                $(HANDOFF)/$(DESIGN_NAME)_spares.tsv
 
 .PHONY: handoff handoff-commit handoff-model-check
 
 # The views, with the models checked against the block's own timing. The
-# abstract must equal the committed one of release 1.0, since any difference
-# moves a pin or a blockage at the chip.
+# abstract must keep the outline, pins, layers and obstructions of release
+# 1.0, since any difference moves a pin or a blockage at the chip. Its pin
+# antenna figures follow the layout's own routing, so they are compared apart
+# and only counted.
+HANDOFF_ABSTRACT_1_0 = $(HANDOFF_COMMITTED)/1.0/$(DESIGN_NAME).lef
+
 handoff: $(HANDOFF_VIEWS) handoff-model-check
 	@ls -l $(HANDOFF_VIEWS)
-	@if cmp -s $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef; then \
-	  echo "abstract: equal to the committed one"; \
-	else \
-	  diff $(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).lef | head -20; \
-	  echo "abstract: FAIL, differs from the committed one"; exit 1; \
-	fi
+	python3 scripts/abstract_compare.py --reference $(HANDOFF_ABSTRACT_1_0) --built $(HANDOFF)/$(DESIGN_NAME).lef
 
-# the committed copies of the timing models; the abstract is never replaced
-handoff-commit: $(foreach m,$(HANDOFF_MODELS),$(HANDOFF)/$(DESIGN_NAME)_$(m).lib)
+# the committed copies of the abstract, the timing models and the spare table
+handoff-commit: handoff
 	mkdir -p $(HANDOFF_COMMITTED)
-	cp $^ $(HANDOFF_COMMITTED)/
+	cp $(HANDOFF)/$(DESIGN_NAME).lef $(foreach m,$(HANDOFF_MODELS),$(HANDOFF)/$(DESIGN_NAME)_$(m).lib) \
+	  $(HANDOFF)/$(DESIGN_NAME)_spares.tsv $(HANDOFF_COMMITTED)/
 
 # Each view names its maker in its first line, in place of the tool's own stamp.
 define stamp
@@ -132,6 +133,11 @@ $(HANDOFF_TIMING)/scan_ports.tsv: $(HANDOFF_RESULTS)/6_final.odb flow/handoff_sc
 $(HANDOFF)/$(DESIGN_NAME)_scan_chains.tsv: $(SCAN_CHAIN_FILE) $(HANDOFF_TIMING)/scan_ports.tsv scripts/handoff_scan.py
 	python3 scripts/handoff_scan.py --chains $(SCAN_CHAIN_FILE) --ports $(HANDOFF_TIMING)/scan_ports.tsv \
 	  --out $@ --flops $(HANDOFF)/$(DESIGN_NAME)_scan_flops.tsv
+
+# spare islands with their place and cells, for metal-only changes at the chip
+$(HANDOFF)/$(DESIGN_NAME)_spares.tsv: $(HANDOFF_RESULTS)/6_final.def scripts/spare_check.py
+	mkdir -p $(dir $@)
+	python3 scripts/spare_check.py --def $< --lef $(LAYOUT_LEFS) --table $@
 
 # pins in the transfer complex's order, read from the abstract
 $(HANDOFF)/$(DESIGN_NAME)_pins.tsv: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_DESIGN) scripts/handoff_pins.py flow/floorplan.py
