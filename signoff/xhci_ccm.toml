@@ -154,3 +154,7 @@ built = "build/handoff/*.lef"
 [[rebuilt]]
 committed = "handoff/*.lib"
 built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/xhci_ccm_spares.tsv"
+built = "build/handoff/xhci_ccm_spares.tsv"
