@@ -10,6 +10,8 @@ REFERENCE_RUN = gatesyn ref
 
 # equivalence
 EQUIV_RUN = $(TOOLS_DIR)/eqcheck.sh
+# two RTL versions under one wrapper, compared from reset
+REMOVAL_RUN = $(TOOLS_DIR)/removal.sh
 
 # Messages of the timer for a constraint that matches nothing: an object not
 # found, or a command left with an empty list.
