@@ -3,6 +3,7 @@
 include flow/flow.mk
 include tb/bench.mk
 include formal/model.mk
+include formal/removal.mk
 include flow/handoff.mk
 include flow/signoff.mk
 include flow/analysis.mk

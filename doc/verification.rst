@@ -1063,7 +1063,60 @@ A copy of the 1.1 RTL that printed every entry into the removed logic, every
 write request that met a full request register and every WRITE at edge 3
 without both conditions ran through all bench runs and printed none. Its
 1,342 WRITEs reached edge 3 at the earliest nine cycles after their base
-load. No equivalence check of the two RTL versions is part of these results.
+load.
+
+Equivalence with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port behaviour of the release 1.2 RTL is compared with that of the release
+1.1 RTL (commit 1ab3c7d, taken from git) by a sequential equivalence check
+from reset, ``make removal-equivalence``. Both designs are read through one
+wrapper (formal/xhci_ccm_masked.sv), which shows every payload as zero
+while its valid is low and passes every other output through. The masked
+payloads are the DMA read and write request addresses and lengths (by their
+request valids), dma_wr_data (by dma_wr_valid), ctx_rsp_data and ctx_rsp_busy
+(by ctx_rsp_valid), ctx_stop_key (by ctx_stop_valid), evt_data (by evt_valid)
+and reg_rdata (by reg_ack). The mask is needed because the 1.1 write request
+address shows the unreset skid register while dma_wr_req_valid is low. Each
+RTL is synthesized by the same rules, with values that the RTL leaves open
+fixed alike on both sides, and each netlist is first proved equal to its own
+RTL. The two netlists are then compared in functional mode, with scan_en and
+test_mode held at 0, core_clk, reg_clk and test_clk as clocks, and core_rst_n
+and reg_rst_n held low for the first four ticks. Registers are not paired one
+to one, because 73 register bits of release 1.1 have no partner in release
+1.2. Registers without a reset must power up alike where they pair, and those
+without a partner must never reach a port. There is no depth bound, and the
+budget is 1,800 s of wall time, of which nine tenths go to the search for a
+relation between the registers.
+
+The check ends without an answer. The search stopped after 1,238 s, 21 minutes
+into the run, without finding a relation between the registers of the two
+designs, and without finding a run in which they part. Under a pairing of
+registers by name, 141 input pins of the cache's SRAMs differ (the first
+reported are the write enable, chip enable and data inputs of data macro 0) in
+states that the search could not show to be unreachable, and the unpaired
+register bits are the skid's valid and address (60), the drain target (8), the
+third bit of the command state, and the base valid flag and settle count of
+the command address (4). The slow path states after SLOW_LINE_WAIT are
+renumbered in release 1.2, so that register is not equal bit for bit either.
+An earlier run that gave the search 810 s ended the same way, and so did a
+copy of release 1.1 with only COMMAND_DRAIN removed (783 s of search) and one
+with only the skid removed (527 s). Because an undecided proof is not a pass,
+the target fails, and the removal is listed as unproved.
+
+The check can fail. A copy of the 1.2 RTL whose local status read returns the
+inverted ready bit while reg_ack is high is refused as not equivalent in a
+minute and a half (``make removal-equivalence-refuse``, a difference at
+reg_rdata[0]), and the 1.1 RTL against itself is proved equivalent in one
+minute. The claim that the removed logic was unreachable therefore rests on
+the arguments above and on simulation: every run of the locked bench passes
+on the 1.2 RTL in Verilator and in the simulator with the traces of the 1.1
+RTL, sign-off's coverage of the 1.2 RTL is 97.9% of lines and 96.8% of
+branches, and the probe copy of the 1.1 RTL never entered the removed
+logic. The proof stays open.
+
+Saving
+~~~~~~
 
 The saving was measured with the flow's synthesis (``make synth``, 8
 threads) of the 1.1 RTL, of the 1.2 RTL and of three copies of the 1.1 RTL
