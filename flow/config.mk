@@ -130,5 +130,14 @@ export HOLD_SLACK_MARGIN = 0.1
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
 
-# fill cells only: decap cells break the kit's rule M1.b
+# decap cells, fixed in free sites before detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export DECAP_REGIONS = clock sram
+export DECAP_CLOCK_REACH = 10
+# SRAM halo of 20 um and the first 20 um of rows beyond it
+export DECAP_MACRO_REACH = 40
+
+# Fill cells alone after routing: decap cells placed there break the kit's
+# rule M1.b against routed Metal1.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -128,9 +128,10 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sha
 
 global-route: $(RESULTS)/5_1_grt.odb
 
-# detailed route
-DETAIL_ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb
-$(eval $(call stage_stamp,detail_route,$(DETAIL_ROUTE_INPUTS),))
+# decap cells and detailed route
+DETAIL_ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb flow/decap.tcl
+DETAIL_ROUTE_SETTINGS = DECAP_CELLS DECAP_REGIONS DECAP_CLOCK_REACH DECAP_MACRO_REACH
+$(eval $(call stage_stamp,detail_route,$(DETAIL_ROUTE_INPUTS),$(DETAIL_ROUTE_SETTINGS)))
 
 $(RESULTS)/5_2_route.odb: $(STAMPS)/detail_route.sha
 	$(ORFS) do-5_2_route
