@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
   }
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   lappend boxes [$blockage getBBox]
 }
 set taken [dict create]

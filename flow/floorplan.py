@@ -169,11 +169,16 @@ def main():
     # cells placed at its mouth take the tracks they need: keep the mouth free
     # of cells on both sides of the column edge, wherever both macros of the
     # pair end on one west edge.
+    # Global placement also keeps out of the rest of such a channel, since the
+    # cells it put there sent their nets out through the same mouth.
     mouths = []
+    channels = []
     for south, north in zip(placements[0::2], placements[1::2]):
         if south[1] == north[1] and args.mouth > 0:
             top = south[2] + macros[south[0]]["height"]
             mouths.append((round(south[1] - args.mouth, 3), round(top, 3), round(south[1] + args.mouth, 3), north[2]))
+            east = min(south[1] + macros[south[0]]["width"], north[1] + macros[north[0]]["width"])
+            channels.append((round(south[1] + args.mouth, 3), round(top, 3), round(east, 3), north[2]))
 
     # pins
     ports = [port["name"] for port in design["ports"]]
@@ -212,6 +217,7 @@ def main():
 
     table = "\n".join(f"  {name} {{{{{x} {y}}} {orientation}}}" for name, x, y, orientation in placements)
     mouth_table = "\n".join("  {" + " ".join(str(v) for v in box) + "}" for box in mouths)
+    channel_table = "\n".join("  {" + " ".join(str(v) for v in box) + "}" for box in channels)
     (out / "macros.tcl").write_text(f"""set column {{
 {table}
 }}
@@ -240,6 +246,16 @@ foreach box {{
   odb::dbBlockage_create $block [expr {{round($x0 * $dbu)}}] [expr {{round($y0 * $dbu)}}] \\
     [expr {{round($x1 * $dbu)}}] [expr {{round($y1 * $dbu)}}]
 }}
+
+# channels behind the mouths, kept clear of global placement only
+foreach box {{
+{channel_table}
+}} {{
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {{round($x0 * $dbu)}}] [expr {{round($y0 * $dbu)}}] \\
+    [expr {{round($x1 * $dbu)}}] [expr {{round($y1 * $dbu)}}]]
+  $blockage setSoft
+}}
 """)
 
     (out / "floorplan.mk").write_text(
@@ -251,6 +267,7 @@ foreach box {{
         "core": core,
         "channel_um": round(channel, 2),
         "channel_mouths": mouths,
+        "channel_soft_blockages": channels,
         "west_pin_pitch_um": snap_down(core_height / sum(len(m) for _, m in west), TRACK_PITCH_Y),
         "macros": placements,
     }

@@ -35,6 +35,9 @@ set island_height [expr {[llength $island_rows] * $row_height}]
 # whose via stacks take the Metal2 to Metal5 tracks over the rails.
 set keepouts {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
