@@ -175,7 +175,12 @@ set removed {}
 set moved {}
 set antenna_repairs 0
 if {[needs_repair $before]} {
-  remove_fillers
+  # remove_fillers would take the fixed decap cells too
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      odb::dbInst_destroy $inst
+    }
+  }
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
   set old [snapshot $block]
