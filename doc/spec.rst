@@ -311,8 +311,8 @@ and 11.34 um north and south, both snapped to whole sites and rows, gives:
    * - core
      - 1,572.00 x 2,366.28 um (3.720 mm2)
    * - utilization of the routed design
-     - 51.9% (0.847 mm2 of cells, 1.085 mm2 of SRAM), checked to 52% within
-       half a point
+     - 52.3% (0.861 mm2 of cells with the spares, 1.085 mm2 of SRAM),
+       checked to 52% within half a point
 
 This is the last change of the outline before hand-off. The RTL was frozen at
 commit c1417a4 and changed once after it, at commit 0bfd5a4, where Reset
@@ -334,9 +334,9 @@ SRAMs beside the DMA read pins, the four data SRAMs (bits 63:0 south) level
 with the context and DMA write pins, the tag SRAM beside them, the base
 address SRAM, and the four ledger SRAMs in the north-east with the allocator.
 The SRAMs have all their pins on one edge. They are mirrored in pairs so that
-their pin edges face a shared logic channel of at least 60 um, and every SRAM's
-lane registers are placed in that channel. The SRAMs block Metal1 to Metal4,
-so signals cross them only on Metal5 and TopMetal1.
+their pin edges face a shared channel of at least 60 um, and every SRAM's
+lane registers are placed at or in that channel. The SRAMs block Metal1 to
+Metal4, so signals cross them only on Metal5 and TopMetal1.
 
 The nets to both pin edges of a channel enter it from the west. Each channel
 mouth is kept free of cells for 40 um on either side of the column's west
@@ -344,6 +344,12 @@ edge, and every SRAM has a 20 um halo. Each pin edge lies 0.5 to 1.5 um past a
 line of the global router's 7.2 um gcell grid, so that the gcell which the
 edge cuts keeps nearly all its tracks for the pins. A halo of 30 um narrowed
 the channels to 68 um and overflowed global route by 2,946 tracks (runs/16).
+Global placement is also kept out of the rest of each such channel by a soft
+blockage, because the cells that it put there sent their own nets out through
+the mouth, and the rows end at the mouths, so that no rail and no via stack
+to the TopMetal1 spines over the mouths takes their tracks. Legalization and
+repair may still place cells in the channels, and the spare and decap cells
+stand there as well (runs/22).
 
 Spare cells
 ~~~~~~~~~~~
@@ -418,8 +424,8 @@ the rails, and clear of the channel mouths.
      - 1,219
      - 13,751
 
-The spares take 1.6% of the routed cell area (864,672 um2, fill excluded),
-within the planned 1% to 2%, and add 0.37 points of utilization. The mix is
+The spares take 1.6% of the routed cell area (860,773 um2, fill and decap
+excluded), within the planned 1% to 2%, and add 0.37 points of utilization. The mix is
 set by the last functional fix. A hand-made version of the fix of release 1.1
 needs about 30 two-input OR gates beside the sequencer's drop mask registers
 (u_seq/drop_mask[*]), so each island holds three OR2 gates, and two NOR2 gates
@@ -427,13 +433,14 @@ that become ORs with the island's inverters. The other gates cover the usual
 small changes of a condition, a select or a parity bit, and the flop covers a
 missing pipeline stage.
 
-In the layout the drop mask registers lie within 598 to 756 um east and 423
-to 556 um north. Two islands (spare_14 and spare_18) lie within 100 um of
-them, with 6 OR2 gates, or 10 OR functions with the NOR2 and inverter pairs.
-A metal-only form of the 1.1 fix would therefore still lack about 20 OR gates
-near the registers. The three next islands lie 118 to 259 um away and add 15
-OR functions, so the fix could be wired only with long nets, and a fix of
-that size is better made as a placement ECO with new cells.
+In the final layout the drop mask registers lie within 417 to 578 um east
+and 1,274 to 1,365 um north. Two islands (spare_29 and spare_30) lie within
+100 um of them, with 6 OR2 gates, or 10 OR functions with the NOR2 and
+inverter pairs. A metal-only form of the 1.1 fix would therefore still lack
+about 20 OR gates near the registers. The next three islands lie 140 to
+221 um away and add 15 OR functions, so the fix could be wired only with long
+nets, and a fix of that size is better made as a placement ECO with new
+cells.
 
 Every spare input is tied low through a tie cell of its own island, with at
 most eight inputs to a tie cell (the kit's Liberty fanout limit). Outputs stay

@@ -138,6 +138,7 @@ export DECAP_CLOCK_REACH = 10
 # SRAM halo of 20 um and the first 20 um of rows beyond it
 export DECAP_MACRO_REACH = 40
 
-# Fill cells alone after routing: decap cells placed there break the kit's
-# rule M1.b against routed Metal1.
+# Fill cells alone after routing. Decap cells in every free site after
+# routing gave no DRC marker (runs/21), but took the routing check close to
+# its time-out, so decap stays where the hook above puts it.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
