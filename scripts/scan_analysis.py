@@ -21,8 +21,16 @@ SHIFT_CLOCKS = ["shift_clk0", "shift_clk1", "shift_clk2"]
 FAR_STEP = 300
 # Hold repair names each cell that it inserts holdN.
 HOLD_CELL = re.compile(r"(^|/)hold\d+$")
+# spare cells, whose flops stay off the chains and the clock trees, and the
+# decap cells, which only leak
+SPARE = "spare_"
+SCAN_FLOP = "sg13g2_sdfrbpq"
+IDLE_CELL = re.compile(r"^sg13g2_decap")
 # A scan flop's output rises on a quarter of the shift edges with random fill.
 RISE_SHARE = 0.25
+# register name of a flop, without its bit index and the synthesis suffix
+REGISTER_NAME = re.compile(r"(\[\d+\])*(\$.*)?$")
+REGISTERS = 4
 
 
 def plain(name):
@@ -306,6 +314,18 @@ def structure(chains, netlist, trees, placement):
         x, y = placement.center(source)
         print(f"{port}: {source} at ({x:.1f}, {y:.1f}) um, through {len(buffers)} repeaters")
 
+    print("\nSpare flops")
+    chained = {row["instance"] for row in chains}
+    loose = [name for name, (cell, _) in netlist.instances.items() if cell.startswith(SCAN_FLOP) and name not in chained]
+    spares = [name for name in loose if name.startswith(SPARE)]
+    if len(spares) != len(loose):
+        failures.append(f"{len(loose) - len(spares)} scan flops in no chain, such as "
+                        f"{[name for name in loose if not name.startswith(SPARE)][:3]}")
+    clocked = [name for name in spares if name in tree_of]
+    if clocked:
+        failures.append(f"{len(clocked)} spare flops on a clock tree, such as {clocked[:3]}")
+    print(f"{len(spares)} spare flops ({SPARE}*), in no chain and on no clock tree")
+
     print("\nLockup latches")
     latches = [row for row in chains if row["kind"] == "lockup"]
     if not latches:
@@ -355,8 +375,10 @@ def shift_charge(netlist, liberty, caps, trees, flops, volts, period, typical):
           f"and flop outputs rising on {RISE_SHARE:.0%} of the edges with random fill")
     rows = []
     charges = []
+    registers = []
     for group in range(GROUPS):
         outputs = 0.0
+        by_register = defaultdict(lambda: [0, 0.0])
         for name in flops[group]:
             net = netlist.instances[name][1].get("Q")
             if net is None:
@@ -364,6 +386,11 @@ def shift_charge(netlist, liberty, caps, trees, flops, volts, period, typical):
                 continue
             net_wire, net_pins = net_capacitance(netlist, liberty, caps, net)
             outputs += net_wire + net_pins
+            register = by_register[REGISTER_NAME.sub("", name)]
+            register[0] += 1
+            register[1] += net_wire + net_pins
+        for register, (count, capacitance) in sorted(by_register.items(), key=lambda item: -item[1][1])[:REGISTERS]:
+            registers.append([group, register, count, f"{capacitance:.2f}", f"{100 * capacitance / outputs:.0f}%"])
         gated = clock[f"group {group}"] + (clock["register"] if group == 0 else 0.0)
         charge = volts * (gated + RISE_SHARE * outputs)
         charges.append(charge)
@@ -380,6 +407,8 @@ def shift_charge(netlist, liberty, caps, trees, flops, volts, period, typical):
     print(f"staggered, worst test clock cycle: {staggered:.1f} pC, {staggered / period:.2f} mA")
     print(f"all groups on one edge:            {together:.1f} pC, {together / period:.2f} mA, "
           f"{together / staggered:.2f} times as much")
+    print(f"\nRegisters with the most flop output capacitance in each group (wire and pins, pF)")
+    print(table(["group", "register", "flops", "pF", "of the group"], registers))
     return failures
 
 
@@ -476,7 +505,7 @@ def shift_hold(chains, netlist, trees, placement, timing, count):
         distance = placement.distance(source, row["instance"]) if source in placement.centers else math.nan
         pads = [name for name in repeaters_before(netlist, netlist.instances[row["instance"]][1]["SCD"])
                 if HOLD_CELL.search(name)]
-        steps.append({"chain": chain, "slack": slack, "from": source, "to": row["instance"], "distance": distance,
+        steps.append({"chain": chain, "group": row["group"], "slack": slack, "from": source, "to": row["instance"], "distance": distance,
                       "launch": launch, "capture": capture, "pads": len(pads)})
     if not steps:
         failures.append("no chain step with a hold check")
@@ -508,6 +537,13 @@ def shift_hold(chains, netlist, trees, placement, timing, count):
         print(f"over {limit} um: {len(over)} steps, worst slack "
               + (f"{min(step['slack'] for step in over):.3f} ns" if over else "none"))
     apart = sorted((step for step in placed if step["distance"] > FAR_STEP), key=lambda step: step["slack"])
+    if apart:
+        by_group = Counter(step["group"] for step in apart)
+        skews = [step["capture"] - step["launch"] for step in apart if not math.isnan(step["launch"])]
+        print(f"steps over {FAR_STEP} um by group: "
+              + ", ".join(f"group {group} {by_group[group]}" for group in range(GROUPS))
+              + f", of {len(apart)}"
+              + (f"; capture minus launch {min(skews):+.3f} to {max(skews):+.3f} ns" if skews else ""))
     print(f"worst of the steps over {FAR_STEP} um:")
     print(table(header, step_rows(apart[:count])))
     padded = [step for step in steps if step["pads"]]
@@ -586,27 +622,37 @@ def shift_power(folder, chains, trees, volts, period, continuous):
             for name, _ in sinks:
                 owner[name] = side
     watts = defaultdict(float)
+    switching = 0.0
     with open(table_file) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
-            watts[owner.get(plain(row["instance"]), "other")] += float(row["total_w"])
+            name = plain(row["instance"])
+            if name.startswith(SPARE) or IDLE_CELL.match(row["cell"]):
+                watts["idle"] += float(row["total_w"])
+                switching += abs(float(row["internal_w"])) + abs(float(row["switching_w"]))
+                continue
+            watts[owner.get(name, "other")] += float(row["total_w"])
+    if switching > 0:
+        failures.append(f"{table_file}: spare and decap cells switch, {switching * 1e6:.2f} uW")
     groups = [f"group {group}" for group in range(GROUPS)]
     if any(watts[group] <= 0 for group in groups + ["common"]):
         return [f"{table_file}: no power on {', '.join(g for g in groups + ['common'] if watts[g] <= 0)}"]
 
     print(f"\nShift power by group, {total_item[0]}, " + (window[0] if window else "over the whole run"))
-    charge = {side: value * period / volts * 1000 for side, value in watts.items()}
+    charge = {side: watts[side] * period / volts * 1000 for side in groups + ["common", "other", "idle"]}
     rows = []
     for group in groups:
         rows.append([group, f"{watts[group] * 1000:.2f}", f"{GROUPS * charge[group]:.1f}"])
     rows.append(["common", f"{watts['common'] * 1000:.2f}", f"{charge['common']:.1f}"])
     rows.append(["other", f"{watts['other'] * 1000:.2f}", f"{charge['other']:.1f}"])
+    rows.append(["idle", f"{watts['idle'] * 1000:.3f}", f"{charge['idle']:.2f}"])
     print(table(["part", "mW", "pC per own edge"], rows))
     print("group: its flops and tree cells, which switch once in three cycles; common: the test clock tree "
           "and its sinks, every cycle; other: the logic behind the flop outputs, the scan enable tree and "
-          "repair buffers, as a mean per cycle")
-    shared = charge["common"] + charge["other"]
+          "repair buffers, as a mean per cycle; idle: the leakage of the spare and decap cells")
+    shared = charge["common"] + charge["other"] + charge["idle"]
     staggered = max(GROUPS * charge[group] for group in groups) + shared
-    together = sum(GROUPS * charge[group] for group in groups) + charge["common"] + GROUPS * charge["other"]
+    together = (sum(GROUPS * charge[group] for group in groups) + charge["common"] + GROUPS * charge["other"]
+                + charge["idle"])
     print(f"staggered, worst test clock cycle: {staggered:.0f} pC, {staggered / period:.1f} mA")
     print(f"all groups on one edge:            {together:.0f} pC, {together / period:.1f} mA, "
           f"{together / staggered:.2f} times as much")
