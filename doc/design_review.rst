@@ -246,6 +246,88 @@ Second review
      - bench resets/core_reset (core_rst_n asserted mid-burst, every port
        shut through the reset and the clear)
 
+Release 1.2 review
+------------------
+
+Release 1.2 reruns the flow from synthesis on the outline, pins and supply
+grid of release 1.0. The first three rows are weaknesses of the 1.1 layout
+and RTL, and the others are cases that the review of that plan found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The layout has no spare cells, so every change of function is an
+       all-layer ECO (1.1 rewired every layer over 4.9% of the die for a
+       one-line fix).
+     - serious
+     - 53 islands of spare gates and a spare scan flop, fixed before global
+       placement (specification, Spare cells).
+     - make spare-check on the final DEF and its four refused copies,
+       sign-off equiv, rtl, structure, lvs and drc with the spares in
+       (runs/22)
+   * - R3-2
+     - The layout has no decap cells, and no run shows whether decap cells
+       break the kit's rule M1.b or where they could stand.
+     - minor
+     - Decap cells tried after routing with the DRC deck, then placed
+       before detailed routing beside the clock trees and the SRAMs.
+     - runs/21 (markers after routing; drc, routing and lvs of the decap
+       layout)
+   * - R3-3
+     - 73 flip-flops and about 330 cells serve no function (the cache's
+       drain state, the write request skid entry, the slow write path).
+     - minor
+     - Removed from the RTL, with the reason for each in the verification
+       plan.
+     - the locked bench in Verilator and the simulator, coverage and
+       mutants, make removal-equivalence, the synth_cells goal (runs/22)
+   * - R3-4
+     - Spare flops meet the scan steps, which collect flops by cell type:
+       the swap and the stitch stop, and the floorplan check and chain
+       balance fail.
+     - serious
+     - The swap, the stitch and both checks skip the spare_ prefix, and the
+       spare check covers the spare flops.
+     - make check-floorplan, make chain-balance, make scan-sim and make
+       spare-check on the final layout (runs/22)
+   * - R3-5
+     - Sign-off builds the bench from design.json while make
+       bench-verilator reads tb/bench.f, so a bench file added to one list
+       only is left out of one of the two runs.
+     - minor
+     - design.json lists the capture-mode reset test of tb/bench.f.
+     - scripts/check_bench_list.py in CI, seen to refuse a list without
+       that test
+   * - R3-6
+     - The 1.1 write request address shows the unreset skid register while
+       dma_wr_req_valid is low, which 1.2 no longer has, so a port-by-port
+       comparison of the two RTLs fails on a value that no receiver reads.
+     - minor
+     - Payloads are compared only while their valid is high, through one
+       wrapper used for both designs (interface specification).
+     - make removal-equivalence (runs/22)
+   * - R3-7
+     - A tag rebuilt in a checkout beside a newer lock fails the lock check
+       on the newer bench, although its own release passed.
+     - minor
+     - The README rebuilds a tag in a folder with no locked files beside
+       it, as the release records ran.
+     - sign-off lock on a clone of v1.0: N/A with no lock beside it, and
+       FAIL on 9 of 24 files beside the 1.2 lock (runs/22)
+   * - R3-8
+     - Decap judged by DRC alone can pass while it blocks the router or
+       breaks the extraction.
+     - minor
+     - The decap layout is judged by sign-off's drc, routing and lvs checks.
+     - runs/21
+
 Last check
 ----------
 
@@ -276,3 +358,14 @@ passed, as did the 28 reference model tests of the patched model. The new
 bandwidth case failed 25 checks on the 1.0 RTL. A copy of the RTL with the
 fault of R2-3 failed exactly the 22 prefetch races that the ring run counted
 as reaching the case in Verilator.
+
+Release 1.2 reran every run of the locked testbench on the 1.2 RTL in
+Verilator and in the simulator, and all passed with the traces of the 1.1
+RTL, as did the 28 reference model tests and the protocol models. Sign-off
+ran the same testbench as gate simulation on the final netlist (runs/22).
+The spare check refused a copy of the final DEF with an untied spare input,
+one with a spare flop on a clock tree, one with an island missing and one
+with the spares at 3.13% of the cell area. The bench list check refused a
+design.json without the capture-mode reset test, and the comparison of the
+two RTL versions refused a copy with an inverted payload bit, but gave no
+answer on the real pair.

@@ -8,89 +8,96 @@ and test pins to the chip's register and test fabrics. The pin order and pin
 places are fixed, so the block abuts the transfer complex with no pin change.
 
 Positions, timing, current and drop figures in these notes are those of the
-final layout of commit 3aad4e6. Positions and the functional figures come
-from make signoff (runs/17) and the views that it built, the port timing from
-``make handoff-model-check`` on those views, and the shift workload's current
-and drop from make shift-ir on the same layout. Where they differ from the
-hand-off files, the files are authoritative.
+final layout of release 1.2 (commit a883b1c, DEF f8d9a924). Positions and the
+functional figures come from its sign-off run (runs/22) and the views that
+make handoff built, the port timing from ``make handoff-model-check`` on those
+views, and the shift workload's current and drop from make shift-ir on the
+same layout. Where they differ from the hand-off files, the files are
+authoritative.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes one function. A Configure Endpoint that sets the add
-flag of an endpoint that is already enabled, without its drop flag, is now
-taken as a drop and an add (interface specification, Input context). Release
-1.0 reserved that endpoint's periodic bytes a second time and kept the first
-reservation until Disable Slot or Reset Device, so a later Configure Endpoint
-that fits could be refused with Bandwidth Error. A driver that sets both flags
-sees no change.
+Release 1.2 changes no function: it is the function of release 1.1, whose fix
+for a Configure Endpoint that adds an enabled endpoint without its drop flag
+is now part of the sources. Three pieces of logic that no command reached
+are removed (73 flip-flops), and the ports behave as before.
 
-The fix is an ECO on the routed 1.0 database. Ports, pins, pin order, the
-outline, the place of every 1.0 cell that stays and the clock tree are unchanged,
-and the abstract (xhci_ccm.lef) is the same file. The layout has no spare
-cells, so the ECO uses all layers: 360 cells are added and 226 removed in the
-sequencer's part of the core, and 522 nets are routed again, with 353 more
-moved by the router. Every changed cell and wire lies within 10 um tiles that
-cover 187,000 um2 (4.9% of the die), on the base layers and Metal1 to
-TopMetal1 (runs/19). No scan flop was added, so the chains and the group of
-every flop are those of 1.0.
+The layout is new. The flow ran again from synthesis on the outline, pins,
+pin order and supply grid of release 1.0, with its six taps a rail. The
+abstract (xhci_ccm.lef) keeps the outline, every pin's layer and shape, and
+the obstructions of 1.0, so the block abuts the transfer complex as before.
+Its pin antenna figures are those of the new routing (7,381 of 7,902 antenna
+lines differ from 1.0), and the chip's antenna check must read the new
+file. Every scan chain is stitched anew, so the scan chain and flop tables
+are new too.
 
-The views of 1.1 are built by ``make eco1-handoff`` into build/handoff/eco1/,
-and the timing models are kept in handoff/1.1/. Against the 1.0 models, read
-at the same table points (``make eco1-model-diff``), the largest changes are
-below.
+The layout holds 53 islands of spare cells (1,219 cells, 1.6% of the cell
+area), for a later change in the metal layers alone. Each island has three
+OR2, two NAND2 and two NOR2, an AND2, an AOI21, an OAI21, a MUX2, an XOR2,
+inverters and buffers of two strengths and a scan flop with reset, every
+input tied low by a tie cell of the island, every output open and the flop's
+clock tied low. The islands stand on a staggered grid of 230 um and in each
+channel between SRAMs, and xhci_ccm_spares.tsv gives each island's place and
+cells. Spare cells carry no timed path.
+
+The block also contains 40,213 decap cells (481,251 um2) between VDD and VSS,
+placed before detailed routing within 10 um of every clock-tree cell and
+within 40 um of every SRAM (runs/21). Decap and fill cells are not counted in
+the cell area or the utilization. The leakage of the spares and the decap is
+part of the power figures below.
+
+Against the release 1.1 models, read at the same table points, the largest
+changes are below. The port budgets of the specification hold at every
+corner (sign-off sdc and slack, runs/22).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 22 22 22
 
    * - Arcs
      - Slow
      - Fast
      - Pin
    * - clock to output
-     - +33 ps
-     - +11 ps
-     - ctx_rsp_data[23]
+     - +1.30 ns
+     - +0.44 ns
+     - dma_wr_data[97]
    * - output transition
-     - +19 ps
-     - +6 ps
-     - ctx_rsp_data[27]
+     - +0.71 ns
+     - -0.61 ns
+     - ctx_lkp_ready (slow), ctx_rsp_data[222] (fast)
    * - setup
-     - +12 ps
-     - +4 ps
-     - scan_in[19], scan_in[7], core_rst_n (test mode)
-   * - hold
-     - -11 ps
-     - -3 ps
-     - scan_in[19], scan_in[7]
-   * - clock tree insertion
-     - +4 ps
-     - +1 ps
-     - core_clk, test_clk
+     - -1.22 ns
+     - -0.57 ns
+     - dma_wr_req_ready
+   * - minimum period
+     - -0.43 ns
+     - -0.19 ns
+     - reg_clk
 
-Power and static drop change by less than a tenth of a percent (make
-signoff, runs/19 and runs/17).
+The setup arc of dma_wr_req_ready shrank because the write request skid,
+which it fed, is gone.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Workload
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - functional, power
-     - 63.06 mW
      - 63.22 mW
+     - 64.67 mW
    * - functional, drop VDD and VSS
      - 0.72%, 0.90%
-     - 0.72%, 0.90%
+     - 0.79%, 0.99%
    * - continuous shift, power
-     - 38.25 mW
      - 38.28 mW
+     - 38.46 mW
    * - continuous shift, drop VDD and VSS
      - 0.44%, 0.53%
-     - 0.44%, 0.53%
+     - 0.47%, 0.57%
 
 Views
 -----
@@ -133,6 +140,8 @@ equal the rebuilt ones.
      - every pin with its side, order, layer and position
    * - xhci_ccm_scan_chains.tsv, xhci_ccm_scan_flops.tsv
      - each chain with its group, length and ports, and every chain element
+   * - xhci_ccm_spares.tsv
+     - each island of spare cells with its lower-left corner, size and cells
        in order from scan_in
 
 The models are written from the mode's constraints without their driving

@@ -32,6 +32,8 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `18_release`_                         GDS, release        +0.366 s  0.000 s   +0.069 s  0         0      847,245
 `19_eco1`_                            ECO, sign-off       +0.366 s  0.000 s   +0.068 s  0         0      848,346
 `20_release_1_1`_                     ECO, release        +0.366 s  0.000 s   +0.068 s  0         0      848,346
+`21_decap`_                           GDS, drc and lvs    +0.335    0.000     +0.062    n/a       0      n/a
+`22_release_1_2_layout`_              GDS, sign-off       +0.227 s  0.000 s   +0.079 s  0         0      860,773
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -51,3 +53,5 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _18_release: 18_release.rst
 .. _19_eco1: 19_eco1.rst
 .. _20_release_1_1: 20_release_1_1.rst
+.. _21_decap: 21_decap.rst
+.. _22_release_1_2_layout: 22_release_1_2_layout.rst
