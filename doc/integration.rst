@@ -11,7 +11,7 @@ Positions, timing, current and drop figures in these notes are those of the
 final layout of release 1.2 (commit a883b1c, DEF f8d9a924). Positions and the
 functional figures come from its sign-off run (runs/22) and the views that
 make handoff built, the port timing from ``make handoff-model-check`` on those
-views, and the shift workload's current and drop from make shift-ir on the
+views, and the shift workload's current and drop from make analysis on the
 same layout. Where they differ from the hand-off files, the files are
 authoritative.
 
@@ -154,14 +154,16 @@ every port (see Clocks).
 
 A Liberty arc of one pin cannot follow the slews at the other pins, so each
 input's setup and hold arcs are characterized with every other input at the
-max_transition that the model gives its pin (2.26 to 2.51 ns). Where inputs
+max_transition that the model gives its pin (2.31 to 2.51 ns). Where inputs
 meet in one gate, the timer carries the slowest of their slews on. The setup
 arcs therefore hold for any drive within the pins' limits, and lie above the
 flat timing of inputs that switch faster. The largest such margin is in the
-register address decoder, where the bits of reg_addr meet. It is 22 ps at the
-slow corner and 12 ps at the fast one (reg_addr[1], [4] and [5]). Every other
-setup arc is within 2.4 ps of the flat timing with all inputs at zero slew,
-and the hold arcs are within 0.1 ps.
+register address decoder, where the bits of reg_addr meet. It is 8.5 ps at the
+slow corner and 6.0 ps at the fast one (reg_addr[4] and [5]), and at most
+7.5 ps on the other bits of reg_addr. Every other setup arc is within 0.1 ps
+of the flat timing with all inputs at zero slew. The hold arcs are within
+0.1 ps of it, except that of ctx_stop_ready, which lies 5.7 ps above the flat
+timing at the slow corner and 1.4 ps above it at the fast one.
 
 Abutment
 --------
@@ -246,23 +248,24 @@ alone.
      - At 1.25 times
      - Left of 2%
    * - sustained commands and lookups, all SRAMs active
-     - 52.55 mA (63.06 mW)
-     - 0.72%, 0.90%
-     - 0.89%, 1.13%
-     - 1.11%, 0.87%
+     - 53.86 mA (64.67 mW)
+     - 0.79%, 0.99%
+     - 0.99%, 1.24%
+     - 1.01%, 0.76%
    * - continuous shift with random fill
-     - 31.87 mA (38.25 mW)
-     - 0.44%, 0.53%
-     - 0.56%, 0.67%
-     - 1.44%, 1.33%
+     - 32.02 mA (38.46 mW)
+     - 0.47%, 0.57%
+     - 0.59%, 0.71%
+     - 1.41%, 1.29%
 
-The functional figures come from the power and ir checks of make signoff
-(runs/17), and the shift figures from make shift-ir on the same layout, both
-at the typical corner. The block's largest drop at 1.25 times the current is
-1.13% of VSS in the functional workload, against the 2% limit. The drops of
-the two levels add, so where the chip shares one 2% budget over both, its
-own drop from the pads to the taps may be at most 0.87% on VSS and 1.11% on
-VDD at 1.25 times the functional current.
+The functional figures come from the power and ir checks of the sign-off run
+of release 1.2 (runs/22), and the shift figures from the same checks that
+make analysis ran on that layout, both at the typical corner. The block's
+largest drop at 1.25 times the current is 1.24% of VSS in the functional
+workload, against the 2% limit. The drops of the two levels add, so where the
+chip shares one 2% budget over both, its own drop from the pads to the taps
+may be at most 0.76% on VSS and 1.01% on VDD at 1.25 times the functional
+current.
 
 Clocks
 ------
@@ -300,16 +303,16 @@ tree drives 0.8 to 1.0 ns ahead of the registers at the slow corner.
      - Fast corner (ns)
      - Model against flat
    * - core_clk (func)
-     - 1.089 to 2.414
-     - 0.464 to 1.030
+     - 1.096 to 2.372
+     - 0.479 to 0.987
      - equal
    * - reg_clk (func)
-     - 0.757 to 0.884
-     - 0.325 to 0.388
+     - 0.856 to 0.993
+     - 0.353 to 0.419
      - equal
    * - test_clk (capture)
-     - 1.076 to 2.399
-     - 0.455 to 1.020
+     - 1.087 to 2.362
+     - 0.473 to 0.980
      - equal
 
 The next table gives the functional model's port timing in ns from the clock
@@ -330,40 +333,40 @@ edge at the pin. Clock to output is given at the load of the constraints
      - Output, slow latest
      - Output, fast earliest
    * - DMA read
-     - 0.698
-     - 1.743
-     - 0.265
-     - 0.743
-     - 4.394
-     - 1.136
+     - 1.166
+     - 1.641
+     - 0.348
+     - 0.686
+     - 4.621
+     - 1.088
    * - DMA write
-     - 0.769
-     - 1.607
-     - 0.301
-     - 0.699
-     - 5.385
-     - 1.134
+     - 1.027
+     - 1.624
+     - 0.415
+     - 0.683
+     - 5.559
+     - 1.005
    * - context
-     - 0.743
-     - 1.806
-     - 0.275
-     - 0.749
-     - 4.515
-     - 1.054
+     - 1.137
+     - 1.723
+     - 0.489
+     - 0.702
+     - 4.786
+     - 1.038
    * - event
-     - 0.749
-     - 1.401
-     - 0.290
-     - 0.598
-     - 3.723
-     - 1.124
+     - 1.075
+     - 1.534
+     - 0.410
+     - 0.662
+     - 4.089
+     - 1.012
    * - register
-     - 1.579
-     - 0.271
-     - 0.637
-     - 0.128
-     - 2.192
-     - 0.655
+     - 1.367
+     - 0.321
+     - 0.536
+     - 0.137
+     - 2.237
+     - 0.688
 
 The hold figures are large because the block's own tree delays the clock
 by up to 2.4 ns inside it. The chip balances its tree so that the block's
@@ -377,9 +380,10 @@ difference over 10 ps. The flat inputs are timed as the model is
 characterized, each at zero slew with the others at their pins'
 max_transition. The model may lie above a second flat timing, with every
 input at zero slew, by any amount, but not below it by more than 10 ps. On
-the final layout the setup and hold arcs matched the flat timing within
-0.1 ps and clock to output within 5.5 ps (evt_data[49], slow), and the clock
-tree arcs matched the flat insertion delays to the picosecond.
+the final layout the setup arcs matched the flat timing within 0.1 ps, and
+the hold arcs within 0.1 ps except that of ctx_stop_ready (5.7 ps, slow).
+Clock to output matched within 4.0 ps (ctx_rsp_data[85], slow), and the
+clock tree arcs matched the flat insertion delays to the picosecond.
 
 Resets
 ------
@@ -422,7 +426,7 @@ edge, so that only a third of them switch on any edge.
    the group that the next edge shifts.
 #. The tester presents scan_in of each chain before its group's edge and
    strobes scan_out before the group's next edge, three test clock periods
-   later. A load and unload takes 329 shifts of every group, 987 test clock
+   later. A load and unload takes 321 shifts of every group, 963 test clock
    cycles, with the shorter chains' patterns padded at their start.
 #. For capture, scan_en falls, and one rising edge of test_clk clocks every
    register of all three groups at once. scan_en is timed as an input with a
@@ -430,11 +434,12 @@ edge, so that only a third of them switch on any edge.
 
 The test model times every port against test_clk with all groups clocked.
 In shift, the same arcs hold for the edge of the chain's group. At the slow
-corner the scan_in setup arcs are at most -0.143 ns, so the bit for an edge
-may arrive at the pin up to 0.143 ns after that edge, and the hold of scan_in
-is at most 1.740 ns. scan_out changes 2.80 to 4.40 ns after the test_clk
-edge at the slow corner, and no earlier than 1.15 ns at the fast corner.
-scan_en needs 2.207 ns of setup and 1.488 ns of hold at the slow corner.
+corner the scan_in setup arcs are at most 0.285 ns, so the bit for an edge
+must arrive at the pin at least 0.285 ns before that edge, and the hold of
+scan_in is at most 1.648 ns. scan_out changes 2.68 to 4.54 ns after the
+test_clk edge at the slow corner, and no earlier than 1.10 ns at the fast
+corner. scan_en needs 1.714 ns of setup and 1.456 ns of hold at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +451,7 @@ scan_en needs 2.207 ns of setup and 1.488 ns of hold at the slow corner.
      - Content
    * - 0
      - 0 to 7
-     - 328 or 329
+     - 320 or 321
      - register port (chain 0, through one lockup latch), fetcher, decoder,
        DMA arbiter, event port, memory BIST, bandwidth allocator
    * - 1
@@ -455,7 +460,7 @@ scan_en needs 2.207 ns of setup and 1.488 ns of hold at the slow corner.
      - sequencer, validator, cache lane, response, update and write data
    * - 2
      - 16 to 23
-     - 313 or 314
+     - 312 or 313
      - the rest of the cache and the scoreboard
 
 Chain k runs from scan_in[k] to scan_out[k]. xhci_ccm_scan_chains.tsv gives
