@@ -34,6 +34,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `20_release_1_1`_                     ECO, release        +0.366 s  0.000 s   +0.068 s  0         0      848,346
 `21_decap`_                           GDS, drc and lvs    +0.335    0.000     +0.062    n/a       0      n/a
 `22_release_1_2_layout`_              GDS, sign-off       +0.227 s  0.000 s   +0.079 s  0         0      860,773
+`23_release_1_2`_                     GDS, release        +0.227 s  0.000 s   +0.079 s  0         0      860,773
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -55,3 +56,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _20_release_1_1: 20_release_1_1.rst
 .. _21_decap: 21_decap.rst
 .. _22_release_1_2_layout: 22_release_1_2_layout.rst
+.. _23_release_1_2: 23_release_1_2.rst
