@@ -21,6 +21,15 @@ $(ECO2_SOURCE)/applied: $(STAMPS)/eco2_source.sha
 
 eco2-source: $(ECO2_SOURCE)/applied
 
+# The testbench and the protocol models run inside the patched copy, so that they read
+# its own cases, model and model files.
+eco2-bench-verilator eco2-bench-sim: eco2-%: $(ECO2_SOURCE)/applied
+	$(MAKE) -C $(ECO2_SOURCE) -f $(PROJECT_DIR)/tools/flow.mk -f $(PROJECT_DIR)/tb/bench.mk \
+	  BENCH_DIR=$(ECO2_HOME)/bench $*
+
+eco2-model eco2-model-counterexamples: eco2-%: $(ECO2_SOURCE)/applied
+	$(MAKE) -C $(ECO2_SOURCE) -f formal/model.mk MODEL_BUILD=$(ECO2_HOME)/formal $*
+
 # synthesis of the patched RTL, with the settings of release 1.2
 ECO2_VERILOG_FILES = $(ECO2_SOURCE)/rtl/ccm_pkg.sv $(sort $(filter-out %/ccm_pkg.sv,$(patsubst $(PROJECT_DIR)/%,$(ECO2_SOURCE)/%,$(wildcard $(PROJECT_DIR)/rtl/*.sv))))
 ECO2_SYNTH_BUILD = $(ECO2_HOME)/synth

@@ -162,6 +162,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# a failed single-endpoint command that writes its own update again
+[[fault]]
+patch = "tests/faults/ungated_failed_write.patch"
+build = "make eco2-source"
+fails = "bench"
+
 # hand-off views of release 1.3, apart from those of release 1.2
 
 [[rebuilt]]
