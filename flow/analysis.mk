@@ -33,7 +33,8 @@ $(ANALYSIS)/ir_%/report.json: $(FINAL_DEF)
 
 # scan structure, shift charge and shift hold
 SCAN_ANALYSIS_ARGS = --chains $(SCAN_CHAIN_FILE) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
-  --lef $(LAYOUT_LEFS) --spef $(RESULTS)/6_final.spef --liberty $(TYPICAL_LIB_FILES) --design design.json
+  --lef $(LAYOUT_LEFS) --spef $(CHECK_RESULTS)/6_final.spef --liberty $(TYPICAL_LIB_FILES) --design design.json \
+  $(SCAN_ANALYSIS_USED)
 
 scan-analysis: $(ANALYSIS)/slack/report.json $(ANALYSIS)/ir_shift/report.json
 	python3 scripts/scan_analysis.py $(SCAN_ANALYSIS_ARGS) --timing $(ANALYSIS)/slack/timing/shift \

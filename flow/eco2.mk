@@ -50,4 +50,102 @@ $(ECO2_SYNTH_NETLIST): $(STAMPS)/eco2_synth.sha
 
 eco2-synth: $(ECO2_SYNTH_NETLIST)
 
-.PHONY: eco2-source eco2-synth
+.PHONY: eco2-source eco2-synth eco2-bench-verilator eco2-bench-sim eco2-model eco2-model-counterexamples
+
+# The metal-only ECO starts from the released 1.2 layout and from nothing
+# else: the rebuilt final DEF must have the hash of the release.
+ECO2_START_MD5 = f8d9a9241498a408d6e7f6593ec059a1
+ECO2_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/eco2
+ECO2_LOGS = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NAME)/eco2
+ECO2_REPORTS = $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NAME)/eco2
+ECO2_WORK = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NAME)/eco2/work
+
+eco2-start: $(RESULTS)/6_final.def
+	@test "$$(md5sum < $< | cut -d' ' -f1)" = "$(ECO2_START_MD5)" \
+	  || { echo "eco2: $< is not the released 1.2 layout (md5 $(ECO2_START_MD5))"; exit 1; }
+	@echo "eco2: start layout is release 1.2 (md5 $(ECO2_START_MD5))"
+
+ECO2_TOP_LAYER = Metal3
+$(eval $(call stage_stamp,eco2_patch,$(RESULTS)/6_final.odb flow/eco2.tcl flow/fastroute.tcl,OR_SEED ECO2_TOP_LAYER))
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(STAMPS)/eco2_patch.sha
+	$(MAKE) --no-print-directory eco2-start
+	mkdir -p $(ECO2_RESULTS) $(ECO2_LOGS) $(ECO2_REPORTS) $(ECO2_WORK)
+	$(ORFS) $(addprefix print-,$(ECO_PLATFORM_SETTINGS)) \
+	  | sed -n "s/^\([A-Z_]*\): \(.*\)/export \1='\2'/p" > $(ECO2_WORK)/platform.sh
+	test $$(grep -c '^export' $(ECO2_WORK)/platform.sh) -eq $(words $(ECO_PLATFORM_SETTINGS))
+	. $(ECO2_WORK)/platform.sh && \
+	  ECO_INPUT=$(RESULTS)/6_final.odb ECO_OUTPUT=$@.new ECO_RECORD=$(ECO2_REPORTS)/eco2.txt ECO_WORK=$(ECO2_WORK) \
+	  ECO_TOP_LAYER=$(ECO2_TOP_LAYER) ECO_USED=$(ECO2_RESULTS)/spares_used.txt \
+	  $(LAYOUT_RUN) flow/eco2.tcl > $(ECO2_LOGS)/eco2.log 2>&1 || { tail -20 $(ECO2_LOGS)/eco2.log; exit 1; }
+	mv $@.new $@
+	grep '^eco2:' $(ECO2_LOGS)/eco2.log
+
+eco2-patch: $(ECO2_RESULTS)/6_1_fill.odb
+
+# final database, DEF, netlist, parasitics and GDS of release 1.3
+ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
+$(eval $(call stage_stamp,eco2_final,$(ECO2_RESULTS)/6_1_fill.odb $(RESULTS)/5_route.sdc,ADDITIONAL_GDS))
+
+$(ECO2_RESULTS)/6_final.gds: $(STAMPS)/eco2_final.sha
+	cp $(RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	rm -f $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.*
+	$(ECO2_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO2_ORFS) do-gds
+
+$(ECO2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.v $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_final.gds ;
+
+eco2: $(ECO2_RESULTS)/6_final.gds
+
+.PHONY: eco2-start eco2-patch eco2
+
+# the ECO against its start: no cell changed, no other net rerouted, and
+# only the wiring layers below changed, in the DEF and in the GDS
+ECO2_CHANGED_LAYERS = Metal1 Via1 Metal2 Via2 Metal3
+ECO2_HANDOFF = $(PROJECT_DIR)/build/handoff/eco2
+ECO2_HANDOFF_COMMITTED = $(PROJECT_DIR)/handoff/1.3
+LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+eco2-layout-diff: $(ECO2_RESULTS)/6_final.def
+	python3 scripts/eco_layout_diff.py --start $(RESULTS)/6_final.def --eco $< \
+	  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef --layers $(ECO2_CHANGED_LAYERS)
+
+$(ECO2_HANDOFF)/$(DESIGN_NAME)_masks.tsv: $(ECO2_RESULTS)/6_final.gds $(RESULTS)/6_final.gds scripts/mask_table.py
+	mkdir -p $(dir $@)
+	$(PYTHON_EXE) scripts/mask_table.py --before $(RESULTS)/6_final.gds --after $< --layer-names $(LAYER_NAMES) \
+	  --layers $(ECO2_CHANGED_LAYERS) --start $(ECO2_START_MD5) --out $@.new
+	mv $@.new $@
+
+eco2-mask-table: $(ECO2_HANDOFF)/$(DESIGN_NAME)_masks.tsv
+
+# hand-off views of release 1.3, beside those of release 1.2. The abstract
+# must equal that of 1.2, pin antenna figures aside, and the spare table
+# names each used spare with the net that it drives.
+ECO2_SPARES = --used $(ECO2_RESULTS)/spares_used.txt
+ECO2_HANDOFF_ARGS = HANDOFF=$(ECO2_HANDOFF) HANDOFF_RESULTS=$(ECO2_RESULTS) HANDOFF_CONFIG=signoff/xhci_ccm_eco2.toml \
+  HANDOFF_DESIGN=$(RESULTS)/1_synth.json HANDOFF_ABSTRACT_1_0=$(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef \
+  SPARE_CHECK_ARGS="$(ECO2_SPARES)"
+
+eco2-handoff: $(ECO2_RESULTS)/6_final.gds eco2-mask-table
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_ARGS)
+
+eco2-handoff-commit: eco2-handoff
+	mkdir -p $(ECO2_HANDOFF_COMMITTED)
+	cp $(ECO2_HANDOFF)/$(DESIGN_NAME).lef $(foreach m,$(HANDOFF_MODELS),$(ECO2_HANDOFF)/$(DESIGN_NAME)_$(m).lib) \
+	  $(ECO2_HANDOFF)/$(DESIGN_NAME)_spares.tsv $(ECO2_HANDOFF)/$(DESIGN_NAME)_masks.tsv $(ECO2_HANDOFF_COMMITTED)/
+
+# the project's own checks on the ECO layout. The ECO runs no new global
+# route, so the congestion check of release 1.2 stands for it.
+ECO2_OWN_ARGS = CHECK_RESULTS=$(ECO2_RESULTS) CHECKS=$(WORK_HOME)/checks/eco2 SPARE_CHECK_ARGS="$(ECO2_SPARES)" \
+  OWN_CHECKS="clock-report hold-area chain-balance layout-figures scan-sim xcheck spare-check eco2-layout-diff eco2-mask-table"
+
+eco2-own-checks: $(ECO2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory own-checks $(ECO2_OWN_ARGS)
+
+# scan structure, shift charge and hold, and the IR of both workloads on the
+# ECO layout, whose used spares switch with the logic
+eco2-analysis: $(ECO2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-analysis CHECK_RESULTS=$(ECO2_RESULTS) ANALYSIS=$(WORK_HOME)/analysis/eco2 \
+	  SIGNOFF_CONFIG=signoff/xhci_ccm_eco2.toml SCAN_ANALYSIS_USED="$(ECO2_SPARES)"
+
+.PHONY: eco2-layout-diff eco2-mask-table eco2-handoff eco2-handoff-commit eco2-own-checks eco2-analysis

@@ -261,7 +261,7 @@ chain-balance: $(FINAL_DEF)
 # spare cells: inputs on their own tie cells, off the clock trees, every
 # island of the plan, and their share of the cell area
 spare-check: $(FINAL_DEF)
-	python3 scripts/spare_check.py --def $< --lef $(LAYOUT_LEFS)
+	python3 scripts/spare_check.py --def $< --lef $(LAYOUT_LEFS) $(SPARE_CHECK_ARGS)
 
 # clock trees at both corners in functional and capture mode, by default on
 # the final layout with its parasitics

@@ -137,7 +137,7 @@ $(HANDOFF)/$(DESIGN_NAME)_scan_chains.tsv: $(SCAN_CHAIN_FILE) $(HANDOFF_TIMING)/
 # spare islands with their place and cells, for metal-only changes at the chip
 $(HANDOFF)/$(DESIGN_NAME)_spares.tsv: $(HANDOFF_RESULTS)/6_final.def scripts/spare_check.py
 	mkdir -p $(dir $@)
-	python3 scripts/spare_check.py --def $< --lef $(LAYOUT_LEFS) --table $@
+	python3 scripts/spare_check.py --def $< --lef $(LAYOUT_LEFS) --table $@ $(SPARE_CHECK_ARGS)
 
 # pins in the transfer complex's order, read from the abstract
 $(HANDOFF)/$(DESIGN_NAME)_pins.tsv: $(HANDOFF)/$(DESIGN_NAME).lef $(HANDOFF_DESIGN) scripts/handoff_pins.py flow/floorplan.py

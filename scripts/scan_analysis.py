@@ -594,7 +594,7 @@ def shift_hold(chains, netlist, trees, placement, timing, count):
 
 
 
-def shift_power(folder, chains, trees, volts, period, continuous):
+def shift_power(folder, chains, trees, volts, period, continuous, used):
     """Sign-off's power of a shift workload, shared out over the groups: each
     group's flops and tree cells switch in one test clock cycle of three."""
     failures = []
@@ -626,7 +626,7 @@ def shift_power(folder, chains, trees, volts, period, continuous):
     with open(table_file) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             name = plain(row["instance"])
-            if name.startswith(SPARE) or IDLE_CELL.match(row["cell"]):
+            if (name.startswith(SPARE) and name not in used) or IDLE_CELL.match(row["cell"]):
                 watts["idle"] += float(row["total_w"])
                 switching += abs(float(row["internal_w"])) + abs(float(row["switching_w"]))
                 continue
@@ -672,6 +672,7 @@ def main():
     parser.add_argument("--power", help="sign-off output folder of a power run of the shift workload")
     parser.add_argument("--continuous", action="store_true",
                         help="the shift workload shifts from its start to its end, so the whole run counts")
+    parser.add_argument("--used", help="spares that an ECO has joined to the logic, which switch like it")
     parser.add_argument("--run", required=True, help="what made the layout, printed with the figures")
     args = parser.parse_args()
 
@@ -691,7 +692,8 @@ def main():
     failures += shift_charge(netlist, liberty, caps, trees, flops, volts, period, typical)
     failures += shift_hold(chains, netlist, trees, placement, fast, args.paths)
     if args.power:
-        failures += shift_power(args.power, chains, trees, volts, period, args.continuous)
+        used = set(Path(args.used).read_text().split()) if args.used else set()
+        failures += shift_power(args.power, chains, trees, volts, period, args.continuous, used)
     else:
         print("\nShift power by group: no power run of the shift workload given")
 

@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--table", help="table of the islands for the hand-off")
+    parser.add_argument("--used", help="spares that an ECO has joined to the logic, one name a line")
     args = parser.parse_args()
 
     cells = read_lef(args.lef)
@@ -145,6 +146,9 @@ def main():
             islands[int(match.group(1))][master.removeprefix("sg13g2_")] += 1
             members[int(match.group(1))].append(name)
     spares = {name for names in members.values() for name in names}
+    used = set(Path(args.used).read_text().split()) if args.used else set()
+    check(used <= spares, f"{len(used - spares)} used spares are not in the layout, such as {sorted(used - spares)[:3]}")
+    used_islands = {int(re.match(rf"^{PREFIX}(\d+)_", name).group(1)) for name in used & spares}
     missing = [index for index in range(ISLANDS) if index not in islands]
     check(not missing, f"{len(missing)} of the plan's {ISLANDS} islands are missing: "
                        f"{', '.join(f'spare_{index}' for index in missing[:5])}")
@@ -163,10 +167,16 @@ def main():
         master = masters[name]
         if master in TIES:
             loads = [pin for pin in nets.get(net_of.get((name, TIES[master])), []) if pin[0] != name]
-            check(loads, f"tie cell {name} drives nothing")
+            island = int(re.match(rf"^{PREFIX}(\d+)_", name).group(1))
+            check(loads or island in used_islands, f"tie cell {name} drives nothing")
             check(len(loads) <= TIE_FANOUT, f"tie cell {name} drives {len(loads)} inputs, over {TIE_FANOUT}")
             strays = [inst for inst, _ in loads if not inst.startswith(PREFIX)]
             check(not strays, f"tie cell {name} also drives {strays[:3]}")
+            continue
+        if name in used:
+            # a used spare drives logic, and its open inputs stay on its island's ties
+            outputs = [nets.get(net_of.get((name, pin)), []) for pin in cells[master]["outputs"]]
+            check(any(len(pins) > 1 for pins in outputs), f"used spare {name} drives nothing")
             continue
         for pin in cells[master]["inputs"]:
             drivers = [inst for inst, output in nets.get(net_of.get((name, pin)), [])
@@ -218,16 +228,24 @@ def main():
 
     print(f"spares: {len(islands)} islands, {channels} channels between SRAMs, {len(spares)} cells, "
           f"{spare_area:.0f} um2, {100 * share:.2f}% of {cell_area:.0f} um2 of cells")
+    if used:
+        print(f"spares used: {len(used)} in islands {', '.join(str(index) for index in sorted(used_islands))}")
     for master, count in sorted(Counter(masters[name] for name in spares).items()):
         print(f"  {master:18s} {count:5d} {count * area(master):9.1f} um2")
 
     if args.table:
+        # with used spares, each is named with the net that it drives
         with open(args.table, "w") as stream:
-            stream.write("island\tx_um\ty_um\twidth_um\theight_um\tcells\n")
+            stream.write("island\tx_um\ty_um\twidth_um\theight_um\tcells" + ("\tused\n" if used else "\n"))
             for index in sorted(boxes):
                 x0, y0, x1, y1 = boxes[index]
                 contents = " ".join(f"sg13g2_{kind}:{count}" for kind, count in sorted(islands[index].items()))
-                stream.write(f"spare_{index}\t{x0:.2f}\t{y0:.2f}\t{x1 - x0:.2f}\t{y1 - y0:.2f}\t{contents}\n")
+                row = f"spare_{index}\t{x0:.2f}\t{y0:.2f}\t{x1 - x0:.2f}\t{y1 - y0:.2f}\t{contents}"
+                if used:
+                    joined = [f"{name}:{net_of[(name, pin)]}" for name in sorted(used & set(members[index]))
+                              for pin in cells[masters[name]]["outputs"] if (name, pin) in net_of]
+                    row += "\t" + (" ".join(joined) if joined else "-")
+                stream.write(row + "\n")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -8,12 +8,13 @@ def = "build/flow/results/ihp-sg13g2/xhci_ccm/eco2/6_final.def"
 gds = "build/flow/results/ihp-sg13g2/xhci_ccm/eco2/6_final.gds"
 
 # The ECO joins spare cells in metal. Every cell keeps its master and place,
-# fill and decap included, and only the layers below change.
+# fill and decap included. The new wiring lies on Metal1 to Metal3 with Via1
+# and Via2, so the layers above them are held exactly.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/xhci_ccm/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
-reason = "release 1.3 joins one spare island in metal to change the single-endpoint write of a failed command"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.3 joins nine spare gates of islands 30 and 33 in metal, so that a failed single-endpoint command writes its context back as read"
 
 # modes
 
@@ -161,6 +162,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The ECO's own net difference: the 9 outputs of the joined spares, 9 nets
+# that gain a spare's input or lose a moved load, and 5 tie nets that lose
+# inputs. Every other net is held while these are routed, so no margin.
+[[goal]]
+figure = "nets_rerouted"
+max = 23
 
 # a failed single-endpoint command that writes its own update again
 [[fault]]
