@@ -1115,6 +1115,116 @@ RTL, sign-off's coverage of the 1.2 RTL is 97.9% of lines and 96.8% of
 branches, and the probe copy of the 1.1 RTL never entered the removed
 logic. The proof stays open.
 
+Command cluster
+~~~~~~~~~~~~~~~
+
+Each removed piece is unreachable only because of what a neighbouring unit
+never does. The sequencer never drives cache op 4, the cache never offers a
+write request while the arbiter still holds one, and a WRITE always follows a
+READ of its slot under the same OWN. A comparison of one module at a time
+leaves those inputs free, so it would report differences that cannot occur.
+The sequencer, the context cache and the DMA arbiter are therefore compared
+as one unit, formal/ccm_command_cluster.sv, which wires them as xhci_ccm
+does, on one clock and one reset, with every signal from the rest of the
+design as a free input and every payload that the block masks masked alike.
+The equivalence tool takes held constants and hints that it checks itself,
+but no assumption at an input, so the three facts were not given to it as
+assumptions. They were proved instead as properties of the 1.1 cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 30 14
+
+   * - Check
+     - Target
+     - Result
+     - Wall time
+   * - 1.2 cluster against 1.1 cluster, from reset, equivalence tool
+     - ``make cluster-equivalence``
+     - no answer: no relation between the registers found in 1,395 s of
+       search
+     - 23.8 min
+   * - the same, bad copy
+     - ``make cluster-equivalence-refuse``
+     - not equivalent at dma_rd_req_len[0]
+     - 35 s
+   * - 1.2 cluster against 1.1 cluster, from reset, bounded, open tools
+     - ``make bound-equivalence``
+     - no difference in cycles 0 to 6, then stopped by the budget
+     - 35.1 min
+   * - the same, bad copy
+     - ``make bound-equivalence-refuse``
+     - difference at cycle 5 at dma_rd_req_len
+     - 3.9 min
+   * - facts of the 1.1 cluster, any SRAM contents
+     - ``make removal-facts``
+     - COMMAND_DRAIN and COMMAND_RESPOND are never reached (proved), the
+       skid never fills (proved in two runs of three), SLOW_WRITE_BUFFER
+       (no answer)
+     - 53 s, 54 s, 45 s and 56 s (third run stopped at 1,504 s), 1,504 s
+   * - reached values, same check
+     - ``make removal-facts-refuse``
+     - found: clear_busy low (cycle 266 of its trace) and a DMA read
+       request in the arbiter's output register (cycle 5)
+     - 74 s
+
+The cluster comparison ran with the rules of the whole-design check (each
+netlist first proved equal to its own RTL, rst_n held low for four ticks,
+test_mode held at 0) and a budget of 1,500 s, of which nine tenths went to
+the search for a relation between the registers. It ended as the
+whole-design check did. Under a pairing of registers by name, 141 pins of the
+cache's SRAMs (write enable, chip enable and data of data macro 0 first)
+differ in states that the search could not show to be unreachable, and the
+73 removed register bits have no partner. No budget can change that answer,
+because the tool compares the six macros of the cluster at their pins and
+never knows what an SRAM holds. The removal of the slow write path rests on
+SRAM contents, namely that a slot without a base address has no line in the
+tag SRAM. In the tool's reading a tag word can show a hit for a slot whose
+base lookup found none. Release 1.1 would then answer the WRITE with an error
+by the slow path, while release 1.2 writes the line to the stale
+command_address, so the two clusters are not equal there.
+
+The bounded comparison (formal/removal_bound.py) puts both clusters side by
+side with shared inputs and functional models of the macros
+(formal/ccm_sram_formal.sv), so that SRAM contents are modelled, and
+compares every output at every cycle from reset, with rst_n low for cycles 0
+to 3 and test_mode held at 0. It covers one power-up only, in which every
+register without a reset and every SRAM word start at zero on both sides.
+The search reached cycle 6 within its budget of 2,100 s, each cycle
+taking several times longer than the one before. That bound says nothing
+about the removal. After reset the cache clears its tag SRAM for 256 cycles
+and takes no command until the clear has ended, so none of the removed logic
+can be reached before cycle 260, far beyond the bound. The result is a
+bounded one and is not a proof.
+
+The facts were checked on the 1.1 cluster alone by property-directed
+reachability, each as a property that one register never takes one value,
+with every input of the cluster free and every macro output free at every
+cycle, so that a proof holds whatever the SRAMs contain. Registers without a
+reset start at zero here too. The command state
+never reaches COMMAND_DRAIN or COMMAND_RESPOND, and write_request_skid_valid
+never rises, for every behaviour of the rest of the design. The search
+gives up and retries on time limits of its own, so its course differs from
+run to run: the skid fact was proved in 45 s and in 56 s, while a third run
+of the same problem, the one under make removal-facts, found no proof in
+its 1,500 s. The logic that
+release 1.2 removed for the drain and the skid changes an output only in
+those states. The one exception is the reload of the request register from
+the skid address after a request is taken, which shows only while
+dma_wr_req_valid is low and is masked. These two parts of the removal
+therefore rest on proved facts, although the step from the facts to equal
+outputs is read from the code and was not checked by a tool. Whether the slow path ever reaches SLOW_WRITE_BUFFER was not decided in
+1,504 s, the search having explored 190 frames. With the macros free, a tag
+word may show a hit for a slot without a base address, so that property may
+well fail in this reading, and the search would have to go past the tag
+clear to show it. The check can fail: it finds clear_busy low and a DMA read
+request in the arbiter's output register, both of which occur.
+
+The removal of the slow write path, and with it the equivalence of the two
+releases, stays open. It needs an invariant over the tag and base address
+SRAMs, which neither the equivalence tool nor a search with the macros free
+can use.
+
 Saving
 ~~~~~~
 
