@@ -35,6 +35,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `21_decap`_                           GDS, drc and lvs    +0.335    0.000     +0.062    n/a       0      n/a
 `22_release_1_2_layout`_              GDS, sign-off       +0.227 s  0.000 s   +0.079 s  0         0      860,773
 `23_release_1_2`_                     GDS, release        +0.227 s  0.000 s   +0.079 s  0         0      860,773
+`24_power_1_1_to_1_2`_                power reports       n/a       n/a       n/a       n/a       n/a    n/a
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -57,3 +58,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _21_decap: 21_decap.rst
 .. _22_release_1_2_layout: 22_release_1_2_layout.rst
 .. _23_release_1_2: 23_release_1_2.rst
+.. _24_power_1_1_to_1_2: 24_power_1_1_to_1_2.rst
