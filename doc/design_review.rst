@@ -328,6 +328,186 @@ and RTL, and the others are cases that the review of that plan found.
      - The decap layout is judged by sign-off's drc, routing and lvs checks.
      - runs/21
 
+Release 1.3 plan
+----------------
+
+Release 1.3 is a metal-only ECO on the 1.2 layout, at sign-off level
+xhci_ccm_eco2, that changes one rule of the interface specification
+(Commands). The first row is the failing case that the release fixes. The
+next twelve are cases that the review of its plan found in ordinary
+operation, at limits and mode changes, and against its budgets. The last two
+are carried from release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The transfer side writes Halted into a cached line, which stays
+       dirty, and Stop Endpoint ends with code 19. Nothing is written, so a
+       driver that reads the output endpoint context after the event finds
+       Running.
+     - serious
+     - A single-endpoint command that fails its endpoint state check reads
+       its line once more and writes the context back as read, through the
+       sequencer's own read and write steps, before its event, and the line
+       becomes clean. Other failures still write nothing.
+     - bench commands/stale stop, stale dequeue and stale reset, and
+       ownership/halt in release, which fail on the 1.2 RTL; both protocol
+       models with FAILED_COMMAND_WRITES
+   * - R4-2
+     - Reset Endpoint on a Halted line succeeds and writes Stopped, so a
+       rule that memory shows the state that the check saw would fail a
+       correct design. Commands run in turn on one line also leave it clean
+       before the later ones.
+     - serious
+     - The rule covers only the three commands that end with code 19 on
+       their state check, and success keeps its rule. Each command gets a
+       stale line of its own: Halted for Stop Endpoint and Set TR Dequeue
+       Pointer, Error for Reset Endpoint.
+     - bench commands/stale stop, stale dequeue and stale reset, with the
+       count of each on the 1.2 RTL (1, 2 and 3 mismatches)
+   * - R4-3
+     - The race of the plan, an update between the command's read and its
+       write, cannot occur while the command owns the key. The real window
+       follows the release: a queued update lands, two lookups of its set
+       evict the line, and its write-back reaches memory while evt_ready is
+       low, so memory is newer than the checked copy, which is correct.
+     - serious
+     - At the event memory holds the checked copy or a newer state from an
+       update ordered after the command, never an older one, because the
+       stop request waits for every earlier update and updates of the key
+       wait while the command owns it.
+     - bench ownership/halt in release (an update while the stop request
+       waits, which the check sees), update in own (applied after the
+       write) and evict, event held
+   * - R4-4
+     - The sign-off bench allows twelve runs under 40 s, and the design
+       lists twelve already, so new runs fail the design check of
+       xhci_ccm_eco2.
+     - serious
+     - The new steps are appended to the commands and ownership cases of
+       the patched case generator, as in release 1.1.
+     - sign-off design (14 of 14) and bench (17 of 17) of xhci_ccm_eco2,
+       the twelve runs in 9.1 s in Verilator, and sign-off's netlist
+       simulation of xhci_ccm_eco2 (run record Release 1.3)
+   * - R4-5
+     - If the ECO writes its views to build/handoff and commits a spare
+       table with the used spares marked, the rebuilt check of xhci_ccm
+       fails, and the last hand-off decides both levels. The spare check
+       also fails on the inputs of used spares, the scan analysis on used
+       gates that switch in shift, and the chain files on a restitched spare
+       flop.
+     - serious
+     - The ECO's views go to build/handoff/eco2 and handoff/1.3 with
+       [[rebuilt]] entries of their own, and the spare check and the scan
+       analysis take the list of used spares.
+     - one make signoff that signs off both levels, with the own checks on
+       both layouts (run record Release 1.3)
+   * - R4-6
+     - A module-by-module comparison of the 1.2 removal reports a correct
+       design as different, because the removal rests on what neighbouring
+       modules never do (cache op 4, a second waiting write request, a write
+       without a read under the same ownership), and ccm_pkg changed too.
+     - serious
+     - Compare the sequencer, cache and DMA arbiter as one cluster with
+       the rest of the design unchanged, or assume those facts at the
+       module inputs.
+     - the attempts of release 1.3 in the verification plan
+   * - R4-7
+     - A metal-only change also reroutes every net that it taps or cuts and
+       every tie net that loses an input, and the router moves neighbours
+       unless the other nets are held, so the planned rerouted-net goal is
+       too small.
+     - minor
+     - The goal is the ECO's own net difference (17 spare outputs, 13 nets
+       that gain a spare input or lose a moved load, 9 tie nets: at most
+       39), and the changed nets are routed while the others are held.
+     - sign-off goal nets_rerouted of xhci_ccm_eco2, and make
+       eco2-layout-diff (run record Release 1.3 layout)
+   * - R4-8
+     - Reusing the write step on a failed command writes the command's
+       update: Stopped over Halted, or the new dequeue pointer of Set TR
+       Dequeue Pointer.
+     - minor
+     - The first read only sets the code. A code of 16 or more then marks
+       the second read, whose response is taken unchanged, so that the write
+       leaves the context as read. The change takes 17 spare gates of
+       islands 38, 30 and 33.
+     - bench commands/stale stop and stale dequeue, and the planted fault
+       ungated_failed_write
+   * - R4-9
+     - A spare flop joins a clock-tree leaf that already has eight sinks,
+       or one of another shift group, with its reset tied low.
+     - minor
+     - Choose a leaf with room in the right group and move the reset to the
+       core reset in metal. The fix needs no register, so no spare flop,
+       clock leaf or chain changes, and the case does not arise.
+     - make eco2-layout-diff (no cell changed), and the frozen clock tree
+       and placement of xhci_ccm_eco2
+   * - R4-10
+     - The bench's memory check prints at most four mismatches an event, so
+       the failing count on the 1.2 RTL is understated.
+     - minor
+     - Count the mismatches that the check returns.
+     - the counts per step in the verification plan (Release 1.3)
+   * - R4-11
+     - Sign-off draws its own mutants, and none may fall in the new logic.
+     - minor
+     - A [[fault]] patch on the new logic that the bench must catch.
+     - tests/faults/ungated_failed_write.patch, caught by the commands run
+       (sign-off faults, 1 of 1); no mutant was drawn in the new logic
+   * - R4-12
+     - The ECO could start from a rebuilt 1.2 database that is not the
+       released one.
+     - minor
+     - The ECO target checks that the rebuilt 1.2 DEF has the released hash
+       (md5 f8d9a924) before it starts, and the mask table names it.
+     - make eco2-start and make eco2-mask-table (run record Release 1.3
+       layout)
+   * - R4-13
+     - The plan's frozen layers miss pin access, since removing tie wires
+       and reaching spare pins changes at least Via1 and Metal2.
+     - minor
+     - The changed layers are Metal1, Via1, Metal2, Via2 and Metal3, and
+       the frozen table holds Via3, Metal4, Via4, Metal5, TopVia1 and
+       TopMetal1. The DEF comparison and the mask table from the two GDS
+       files must agree with it.
+     - sign-off frozen check of xhci_ccm_eco2, make eco2-layout-diff and
+       make eco2-mask-table (run record Release 1.3 layout)
+   * - R4-14
+     - Found in the ECO: gating the update in the response cycle by the
+       state check, a compare of the response that arrives late, puts that
+       compare in front of the 128-bit capture select of the working line.
+       The first ECO of that form missed setup by 3.841 ns at the slow
+       corner.
+     - serious
+     - The state check only sets the code and sends the command to read its
+       line again, and the select is gated by the code's mark of that
+       second read. The code never changes in the wait state (assertion
+       code_stable_in_wait), so the mark has two cycles to the working
+       line, a multicycle path of the ECO's own constraints.
+     - sign-off slack of xhci_ccm_eco2, and the paths through every used
+       spare (run record Release 1.3 layout)
+   * - R4-15
+     - The equivalence of the 1.2 removal with release 1.1 stayed
+       undecided after one search over the whole design in release 1.2.
+     - minor
+     - Two more attempts in release 1.3.
+     - make removal-equivalence, with the result of both attempts in the
+       verification plan
+   * - R4-16
+     - Functional power rose from 63.22 mW in release 1.1 to 64.67 mW in
+       release 1.2 (integration notes), with no cause recorded.
+     - minor
+     - The rise is explained in a run record.
+     - run record Power from release 1.1 to 1.2
+
 Last check
 ----------
 
@@ -369,3 +549,10 @@ with the spares at 3.13% of the cell area. The bench list check refused a
 design.json without the capture-mode reset test, and the comparison of the
 two RTL versions refused a copy with an inverted payload bit, but gave no
 answer on the real pair.
+
+Release 1.3 ran every run of its bench (the 1.2 bench with the steps of
+release 1.3) on the patched RTL in Verilator and in the simulator, and all
+passed, as did the 31 reference model tests of the patched model and both
+protocol models. Its cases failed on the 1.2 RTL (commands 4 failures,
+ownership 1, random 1), and the planted fault of an ungated write failed the
+commands, ownership, resets and random runs.

@@ -15,6 +15,46 @@ views, and the shift workload's current and drop from make analysis on the
 same layout. Where they differ from the hand-off files, the files are
 authoritative.
 
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the command set. A Stop Endpoint, Reset
+Endpoint or Set TR Dequeue Pointer that fails its endpoint state check
+(completion code 19) now writes the endpoint context back to the output
+device context exactly as it read it, before its completion event, so host
+memory shows the state that failed the command. Releases up to 1.2 wrote
+nothing in that case (interface specification, Commands). Such a command
+reads its line a second time, so it takes one more cache access. The ports
+and every other rule are those of release 1.2.
+
+The change is a metal-only ECO on the release 1.2 layout (DEF f8d9a924): 17
+spare gates of islands 38, 30 and 33 are joined to the sequencer, and no
+cell is added, removed, moved or resized. Only the masks below change, so
+the chip team re-makes these five masks and keeps every other mask of 1.2.
+handoff/1.3/xhci_ccm_masks.tsv lists every GDS layer with its change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mask
+     - Change
+   * - Metal1, Via1
+     - pin access of the 17 spares and of the 9 moved loads, tie wires
+       removed
+   * - Metal2, Via2, Metal3
+     - the 39 rerouted nets
+   * - Via3 and above
+     - none
+
+The abstract of 1.3 is byte-equal to that of 1.2, pin antenna figures
+included, since no net of a pin changed. The timing models, netlist and
+parasitics are those of the ECO layout (handoff/1.3 for the committed
+views). The spare table marks each used spare with the net that it drives.
+The chip must re-run its timing with the 1.3 models and parasitics, its LVS
+and DRC on the merged GDS, and its metal density check on the five changed
+layers. Scan chains, groups and the clock trees are those of 1.2.
+
 Release 1.2
 -----------
 

@@ -331,7 +331,29 @@ has accepted the last beat of every context write of that command, and of
 every write-back that was queued before it.
 
 The checks of each command are made in the order listed, and the first one
-that fails gives the completion code. A failed command changes nothing.
+that fails gives the completion code. A failed command changes nothing, with
+one exception. When Stop Endpoint, Reset Endpoint or Set TR Dequeue Pointer
+fails its endpoint state check (code 19), the endpoint context is written
+back to its context address exactly as the command read it, like any other
+context write of a command, and its cached line becomes clean. The sequencer
+reads the line once more for this write, so such a command takes one more
+cache access than a successful one. The endpoint
+state, and for Set TR Dequeue Pointer the TR dequeue pointer and DCS, keep
+the values read. Code 19 for a slot without a base address writes nothing.
+Releases up to 1.2 wrote nothing on code 19, so host memory could still show
+Running after a failed Stop Endpoint while the cache held Halted in a dirty
+line.
+
+The endpoint state of these three commands is checked on the context that the
+command reads once it owns the key, after any holder has released it (see
+Command ownership). When the event of a command that failed this check is
+posted, host memory holds the context that the check saw, or a newer one
+from an update ordered after the command, and never an older one. This
+follows from ownership: the command owns the key only once every update
+taken before it has reached the line, and updates taken while it owns the key
+wait until its write has been queued. An update that lands after the
+release can be written back before the event leaves, for example while
+evt_ready is low.
 
 .. list-table::
    :header-rows: 1
@@ -565,6 +587,11 @@ Requests on one resource
    * - two DMA read requesters in one cycle
      - order is free (round-robin); each requester's reads return in its own
        request order
+   * - update of the key of a single-endpoint command that fails its
+       endpoint state check
+     - an update taken before the command owns the key is seen by its state
+       check; one taken while it owns the key is applied after its write;
+       host memory at the event holds the checked context or a newer one
    * - register write during a core reset
      - reg_ack is withheld until the core is out of reset and its clear is
        done; then the write takes effect

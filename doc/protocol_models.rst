@@ -7,7 +7,10 @@ collide. ``cache_messages.m`` treats every request and answer as a message.
 ``cache_pipeline.m`` runs the lookup pipeline of the RTL one clock cycle per
 step, with its tables. ``make model`` generates each checker with rumur,
 compiles it and runs it. ``make model-counterexamples`` flips each rejected
-design choice and requires the checker to fail. Neither target runs in CI.
+design choice and requires the checker to fail. The models of release 1.3
+come from a patch in eco/ and run from the patched copy with ``make
+eco2-model`` and ``make eco2-model-counterexamples``. None of these targets
+runs in CI.
 
 Both models keep a "current" flag on every copy of a context (cache line,
 write queue entry, host memory). A new value of a key clears the flag on every
@@ -32,6 +35,11 @@ old context.
      - only the oldest uncommitted request commits, so responses leave in
        lookup order; the completion event waits for the command's write to
        leave the write path
+   * - failed command (release 1.3)
+     - host memory is never older than the context that a single-key
+       command checked: at its event in the message model, and at its
+       release, in memory or the write queue, in the pipeline model; no
+       update of the key lands between the check and the release
    * - deadlock
      - liveness: from every reachable state a state in which the command has
        finished, and one in which every lookup has been answered, can be
@@ -49,16 +57,30 @@ Running
      - Rules fired
      - Run time
      - Result
-   * - cache_messages
+   * - cache_messages, 1.2
      - 4,523,048
      - 17,539,593
-     - 87 s
+     - 103 s
      - no error
-   * - cache_pipeline
+   * - cache_messages, 1.3
+     - 6,609,009
+     - 25,428,113
+     - 155 s
+     - no error
+   * - cache_pipeline, 1.2
      - 8,126,447
      - 21,397,124
-     - 203 s
+     - 201 s
      - no error
+   * - cache_pipeline, 1.3
+     - 8,185,957
+     - 21,526,940
+     - 198 s
+     - no error
+
+The four runs are those of release 1.3, in which the 1.2 models were run
+again beside the patched ones. The release 1.2 run gave the same counts for
+the 1.2 models, in 87 s and 203 s.
 
 The checker is compiled with ``cc -std=c11 -O2 -mcx16`` and run with deadlock
 detection set to ``stuck``. Idle fields are undefined, without which the first
@@ -113,6 +135,31 @@ beats of a fill and a write-back (each is one event), INVALIDATE and the
 event. Port inputs and DMA events land between cycles in any order, which
 includes the one-cycle order of the RTL.
 
+Failed commands
+---------------
+
+From release 1.3 a single-key command that fails its state check with code
+19 writes its context back as read (interface specification, Commands). The
+models hold no endpoint state, so in their 1.3 versions every single-key
+command fails its check. The constant FAILED_COMMAND_WRITES chooses what
+follows. When it is true, the command goes from READ to WRITE, the step that a
+successful command takes, and when it is false, from READ straight to
+RELEASE with no write to wait for. Whole-slot commands are unchanged.
+
+In the message model a fresh flag marks each copy of the command's key that
+holds the checked context or a newer one, from the READ that answers to the
+event. At that READ every current copy (cache way, write queue, write path
+and host memory) is made fresh. The command's own WRITE makes the line and
+its queue entry fresh, a fill or a write-back passes on the flag of the copy
+that it came from, and an update keeps the flag of the copy that it changes.
+The event asserts that host memory is fresh and then clears every flag.
+
+The pipeline model has no event, so its check is made at the release. A
+checked flag is set when the READ of a single-key command answers and cleared
+at its release. While it is set, no update of the key may be merged into the
+line, and at the release host memory or the write queue entry of the key must
+be current.
+
 Design decisions
 ----------------
 
@@ -160,6 +207,12 @@ follow:
 #. No write beat passes the DMA arbiter before the port has taken the line's
    request, so a line counted done is a write that the DMA side has
    accepted.
+#. A single-key command that fails its state check writes its context back
+   through the same WRITE as a successful one, with the context left as
+   read, so the line is clean and the event waits for the write as for any
+   other. The check is made on the READ under ownership, after the holder's
+   release, and no update of the key can land between that READ and the
+   release.
 
 Counterexamples
 ---------------
@@ -214,7 +267,22 @@ of the top-level testbench.
      - A hold lookup of key 0 allocates in the cycle after OWN of key 0
        starts, which the command's first registered match does not see. The
        command owns a held key.
+   * - stale stop, stale dequeue, stale reset (commands), halt in release
+       (ownership)
+     - a failed command writes nothing (message model)
+     - A single-key command fails its check on a context whose newest copy
+       is a dirty line or a queued write-back, goes to RELEASE without a
+       write, and posts its event while host memory holds an older context
+       ("event while memory is older than the checked context").
+   * - the same steps
+     - a failed command writes nothing (pipeline model)
+     - The same command releases its key while neither host memory nor the
+       write queue holds a current copy of it ("release while memory and the
+       write queue are older than the checked context").
 
 A bench test of each case drives the described sequence at the block's ports
 and checks the property that failed, with the DMA model returning stale data
-unless the stated order holds.
+unless the stated order holds. The two cases of release 1.3 are steps added
+to the commands and ownership runs, which the bench's memory check judges at
+each event. In the release 1.3 run of ``make eco2-model-counterexamples`` all
+nine rejected choices still fail.

@@ -956,13 +956,12 @@ would leave early. The ring run would show this in its count, and it fails
 when fewer than half of the races reach the case. The logic that no command
 reached was removed in release 1.2 (Logic that serves no function).
 
-A command that fails its state check writes nothing, as the interface
-specification requires. If the transfer ring complex has set an endpoint to
-Halted in a cached line that is still dirty, a Stop Endpoint that then ends
-with code 19 leaves the memory copy at Running until the line is written
-back. Whether software may rely on the endpoint state in memory after such a
-failure is a rule for the transfer side's updates, which the interface
-specification does not give, and it is not tested.
+Up to release 1.2 a command that failed its state check wrote nothing. If
+the transfer ring complex had set an endpoint to Halted in a cached line that
+was still dirty, a Stop Endpoint that then ended with code 19 left the memory
+copy at Running until the line was written back, and no rule or test covered
+the case. Release 1.3 writes the context back as read, and its cases test it
+(Release 1.3).
 
 Logic that serves no function
 -----------------------------
@@ -1277,3 +1276,175 @@ mapping of the others. Modules whose RTL did not change moved by up to 59
 cells and 574 um2 between these runs, so only the skid entry stands clear of
 that spread. The estimated worst slack went from -0.18 ns to -0.22 ns, on a
 path from a data SRAM to memory BIST that the removal does not touch.
+
+Release 1.3
+-----------
+
+Release 1.3 changes one rule of the interface specification (Commands). A
+Stop Endpoint, Reset Endpoint or Set TR Dequeue Pointer that fails its
+endpoint state check with code 19 writes the endpoint context back as it was
+read, before its event, and leaves the line clean. In the sequencer, a
+failed state check sets code 19 and sends the command back to
+S_READ_ENDPOINT. A code of 16 or more (second_read) marks the second read,
+whose response is taken without the command's update, and the command then
+goes on to S_WRITE, the step that a successful command takes. The write so
+keeps the endpoint state, and for Set TR Dequeue Pointer the dequeue pointer
+and its cycle bit, as read. The assertion code_stable_in_wait holds that the
+code never changes in the endpoint wait state, which the multicycle path of
+the ECO's constraints rests on. It failed a copy of the RTL that flips a code
+bit in every wait cycle (commands run, an assertion failure at 93,212 ns).
+
+The RTL, the reference model with its tests and cases, and the protocol
+models change through patches in eco/, which ``make eco2-source`` applies to
+a copy in build/eco2/src. The 1.2 sources and the locked bench stay as they
+are, so make still rebuilds release 1.2. The sign-off level of the release is
+xhci_ccm_eco2, and ``make eco2-bench-verilator`` and ``make eco2-bench-sim``
+run the bench in the patched copy.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model writes the context back as read when one of the three commands
+fails its state check, and checks the state on the context that it reads
+after the holder of the key has released it. Three tests were added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Test
+     - Case
+   * - test_failed_state_check_writes_context_back_as_read
+     - each command on its own dirty line (Halted for Stop Endpoint and Set
+       TR Dequeue Pointer, Error for Reset Endpoint): memory equals the line
+       and the line is clean
+   * - test_other_failures_write_nothing
+     - codes 11 and 12, and code 19 for a slot without a base address, write
+       nothing and leave a dirty line dirty
+   * - test_state_is_checked_after_the_holder_releases
+     - a holder releases Halted after the stop request, so Stop Endpoint
+       fails and memory shows the released context
+
+All 31 tests of tests/test_model.py pass on the patched model.
+
+Cases
+~~~~~
+
+The sign-off bench allows twelve runs, under 40 s together, and the design
+already lists twelve, so the new steps are appended to the commands and
+ownership cases. Each of the three commands of the commands run gets its own
+line of slot 3, left dirty by an update with a state that fails the command.
+The ownership steps cover the three times at which an update of the key can
+land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 45 28
+
+   * - Step
+     - Run
+     - Sequence at the ports
+     - On the 1.2 RTL
+   * - stale stop
+     - commands
+     - an update writes Halted into the line of DCI 2, then Stop Endpoint
+     - event 263, 1 mismatch
+   * - stale dequeue
+     - commands
+     - the same with DCI 3 and Set TR Dequeue Pointer
+     - event 264, 2 mismatches (1 new)
+   * - stale reset
+     - commands
+     - an update writes Error into the line of DCI 4, then Reset Endpoint
+     - event 265, 3 mismatches (1 new)
+   * - halt in release
+     - ownership
+     - the holder of DCI 2 releases with Halted 25 cycles after the stop
+       request, so the update lands while the stop request waits and the
+       check must see it
+     - event 104, 1 mismatch
+   * - update in own
+     - ownership
+     - the line of DCI 3 is evicted and its fill held back 400 cycles, so
+       Stop Endpoint owns the key, and an update to Running, sent 150 cycles
+       after the doorbell, waits behind it and is applied after the write
+     - passes
+   * - evict, event held
+     - ownership
+     - the event port is shut, and an update sent after Stop Endpoint's
+       release is evicted by two lookups of its set, so its write-back
+       reaches memory before the event leaves
+     - passes
+
+Where an update sent after the command may land before the event, the case
+masks the dwords in which it differs from the command's write, so that memory
+is judged as the checked copy or a newer one. The bench's memory check prints
+at most four mismatches an event, and a word left wrong by an earlier step is
+counted again at each later event. The counts above are the values that the
+check returns at the event, read by a wrapper around the unchanged bench that
+is not part of the project. The mismatch carried into stale
+dequeue is that of stale stop, and the two carried into stale reset are those
+of the two steps before it.
+
+Two existing steps now write back too: Stop Endpoint on an Error line at
+commands event 132 (1 mismatch on the 1.2 RTL) and Stop Endpoint of slot 2,
+DCI 7, at random event 136 (1 mismatch, carried over 34 events). On the 1.2
+RTL the commands run fails with 4 failures, ownership with 1 and random with
+1, and the other nine runs pass.
+
+Results
+~~~~~~~
+
+On the patched RTL all twelve runs pass in Verilator (9.1 s together) and in
+the simulator. The workload figures are those of release 1.2: a lookup
+interval of 1.000 cycles, a lookup latency of 5 cycles and a command interval
+of 14.00 cycles. ``signoff run signoff/xhci_ccm_eco2.toml --only
+design,bench,coverage,mutants`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Check
+     - Result
+     - Figures
+   * - design
+     - PASS
+     - 14 of 14 items
+   * - bench
+     - PASS
+     - 17 of 17 items
+   * - coverage
+     - PASS
+     - lines 97.93% (1,794 of 1,832), branches 96.77% (899 of 929); no
+       uncovered line in the new logic
+   * - mutants
+     - PASS
+     - 28 of 30 over all modules, 19 of 20 in control logic, one more
+       proved equivalent and replaced; survivors at
+       ccm_ctx_scoreboard.sv:160, ccm_ctx_check.sv:240 and
+       ccm_cmd_seq.sv:923
+
+Line 240 of ccm_ctx_check.sv is the load of the drop and add flags, where
+mutant 23 of release 1.2 survived. No mutant was drawn in the new logic, so a
+planted fault covers it. tests/faults/ungated_failed_write.patch removes the
+gate, so that a failed command writes its own update again (Stopped over the
+state that it failed on, or the new dequeue pointer). With it the commands
+run fails with 12 failures, ownership with 2, resets with 2 and random with
+46, and ``signoff run signoff/xhci_ccm_eco2.toml --only faults`` passes 1 of
+1, caught by the commands run.
+
+The protocol models of release 1.3 pass, and both rejected choices of the
+new rule fail (Protocol models, sections Failed commands and
+Counterexamples).
+
+Not covered
+~~~~~~~~~~~
+
+- The bench does not check that the update of update in own lands inside the
+  ownership window. The step rests on the 400-cycle slow fill and the
+  150-cycle delay. An update that came too early would show as a wrong
+  completion code, but one that came after the release would pass unseen. A
+  trace ruled out the late case for seed 1 only.
+- A case note holds 16 characters, so the step "evict, event held" is
+  reported as "evict, event hel".

@@ -134,6 +134,21 @@ eco2-handoff-commit: eco2-handoff
 	cp $(ECO2_HANDOFF)/$(DESIGN_NAME).lef $(foreach m,$(HANDOFF_MODELS),$(ECO2_HANDOFF)/$(DESIGN_NAME)_$(m).lib) \
 	  $(ECO2_HANDOFF)/$(DESIGN_NAME)_spares.tsv $(ECO2_HANDOFF)/$(DESIGN_NAME)_masks.tsv $(ECO2_HANDOFF_COMMITTED)/
 
+# every net that a used spare drives: its wire, the stage delay and the slack
+# of the worst path through it, setup at the slow and hold at the fast corner
+ECO2_PATHS = $(foreach c,slow fast,$(ECO2_HANDOFF)/timing/eco2_paths_$(c).tsv)
+$(ECO2_HANDOFF)/timing/eco2_paths_%.tsv: $(ECO2_RESULTS)/6_final.gds flow/eco2_paths.tcl
+	$(MAKE) --no-print-directory $(ECO2_HANDOFF)/$(DESIGN_NAME)_func.sdc $(ECO2_HANDOFF_ARGS)
+	mkdir -p $(dir $@)
+	DESIGN_DB=$(ECO2_RESULTS)/6_final.odb TIMING_SDC=$(ECO2_HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	  TIMING_LIB_FILES="$(call corner_libs,$*)" PATH_DELAY=$(if $(filter slow,$*),max,min) \
+	  DESIGN_SPEF=$(ECO2_HANDOFF)/signoff/parasitics/$(if $(filter slow,$*),slow_1p08V_125C,fast_1p32V_m40C).spef \
+	  SPARES_USED=$(ECO2_RESULTS)/spares_used.txt PATHS_TABLE=$@ \
+	  $(LAYOUT_RUN) flow/eco2_paths.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+eco2-paths: $(ECO2_PATHS)
+	@for table in $^; do echo "== $$table"; column -t -s '	' $$table; done
+
 # the project's own checks on the ECO layout. The ECO runs no new global
 # route, so the congestion check of release 1.2 stands for it.
 ECO2_OWN_ARGS = CHECK_RESULTS=$(ECO2_RESULTS) CHECKS=$(WORK_HOME)/checks/eco2 SPARE_CHECK_ARGS="$(ECO2_SPARES)" \
@@ -148,4 +163,4 @@ eco2-analysis: $(ECO2_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-analysis CHECK_RESULTS=$(ECO2_RESULTS) ANALYSIS=$(WORK_HOME)/analysis/eco2 \
 	  SIGNOFF_CONFIG=signoff/xhci_ccm_eco2.toml SCAN_ANALYSIS_USED="$(ECO2_SPARES)"
 
-.PHONY: eco2-layout-diff eco2-mask-table eco2-handoff eco2-handoff-commit eco2-own-checks eco2-analysis
+.PHONY: eco2-layout-diff eco2-mask-table eco2-handoff eco2-handoff-commit eco2-own-checks eco2-analysis eco2-paths

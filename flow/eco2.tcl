@@ -46,38 +46,53 @@ proc wire_table {block} {
 set cells_before [cell_table $block]
 set wires_before [wire_table $block]
 
-# The change, on two islands beside the sequencer: island 30 takes the
-# context write of a failed single-endpoint command, island 33 the step to
-# the write. Net names are those of the 1.2 netlist, and every net that the
-# change touches lies on Metal1 to Metal3. In the endpoint wait state:
-#   net10592       high, and u_seq/_00247_ low
-#   u_seq/_03327_  low for a good response of an endpoint that is not Disabled
-#   u_seq/_00208_  high when the command is allowed in the endpoint's state
+# The change, on three islands: island 38 drives the code's mark of the
+# second read towards the sequencer, island 30 takes the working line and
+# island 33 the state steps of that read. Net names are those of the 1.2
+# netlist, and every net that the change touches lies on Metal1 to Metal3.
+#   net10592       high in the endpoint wait state, u_seq/_00247_ its complement
+#   u_seq/_03327_  low there for a good response of an endpoint not Disabled
+#   u_seq/_00208_  high there when the command is allowed in the endpoint's state
+#   u_seq/_00281_  low for a code of 16 or more, which marks the second read
 # The wait state reaches the selects of the working line through the buffers
-# u_seq/fanout21896 and u_seq/rebuffer20267, which then carry it only while
-# the state check passes. u_seq/_00585_ is low for a Set TR Dequeue Pointer
-# that passes, u_seq/_00584_ loads the response into the working line and
-# net10567 its bit 2, and u_seq/_03500_ and u_seq/_03519_ are the next values
-# of state bits 0 and 1.
+# u_seq/fanout21896 and u_seq/rebuffer20267, which then carry it only on the
+# first read. u_seq/_00984_ loads the response into the line, and takes the
+# wait state of commands other than Set TR Dequeue Pointer from its own copy
+# of that decode (_4148_ and _4076_), so that only the short path through the
+# second read's term waits for the code. net10567 loads bit 2, and
+# u_seq/_03500_, _03519_ and _03576_ are the next values of state bits 0, 1
+# and 4.
 set gates {
-  spare_30_nor2_1_0  {A u_seq/_03327_ B u_seq/_00208_}                   eco2_state_error
-  spare_30_nor2_1_1  {A u_seq/_00247_ B eco2_state_error}                eco2_check_passed
-  spare_30_nand2_1_0 {A net10592 B u_seq/_00585_}                        eco2_response_select_n
-  spare_30_o21ai_1_0 {A1 u_seq/_00247_ A2 eco2_check_passed B1 net10567} eco2_response_bit_2_n
-  spare_30_inv_1_0   {A eco2_response_bit_2_n}                           eco2_response_bit_2
-  spare_33_or2_1_0   {A u_seq/_00247_ B u_seq/_03327_}                   eco2_no_write_n
-  spare_33_mux2_1_0  {A1 u_seq/_03519_ S eco2_no_write_n}                eco2_state_1
-  spare_33_o21ai_1_0 {A1 u_seq/_00247_ A2 u_seq/_03327_ B1 u_seq/_03500_} eco2_state_0_n
-  spare_33_inv_1_0   {A eco2_state_0_n}                                  eco2_state_0
+  spare_38_inv_4_0   {A u_seq/_00281_}                                     eco2_second_read
+  spare_30_nor2_1_1  {A u_seq/_00247_ B eco2_second_read}                  eco2_first_read
+  spare_30_inv_4_0   {A eco2_second_read}                                  eco2_code_below_16
+  spare_30_nor2_1_0  {A u_seq/_00247_ B eco2_code_below_16}                eco2_second_read_wait
+  spare_30_or2_1_1   {A u_seq/_00984_ B eco2_second_read_wait}             eco2_response_select
+  spare_30_nand2_1_0 {A _4148_ B _4076_}                                   eco2_not_set_dequeue
+  spare_30_nand2_1_1 {A net10592 B eco2_not_set_dequeue}                   eco2_response_first_n
+  spare_30_o21ai_1_0 {A1 u_seq/_00247_ A2 eco2_first_read B1 net10567}     eco2_response_bit_2_n
+  spare_30_inv_1_0   {A eco2_response_bit_2_n}                             eco2_response_bit_2
+  spare_33_or2_1_0   {A u_seq/_00247_ B u_seq/_03327_}                     eco2_no_write_n
+  spare_33_mux2_1_0  {A1 u_seq/_03519_ S eco2_no_write_n}                  eco2_state_1
+  spare_33_nand2_1_0 {A eco2_no_write_n B u_seq/_03500_}                   eco2_state_0_n
+  spare_33_inv_1_0   {A eco2_state_0_n}                                    eco2_state_0
+  spare_33_or2_1_1   {A u_seq/_03327_ B u_seq/_00208_}                     eco2_state_error_n
+  spare_33_nor2_1_0  {A eco2_second_read B eco2_state_error_n}             eco2_read_again
+  spare_33_inv_1_1   {A u_seq/_03576_}                                     eco2_state_4_n
+  spare_33_a21oi_1_0 {A1 net10592 A2 eco2_read_again B1 eco2_state_4_n}    eco2_state_4
 }
 
 # loads moved from their net to a new one
 set moves {
-  u_seq/fanout21896            A  net10592        eco2_check_passed
-  u_seq/_05415_                B  u_seq/_00584_   eco2_response_select_n
-  u_seq/_05018_                B  net10567        eco2_response_bit_2
-  {u_seq/state[0]$_DFFE_PN0P_} D  u_seq/_03500_   eco2_state_0
-  {u_seq/state[1]$_DFFE_PN0P_} D  u_seq/_03519_   eco2_state_1
+  u_seq/fanout21896            A   net10592        eco2_first_read
+  u_seq/_05415_                B   u_seq/_00584_   eco2_response_first_n
+  u_seq/_05416_                A_N u_seq/_00984_   eco2_response_select
+  u_seq/_06962_                B1  u_seq/_00984_   eco2_response_select
+  u_seq/_06968_                B1  u_seq/_00984_   eco2_response_select
+  u_seq/_05018_                B   net10567        eco2_response_bit_2
+  {u_seq/state[0]$_DFFE_PN0P_} D   u_seq/_03500_   eco2_state_0
+  {u_seq/state[1]$_DFFE_PN0P_} D   u_seq/_03519_   eco2_state_1
+  {u_seq/state[4]$_DFFE_PN0P_} D   u_seq/_03576_   eco2_state_4
 }
 
 proc net_of {block name} {

@@ -14,17 +14,17 @@ gds = "build/flow/results/ihp-sg13g2/xhci_ccm/eco2/6_final.gds"
 start = "build/flow/results/ihp-sg13g2/xhci_ccm/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.3 joins nine spare gates of islands 30 and 33 in metal, so that a failed single-endpoint command writes its context back as read"
+reason = "release 1.3 joins seventeen spare gates of islands 38, 30 and 33 in metal, so that a failed single-endpoint command reads its line again and writes it back as read"
 
 # modes
 
 [[mode]]
 name = "func"
-sdc = ["constraints/xhci_ccm_func.sdc"]
+sdc = ["constraints/xhci_ccm_func.sdc", "constraints/xhci_ccm_eco2.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/xhci_ccm_mbist.sdc"]
+sdc = ["constraints/xhci_ccm_mbist.sdc", "constraints/xhci_ccm_eco2.sdc"]
 
 [[mode]]
 name = "shift"
@@ -163,12 +163,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO's own net difference: the 9 outputs of the joined spares, 9 nets
-# that gain a spare's input or lose a moved load, and 5 tie nets that lose
+# The ECO's own net difference: the 17 outputs of the joined spares, 13 nets
+# that gain a spare's input or lose a moved load, and 9 tie nets that lose
 # inputs. Every other net is held while these are routed, so no margin.
 [[goal]]
 figure = "nets_rerouted"
-max = 23
+max = 39
 
 # a failed single-endpoint command that writes its own update again
 [[fault]]

@@ -1,0 +1,130 @@
+Release 1.3 layout
+==================
+
+Release 1.3 is a metal-only ECO on the final database of release 1.2
+(``make eco2``). Its target rebuilds 1.2 and stops unless the rebuilt final
+DEF has the released md5 (f8d9a924), joins spare gates to the sequencer in
+flow/eco2.tcl, and writes the final database, DEF and GDS of the flow variant
+eco2. Every signal net that the change does not touch is set aside while the
+router runs, and its shapes stand in as fixed special wiring, so the router
+cannot move it. The touched nets are routed on Metal1 to Metal3.
+
+The function is that of the RTL patch in eco/ (interface specification,
+Commands): a single-endpoint command that fails its endpoint state check
+reads its line a second time and writes it back as read. A code of 16 or
+more marks the second read.
+
+Forms of the change
+-------------------
+
+The first form gated the update in the response cycle by the state check
+itself. It needed 9 gates and routed cleanly, but the state check is a
+compare of the response that arrives late, and the gate put it in front of
+the 128-bit capture select of the working line::
+
+   fail setup/func/slow_1p08V_125C: -3.841 ns, u_cache/cmd_rsp_error to u_seq/work[106]
+
+A first layout of that form also rerouted four long nets whose old wires lay
+on Metal4 and Metal5 (_4149_, net20180, net20254, u_seq/_03328_), so nine
+masks would have changed. The gates were then moved to nets that lie on
+Metal1 to Metal3 only, and the update was gated by a register bit of the
+code, which the second read holds. The code bit reaches the sequencer only
+through a NOR4 some 900 um away, and the capture select behind the wait state
+is a tree of six buf_1 levels, so the next two forms still missed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Form
+     - Spares
+     - Nets routed
+     - Setup, slow (ns)
+   * - update gated by the state check in the response cycle
+     - 9
+     - 23
+     - -3.841
+   * - second read, code bit through island 30 only
+     - 13
+     - 32
+     - -5.813
+   * - second read, code bit repeated by a buf_4 of island 38
+     - 15
+     - 34
+     - -0.558
+   * - same, inv_4 of island 38
+     - 15
+     - 34
+     - -0.525
+   * - same, wait state of other commands from its own decode
+     - 17
+     - 39
+     - -0.439
+   * - same, with the multicycle path below
+     - 17
+     - 39
+     - met
+
+In the last form the response select of commands other than Set TR Dequeue
+Pointer takes the wait state from a copy of the type decode (_4148_ and
+_4076_, two NAND2), so that only the second read's own term waits for the
+code. Its last four endpoints (work[99] and three more bits of the dequeue
+pointer) missed by 0.439 ns: the pointer select goes through buffers of 1.2
+(a buf_1 with 111 fF, an inv_1 with 167 fF, an AOI22 with 125 fF) that no
+metal change can resize.
+
+The code never changes in the endpoint wait state. It changes where the
+sequencer takes a command and where it leaves that state on a response,
+and the RTL asserts it (code_stable_in_wait). The mark of the second read
+passes the spares to the working line and the state only in that state, so
+it has two cycles. constraints/xhci_ccm_eco2.sdc gives the paths through the
+mark's inverter (spare_38_inv_4_0/Y) a multicycle of 2 in functional and
+MBIST mode, and the ECO level's configuration adds it to those modes.
+Capture mode keeps one cycle. With it, sign-off's slack passed in every
+mode and corner::
+
+   PASS  slack        78 of 78 items passed, 193 s
+
+Each form was simulated against the patched RTL on 8,192 random register
+states before it was routed, and sign-off's equivalence checks judge the
+last one.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Island
+     - Gates used
+   * - spare_38
+     - inv_4 (the second read, from the code's NOR4)
+   * - spare_30
+     - two NOR2, two NAND2, OR2, OAI21, inv_4, inv_1
+   * - spare_33
+     - two OR2, two inv_1, MUX2, NAND2, NOR2, AOI21
+
+No register was needed, so no spare flop, clock leaf or scan chain changed.
+Nine loads moved to the new nets: the buffer that carries the wait state to
+the pointer selects, the response selects of the working line and of its bit
+2, and the D inputs of state bits 0, 1 and 4. The ECO record
+(reports/eco2/eco2.txt of the flow) lists 39 routed nets: the 17 spare
+outputs, 13 nets that gain a spare's input or lose a moved load, and 9 tie
+nets. The router reported no violation and no antenna, and no other net
+moved::
+
+   eco2: spares joined: 17, loads moved: 9
+   eco2: nets held: 50177
+   eco2: nets routed: 39, other nets moved by the router: 0
+   eco2: cells added, removed, moved or resized: 0
+   eco2: router violations: 0, antenna violations: 0
+   eco layout diff: 0 cells changed, 39 nets reconnected and rerouted, 0 other nets rerouted
+   eco layout diff: layers changed: Metal1 Via1 Metal2 Via2 Metal3
+   mask table: masks to re-make: Metal1 Metal2 Via1 Via2 Metal3
+
+The DEF comparison (scripts/eco_layout_diff.py) refused the layout of a try
+that lowered the design's top routing layer: 14,680 nets with unchanged
+connections were rerouted there. The mask table (scripts/mask_table.py)
+compares the wiring of the two GDS files layer by layer, the kit's cells and
+SRAMs cell by cell.
