@@ -163,4 +163,17 @@ eco2-analysis: $(ECO2_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-analysis CHECK_RESULTS=$(ECO2_RESULTS) ANALYSIS=$(WORK_HOME)/analysis/eco2 \
 	  SIGNOFF_CONFIG=signoff/xhci_ccm_eco2.toml SCAN_ANALYSIS_USED="$(ECO2_SPARES)"
 
-.PHONY: eco2-layout-diff eco2-mask-table eco2-handoff eco2-handoff-commit eco2-own-checks eco2-analysis eco2-paths
+# Each check of the ECO must refuse a bad input: a list of changed layers
+# without Metal3, given to the DEF comparison and to the mask table, and the
+# ECO layout's spares judged as if none were used.
+eco2-refuse: $(ECO2_RESULTS)/6_final.gds
+	@refused() { if "$$@" > $(ECO2_WORK)/refuse.log 2>&1; then echo "FAIL passed a bad input: $$*"; exit 1; fi; \
+	  grep -h 'FAIL' $(ECO2_WORK)/refuse.log | head -2; }; \
+	refused python3 scripts/eco_layout_diff.py --start $(RESULTS)/6_final.def --eco $(ECO2_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef --layers Metal1 Via1 Metal2 Via2 && \
+	refused $(PYTHON_EXE) scripts/mask_table.py --before $(RESULTS)/6_final.gds --after $(ECO2_RESULTS)/6_final.gds \
+	  --layer-names $(LAYER_NAMES) --layers Metal1 Via1 Metal2 Via2 && \
+	refused python3 scripts/spare_check.py --def $(ECO2_RESULTS)/6_final.def --lef $(LAYOUT_LEFS) && \
+	echo "ECO checks refuse every bad input"
+
+.PHONY: eco2-refuse eco2-layout-diff eco2-mask-table eco2-handoff eco2-handoff-commit eco2-own-checks eco2-analysis eco2-paths

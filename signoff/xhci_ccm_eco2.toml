@@ -189,3 +189,7 @@ built = "build/handoff/eco2/*.lib"
 [[rebuilt]]
 committed = "handoff/1.3/xhci_ccm_spares.tsv"
 built = "build/handoff/eco2/xhci_ccm_spares.tsv"
+
+[[rebuilt]]
+committed = "handoff/1.3/xhci_ccm_masks.tsv"
+built = "build/handoff/eco2/xhci_ccm_masks.tsv"
