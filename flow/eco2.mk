@@ -138,9 +138,9 @@ eco2-handoff-commit: eco2-handoff
 # of the worst path through it, setup at the slow and hold at the fast corner
 ECO2_PATHS = $(foreach c,slow fast,$(ECO2_HANDOFF)/timing/eco2_paths_$(c).tsv)
 $(ECO2_HANDOFF)/timing/eco2_paths_%.tsv: $(ECO2_RESULTS)/6_final.gds flow/eco2_paths.tcl
-	$(MAKE) --no-print-directory $(ECO2_HANDOFF)/$(DESIGN_NAME)_func.sdc $(ECO2_HANDOFF_ARGS)
+	$(MAKE) --no-print-directory $(ECO2_HANDOFF)/timing/func.sdc $(ECO2_HANDOFF_ARGS)
 	mkdir -p $(dir $@)
-	DESIGN_DB=$(ECO2_RESULTS)/6_final.odb TIMING_SDC=$(ECO2_HANDOFF)/$(DESIGN_NAME)_func.sdc \
+	DESIGN_DB=$(ECO2_RESULTS)/6_final.odb TIMING_SDC="$(ECO2_HANDOFF)/timing/func.sdc constraints/xhci_ccm_eco2.sdc" \
 	  TIMING_LIB_FILES="$(call corner_libs,$*)" PATH_DELAY=$(if $(filter slow,$*),max,min) \
 	  DESIGN_SPEF=$(ECO2_HANDOFF)/signoff/parasitics/$(if $(filter slow,$*),slow_1p08V_125C,fast_1p32V_m40C).spef \
 	  SPARES_USED=$(ECO2_RESULTS)/spares_used.txt PATHS_TABLE=$@ \

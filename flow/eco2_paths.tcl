@@ -4,7 +4,9 @@ foreach lib $::env(TIMING_LIB_FILES) {
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-source $::env(TIMING_SDC)
+foreach sdc $::env(TIMING_SDC) {
+  source $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(DESIGN_SPEF)
 
@@ -23,7 +25,7 @@ foreach cell $spares {
       continue
     }
     set net [$iterm getNet]
-    set length [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] length] / double([$block getDbUnitsPerMicron])}]
+    set length [expr {[$net getWire] eq "NULL" ? 0.0 : [[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
     set paths [find_timing_paths -through [get_nets [$net getName]] -path_delay $min_max -group_path_count 1]
     if {![llength $paths]} {
       error "eco2 paths: no path through [$net getName]"
