@@ -163,6 +163,22 @@ eco2-analysis: $(ECO2_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory scan-analysis CHECK_RESULTS=$(ECO2_RESULTS) ANALYSIS=$(WORK_HOME)/analysis/eco2 \
 	  SIGNOFF_CONFIG=signoff/xhci_ccm_eco2.toml SCAN_ANALYSIS_USED="$(ECO2_SPARES)"
 
+# pictures for the run record: the whole ECO layout at 1 um a pixel, and a
+# close view of the change with its nets and used spares highlighted
+ECO2_PICTURES = runs/images/layout_1_3.png runs/images/eco2_region.png
+ECO2_PICTURE_ENV = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2_RESULTS)/6_final.def \
+  PICTURE_LEFS="$(FLOW_HOME)/platforms/$(PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_LEFS)" \
+  PICTURE_RESOLUTION=1.0 PICTURE_FILE=$(abspath runs/images/layout_1_3.png) \
+  PICTURE_NETS=$(ECO2_WORK)/routed.txt PICTURE_SPARES=$(ECO2_RESULTS)/spares_used.txt \
+  PICTURE_CLOSE_RESOLUTION=0.25 PICTURE_AREA="380 1230 700 1780" PICTURE_CLOSE_FILE=$(abspath runs/images/eco2_region.png)
+
+eco2-picture: $(ECO2_RESULTS)/6_final.gds flow/eco2_picture.tcl
+	sed -n '/^routed:/,/^$$/{/^  /p}' $(ECO2_REPORTS)/eco2.txt | tr -d ' ' > $(ECO2_WORK)/routed.txt
+	mkdir -p runs/images
+	$(ECO2_PICTURE_ENV) openroad -exit -no_init flow/eco2_picture.tcl > $(ECO2_WORK)/picture.log 2>&1
+	$(ECO2_PICTURE_ENV) openroad -gui -exit -no_init flow/eco2_picture.tcl >> $(ECO2_WORK)/picture.log 2>&1
+	ls -l $(ECO2_PICTURES)
+
 # Each check of the ECO must refuse a bad input: a list of changed layers
 # without Metal3, given to the DEF comparison and to the mask table, and the
 # ECO layout's spares judged as if none were used.
@@ -176,4 +192,4 @@ eco2-refuse: $(ECO2_RESULTS)/6_final.gds
 	refused python3 scripts/spare_check.py --def $(ECO2_RESULTS)/6_final.def --lef $(LAYOUT_LEFS) && \
 	echo "ECO checks refuse every bad input"
 
-.PHONY: eco2-refuse eco2-layout-diff eco2-mask-table eco2-handoff eco2-handoff-commit eco2-own-checks eco2-analysis eco2-paths
+.PHONY: eco2-picture eco2-refuse eco2-layout-diff eco2-mask-table eco2-handoff eco2-handoff-commit eco2-own-checks eco2-analysis eco2-paths

@@ -128,3 +128,76 @@ that lowered the design's top routing layer: 14,680 nets with unchanged
 connections were rerouted there. The mask table (scripts/mask_table.py)
 compares the wiring of the two GDS files layer by layer, the kit's cells and
 SRAMs cell by cell.
+
+Paths through the change
+------------------------
+
+``make eco2-paths`` times, for each net that a used spare drives, the worst
+path through it with sign-off's parasitics of the ECO layout, in functional
+mode with the two-cycle path of the second read's mark (the layout tool's
+own timer, not sign-off's). Setup at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Net
+     - Wire (um)
+     - Stage (ns)
+     - Slack (ns)
+     - Endpoint
+   * - eco2_second_read
+     - 715.1
+     - 0.646
+     - 7.418
+     - work[99] (two cycles)
+   * - eco2_first_read
+     - 155.8
+     - 0.790
+     - -0.076
+     - work[99], from the wait state
+   * - eco2_response_select
+     - 84.2
+     - 0.299
+     - 0.070
+     - work[106]
+   * - eco2_response_first_n
+     - 60.1
+     - 0.302
+     - 0.070
+     - work[106]
+   * - eco2_response_bit_2
+     - 95.2
+     - 0.203
+     - 2.847
+     - work[0]
+   * - eco2_state_0
+     - 105.0
+     - 0.153
+     - 0.963
+     - state[0]
+   * - eco2_state_1
+     - 131.4
+     - 0.409
+     - 0.993
+     - state[1]
+   * - eco2_state_4
+     - 125.6
+     - 0.188
+     - 0.784
+     - state[4]
+
+The ten other nets are short (2.5 to 24.6 um) and have 0.070 ns or more.
+Hold at the fast corner is 0.525 ns or more on every one of them. The worst
+path through eco2_first_read starts at the wait-state decode, not at the
+code, so it keeps one cycle. The layout tool's timer gives it -0.076 ns,
+while sign-off's slack check, the judge, passed it.
+
+Pictures
+--------
+
+runs/images/layout_1_3.png is the whole ECO layout at 1 um a pixel, supply
+grid hidden. runs/images/eco2_region.png is the change (x 380 to 700 um, y
+1230 to 1780 um, 0.25 um a pixel): the 39 rerouted nets and the used spares
+highlighted, other wiring hidden, with island 38 at the top left, island 33
+in the middle and island 30 at the bottom (``make eco2-picture``).
