@@ -117,7 +117,7 @@ reason = "lockup latches join register-domain chain segments to core segments"
 # continuous shift, given as plusargs because it is not one of the bench's runs
 [vars]
 power_mode = "func"
-power_workload = "test=workload +cases=build/eco2/src/tests/cases"
+power_workload = "+test=workload +cases=build/eco2/src/tests/cases"
 
 [power]
 mode = "$power_mode"
