@@ -31,7 +31,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@verdict=""; \
 	{ $(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory handoff && \
-	  $(MAKE) --no-print-directory eco2 && $(MAKE) --no-print-directory eco2-handoff; } \
+	  $(MAKE) --no-print-directory eco2 && $(MAKE) --no-print-directory eco2-synth && \
+	  $(MAKE) --no-print-directory eco2-handoff; } \
 	  > $(SIGNOFF_LOGS)/build.log 2>&1 || verdict="$$verdict build"; \
 	tail -3 $(SIGNOFF_LOGS)/build.log; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/signoff.log 2>&1 & \
