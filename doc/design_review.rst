@@ -394,8 +394,11 @@ are carried from release 1.2.
      - The new steps are appended to the commands and ownership cases of
        the patched case generator, as in release 1.1.
      - sign-off design (14 of 14) and bench (17 of 17) of xhci_ccm_eco2,
-       the twelve runs in 9.1 s in Verilator, and sign-off's netlist
-       simulation of xhci_ccm_eco2 (run record Release 1.3)
+       the twelve runs in 9.1 s in Verilator, sign-off's netlist
+       simulation of xhci_ccm_eco2 (run record Release 1.3 layout), and
+       the locked cases of 1.2, unchanged, passing on the patched RTL with
+       the 1.2 figures (make eco2-locked-cases); they were not run on the
+       ECO netlist
    * - R4-5
      - If the ECO writes its views to build/handoff and commits a spare
        table with the used spares marked, the rebuilt check of xhci_ccm

@@ -1294,6 +1294,13 @@ code never changes in the endpoint wait state, which the multicycle path of
 the ECO's constraints rests on. It failed a copy of the RTL that flips a code
 bit in every wait cycle (commands run, an assertion failure at 93,212 ns).
 
+The locked cases of release 1.2 pass unchanged on the patched RTL, all
+twelve runs with the figures of 1.2 (lookup interval 1.000, latency 5,
+command interval 14.00, ``make eco2-locked-cases``), since their memory
+checks see the same contents where a failed command now writes its context
+back. They were not run on the ECO netlist, where sign-off's netlist
+simulation runs the patched cases.
+
 The RTL, the reference model with its tests and cases, and the protocol
 models change through patches in eco/, which ``make eco2-source`` applies to
 a copy in build/eco2/src. The 1.2 sources and the locked bench stay as they

@@ -27,6 +27,16 @@ eco2-bench-verilator eco2-bench-sim: eco2-%: $(ECO2_SOURCE)/applied
 	$(MAKE) -C $(ECO2_SOURCE) -f $(PROJECT_DIR)/tools/flow.mk -f $(PROJECT_DIR)/tb/bench.mk \
 	  BENCH_DIR=$(ECO2_HOME)/bench $*
 
+# the locked cases of release 1.2, unchanged, on the patched RTL
+eco2-locked-cases: eco2-bench-verilator
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(ECO2_HOME)/bench/verilator/Vxhci_ccm_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) +cases=$(PROJECT_DIR)/tests/cases \
+	    > $(ECO2_HOME)/bench/locked_$$run.log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE' $(ECO2_HOME)/bench/locked_$$run.log | tail -1); \
+	  printf '%-14s %s\n' $$run "$$last"; grep -h '^FIGURE' $(ECO2_HOME)/bench/locked_$$run.log; \
+	  [ "$$last" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
+
 eco2-model eco2-model-counterexamples: eco2-%: $(ECO2_SOURCE)/applied
 	$(MAKE) -C $(ECO2_SOURCE) -f formal/model.mk MODEL_BUILD=$(ECO2_HOME)/formal $*
 
@@ -50,7 +60,7 @@ $(ECO2_SYNTH_NETLIST): $(STAMPS)/eco2_synth.sha
 
 eco2-synth: $(ECO2_SYNTH_NETLIST)
 
-.PHONY: eco2-source eco2-synth eco2-bench-verilator eco2-bench-sim eco2-model eco2-model-counterexamples
+.PHONY: eco2-locked-cases eco2-source eco2-synth eco2-bench-verilator eco2-bench-sim eco2-model eco2-model-counterexamples
 
 # The metal-only ECO starts from the released 1.2 layout and from nothing
 # else: the rebuilt final DEF must have the hash of the release.
