@@ -201,3 +201,32 @@ grid hidden. runs/images/eco2_region.png is the change (x 380 to 700 um, y
 1230 to 1780 um, 0.25 um a pixel): the 39 rerouted nets and the used spares
 highlighted, other wiring hidden, with island 38 at the top left, island 33
 in the middle and island 30 at the bottom (``make eco2-picture``).
+
+Timing against release 1.2
+--------------------------
+
+Sign-off's slack of the ECO layout (its record run) against the release 1.2
+run, ten worst endpoints of each mode (``scripts/worst_paths.py``). Hold and
+shift are those of 1.2 to the picosecond. Setup lost 0.147 ns in functional
+and MBIST mode, on bits of the working line behind the wait-state path,
+which now passes the first-read NOR2 of island 30 and a 156 um wire; capture
+mode lost 0.389 ns on paths from the code register, which keep one cycle
+there:
+
+::
+
+   func setup: worst +0.080 ns against +0.227 ns
+    *+0.080   -0.873  setup  u_seq/state[0]$_DFFE_PN0P_/Q -> u_seq/work[99]$_DFFE_PP_/D
+     +0.227   +0.000  setup  u_cache/u_data_0/u_macro/A_DOUT[42] -> u_mbist/one_capture[0]$_DFF_P_/D
+    *+0.276   -1.364  setup  u_seq/state[0]$_DFFE_PN0P_/Q -> u_seq/work[106]$_DFFE_PP_/D
+   func hold: worst +0.079 ns against +0.079 ns
+   mbist setup: worst +0.080 ns against +0.227 ns
+   mbist hold: worst +0.079 ns against +0.079 ns
+   shift setup: worst +2.167 ns against +2.167 ns
+   shift hold: worst +0.097 ns against +0.097 ns
+   capture setup: worst +1.501 ns against +1.890 ns
+    *+1.501   -1.391  setup  u_seq/code[4]$_DFFE_PN0P_/Q -> u_seq/work[99]$_DFFE_PP_/D
+   capture hold: worst +0.081 ns against +0.081 ns
+
+The second column is the change of that endpoint's slack against 1.2, and *
+marks a loss over 0.1 ns.
