@@ -134,7 +134,8 @@ eco2-mask-table: $(ECO2_HANDOFF)/$(DESIGN_NAME)_masks.tsv
 ECO2_SPARES = --used $(ECO2_RESULTS)/spares_used.txt
 ECO2_HANDOFF_ARGS = HANDOFF=$(ECO2_HANDOFF) HANDOFF_RESULTS=$(ECO2_RESULTS) HANDOFF_CONFIG=signoff/xhci_ccm_eco2.toml \
   HANDOFF_DESIGN=$(RESULTS)/1_synth.json HANDOFF_ABSTRACT_1_0=$(HANDOFF_COMMITTED)/$(DESIGN_NAME).lef \
-  SPARE_CHECK_ARGS="$(ECO2_SPARES)"
+  SPARE_CHECK_ARGS="$(ECO2_SPARES)" HANDOFF_EXTRA_SDC_func=constraints/xhci_ccm_eco2.sdc \
+  HANDOFF_EXTRA_SDC_mbist=constraints/xhci_ccm_eco2.sdc
 
 eco2-handoff: $(ECO2_RESULTS)/6_final.gds eco2-mask-table
 	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_ARGS)

@@ -84,11 +84,11 @@ $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.
 # procedures of the sign-off installation find on this layout.
 $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_RESULTS)/6_final.odb $(SDC_FILES) constraints/$(DESIGN_NAME)_%.sdc flow/handoff_sdc.tcl \
   $(HANDOFF_SIGNOFF)/parasitics/slow_1p08V_125C.spef
-	DESIGN_DB=$< MODE_SDC=constraints/$(DESIGN_NAME)_$*.sdc HANDOFF_SDC=$@ \
+	DESIGN_DB=$< MODE_SDC="constraints/$(DESIGN_NAME)_$*.sdc $(HANDOFF_EXTRA_SDC_$*)" HANDOFF_SDC=$@ \
 	  SLOW_LIBS="$(SLOW_LIB_FILES)" FAST_LIBS="$(FAST_LIB_FILES)" \
 	  SLOW_SPEF=$(call corner_spef,slow) FAST_SPEF=$(call corner_spef,fast) \
 	  $(LAYOUT_RUN) flow/handoff_sdc.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
-	$(call stamp,$@,#, and constraints/$(DESIGN_NAME)_$*.sdc)
+	$(call stamp,$@,#, and constraints/$(DESIGN_NAME)_$*.sdc$(if $(HANDOFF_EXTRA_SDC_$*), with $(HANDOFF_EXTRA_SDC_$*)))
 
 # The models are written from the mode's constraints without their drivers,
 # since the chip drives the ports, and each corner in a session of its own,

@@ -12,5 +12,7 @@ read_spef -corner fast $::env(FAST_SPEF)
 # With both corners loaded, each port delay names the register nearest the
 # mean clock arrival at both of them.
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+foreach sdc $::env(MODE_SDC) {
+  read_sdc $sdc
+}
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
