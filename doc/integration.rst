@@ -55,6 +55,15 @@ The chip must re-run its timing with the 1.3 models and parasitics, its LVS
 and DRC on the merged GDS, and its metal density check on the five changed
 layers. Scan chains, groups and the clock trees are those of 1.2.
 
+The 1.3 models against those of 1.2 (scripts/liberty_diff.py): port arcs
+move by 26 ps at most (the setup and hold of ctx_upd_data[2]), and the clock
+tree arcs by under 2 ps. The functional models carry the ECO's two-cycle path
+in their constraints, and give a minimum period of 8.076 ns at the slow
+corner, against 7.837 ns for 1.2. Sign-off times the same internal paths at
++0.080 ns of setup slack on 8 ns. The gap matches the clock reconvergence
+credit of about 0.14 ns on the worst path, which the model's figure does not
+take, so the chip takes the block's internal timing from sign-off.
+
 Release 1.2
 -----------
 

@@ -230,3 +230,51 @@ there:
 
 The second column is the change of that endpoint's slack against 1.2, and *
 marks a loss over 0.1 ns.
+
+Sign-off
+--------
+
+``signoff run signoff/xhci_ccm_eco2.toml -j 10 --record`` on the ECO layout
+(DEF md5 9742e5cd) ended SIGNOFF PASS, DRC with the kit's extra rules
+included. A clean rebuild from a fresh checkout gave the same 1.2 DEF
+(f8d9a924) and the same ECO DEF::
+
+   PASS  frozen       13 of 13 items passed, 708 s
+   PASS  rtl          6 of 6 items passed, 774 s
+   PASS  gatesim      24 of 24 items passed, 1222 s
+   PASS  lvs          13 of 13 items passed, 2314 s
+   PASS  drc          3 of 3 items passed, 4112 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 76 s
+   figures: ... power_mw=64.395 period_ns=8 setup_slack_ns=0.079666 hold_slack_ns=0.078612 ...
+   SIGNOFF PASS xhci_ccm_eco2: 32 passed; not applicable: levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - functional power (mW)
+     - 64.67
+     - 64.40
+   * - functional drop, VDD and VSS
+     - 0.79%, 0.99%
+     - 0.79%, 0.99%
+   * - shift power (mW)
+     - 38.46
+     - 38.46
+   * - shift drop, VDD and VSS
+     - 0.47%, 0.57%
+     - 0.47%, 0.57%
+   * - setup and hold slack (ns)
+     - +0.227, +0.079
+     - +0.080, +0.079
+
+The shift figures come from ``make shift-ir`` on the ECO level. Its own checks
+(``make eco2-own-checks``) passed: clock report, hold area, chain balance,
+layout figures, scan shift of every chain and the reset check on the ECO
+netlist, the spare check with the used spares, the DEF comparison and the
+mask table. The functional power is 0.27 mW below that of 1.2 on the same
+workload; the power groups were not compared.

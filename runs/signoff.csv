@@ -31,3 +31,20 @@ xhci_ccm_eco1,setup_slack_ns,0.366365
 xhci_ccm_eco1,synth_cells,39256
 xhci_ccm_eco1,timed_endpoints,77573
 xhci_ccm_eco1,wire_length_um,4.52048e+06
+xhci_ccm_eco2,bench_command_interval_cycles,14
+xhci_ccm_eco2,bench_lookup_interval_cycles,1
+xhci_ccm_eco2,bench_lookup_latency_cycles,5
+xhci_ccm_eco2,cell_area_um2,860773
+xhci_ccm_eco2,core_area_um2,3.71979e+06
+xhci_ccm_eco2,die_area_um2,3.80361e+06
+xhci_ccm_eco2,excepted_endpoints,5216
+xhci_ccm_eco2,exceptions,13
+xhci_ccm_eco2,hold_slack_ns,0.078612
+xhci_ccm_eco2,max_delays_ns,8
+xhci_ccm_eco2,multicycles,3
+xhci_ccm_eco2,period_ns,8
+xhci_ccm_eco2,power_mw,64.3954
+xhci_ccm_eco2,setup_slack_ns,0.079666
+xhci_ccm_eco2,synth_cells,38903
+xhci_ccm_eco2,timed_endpoints,76892
+xhci_ccm_eco2,wire_length_um,4.51684e+06
