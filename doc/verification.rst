@@ -1299,7 +1299,10 @@ twelve runs with the figures of 1.2 (lookup interval 1.000, latency 5,
 command interval 14.00, ``make eco2-locked-cases``), since their memory
 checks see the same contents where a failed command now writes its context
 back. They were not run on the ECO netlist, where sign-off's netlist
-simulation runs the patched cases.
+simulation runs the patched cases: every run passed on the synthesized
+netlist of the patched RTL and on the ECO netlist, from three random starts
+and from all ones (gatesim, 24 of 24, in the sign-off run of the ECO level,
+runs/25).
 
 The RTL, the reference model with its tests and cases, and the protocol
 models change through patches in eco/, which ``make eco2-source`` applies to
