@@ -37,6 +37,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `23_release_1_2`_                     GDS, release        +0.227 s  0.000 s   +0.079 s  0         0      860,773
 `24_power_1_1_to_1_2`_                power reports       n/a       n/a       n/a       n/a       n/a    n/a
 `25_release_1_3_layout`_              ECO, sign-off       +0.080 s  0.000 s   +0.079 s  n/a       0      860,773
+`26_release_1_3`_                     ECO, release        +0.080 s  0.000 s   +0.079 s  n/a       0      860,773
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -61,3 +62,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _23_release_1_2: 23_release_1_2.rst
 .. _24_power_1_1_to_1_2: 24_power_1_1_to_1_2.rst
 .. _25_release_1_3_layout: 25_release_1_3_layout.rst
+.. _26_release_1_3: 26_release_1_3.rst
