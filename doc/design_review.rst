@@ -385,7 +385,9 @@ are carried from release 1.2.
        wait while the command owns it.
      - bench ownership/halt in release (an update while the stop request
        waits, which the check sees), update in own (applied after the
-       write) and evict, event held
+       write) and evict, event held, with make eco2-own-window, which
+       checks where each of the three updates lands against the ownership
+       of its key
    * - R4-4
      - The sign-off bench allows twelve runs under 40 s, and the design
        lists twelve already, so new runs fail the design check of

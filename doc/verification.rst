@@ -1448,13 +1448,40 @@ The protocol models of release 1.3 pass, and both rejected choices of the
 new rule fail (Protocol models, sections Failed commands and
 Counterexamples).
 
+Ownership window
+~~~~~~~~~~~~~~~~
+
+The memory check at the event passes whether an update sent after the
+command lands inside the command's ownership or after it, so the three
+ordering steps could pass without testing the order that they name.
+``make eco2-own-window`` builds the bench of the patched copy in Verilator
+with a monitor (eco/own_window.sv) bound into the context cache. The monitor
+prints each grant and release of command ownership and each update taken at
+the update port, with whether the owned key covers it and the marker that
+the case puts into dword 2. scripts/own_window_check.py then requires each
+step's update exactly once, in its place: halt in release before the grant
+of its key, update in own while the owned key covers it, and evict, event
+held after the release. On the ownership run::
+
+   PASS halt in release: key 042 marker 5551 taken at 193516 ns with covered 0, last ownership event release, next grant; must land before grant
+   PASS update in own: key 043 marker 6661 taken at 196700 ns with covered 1, last ownership event grant, next release; must land inside
+   PASS evict, event held: key 044 marker 7771 taken at 200700 ns with covered 0, last ownership event release, next none; must land after release
+   own window: PASS
+
+The update of update in own arrives 123 cycles after the grant and 310
+cycles before the release. The same target runs the checker on two bad
+inputs and requires it to fail: the ownership run of the locked 1.2 cases,
+which lack the steps, and a copy of the log whose update in own is marked
+outside the ownership. CI runs the target.
+
 Not covered
 ~~~~~~~~~~~
 
-- The bench does not check that the update of update in own lands inside the
-  ownership window. The step rests on the 400-cycle slow fill and the
-  150-cycle delay. An update that came too early would show as a wrong
-  completion code, but one that came after the release would pass unseen. A
-  trace ruled out the late case for seed 1 only.
+- The bench itself does not check that the update of update in own lands
+  inside the ownership window; ``make eco2-own-window`` (Ownership window,
+  above) checks it, and the other two ordering steps, in a Verilator build of
+  the bench with a monitor bound into the cache, on the ownership run with
+  the bench's default start. It does not run in the simulator or on the
+  netlists.
 - A case note holds 16 characters, so the step "evict, event held" is
   reported as "evict, event hel".

@@ -37,6 +37,32 @@ eco2-locked-cases: eco2-bench-verilator
 	  [ "$$last" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
 
+# When the updates of the failed-command ordering steps land against the ownership
+# of their key: the bench of the patched copy with a monitor bound into the cache,
+# on the ownership run. The checker must then refuse the same run on the locked
+# 1.2 cases, which lack the steps, and a copy of the log with the update in
+# ownership moved outside it.
+ECO2_OWN_WINDOW = $(ECO2_HOME)/own_window
+
+eco2-own-window: $(ECO2_SOURCE)/applied eco/own_window.sv scripts/own_window_check.py
+	$(MAKE) -C $(ECO2_SOURCE) -f $(PROJECT_DIR)/tools/flow.mk -f $(PROJECT_DIR)/tb/bench.mk \
+	  BENCH_DIR=$(ECO2_OWN_WINDOW) BENCH_CELLS="tb/ccm_tb_cells.sv $(PROJECT_DIR)/eco/own_window.sv" \
+	  $(ECO2_OWN_WINDOW)/verilator/Vxhci_ccm_tb
+	cd $(ECO2_SOURCE) && $(ECO2_OWN_WINDOW)/verilator/Vxhci_ccm_tb +test=ownership +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(ECO2_OWN_WINDOW)/ownership.log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE' -e '^OWN-WINDOW' $(ECO2_OWN_WINDOW)/ownership.log | tail -1); \
+	  echo "ownership: $$last"; [ "$$last" = "BENCH PASS" ]
+	python3 scripts/own_window_check.py $(ECO2_OWN_WINDOW)/ownership.log
+	@cd $(ECO2_SOURCE) && $(ECO2_OWN_WINDOW)/verilator/Vxhci_ccm_tb +test=ownership +period_ns=$(BENCH_PERIOD_NS) \
+	  +cases=$(PROJECT_DIR)/tests/cases > $(ECO2_OWN_WINDOW)/ownership_locked.log 2>&1 || true
+	@sed -E '/update key 043 covered 1 marker 00006661/s/covered 1/covered 0/' $(ECO2_OWN_WINDOW)/ownership.log \
+	  > $(ECO2_OWN_WINDOW)/ownership_moved.log
+	@for bad in ownership_locked ownership_moved; do \
+	  if python3 scripts/own_window_check.py $(ECO2_OWN_WINDOW)/$$bad.log > $(ECO2_OWN_WINDOW)/$$bad.check 2>&1; then \
+	    echo "FAIL the own window check passed a bad input: $$bad"; exit 1; fi; \
+	  grep -h -m1 FAIL $(ECO2_OWN_WINDOW)/$$bad.check; done
+	@echo "own window check refuses both bad inputs"
+
 eco2-model eco2-model-counterexamples: eco2-%: $(ECO2_SOURCE)/applied
 	$(MAKE) -C $(ECO2_SOURCE) -f formal/model.mk MODEL_BUILD=$(ECO2_HOME)/formal $*
 
@@ -60,7 +86,7 @@ $(ECO2_SYNTH_NETLIST): $(STAMPS)/eco2_synth.sha
 
 eco2-synth: $(ECO2_SYNTH_NETLIST)
 
-.PHONY: eco2-locked-cases eco2-source eco2-synth eco2-bench-verilator eco2-bench-sim eco2-model eco2-model-counterexamples
+.PHONY: eco2-own-window eco2-locked-cases eco2-source eco2-synth eco2-bench-verilator eco2-bench-sim eco2-model eco2-model-counterexamples
 
 # The metal-only ECO starts from the released 1.2 layout and from nothing
 # else: the rebuilt final DEF must have the hash of the release.

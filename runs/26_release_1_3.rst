@@ -83,4 +83,8 @@ stands in signoff/pending, as does the pin antenna figure of the 1.2
 abstract. The update-in-own step of the ownership case does not check that
 its update lands inside the ownership window, and the layout tool's own timer
 gives -0.076 ns on the worst path through the first-read net of the ECO,
-which sign-off's slack check passes (runs/25).
+which sign-off's slack check passes (runs/25). After the release, make
+eco2-own-window checks where the updates of the three ordering steps land
+against the ownership of their key, in a Verilator build of the bench with a
+monitor bound into the cache; the release's design and views are unchanged
+by it.
