@@ -1367,6 +1367,12 @@ land.
      - commands
      - an update writes Error into the line of DCI 4, then Reset Endpoint
      - event 265, 3 mismatches (1 new)
+   * - stop last entry
+     - commands
+     - fifteen holds of slots 1 and 2, then Stop Endpoint on a key of slot
+       3 held in the last scoreboard entry (added after the release for
+       mutant 2, Stop in the last entry)
+     - passes
    * - halt in release
      - ownership
      - the holder of DCI 2 releases with Halted 25 cycles after the stop
@@ -1432,11 +1438,13 @@ design,bench,coverage,mutants`` gave:
      - PASS
      - 28 of 30 over all modules, 19 of 20 in control logic, one more
        proved equivalent and replaced; survivors at
-       ccm_ctx_scoreboard.sv:160, ccm_ctx_check.sv:240 and
-       ccm_cmd_seq.sv:923
+       ccm_ctx_scoreboard.sv:160 (mutant 2), ccm_ctx_check.sv:240
+       (mutant 23) and ccm_cmd_seq.sv:931 (mutant 92)
 
 Line 240 of ccm_ctx_check.sv is the load of the drop and add flags, where
-mutant 23 of release 1.2 survived. No mutant was drawn in the new logic, so a
+mutant 23 of release 1.2 survived, and mutant 92 is that of release 1.2 too
+(Mutants: no port shows 23, and 92 changes only the time that a failed
+Address Device takes). No mutant was drawn in the new logic, so a
 planted fault covers it. tests/faults/ungated_failed_write.patch removes the
 gate, so that a failed command writes its own update again (Stopped over the
 state that it failed on, or the new dequeue pointer). With it the commands
@@ -1447,6 +1455,32 @@ run fails with 12 failures, ownership with 2, resets with 2 and random with
 The protocol models of release 1.3 pass, and both rejected choices of the
 new rule fail (Protocol models, sections Failed commands and
 Counterexamples).
+
+Stop in the last entry
+~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 2 inverts bit 4 of the key that the scoreboard's stop choice passes
+on from the entries above one entry, where that entry is no candidate. A
+stop request then names DCI 16 above or below the held one, but only where
+the chosen entry lies above the mutated one, and no case held a key so high
+in the scoreboard when its command stopped it. The step stop last entry,
+after the stale lines of the commands case, holds fifteen keys of slots 1
+and 2 (no case traffic runs in that case), then a running endpoint of slot 3
+in the last entry with a scripted release, and runs Stop Endpoint on it; the
+fifteen holds are then released by updates. On copies of the patched RTL
+with the inversion placed behind entry 0, 7 or 14, the commands run fails
+with "stop request for key 00000051, which no command can be waiting on";
+with the cases of release 1.3 as released, the same copies pass. Behind entry 15 the
+inversion passes only the empty choice, which no stop loads, so no test can
+show it there.
+
+``signoff run signoff/xhci_ccm_eco2.toml --only
+design,bench,coverage,mutants`` with the step catches mutant 2 in the
+commands run: 29 of 30 over all modules and 19 of 20 in control logic, lines
+97.93% and branches 96.77%. The survivors are mutants 23 and 92. The twelve
+runs pass in Verilator with the figures of 1.2 (lookup interval 1.000,
+latency 5, command interval 14.00) and in the simulator
+(``make eco2-bench-sim``).
 
 Ownership window
 ~~~~~~~~~~~~~~~~
