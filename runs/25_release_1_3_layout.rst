@@ -193,6 +193,47 @@ path through eco2_first_read starts at the wait-state decode, not at the
 code, so it keeps one cycle. The layout tool's timer gives it -0.076 ns,
 while sign-off's slack check, the judge, passed it.
 
+The same path, state[0] to work[99] through spare_30_nor2_1_1, read in both
+timers on the ECO layout of the release run (runs/26; sign-off's report
+timing/func/slow_1p08V_125C/setup.rpt, and report_checks in the layout tool
+with the inputs of ``make eco2-paths``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part (ns)
+     - Sign-off
+     - Layout tool
+     - Difference
+   * - launch clock at state[0]
+     - 2.320
+     - 2.29
+     - -0.03
+   * - data path, clock pin to D
+     - 7.207
+     - 7.34
+     - +0.13
+   * - capture clock at work[99]
+     - 10.053
+     - 9.97
+     - -0.08
+   * - uncertainty, reconvergence credit, setup
+     - -0.240, +0.143, -0.349
+     - -0.24, +0.17, -0.35
+     - +0.03
+   * - slack
+     - +0.080
+     - -0.08
+     - -0.16
+
+The data path is longer in the layout tool by 1 to 3% in each stage, and its
+capture clock is earlier. Both read the same layout and sign-off's
+parasitics. The hand-off constraints that the layout tool reads here carry
+no timing derate, where sign-off's effective constraints derate early paths
+by 0.95 and late ones by 1.05, so the derates would make the layout tool's
+data path shorter, not longer. The cause of the difference was not found.
+
 Pictures
 --------
 
