@@ -229,10 +229,9 @@ with the inputs of ``make eco2-paths``):
 
 The data path is longer in the layout tool by 1 to 3% in each stage, and its
 capture clock is earlier. Both read the same layout and sign-off's
-parasitics. The hand-off constraints that the layout tool reads here carry
-no timing derate, where sign-off's effective constraints derate early paths
-by 0.95 and late ones by 1.05, so the derates would make the layout tool's
-data path shorter, not longer. The cause of the difference was not found.
+parasitics, with the same clock uncertainty and the same derates (0.95
+early, 1.05 late) in their constraints. The cause of the difference in the
+stage delays was not found.
 
 Pictures
 --------
