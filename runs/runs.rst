@@ -38,6 +38,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `24_power_1_1_to_1_2`_                power reports       n/a       n/a       n/a       n/a       n/a    n/a
 `25_release_1_3_layout`_              ECO, sign-off       +0.080 s  0.000 s   +0.079 s  n/a       0      860,773
 `26_release_1_3`_                     ECO, release        +0.080 s  0.000 s   +0.079 s  n/a       0      860,773
+`27_eco2_stop_last_entry`_            ECO, sign-off       +0.080 s  0.000 s   +0.079 s  n/a       0      860,773
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -63,3 +64,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _24_power_1_1_to_1_2: 24_power_1_1_to_1_2.rst
 .. _25_release_1_3_layout: 25_release_1_3_layout.rst
 .. _26_release_1_3: 26_release_1_3.rst
+.. _27_eco2_stop_last_entry: 27_eco2_stop_last_entry.rst
