@@ -32,12 +32,7 @@ step "sign-off of sources, bench, coverage and mutants" \
   signoff run signoff/xhci_ccm.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j 8
 step "flow through placement" bash ci/flow_check.sh
 
-# release 1.3: the patched sources, their model, bench, coverage and mutants
-step "patched sources of release 1.3" make --no-print-directory eco2-source
-step "reference model of release 1.3" python3 -m pytest -q -p no:cacheprovider build/eco2/src/tests/test_model.py
-step "sign-off of the 1.3 sources, bench, coverage and mutants" \
-  signoff run signoff/xhci_ccm_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco2 -j 8
-step "ordering steps of release 1.3 against the ownership window" make --no-print-directory eco2-own-window
+step "ordering steps against the ownership window" make --no-print-directory own-window
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -147,7 +147,6 @@ route: $(RESULTS)/5_route.odb
 
 # ECO on the routed database
 include flow/eco.mk
-include flow/eco2.mk
 
 # final database, DEF, netlist and parasitics. Metal fill is off, so the
 # stock fill step would only copy its input: the ECO database takes its place.

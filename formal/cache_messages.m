@@ -11,6 +11,7 @@ const
   RELEASE_AT_COMMIT: true;
   SERVE_FROM_WRITE_QUEUE: true;
   WRITE_PATH_BUFFERED: false;
+  FAILED_COMMAND_WRITES: true;
 
 type
   key_t: 0..KEYS-1;
@@ -23,6 +24,7 @@ type
     key: key_t;
     dirty: boolean;
     current: boolean;
+    fresh: boolean;
   end;
 
   entry_rec_t: record
@@ -68,6 +70,7 @@ type
     key: key_t;
     current: boolean;
     command: boolean;
+    fresh: boolean;
   end;
 
 var
@@ -126,6 +129,13 @@ var
   response_valid: boolean;
   response_error: boolean;
   response_current: boolean;
+
+  -- from the state check of a single-key command to its event, fresh marks each copy of
+  -- its key that holds the checked context or a newer one. Outside that span every fresh
+  -- flag is false.
+  checked: boolean;
+  memory_fresh: boolean;
+  read_fresh: boolean;
 
 function slot(k: key_t): 0..1;
 begin
@@ -213,6 +223,46 @@ begin
   end;
 end;
 
+function tracked(k: key_t): boolean;
+begin
+  return checked & k = program_key;
+end;
+
+-- every copy that is current when the command checks the context holds what it saw
+procedure start_check();
+begin
+  checked := true;
+  memory_fresh := memory_current[program_key];
+  for w: way_t do
+    if way[w].valid then
+      way[w].fresh := way[w].key = program_key & way[w].current;
+    end;
+  end;
+  if queue.valid then
+    queue.fresh := queue.key = program_key & queue.current;
+  end;
+  if path.valid then
+    path.fresh := path.key = program_key & path.current;
+  end;
+end;
+
+procedure end_check();
+begin
+  checked := false;
+  memory_fresh := false;
+  for w: way_t do
+    if way[w].valid then
+      way[w].fresh := false;
+    end;
+  end;
+  if queue.valid then
+    queue.fresh := false;
+  end;
+  if path.valid then
+    path.fresh := false;
+  end;
+end;
+
 procedure release_key(k: key_t);
 begin
   for e: entry_t do
@@ -282,13 +332,14 @@ begin
 end;
 
 -- queue entry ready for the write path
-procedure enqueue_write(k: key_t; current: boolean; command: boolean);
+procedure enqueue_write(k: key_t; current: boolean; command: boolean; fresh: boolean);
 begin
   assert !queue.valid "write queue overflow";
   queue.valid := true;
   queue.key := k;
   queue.current := current;
   queue.command := command;
+  queue.fresh := tracked(k) & fresh;
 end;
 
 procedure write_finished();
@@ -364,6 +415,9 @@ begin
   response_valid := false;
   undefine response_error;
   undefine response_current;
+  checked := false;
+  memory_fresh := false;
+  undefine read_fresh;
 end;
 
 -- requesters
@@ -486,9 +540,20 @@ begin
   case S_READ:
     if !response_error then
       assert response_current "READ returned an old context";
+      if !program_wide then
+        start_check();
+      end;
     end;
-    program := S_WRITE;
-    request_op := OP_WRITE;
+    -- every single-key command here fails its state check, and one that does not write
+    -- goes straight to its release
+    if FAILED_COMMAND_WRITES | program_wide then
+      program := S_WRITE;
+      request_op := OP_WRITE;
+    else
+      event_writes := 0;
+      program := S_RELEASE;
+      request_op := OP_RELEASE;
+    end;
     request_valid := true;
   case S_WRITE:
     event_writes := 0;
@@ -520,6 +585,8 @@ rule "command event"
 begin
   assert !(queue.valid & queue.command) & !(path.valid & path.command)
     "event before its write was accepted";
+  assert !checked | memory_fresh "event while memory is older than the checked context";
+  end_check();
   program := S_IDLE;
   undefine program_key;
   undefine program_wide;
@@ -583,8 +650,9 @@ begin
     w := way_of(program_key);
     way[w].dirty := false;
     way[w].current := true;
+    way[w].fresh := tracked(program_key);
   end;
-  enqueue_write(program_key, true, true);
+  enqueue_write(program_key, true, true, true);
   command_done(false, false);
 end;
 
@@ -699,7 +767,7 @@ var v: way_t;
 begin
   v := fill_victim;
   if way[v].valid & way[v].dirty then
-    enqueue_write(way[v].key, way[v].current, false);
+    enqueue_write(way[v].key, way[v].current, false, way[v].fresh);
   end;
   undefine way[v];
   way[v].valid := false;
@@ -708,6 +776,7 @@ begin
     way[v].key := fill_key;
     way[v].dirty := false;
     way[v].current := queue.current;
+    way[v].fresh := tracked(fill_key) & queue.fresh;
     lru := 1 - v;
     finish_fill(false);
   else
@@ -726,6 +795,7 @@ ruleset fail: boolean do
     read_error := fail;
     if !fail then
       read_current := memory_current[fill_key];
+      read_fresh := tracked(fill_key) & memory_fresh;
       assert read_current "refetch read memory older than a queued write";
     end;
   end;
@@ -745,11 +815,13 @@ begin
     way[v].key := fill_key;
     way[v].dirty := false;
     way[v].current := read_current;
+    way[v].fresh := read_fresh;
     lru := 1 - v;
     finish_fill(false);
   end;
   undefine read_error;
   undefine read_current;
+  undefine read_fresh;
 end;
 
 -- the cache counts a write done when its last beat leaves the queue
@@ -761,6 +833,9 @@ begin
     path := queue;
   else
     memory_current[queue.key] := queue.current;
+    if tracked(queue.key) then
+      memory_fresh := queue.fresh;
+    end;
   end;
   undefine queue;
   queue.valid := false;
@@ -772,6 +847,9 @@ rule "write path to memory"
 ==>
 begin
   memory_current[path.key] := path.current;
+  if tracked(path.key) then
+    memory_fresh := path.fresh;
+  end;
   undefine path;
   path.valid := false;
 end;

@@ -10,6 +10,7 @@ const
   FLUSH_ON_TAG_WRITE: true;
   EXTRA_COMPARE: true;
   BUSY_WHILE_WAITING: true;
+  FAILED_COMMAND_WRITES: true;
 
 type
   key_t: 0..KEYS-1;
@@ -138,6 +139,8 @@ var
   program: program_t;
   program_key: key_t;
   program_wide: boolean;
+  -- a single-key command from its state check to its release, which fails the check
+  checked: boolean;
 
   -- the transfer pipeline holds the keys of slot 0, the lookup requester one of them
   holder: array [key_t] of holder_t;
@@ -222,6 +225,18 @@ begin
     if tags.way[w].valid & tags.way[w].key = k then
       lines[w].current := false;
     end;
+  end;
+end;
+
+-- every single-key command here fails its state check, and one that does not write goes
+-- straight to its release
+procedure read_answered();
+begin
+  checked := !program_wide;
+  if FAILED_COMMAND_WRITES | program_wide then
+    program := S_WRITE;
+  else
+    program := S_RELEASE;
   end;
 end;
 
@@ -329,6 +344,7 @@ begin
   program := S_IDLE;
   undefine program_key;
   undefine program_wide;
+  checked := false;
 end;
 
 ruleset k: key_t do
@@ -527,7 +543,7 @@ rule "cycle"
         assert lines[w].key = r.key & lines[w].current "READ returned an old context";
         command_pending := false;
         command_granted := false;
-        program := S_WRITE;
+        read_answered();
       elsif r.kind = COMMAND & program = S_WRITE & !write_valid then
         -- a WRITE queues its line and, on a hit, rewrites the tag word clean;
         -- the data follows in the next cycle
@@ -611,6 +627,7 @@ rule "cycle"
           if !r.fail then
             w := hit_way(s2.tags, r.key);
             assert lines[w].key = r.key "update merged into another key's context";
+            assert !(checked & r.key = program_key) "update landed between a command's check and its release";
             c := lines[w].current;
             supersede(r.key);
             lines[w].current := c;
@@ -751,9 +768,11 @@ rule "cycle"
         if !slow_fail then
           w := slow_victim;
           assert lines[w].key = program_key & lines[w].current "READ returned an old context";
+          read_answered();
+        else
+          program := S_WRITE;
         end;
         command_pending := false;
-        program := S_WRITE;
       end;
       end_slow();
     case SP_COMMAND:
@@ -762,7 +781,7 @@ rule "cycle"
           w := hit_way(slow_tags, slow_request.key);
           assert lines[w].key = slow_request.key & lines[w].current "READ returned an old context";
           command_pending := false;
-          program := S_WRITE;
+          read_answered();
           end_slow();
         else
           slow_victim := victim(slow_tags);
@@ -860,6 +879,10 @@ rule "cycle"
       owned_wide := program_wide;
       match_valid := false;
     elsif program = S_RELEASE then
+      assert !checked | memory_current[program_key]
+             | (write_valid & write_key = program_key & write_current)
+        "release while memory and the write queue are older than the checked context";
+      checked := false;
       ownership := C_NONE;
       match_valid := false;
       undefine owned_key;

@@ -10,9 +10,11 @@ MODEL_COUNTEREXAMPLES := \
   cache_messages:RELEASE_AT_COMMIT:false \
   cache_messages:SERVE_FROM_WRITE_QUEUE:false \
   cache_messages:WRITE_PATH_BUFFERED:true \
+  cache_messages:FAILED_COMMAND_WRITES:false \
   cache_pipeline:FLUSH_ON_TAG_WRITE:false \
   cache_pipeline:EXTRA_COMPARE:false \
-  cache_pipeline:BUSY_WHILE_WAITING:false
+  cache_pipeline:BUSY_WHILE_WAITING:false \
+  cache_pipeline:FAILED_COMMAND_WRITES:false
 
 .PHONY: model model-counterexamples
 

@@ -411,7 +411,7 @@ class CcmModel:
             except ReadError:
                 self.host_system_error = True
                 code = TRB_ERROR
-            if code == SUCCESS:
+            if code == SUCCESS or (kind in ENDPOINT_COMMANDS and code == CONTEXT_STATE_ERROR):
                 self._commit()
                 if kind == DISABLE_SLOT:
                     self._drop_slot(slot)
@@ -676,53 +676,45 @@ class CcmModel:
             self._stage(slot, 1, endpoint)
         return SUCCESS, slot
 
-    def _endpoint_checks(self, trb, slot, allow_dci0=False):
+    # the state is checked once the holder of the key has released it. A command that
+    # fails this check writes the context back as it was read, so host memory never shows
+    # an older state than the one it failed on.
+    def _endpoint_command(self, trb, slot, allowed):
         failed = self._slot_checks(slot)
         if failed:
-            return failed, None
+            return failed, None, None
         dci = field(trb[3], 20, 16)
-        if dci == 0 and not allow_dci0:
-            return ENDPOINT_NOT_ENABLED, None
-        endpoint = self.read_context(slot, dci)
-        if ep_state(endpoint) == EP_DISABLED:
-            return ENDPOINT_NOT_ENABLED, None
-        return None, endpoint
-
-    def _reset_endpoint(self, trb, slot):
-        failed, endpoint = self._endpoint_checks(trb, slot)
-        if failed:
-            return failed, slot
-        if ep_state(endpoint) != EP_HALTED:
-            return CONTEXT_STATE_ERROR, slot
-        dci = field(trb[3], 20, 16)
+        if dci == 0:
+            return ENDPOINT_NOT_ENABLED, None, None
         self._wait_for_holds([make_key(slot, dci)])
         endpoint = self.read_context(slot, dci)
+        if ep_state(endpoint) == EP_DISABLED:
+            return ENDPOINT_NOT_ENABLED, None, None
+        if ep_state(endpoint) not in allowed:
+            self._stage(slot, dci, endpoint)
+            return CONTEXT_STATE_ERROR, None, None
+        return None, dci, endpoint
+
+    def _reset_endpoint(self, trb, slot):
+        failed, dci, endpoint = self._endpoint_command(trb, slot, (EP_HALTED,))
+        if failed:
+            return failed, slot
         set_ep_state(endpoint, EP_STOPPED)
         self._stage(slot, dci, endpoint)
         return SUCCESS, slot
 
     def _stop_endpoint(self, trb, slot):
-        failed, endpoint = self._endpoint_checks(trb, slot)
+        failed, dci, endpoint = self._endpoint_command(trb, slot, (EP_RUNNING,))
         if failed:
             return failed, slot
-        if ep_state(endpoint) != EP_RUNNING:
-            return CONTEXT_STATE_ERROR, slot
-        dci = field(trb[3], 20, 16)
-        self._wait_for_holds([make_key(slot, dci)])
-        endpoint = self.read_context(slot, dci)
         set_ep_state(endpoint, EP_STOPPED)
         self._stage(slot, dci, endpoint)
         return SUCCESS, slot
 
     def _set_tr_dequeue(self, trb, slot):
-        failed, endpoint = self._endpoint_checks(trb, slot)
+        failed, dci, endpoint = self._endpoint_command(trb, slot, (EP_STOPPED, EP_ERROR))
         if failed:
             return failed, slot
-        if ep_state(endpoint) not in (EP_STOPPED, EP_ERROR):
-            return CONTEXT_STATE_ERROR, slot
-        dci = field(trb[3], 20, 16)
-        self._wait_for_holds([make_key(slot, dci)])
-        endpoint = self.read_context(slot, dci)
         endpoint[2] = (trb[0] & 0xFFFFFFF0) | (endpoint[2] & 0xE) | (trb[0] & 1)
         endpoint[3] = trb[1]
         self._stage(slot, dci, endpoint)

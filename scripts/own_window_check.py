@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Check when the updates of the ownership case's failed-command steps land.
 
-Reads the lines that the ownership window monitor (eco/own_window.sv) prints in a
-run of the ownership case of the release 1.3 sources, and judges the three
+Reads the lines that the ownership window monitor (tb/ccm_own_window.sv) prints in a
+run of the ownership case, and judges the three
 steps of the case generator's failed_command_order (interface specification,
 Command ownership):
 

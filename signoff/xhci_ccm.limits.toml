@@ -117,7 +117,8 @@ figure = "bench_command_interval_cycles"
 max = 16
 
 # outline, fixed at RTL freeze: a 3:2 die at 52% utilization of the routed
-# cell area (848,660 um2) and the twelve SRAMs (1,084,702 um2)
+# cell area (848,660 um2) and the twelve SRAMs (1,084,702 um2); later
+# releases keep this outline, pins and taps, which the chip abuts
 
 [[goal]]
 figure = "die_area_um2"

@@ -145,6 +145,11 @@ reason = "DMA addresses are aligned (16-byte reads, 32-byte writes), every write
 figure = "synth_cells"
 max = 38994
 
+# a failed single-endpoint command that writes its own update again
+[[fault]]
+patch = "tests/faults/ungated_failed_write.patch"
+fails = "bench"
+
 # hand-off views, committed for chip integration and rebuilt by make handoff
 
 [[rebuilt]]

@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 8
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vxhci_ccm_tb
 
-.PHONY: bench-verilator bench-sim bench-cases bench-model
+.PHONY: bench-verilator bench-sim bench-cases bench-model own-window
 
 # Verilator drives none of the kit cells' delayed_* nets and lets their primitives race, so
 # its build takes the bench's own models of the few kit cells that the RTL instantiates
@@ -49,3 +49,27 @@ bench-cases:
 
 bench-model:
 	python3 -m pytest -q tests/test_model.py
+
+# When the updates of the failed-command ordering steps land against the
+# ownership of their key: the bench with a monitor bound into the cache, on the
+# ownership run. The checker must then refuse a copy of the log with the
+# update in ownership moved outside it, and one with that update missing.
+OWN_WINDOW_DIR := build/own_window
+
+own-window: $(BENCH_RTL) $(BENCH_TB) tb/ccm_own_window.sv scripts/own_window_check.py
+	$(MAKE) --no-print-directory BENCH_DIR=$(OWN_WINDOW_DIR) BENCH_CELLS="tb/ccm_tb_cells.sv tb/ccm_own_window.sv" \
+	  $(OWN_WINDOW_DIR)/verilator/Vxhci_ccm_tb
+	$(OWN_WINDOW_DIR)/verilator/Vxhci_ccm_tb +test=ownership +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(OWN_WINDOW_DIR)/ownership.log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE' -e '^OWN-WINDOW' $(OWN_WINDOW_DIR)/ownership.log | tail -1); \
+	  echo "ownership: $$last"; [ "$$last" = "BENCH PASS" ]
+	python3 scripts/own_window_check.py $(OWN_WINDOW_DIR)/ownership.log
+	@sed -E '/update key 043 covered 1 marker 00006661/s/covered 1/covered 0/' $(OWN_WINDOW_DIR)/ownership.log \
+	  > $(OWN_WINDOW_DIR)/ownership_moved.log
+	@sed -E '/update key 043 covered 1 marker 00006661/d' $(OWN_WINDOW_DIR)/ownership.log \
+	  > $(OWN_WINDOW_DIR)/ownership_missing.log
+	@for bad in ownership_moved ownership_missing; do \
+	  if python3 scripts/own_window_check.py $(OWN_WINDOW_DIR)/$$bad.log > $(OWN_WINDOW_DIR)/$$bad.check 2>&1; then \
+	    echo "FAIL the own window check passed a bad input: $$bad"; exit 1; fi; \
+	  grep -h -m1 FAIL $(OWN_WINDOW_DIR)/$$bad.check; done
+	@echo "own window check refuses both bad inputs"

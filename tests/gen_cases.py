@@ -252,8 +252,15 @@ class Case:
     def post(self, trb):
         return self.ring.enqueue(trb)
 
-    def doorbell(self, wait=True):
+    # newer holds updates that the script sends after these commands, ordered after them,
+    # so that a context may show either the command's write or the update at its event
+    def doorbell(self, wait=True, newer=None):
         events = self.model.doorbell()
+        for key, data in (newer or {}).items():
+            address = self.model.context_address(m.key_slot(key), m.key_dci(key))
+            written = m.int_to_dwords(self.model.memory.peek_word(address), 4)
+            changes = sum(1 << index for index in range(4) if written[index] != data[index])
+            self.model.unknown[address] = self.model.unknown.get(address, 0) | changes
         for event in events:
             self.arm(event)
         self.emit(OP_REG_WRITE, arg16=m.REG_DOORBELL, data=1)
@@ -769,7 +776,52 @@ def commands_case():
     for dci in (0, 1, 3):
         case.lookup(key(3, dci))
     case.status(m.STATUS_HSE, mask=0x7)
+    stale_lines(case)
+    stop_in_last_entry(case)
     return case
+
+
+# a stop request whose key sits in the last scoreboard entry, the fifteen below it held
+# for keys of other slots, so that the stop key is chosen past every entry below
+def stop_in_last_entry(case):
+    key = m.make_key
+    case.note("stop last entry")
+    assert not case.model.holds
+    running = [dci for dci in range(1, 32)
+               if m.ep_state(case.model.current_context(key(3, dci))) == m.EP_RUNNING]
+    assert running, "slot 3 has no running endpoint"
+    target = key(3, running[-1])
+    fillers = [key(slot, dci) for slot in sorted(case.model.base) if slot != 3
+               for dci in range(1, 32)][:m.SB_ENTRIES - 1]
+    for filler in fillers:
+        assert case.lookup(filler, hold=True) is not None, "filler hold refused"
+    progress = changed(case.model.current_context(target), 2, 0x0000_3331)
+    assert case.lookup(target, hold=True, release=progress[0:4], delay=9) is not None
+    run_one(case, command(m.STOP_ENDPOINT, 3, dci=m.key_dci(target)), m.SUCCESS)
+    for filler in fillers:
+        case.update(filler, case.model.current_context(filler)[0:4], release=True)
+    case.lookup(target)
+
+
+# a state that the transfer side left in a dirty line fails the command, which writes the
+# context back as it read it
+def stale_lines(case):
+    key = m.make_key
+    steps = [
+        ("stale stop", 2, m.EP_HALTED, command(m.STOP_ENDPOINT, 3, dci=2)),
+        ("stale dequeue", 3, m.EP_HALTED,
+         command(m.SET_TR_DEQUEUE, 3, 0x0000_0006_0003_3331, dci=3)),
+        ("stale reset", 4, m.EP_ERROR, command(m.RESET_ENDPOINT, 3, dci=4)),
+    ]
+    for turn, (text, dci, state, trb) in enumerate(steps):
+        case.note(text)
+        target = key(3, dci)
+        case.lookup(target)
+        stale = with_state(case.model.current_context(target), state)
+        stale = changed(stale, 2, 0x0000_4440 + 0x10 * turn + (stale[2] & 1))
+        case.update(target, stale[0:4])
+        run_one(case, trb, m.CONTEXT_STATE_ERROR)
+        case.lookup(target)
 
 
 def cheap_commands(case, count, state):
@@ -1302,7 +1354,67 @@ def ownership_case():
     assert case.address(3, fresh=False)["code"] == m.SUCCESS
     for dci in (0, 1, 6, 8, 9):
         case.lookup(key(3, dci))
+    failed_command_order(case, wide)
     return case
+
+
+# keys of slot 3 share their sets with those of slots 11 and 19
+def evict(case, target):
+    for _ in range(2):
+        case.lookup(target + 256)
+        case.lookup(target + 512)
+
+
+def failed_command_order(case, wide):
+    key = m.make_key
+    assert case.configure(3, wide, entries=7)["code"] == m.SUCCESS
+
+    case.note("halt in release")
+    target = key(3, 2)
+    halted = with_state(case.model.current_context(target), m.EP_HALTED)
+    halted = changed(halted, 2, 0x0000_5551)
+    case.lookup(target, hold=True, release=halted[0:4], delay=25)
+    run_one(case, command(m.STOP_ENDPOINT, 3, dci=2), m.CONTEXT_STATE_ERROR)
+    case.lookup(target)
+
+    # the fill of the key is held back, so the command owns the key for about 400 cycles
+    # and the update sent 150 cycles after the doorbell waits behind it.
+    case.note("update in own")
+    target = key(3, 3)
+    address = case.model.context_address(3, 3)
+    halted = with_state(case.model.current_context(target), m.EP_HALTED)
+    case.update(target, halted[0:4])
+    evict(case, target)
+    case.delay(100)
+    case.hook(HOOK_SLOW_READ, 400, address=address)
+    running = changed(with_state(halted, m.EP_RUNNING), 2, 0x0000_6661)[0:4]
+    case.post(command(m.STOP_ENDPOINT, 3, dci=3))
+    events = case.doorbell(wait=False, newer={target: running})
+    case.expect_codes(events, [m.CONTEXT_STATE_ERROR])
+    case.delay(150)
+    case.update(target, running)
+    case.wait()
+    case.lookup(target)
+
+    # the update lands after the release and is written back before the held event leaves
+    case.note("evict, event held")
+    target = key(3, 4)
+    case.lookup(target)
+    halted = with_state(case.model.current_context(target), m.EP_HALTED)
+    case.update(target, halted[0:4])
+    case.hook(HOOK_EVENT_STALL, 1)
+    progress = changed(halted, 2, 0x0000_7771)
+    progress = changed(progress, 3, 0x0000_0077)[0:4]
+    case.post(command(m.STOP_ENDPOINT, 3, dci=4))
+    events = case.doorbell(wait=False, newer={target: progress})
+    case.expect_codes(events, [m.CONTEXT_STATE_ERROR])
+    case.delay(150)
+    case.update(target, progress)
+    evict(case, target)
+    case.delay(100)
+    case.hook(HOOK_EVENT_STALL, 0)
+    case.wait()
+    case.lookup(target)
 
 
 def cache_case():

@@ -292,6 +292,56 @@ def test_endpoint_state_commands():
     assert m.ep_state(case.model.memory.read_dwords(events[0]["written"][0][0], 8)) == m.EP_STOPPED
 
 
+def test_failed_state_check_writes_context_back_as_read():
+    case = addressed()
+    assert case.configure(1, g.basic_endpoints())["code"] == m.SUCCESS
+    steps = [
+        (2, m.EP_HALTED, g.command(m.STOP_ENDPOINT, 1, dci=2)),
+        (3, m.EP_HALTED, g.command(m.SET_TR_DEQUEUE, 1, 0x5670 | 1, dci=3)),
+        (4, m.EP_ERROR, g.command(m.RESET_ENDPOINT, 1, dci=4)),
+    ]
+    for dci, state, trb in steps:
+        stale = g.with_state(case.model.current_context(KEY(1, dci)), state)
+        stale[2] = 0x9990 | (stale[2] & 1)
+        case.update(KEY(1, dci), stale[0:4])
+        _, events = case.run(trb)
+        assert codes(events) == [m.CONTEXT_STATE_ERROR]
+        address = case.model.context_address(1, dci)
+        assert events[0]["written"] == [(address, KEY(1, dci), stale)]
+        assert case.model.memory.read_dwords(address, 8) == stale
+        assert KEY(1, dci) not in case.model.dirty
+
+
+def test_other_failures_write_nothing():
+    case = addressed((1, 2))
+    assert case.configure(1, g.basic_endpoints())["code"] == m.SUCCESS
+    case.update(KEY(1, 5), [8, 9, 9, 9])
+    _, events = case.run(g.command(m.STOP_ENDPOINT, 1, dci=5),
+                         g.command(m.RESET_ENDPOINT, 1, dci=0),
+                         g.command(m.STOP_ENDPOINT, 3, dci=2),
+                         g.command(m.SET_TR_DEQUEUE, 1, 0x1230, dci=2))
+    assert codes(events) == [m.ENDPOINT_NOT_ENABLED, m.ENDPOINT_NOT_ENABLED, m.SLOT_NOT_ENABLED,
+                             m.CONTEXT_STATE_ERROR]
+    assert not any(event["written"] for event in events[0:3])
+    assert KEY(1, 5) in case.model.dirty
+    assert m.ep_state(events[3]["written"][0][2]) == m.EP_RUNNING
+    case.enable(1)
+    _, events = case.run(g.command(m.STOP_ENDPOINT, 3, dci=2))
+    assert codes(events) == [m.CONTEXT_STATE_ERROR] and not events[0]["written"]
+
+
+def test_state_is_checked_after_the_holder_releases():
+    case = addressed()
+    halted = g.with_state(case.model.current_context(KEY(1, 1)), m.EP_HALTED)
+    halted[2] = 0x5551
+    case.lookup(KEY(1, 1), hold=True, release=halted[0:4])
+    _, events = case.run(g.command(m.STOP_ENDPOINT, 1, dci=1))
+    assert codes(events) == [m.CONTEXT_STATE_ERROR]
+    assert case.model.stop_requests == [KEY(1, 1)]
+    address = case.model.context_address(1, 1)
+    assert case.model.memory.read_dwords(address, 4) == halted[0:4]
+
+
 def test_reset_device_and_deconfigure():
     case = addressed()
     assert case.configure(1, g.basic_endpoints())["code"] == m.SUCCESS

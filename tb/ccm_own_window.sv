@@ -1,5 +1,5 @@
 // Simulation-only monitor of the ownership window in the context cache, bound
-// into every copy of ccm_ctx_cache for make eco2-own-window. It prints, with the
+// into every copy of ccm_ctx_cache for make own-window. It prints, with the
 // simulation time, each grant and release of command ownership and each update
 // taken at the update port, with whether the owned key covers the update's key
 // and dword 2 of its data, which the cases use as a marker.

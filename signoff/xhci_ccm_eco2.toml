@@ -1,195 +1,0 @@
-include = "signoff/xhci_ccm_eco2.limits.toml"
-design = "eco/xhci_ccm_eco2.json"
-
-# release 1.3: the patched RTL's netlist, and the metal-only ECO of the 1.2 layout
-[files]
-synth = "build/eco2/synth/xhci_ccm.v"
-def = "build/flow/results/ihp-sg13g2/xhci_ccm/eco2/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/xhci_ccm/eco2/6_final.gds"
-
-# The ECO joins spare cells in metal. Every cell keeps its master and place,
-# fill and decap included. The new wiring lies on Metal1 to Metal3 with Via1
-# and Via2, so the layers above them are held exactly.
-[frozen]
-start = "build/flow/results/ihp-sg13g2/xhci_ccm/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
-reason = "release 1.3 joins seventeen spare gates of islands 38, 30 and 33 in metal, so that a failed single-endpoint command reads its line again and writes it back as read"
-
-# modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xhci_ccm_func.sdc", "constraints/xhci_ccm_eco2.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/xhci_ccm_mbist.sdc", "constraints/xhci_ccm_eco2.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xhci_ccm_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/xhci_ccm_capture.sdc"]
-
-# memories: the kit's array behind a fault option that the bench sets
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["build/eco2/src/tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["build/eco2/src/tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-model = ["build/eco2/src/tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-model = ["build/eco2/src/tb/ccm_sram_models.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-
-# register port handshake
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs/request"]
-reason = "request level of the register port, synchronized in the core"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs/held_write", "u_regs/held_addr", "u_regs/held_wdata"]
-reason = "access held from request to acknowledge and captured by the core behind the synchronized request"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs/acknowledge"]
-reason = "acknowledge level of the core, synchronized in the register domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs/read_data"]
-reason = "read data held by the core until the request drops, taken behind the synchronized acknowledge"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs/core_ready"]
-reason = "core-ready level, read back through the reset status register"
-
-# resets
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_test/shift_ring"]
-reason = "the shift ring runs on test_clk alone and reloads its reset value while scan_en is low, so its release needs no synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func", "mbist"]
-reason = "asynchronous reset pins, each released through the two-stage synchronizer of its domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, and the tester changes reset only while the clocks are stopped"
-
-# scan
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement, and the RTL ties scan_out low"
-
-[[allow]]
-what = "latch"
-names = ["*lockup*"]
-reason = "lockup latches join register-domain chain segments to core segments"
-
-# the functional workload by default; the shift IR figure comes from a second
-# run with -D power_mode=shift -D power_workload=+test=shift_power, the bench's
-# continuous shift, given as plusargs because it is not one of the bench's runs
-[vars]
-power_mode = "func"
-power_workload = "+test=workload +cases=build/eco2/src/tests/cases"
-
-[power]
-mode = "$power_mode"
-workload = "$power_workload"
-# each rail is fed at the TopMetal1 block pins that the power grid places at its six taps
-
-# netlist structure
-
-[[allow]]
-what = "constant_output"
-names = [
-    "dma_rd_req_addr[0]", "dma_rd_req_addr[1]", "dma_rd_req_addr[2]", "dma_rd_req_addr[3]",
-    "dma_wr_req_addr[0]", "dma_wr_req_addr[1]", "dma_wr_req_addr[2]", "dma_wr_req_addr[3]",
-    "dma_wr_req_addr[4]", "dma_wr_req_len[0]", "dma_wr_req_len[1]", "evt_data[0]",
-    "evt_data[1]", "evt_data[2]", "evt_data[3]", "evt_data[64]", "evt_data[65]",
-    "evt_data[66]", "evt_data[67]", "evt_data[68]", "evt_data[69]", "evt_data[70]",
-    "evt_data[71]", "evt_data[72]", "evt_data[73]", "evt_data[74]", "evt_data[75]",
-    "evt_data[76]", "evt_data[77]", "evt_data[78]", "evt_data[79]", "evt_data[80]",
-    "evt_data[81]", "evt_data[82]", "evt_data[83]", "evt_data[84]", "evt_data[85]",
-    "evt_data[86]", "evt_data[87]", "evt_data[96]", "evt_data[97]", "evt_data[98]",
-    "evt_data[99]", "evt_data[100]", "evt_data[101]", "evt_data[102]", "evt_data[103]",
-    "evt_data[104]", "evt_data[105]", "evt_data[106]", "evt_data[107]", "evt_data[108]",
-    "evt_data[109]", "evt_data[110]", "evt_data[111]", "evt_data[112]", "evt_data[113]",
-    "evt_data[114]", "evt_data[115]", "evt_data[116]", "evt_data[117]", "evt_data[118]",
-    "evt_data[119]",
-]
-reason = "DMA addresses are aligned (16-byte reads, 32-byte writes), every write is one two-beat context, and the event TRB's reserved fields, VF ID and type (33) are fixed by the command completion event format"
-
-# size of the ECO
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The ECO's own net difference: the 17 outputs of the joined spares, 13 nets
-# that gain a spare's input or lose a moved load, and 9 tie nets that lose
-# inputs. Every other net is held while these are routed, so no margin.
-[[goal]]
-figure = "nets_rerouted"
-max = 39
-
-# a failed single-endpoint command that writes its own update again
-[[fault]]
-patch = "tests/faults/ungated_failed_write.patch"
-build = "make eco2-source"
-fails = "bench"
-
-# hand-off views of release 1.3, apart from those of release 1.2
-
-[[rebuilt]]
-committed = "handoff/1.3/*.lef"
-built = "build/handoff/eco2/*.lef"
-
-[[rebuilt]]
-committed = "handoff/1.3/*.lib"
-built = "build/handoff/eco2/*.lib"
-
-[[rebuilt]]
-committed = "handoff/1.3/xhci_ccm_spares.tsv"
-built = "build/handoff/eco2/xhci_ccm_spares.tsv"
-
-[[rebuilt]]
-committed = "handoff/1.3/xhci_ccm_masks.tsv"
-built = "build/handoff/eco2/xhci_ccm_masks.tsv"
