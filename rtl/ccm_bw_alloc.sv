@@ -1,6 +1,7 @@
 module ccm_bw_alloc (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_test_enable,
   input  logic        mem_clk,
   input  logic        test_mode,
   input  logic [19:0] budget,

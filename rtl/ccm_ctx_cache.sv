@@ -6,6 +6,7 @@ module ccm_ctx_cache
   input  logic         clk,
   input  logic         data_clk,
   input  logic         rst_n,
+  input  logic         gate_test_enable,
   input  logic         mem_clk,
   input  logic         test_mode,
   input  logic         ports_enable,

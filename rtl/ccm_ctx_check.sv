@@ -3,6 +3,7 @@ module ccm_ctx_check
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_test_enable,
   input  logic         mem_clk,
   input  logic         test_mode,
 

@@ -3,6 +3,7 @@ module ccm_dma_arb
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            gate_test_enable,
   input  logic                            ports_enable,
 
   // read requesters

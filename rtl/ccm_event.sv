@@ -3,6 +3,7 @@ module ccm_event
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_test_enable,
   input  logic         completion_valid,
   output logic         completion_ready,
   input  logic [7:0]   completion_code,

@@ -3,6 +3,7 @@ module ccm_mbist
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              gate_test_enable,
   input  logic              start,
   input  logic              ring_idle,
   input  logic              sequencer_idle,

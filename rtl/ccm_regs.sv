@@ -5,6 +5,7 @@ module ccm_regs
   input  logic        reg_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_test_enable,
 
   // register port
   input  logic        reg_req,

@@ -3,6 +3,7 @@ module ccm_ring_fetch
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_test_enable,
   input  logic         ports_enable,
 
   // ring control

@@ -9,6 +9,7 @@ module ccm_test_ctrl (
   output logic [2:0] group_clk,
   output logic       reg_group_clk,
   output logic       mem_clk,
+  output logic       gate_test_enable,
   output logic       core_rst_sync_n,
   output logic       reg_rst_sync_n,
   output logic [2:0] scan_phase
@@ -52,6 +53,9 @@ module ccm_test_ctrl (
 
   assign scan_phase = shift_ring;
   assign group_enable = {3{~(test_mode & scan_en)}} | shift_ring;
+
+  // bank clock gates are open in shift
+  assign gate_test_enable = test_mode & scan_en;
 
   // group clock gates
   ccm_clock_gate u_group_gate_0 (

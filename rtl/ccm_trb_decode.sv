@@ -1,6 +1,7 @@
 module ccm_trb_decode (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         gate_test_enable,
 
   // from the ring fetcher
   input  logic         trb_valid,

@@ -74,6 +74,7 @@ module xhci_ccm #(
   logic [2:0] group_clk;
   logic       reg_group_clk;
   logic       mem_clk;
+  logic       gate_test_enable;
   logic       core_rst_sync_n;
   logic       reg_rst_sync_n;
 
@@ -88,6 +89,7 @@ module xhci_ccm #(
     .group_clk      (group_clk),
     .reg_group_clk  (reg_group_clk),
     .mem_clk        (mem_clk),
+    .gate_test_enable(gate_test_enable),
     .core_rst_sync_n(core_rst_sync_n),
     .reg_rst_sync_n (reg_rst_sync_n),
     .scan_phase     (scan_phase)
@@ -230,6 +232,7 @@ module xhci_ccm #(
     .reg_rst_n       (reg_rst_sync_n),
     .clk             (group_clk[0]),
     .rst_n           (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .reg_req         (reg_req),
     .reg_ack         (reg_ack),
     .reg_write       (reg_write),
@@ -257,6 +260,7 @@ module xhci_ccm #(
   ccm_ring_fetch u_fetch (
     .clk          (group_clk[0]),
     .rst_n        (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .ports_enable (ports_enable),
     .crcr_write   (crcr_write),
     .crcr_pointer (crcr_pointer),
@@ -282,6 +286,7 @@ module xhci_ccm #(
   ccm_trb_decode u_decode (
     .clk          (group_clk[0]),
     .rst_n        (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .trb_valid    (trb_valid),
     .trb_ready    (trb_ready),
     .trb_data     (trb_data),
@@ -299,6 +304,7 @@ module xhci_ccm #(
   ccm_cmd_seq u_seq (
     .clk                  (group_clk[1]),
     .rst_n                (core_rst_sync_n),
+    .gate_test_enable     (gate_test_enable),
     .mem_clk              (mem_clk),
     .test_mode            (test_mode),
     .cmd_valid            (cmd_valid),
@@ -378,6 +384,7 @@ module xhci_ccm #(
   ccm_ctx_check u_check (
     .clk              (group_clk[1]),
     .rst_n            (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .mem_clk          (mem_clk),
     .test_mode        (test_mode),
     .load_valid       (check_load_valid),
@@ -414,6 +421,7 @@ module xhci_ccm #(
   ccm_bw_alloc u_bw (
     .clk               (group_clk[0]),
     .rst_n             (core_rst_sync_n),
+    .gate_test_enable  (gate_test_enable),
     .mem_clk           (mem_clk),
     .test_mode         (test_mode),
     .budget            (bw_budget),
@@ -445,6 +453,7 @@ module xhci_ccm #(
     .clk              (group_clk[2]),
     .data_clk         (group_clk[1]),
     .rst_n            (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .mem_clk          (mem_clk),
     .test_mode        (test_mode),
     .ports_enable     (ports_enable),
@@ -511,6 +520,7 @@ module xhci_ccm #(
   ccm_dma_arb u_dma (
     .clk              (group_clk[0]),
     .rst_n            (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .ports_enable     (ports_enable),
     .req_valid        (rd_req_valid),
     .req_ready        (rd_req_ready),
@@ -547,6 +557,7 @@ module xhci_ccm #(
   ccm_event u_event (
     .clk              (group_clk[0]),
     .rst_n            (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .completion_valid (completion_valid),
     .completion_ready (completion_ready),
     .completion_code  (completion_code),
@@ -560,6 +571,7 @@ module xhci_ccm #(
   ccm_mbist u_mbist (
     .clk              (group_clk[0]),
     .rst_n            (core_rst_sync_n),
+    .gate_test_enable (gate_test_enable),
     .start            (mbist_start),
     .ring_idle        (ring_idle),
     .sequencer_idle   (sequencer_idle),
