@@ -165,6 +165,8 @@ module ccm_cmd_seq
   logic [4:0]  dci;
   logic [7:0]  code;
   logic        read_failed;
+  logic        command_gate_enable;
+  logic        command_clk;
 
   logic is_disable;
   logic is_address;
@@ -185,6 +187,10 @@ module ccm_cmd_seq
   logic        owned;
   logic        slot_set;
   logic        bw_sent;
+  logic        enabled_gate_enable;
+  logic        enabled_clk;
+  logic        slot_valid_gate_enable;
+  logic        slot_valid_clk;
 
   // checks of a new command
   logic       new_in_range;
@@ -216,6 +222,10 @@ module ccm_cmd_seq
   logic [2:0]  port;
   logic [1:0]  tier;
   logic [1:0]  route_tier;
+  logic        add_mask_gate_enable;
+  logic        add_mask_clk;
+  logic        drop_mask_gate_enable;
+  logic        drop_mask_clk;
 
   // context fields of the response
   logic [4:0]  slot_state;
@@ -225,6 +235,8 @@ module ccm_cmd_seq
   logic        slot_configured;
   logic [4:0]  response_entries;
   logic [255:0] work;
+  logic         work_gate_enable;
+  logic         work_clk;
   logic [255:0] endpoint_update;
   logic [63:4] dcbaa_entry_addr;
   logic        source_periodic;
@@ -248,12 +260,18 @@ module ccm_cmd_seq
   logic        event_reached;
   logic        event_free;
   logic        finish;
+  logic        completion_gate_enable;
+  logic        completion_clk;
+  logic        event_target_gate_enable;
+  logic        event_target_clk;
 
   // base address sram
   logic        base_write;
   logic        base_lookup;
   logic [5:0]  base_lookup_slot;
   logic [63:0] base_rdata;
+  logic        base_response_gate_enable;
+  logic        base_response_clk;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  base_unused;
@@ -562,17 +580,41 @@ module ccm_cmd_seq
     end
   end
 
+  // completion fields
+  assign completion_gate_enable = finish & event_free;
+
+  ccm_bank_gate u_completion_gate (
+    .clk        (clk),
+    .enable     (completion_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (completion_clk)
+  );
+
+  gate_covers_completion: assert property (@(posedge clk) disable iff (!rst_n)
+    (finish & event_free) |-> completion_gate_enable);
+
+  always_ff @(posedge completion_clk) begin
+    completion_code <= code;
+    completion_slot <= command_slot;
+    completion_trb_addr <= command_trb_addr;
+  end
+
   // The target is taken one cycle after the event is loaded, so it counts
   // the command's last write-through.
-  always_ff @(posedge clk) begin
-    if (finish & event_free) begin
-      completion_code <= code;
-      completion_slot <= command_slot;
-      completion_trb_addr <= command_trb_addr;
-    end
-    if (event_valid & ~event_armed) begin
-      event_target <= write_queued_count;
-    end
+  assign event_target_gate_enable = event_valid & ~event_armed;
+
+  ccm_bank_gate u_event_target_gate (
+    .clk        (clk),
+    .enable     (event_target_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (event_target_clk)
+  );
+
+  gate_covers_event_target: assert property (@(posedge clk) disable iff (!rst_n)
+    (event_valid & ~event_armed) |-> event_target_gate_enable);
+
+  always_ff @(posedge event_target_clk) begin
+    event_target <= write_queued_count;
   end
 
   assign sequencer_idle = (state == S_IDLE) & ~event_valid & ~outstanding;
@@ -585,8 +627,6 @@ module ccm_cmd_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enabled <= '0;
-      slot_valid <= '0;
       enable_request <= 1'b0;
       invalidate_taken <= 1'b0;
       slot_changed <= 1'b0;
@@ -594,41 +634,85 @@ module ccm_cmd_seq
       enable_request <= command_take & (cmd_type == TRB_ENABLE_SLOT) & free_found;
       invalidate_taken <= (state == S_INVALIDATE) & cache_take;
       slot_changed <= enable_request | invalidate_taken;
+    end
+  end
+
+  // An entry of the slot arrays is a single flop. Each array is gated as a
+  // whole on the cycles that write any entry, and the entry select stays.
+  assign enabled_gate_enable = enable_request | invalidate_taken;
+  assign slot_valid_gate_enable = base_write | invalidate_taken;
+
+  ccm_bank_gate u_enabled_gate (
+    .clk        (clk),
+    .enable     (enabled_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (enabled_clk)
+  );
+
+  ccm_bank_gate u_slot_valid_gate (
+    .clk        (clk),
+    .enable     (slot_valid_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (slot_valid_clk)
+  );
+
+  gate_covers_enabled: assert property (@(posedge clk) disable iff (!rst_n)
+    (enable_request | (invalidate_taken & is_disable & ~failed)) |-> enabled_gate_enable);
+
+  gate_covers_slot_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    (((state == S_BASE_WRITE) & ~base_req_valid) | invalidate_taken) |-> slot_valid_gate_enable);
+
+  always_ff @(posedge enabled_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enabled <= '0;
+    end else begin
       if (enable_request) begin
         enabled[enable_index] <= 1'b1;
       end
-      if ((state == S_BASE_WRITE) & ~base_req_valid) begin
+      if (invalidate_taken & is_disable & ~failed) begin
+        enabled[slot_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge slot_valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+    end else begin
+      if (base_write) begin
         slot_valid[slot_index] <= 1'b1;
       end
       if (invalidate_taken) begin
         slot_valid[slot_index] <= 1'b0;
-        if (is_disable & ~failed) begin
-          enabled[slot_index] <= 1'b0;
-        end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (command_take) begin
-      enable_index <= free_index;
     end
   end
 
   // command registers
-  always_ff @(posedge clk) begin
-    if (command_take) begin
-      command_type <= cmd_type;
-      command_slot <= cmd_slot;
-      if (cmd_type == TRB_ENABLE_SLOT) begin
-        command_slot <= free_found ? {2'b00, free_index} + 8'd1 : 8'd0;
-      end
-      slot_index <= new_index;
-      command_flag <= cmd_flag;
-      command_pointer <= cmd_parameter[63:4];
-      command_cycle <= cmd_parameter[0];
-      command_trb_addr <= cmd_trb_addr;
+  assign command_gate_enable = command_take;
+
+  ccm_bank_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (command_clk)
+  );
+
+  gate_covers_command: assert property (@(posedge clk) disable iff (!rst_n)
+    command_take |-> command_gate_enable);
+
+  always_ff @(posedge command_clk) begin
+    command_type <= cmd_type;
+    command_slot <= cmd_slot;
+    if (cmd_type == TRB_ENABLE_SLOT) begin
+      command_slot <= free_found ? {2'b00, free_index} + 8'd1 : 8'd0;
     end
+    slot_index <= new_index;
+    command_flag <= cmd_flag;
+    command_pointer <= cmd_parameter[63:4];
+    command_cycle <= cmd_parameter[0];
+    command_trb_addr <= cmd_trb_addr;
+    enable_index <= free_index;
   end
 
   // sequencer
@@ -713,8 +797,6 @@ module ccm_cmd_seq
           end else if (rsp_ok) begin
             port <= 3'(cache_rsp_data[50:48] - 1'b1);
             tier <= route_tier;
-            drop_mask <= range_mask;
-            add_mask <= '0;
             pass <= PASS_BW_DROP;
             dci <= 5'd0;
             if ((is_address & slot_configured) | (is_evaluate & (slot_state == 5'd0))
@@ -731,11 +813,6 @@ module ccm_cmd_seq
 
         S_DONE_WAIT: begin
           if (check_done_valid & check_done_ready) begin
-            add_mask <= is_endpoint_list ? check_add & 32'hffff_fffc : check_add;
-            // An added endpoint that is not Disabled is dropped and added
-            // again, so its old reservation is released. The drop pass
-            // clears the flag of every endpoint that is Disabled.
-            drop_mask <= (check_drop | check_add) & 32'hffff_fffc;
             if (check_code == CC_TRB_ERROR) begin
               code <= CC_TRB_ERROR;
               read_failed <= 1'b1;
@@ -830,9 +907,6 @@ module ccm_cmd_seq
             read_failed <= 1'b1;
             state <= S_CLEANUP;
           end else if (rsp_ok) begin
-            if (endpoint_state == EP_DISABLED) begin
-              drop_mask[dci] <= 1'b0;
-            end
             state <= S_NEXT;
           end
         end
@@ -984,8 +1058,78 @@ module ccm_cmd_seq
     end
   end
 
+  // The masks hold through the sequencer's reset, and rst_n is part of both
+  // enables to keep that.
+  assign add_mask_gate_enable = rst_n & (((state == S_SLOT_WAIT) & rsp_ok)
+                                         | ((state == S_DONE_WAIT) & check_done_valid & check_done_ready));
+  assign drop_mask_gate_enable = add_mask_gate_enable | (rst_n & (state == S_DROP_WAIT) & rsp_ok);
+
+  ccm_bank_gate u_add_mask_gate (
+    .clk        (clk),
+    .enable     (add_mask_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (add_mask_clk)
+  );
+
+  ccm_bank_gate u_drop_mask_gate (
+    .clk        (clk),
+    .enable     (drop_mask_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (drop_mask_clk)
+  );
+
+  gate_covers_add_mask: assert property (@(posedge clk) disable iff (!rst_n)
+    (((state == S_SLOT_WAIT) & rsp_ok) | ((state == S_DONE_WAIT) & check_done_valid & check_done_ready))
+    |-> add_mask_gate_enable);
+
+  gate_covers_drop_mask: assert property (@(posedge clk) disable iff (!rst_n)
+    (((state == S_SLOT_WAIT) & rsp_ok) | ((state == S_DONE_WAIT) & check_done_valid & check_done_ready)
+     | ((state == S_DROP_WAIT) & rsp_ok & (endpoint_state == EP_DISABLED)))
+    |-> drop_mask_gate_enable);
+
+  always_ff @(posedge add_mask_clk) begin
+    if (state == S_SLOT_WAIT) begin
+      add_mask <= '0;
+    end else begin
+      add_mask <= is_endpoint_list ? check_add & 32'hffff_fffc : check_add;
+    end
+  end
+
+  // An added endpoint that is not Disabled is dropped and added again, so its
+  // old reservation is released. The drop pass clears the flag of every
+  // endpoint that is Disabled.
+  always_ff @(posedge drop_mask_clk) begin
+    if (state == S_SLOT_WAIT) begin
+      drop_mask <= range_mask;
+    end else if (state == S_DONE_WAIT) begin
+      drop_mask <= (check_drop | check_add) & 32'hffff_fffc;
+    end else if (endpoint_state == EP_DISABLED) begin
+      drop_mask[dci] <= 1'b0;
+    end
+  end
+
+  // The response select of the working line leaves no slack for a gate
+  // enable. Its gate opens on the loading states alone, and the select stays a
+  // multiplexer.
+  assign work_gate_enable = (state == S_OWN) | (state == S_BASE_DATA) | (state == S_SLOT_WAIT)
+                          | (state == S_ENDPOINT_WAIT) | (state == S_WRITE_READ_WAIT)
+                          | (state == S_MERGE_WAIT);
+
+  ccm_bank_gate u_work_gate (
+    .clk        (clk),
+    .enable     (work_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (work_clk)
+  );
+
+  gate_covers_work: assert property (@(posedge clk) disable iff (!rst_n)
+    (((state == S_OWN) & is_address) | ((state == S_BASE_DATA) & rd_valid)
+     | ((state == S_SLOT_WAIT) & cache_rsp_valid) | ((state == S_ENDPOINT_WAIT) & cache_rsp_valid)
+     | ((state == S_WRITE_READ_WAIT) & cache_rsp_valid) | ((state == S_MERGE_WAIT) & check_read_data_valid))
+    |-> work_gate_enable);
+
   // working context: the line that the next write will store
-  always_ff @(posedge clk) begin
+  always_ff @(posedge work_clk) begin
     case (state)
       S_OWN: begin
         if (is_address) begin
@@ -1074,10 +1218,24 @@ module ccm_cmd_seq
     if (base_req_valid) begin
       base_lookup_slot <= base_req_slot;
     end
-    if (base_lookup) begin
-      base_rsp_present <= slot_valid[base_lookup_slot];
-      base_rsp_addr <= base_rdata[63:6];
-    end
+  end
+
+  // base address response
+  assign base_response_gate_enable = base_lookup;
+
+  ccm_bank_gate u_base_response_gate (
+    .clk        (clk),
+    .enable     (base_response_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (base_response_clk)
+  );
+
+  gate_covers_base_response: assert property (@(posedge clk) disable iff (!rst_n)
+    base_lookup |-> base_response_gate_enable);
+
+  always_ff @(posedge base_response_clk) begin
+    base_rsp_present <= slot_valid[base_lookup_slot];
+    base_rsp_addr <= base_rdata[63:6];
   end
 
   ccm_sram_64x64 u_base (

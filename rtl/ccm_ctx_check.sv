@@ -68,11 +68,19 @@ module ccm_ctx_check
   logic [1:0]  request_len;
   logic [2:0]  request_end;
   logic        request_take;
+  logic        request_gate_enable;
+  logic        request_clk;
 
   // beats
   logic       beat_write;
   logic [6:0] beat;
   logic       read_failed;
+  logic       flags_gate_enable;
+  logic       flags_clk;
+  logic       even_beat_gate_enable;
+  logic       even_beat_clk;
+  logic       odd_beat_gate_enable;
+  logic       odd_beat_clk;
 
   // input control context and slot context
   logic [31:0] drop;
@@ -128,6 +136,8 @@ module ccm_ctx_check
   logic         read_started_phase;
   logic [127:0] read_low;
   logic [127:0] read_high;
+  logic         read_low_clk;
+  logic         read_high_clk;
 
   // staging access
   logic         access;
@@ -214,10 +224,24 @@ module ccm_ctx_check
   // for the length.
   assign request_end = {1'b0, request_addr[5:4]} + {1'b0, request_len} + 3'd1;
 
-  always_ff @(posedge clk) begin
+  // The block number keeps its multiplexer, because it steps only with a
+  // request that ends the block.
+  assign request_gate_enable = load_take | request_take;
+
+  ccm_bank_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (request_clk)
+  );
+
+  gate_covers_request: assert property (@(posedge clk) disable iff (!rst_n)
+    (load_take | request_take) |-> request_gate_enable);
+
+  always_ff @(posedge request_clk) begin
     if (load_take) begin
       request_addr <= load_addr;
-    end else if (request_take) begin
+    end else begin
       request_addr[5:4] <= request_end[1:0];
       if (request_end[2]) begin
         request_addr[63:6] <= request_addr[63:6] + 1'b1;
@@ -238,39 +262,78 @@ module ccm_ctx_check
       read_failed <= 1'b1;
     end
 
-    if (beat_write & (beat == 7'd0)) begin
-      drop <= rd_data[31:0];
-      add <= rd_data[63:32];
-    end
-
     if (beat_write & (beat == 7'd2)) begin
       entries <= rd_data[31:27];
       port_valid <= (rd_data[55:48] != 8'd0) & (rd_data[55:48] <= 8'd8);
     end
 
-    if (beat_write & ~beat[0]) begin
-      endpoint_dci <= 5'(beat[6:1] - 1'b1);
-      endpoint_mult <= rd_data[9:8];
-      streams_set <= |rd_data[14:10];
-      interval_large <= |rd_data[23:20];
-      payload_high <= rd_data[31:24];
-      endpoint_error_count <= rd_data[34:33];
-      endpoint_type <= rd_data[37:35];
-      burst <= rd_data[43:40];
-      burst_large <= |rd_data[47:44];
-      packet_size <= rd_data[58:48];
-      packet_size_invalid <= (rd_data[63:48] == 16'd0) | (rd_data[63:48] > 16'd1024);
-      dequeue_zero <= ~|rd_data[127:68];
-    end
-
-    if (beat_write & beat[0]) begin
-      average_zero <= ~|rd_data[15:0];
-      payload_low <= rd_data[31:16];
-    end
-
     // An out-of-range burst, mult or packet size fails on its own, so the
     // limit is built from the in-range bits only.
     burst_payload <= 15'(packet_size) * 15'(burst_factor);
+  end
+
+  // drop and add flags
+  assign flags_gate_enable = beat_write & (beat == 7'd0);
+
+  ccm_bank_gate u_flags_gate (
+    .clk        (clk),
+    .enable     (flags_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (flags_clk)
+  );
+
+  gate_covers_flags: assert property (@(posedge clk) disable iff (!rst_n)
+    (beat_write & (beat == 7'd0)) |-> flags_gate_enable);
+
+  always_ff @(posedge flags_clk) begin
+    drop <= rd_data[31:0];
+    add <= rd_data[63:32];
+  end
+
+  // endpoint dwords 0 to 3
+  assign even_beat_gate_enable = beat_write & ~beat[0];
+
+  ccm_bank_gate u_even_beat_gate (
+    .clk        (clk),
+    .enable     (even_beat_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (even_beat_clk)
+  );
+
+  gate_covers_even_beat: assert property (@(posedge clk) disable iff (!rst_n)
+    (beat_write & ~beat[0]) |-> even_beat_gate_enable);
+
+  always_ff @(posedge even_beat_clk) begin
+    endpoint_dci <= 5'(beat[6:1] - 1'b1);
+    endpoint_mult <= rd_data[9:8];
+    streams_set <= |rd_data[14:10];
+    interval_large <= |rd_data[23:20];
+    payload_high <= rd_data[31:24];
+    endpoint_error_count <= rd_data[34:33];
+    endpoint_type <= rd_data[37:35];
+    burst <= rd_data[43:40];
+    burst_large <= |rd_data[47:44];
+    packet_size <= rd_data[58:48];
+    packet_size_invalid <= (rd_data[63:48] == 16'd0) | (rd_data[63:48] > 16'd1024);
+    dequeue_zero <= ~|rd_data[127:68];
+  end
+
+  // endpoint dword 4
+  assign odd_beat_gate_enable = beat_write & beat[0];
+
+  ccm_bank_gate u_odd_beat_gate (
+    .clk        (clk),
+    .enable     (odd_beat_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (odd_beat_clk)
+  );
+
+  gate_covers_odd_beat: assert property (@(posedge clk) disable iff (!rst_n)
+    (beat_write & beat[0]) |-> odd_beat_gate_enable);
+
+  always_ff @(posedge odd_beat_clk) begin
+    average_zero <= ~|rd_data[15:0];
+    payload_low <= rd_data[31:16];
   end
 
   // endpoint rules, one cycle behind the odd beat
@@ -377,10 +440,38 @@ module ccm_ctx_check
       read_context <= read_index;
     end
     read_started_phase <= read_phase;
-    if (read_started & ~read_started_phase) begin
+  end
+
+  // The staging read data leaves too little slack for a direct gate on 128
+  // flops, so both halves open on read_started and keep the phase as select.
+  ccm_bank_gate u_read_low_gate (
+    .clk        (clk),
+    .enable     (read_started),
+    .test_enable(gate_test_enable),
+    .gated_clk  (read_low_clk)
+  );
+
+  ccm_bank_gate u_read_high_gate (
+    .clk        (clk),
+    .enable     (read_started),
+    .test_enable(gate_test_enable),
+    .gated_clk  (read_high_clk)
+  );
+
+  gate_covers_read_low: assert property (@(posedge clk) disable iff (!rst_n)
+    (read_started & ~read_started_phase) |-> read_started);
+
+  gate_covers_read_high: assert property (@(posedge clk) disable iff (!rst_n)
+    (read_started & read_started_phase) |-> read_started);
+
+  always_ff @(posedge read_low_clk) begin
+    if (!read_started_phase) begin
       read_low <= {staging_1_rdata, staging_0_rdata};
     end
-    if (read_started & read_started_phase) begin
+  end
+
+  always_ff @(posedge read_high_clk) begin
+    if (read_started_phase) begin
       read_high <= {staging_1_rdata, staging_0_rdata};
     end
   end

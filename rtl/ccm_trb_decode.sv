@@ -26,6 +26,8 @@ module ccm_trb_decode (
   logic        load;
   logic [63:4] parameter_pointer;
   logic        parameter_dcs;
+  logic        command_gate_enable;
+  logic        command_clk;
 
   // The stage takes a trb only while it is empty, so cmd_ready never reaches
   // trb_ready. A command every second cycle is far above the sequencer's rate.
@@ -42,16 +44,27 @@ module ccm_trb_decode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      cmd_type <= trb_data[111:106];
-      cmd_slot <= trb_data[127:120];
-      cmd_endpoint <= trb_data[116:112];
-      cmd_flag <= trb_data[105];
-      parameter_pointer <= trb_data[63:4];
-      parameter_dcs <= trb_data[0];
-      cmd_trb_addr <= trb_addr;
-    end
+  // command fields
+  assign command_gate_enable = load;
+
+  ccm_bank_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (command_clk)
+  );
+
+  gate_covers_command: assert property (@(posedge clk) disable iff (!rst_n)
+    load |-> command_gate_enable);
+
+  always_ff @(posedge command_clk) begin
+    cmd_type <= trb_data[111:106];
+    cmd_slot <= trb_data[127:120];
+    cmd_endpoint <= trb_data[116:112];
+    cmd_flag <= trb_data[105];
+    parameter_pointer <= trb_data[63:4];
+    parameter_dcs <= trb_data[0];
+    cmd_trb_addr <= trb_addr;
   end
 
   assign cmd_parameter = {parameter_pointer, 3'd0, parameter_dcs};
