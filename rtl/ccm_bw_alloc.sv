@@ -93,6 +93,8 @@ module ccm_bw_alloc (
   logic [1:0]  tier;
   logic        refused;
   logic        finish;
+  logic        clear_count_load;
+  logic        clear_count_clk;
 
   // An endpoint of interval class k = min(interval, 5) occupies the
   // microframes with at least k trailing zeros (microframe 0 counts as 5), so
@@ -106,6 +108,15 @@ module ccm_bw_alloc (
   logic [2:0]                       high_class;
   logic [14:0]                      high_delta;
   logic [CLASSES-1:0]               high_carry;
+  logic                             sum_clear;
+  logic [CLASSES-1:0][16:0]         low_sum;
+  logic [CLASSES-1:0][14:0]         high_sum;
+  logic [CLASSES-1:0]               low_take;
+  logic [CLASSES-1:0]               high_take;
+  logic [CLASSES-1:0]               class_low_gate_enable;
+  logic                             class_high_gate_enable;
+  logic [CLASSES-1:0]               class_low_clk;
+  logic [CLASSES-1:0]               class_high_clk;
 
   // ledger access, the same word in all four banks
   logic                          access;
@@ -118,10 +129,13 @@ module ccm_bw_alloc (
   logic [2:0]                    read_index;
   logic                          captured;
   logic [BANKS-1:0][19:0]        ledger;
+  logic                          ledger_read_gate_enable;
+  logic                          ledger_read_clk;
 
   // Lane 0 is the change of bank 0, lane 1 that of banks 1 and 3, lane 2
   // that of bank 2.
   logic                               change_take;
+  logic                               change_clk;
   logic [2:0]                         change_index;
   logic [2:0]                         bank0_class;
   logic [LANES-1:0][CHANGE_BITS-1:0]  change;
@@ -153,27 +167,76 @@ module ccm_bw_alloc (
   // The low 16 bits of a sum are added in the cycle of the endpoint and the
   // high bits one cycle later, with the carry. A check starts no earlier than
   // that cycle and reads the sums a cycle after it.
+  assign sum_clear = clear_start | finish;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      class_change <= '0;
       high_pending <= 1'b0;
       high_carry <= '0;
-    end else if (clear_start | finish) begin
-      class_change <= '0;
+    end else if (sum_clear) begin
       high_pending <= 1'b0;
     end else begin
       high_pending <= endpoint_take;
       for (int j = 0; j < CLASSES; j++) begin
-        if (endpoint_take & (endpoint_class <= 3'(j))) begin
-          {high_carry[j], class_change[j][15:0]} <= split_sum16(class_change[j][15:0], endpoint_delta[15:0],
-                                                                ~endpoint_add);
-        end
-        if (high_pending & (high_class <= 3'(j))) begin
-          class_change[j][SUM_BITS-1:16] <= 15'(split_sum16({1'b0, class_change[j][SUM_BITS-1:16]},
-                                                            {1'b0, high_delta}, high_carry[j]));
+        if (low_take[j]) begin
+          high_carry[j] <= low_sum[j][16];
         end
       end
     end
+  end
+
+  // Reset opens the gates of the sums, so their reset value is also clocked
+  // in where a simulation starts with rst_n already low. high_class has no
+  // reset, so the upper halves open on high_pending and keep the class
+  // compare as their select.
+  assign class_high_gate_enable = sum_clear | high_pending | ~rst_n;
+
+  for (genvar j = 0; j < CLASSES; j++) begin : g_class
+    assign low_take[j] = endpoint_take & (endpoint_class <= 3'(j));
+    assign high_take[j] = high_pending & (high_class <= 3'(j));
+    assign low_sum[j] = split_sum16(class_change[j][15:0], endpoint_delta[15:0], ~endpoint_add);
+    assign high_sum[j] = 15'(split_sum16({1'b0, class_change[j][SUM_BITS-1:16]}, {1'b0, high_delta}, high_carry[j]));
+    assign class_low_gate_enable[j] = sum_clear | low_take[j] | ~rst_n;
+
+    ccm_bank_gate u_class_low_gate (
+      .clk        (clk),
+      .enable     (class_low_gate_enable[j]),
+      .test_enable(gate_test_enable),
+      .gated_clk  (class_low_clk[j])
+    );
+
+    ccm_bank_gate u_class_high_gate (
+      .clk        (clk),
+      .enable     (class_high_gate_enable),
+      .test_enable(gate_test_enable),
+      .gated_clk  (class_high_clk[j])
+    );
+
+    always_ff @(posedge class_low_clk[j] or negedge rst_n) begin
+      if (!rst_n) begin
+        class_change[j][15:0] <= '0;
+      end else if (sum_clear) begin
+        class_change[j][15:0] <= '0;
+      end else begin
+        class_change[j][15:0] <= low_sum[j][15:0];
+      end
+    end
+
+    always_ff @(posedge class_high_clk[j] or negedge rst_n) begin
+      if (!rst_n) begin
+        class_change[j][SUM_BITS-1:16] <= '0;
+      end else if (sum_clear) begin
+        class_change[j][SUM_BITS-1:16] <= '0;
+      end else if (high_take[j]) begin
+        class_change[j][SUM_BITS-1:16] <= high_sum[j];
+      end
+    end
+
+    gate_covers_class_low: assert property (@(posedge clk) disable iff (!rst_n)
+      (sum_clear | low_take[j]) |-> class_low_gate_enable[j]);
+
+    gate_covers_class_high: assert property (@(posedge clk) disable iff (!rst_n)
+      (sum_clear | high_take[j]) |-> class_high_gate_enable);
   end
 
   always_ff @(posedge clk) begin
@@ -185,10 +248,31 @@ module ccm_bw_alloc (
   assign finish = ((state == SCAN) & (step == 4'd10) & (refused | scan_over))
                 | ((state == COMMIT) & (step == 4'd15));
 
+  assign clear_count_load = clear_start | (state == CLEAR);
+
+  ccm_bank_gate u_clear_count_gate (
+    .clk        (clk),
+    .enable     (clear_count_load),
+    .test_enable(gate_test_enable),
+    .gated_clk  (clear_count_clk)
+  );
+
+  always_ff @(posedge clear_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+    end else if (clear_start) begin
+      clear_count <= '0;
+    end else begin
+      clear_count <= clear_count + 1'b1;
+    end
+  end
+
+  gate_covers_clear_count: assert property (@(posedge clk) disable iff (!rst_n)
+    (clear_start | (state == CLEAR)) |-> clear_count_load);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= CLEAR;
-      clear_count <= '0;
       step <= '0;
       refused <= 1'b0;
       result_valid <= 1'b0;
@@ -197,11 +281,9 @@ module ccm_bw_alloc (
       result_valid <= 1'b0;
       if (clear_start) begin
         state <= CLEAR;
-        clear_count <= '0;
       end else begin
         case (state)
           CLEAR: begin
-            clear_count <= clear_count + 1'b1;
             if (clear_count == 8'hff) begin
               state <= IDLE;
             end
@@ -312,29 +394,51 @@ module ccm_bw_alloc (
   assign change_take = (state == SCAN) ? (access & ~access_write) : read_started;
   assign change_index = (state == SCAN) ? access_index : read_index;
 
+  ccm_bank_gate u_change_gate (
+    .clk        (clk),
+    .enable     (change_take),
+    .test_enable(gate_test_enable),
+    .gated_clk  (change_clk)
+  );
+
+  always_ff @(posedge change_clk) begin
+    change[0] <= saturate(class_change[bank0_class]);
+    change[1] <= saturate(class_change[0]);
+    change[2] <= saturate(class_change[1]);
+  end
+
+  gate_covers_change: assert property (@(posedge clk) disable iff (!rst_n)
+    (((state == SCAN) & access & ~access_write) | ((state != SCAN) & read_started)) |-> change_take);
+
+  // ledger words and room, taken from the read
   always_ff @(posedge clk) begin
-    if (change_take) begin
-      change[0] <= saturate(class_change[bank0_class]);
-      change[1] <= saturate(class_change[0]);
-      change[2] <= saturate(class_change[1]);
+    read_index <= access_index;
+  end
+
+  assign ledger_read_gate_enable = read_started;
+
+  ccm_bank_gate u_ledger_read_gate (
+    .clk        (clk),
+    .enable     (ledger_read_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (ledger_read_clk)
+  );
+
+  always_ff @(posedge ledger_read_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      ledger[b] <= read_word[b][19:0];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      {room_borrow[l], room_low[l]} <= {1'b0, budget[9:0]} - {1'b0, change[l][9:0]};
+      room_high[l] <= {1'b0, budget[19:10]} - {1'b0, change[l][19:10]};
+      room_high_borrowed[l] <= {1'b0, budget[19:10]} - {1'b0, change[l][19:10]} - 11'd1;
+      large_change[l] <= (change[l][CHANGE_BITS-1:20] == 2'b01);
+      increase[l] <= ~change[l][CHANGE_BITS-1] & |change[l];
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_index <= access_index;
-    if (read_started) begin
-      for (int b = 0; b < BANKS; b++) begin
-        ledger[b] <= read_word[b][19:0];
-      end
-      for (int l = 0; l < LANES; l++) begin
-        {room_borrow[l], room_low[l]} <= {1'b0, budget[9:0]} - {1'b0, change[l][9:0]};
-        room_high[l] <= {1'b0, budget[19:10]} - {1'b0, change[l][19:10]};
-        room_high_borrowed[l] <= {1'b0, budget[19:10]} - {1'b0, change[l][19:10]} - 11'd1;
-        large_change[l] <= (change[l][CHANGE_BITS-1:20] == 2'b01);
-        increase[l] <= ~change[l][CHANGE_BITS-1] & |change[l];
-      end
-    end
-  end
+  gate_covers_ledger_read: assert property (@(posedge clk) disable iff (!rst_n)
+    read_started |-> ledger_read_gate_enable);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_read_unused
     assign read_unused[b] = read_word[b][31:20];

@@ -72,6 +72,10 @@ module ccm_dma_arb
   logic [63:4] request_skid_addr;
   logic [1:0]  request_skid_len;
   logic        request_taken;
+  logic        request_out_load;
+  logic        request_skid_load;
+  logic        request_out_clk;
+  logic        request_skid_clk;
 
   assign request_taken = request_out_valid & dma_rd_req_ready;
 
@@ -131,17 +135,37 @@ module ccm_dma_arb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      if (request_out_valid & ~request_taken) begin
-        request_skid_addr <= req_addr[grant_index];
-      end else begin
-        request_out_addr <= req_addr[grant_index];
-      end
-    end else if (request_taken) begin
-      request_out_addr <= request_skid_addr;
-    end
+  // request and skid registers
+  assign request_skid_load = issue & request_out_valid & ~request_taken;
+  assign request_out_load = issue ? ~(request_out_valid & ~request_taken) : request_taken;
+
+  ccm_bank_gate u_request_skid_gate (
+    .clk        (clk),
+    .enable     (request_skid_load),
+    .test_enable(gate_test_enable),
+    .gated_clk  (request_skid_clk)
+  );
+
+  ccm_bank_gate u_request_out_gate (
+    .clk        (clk),
+    .enable     (request_out_load),
+    .test_enable(gate_test_enable),
+    .gated_clk  (request_out_clk)
+  );
+
+  always_ff @(posedge request_skid_clk) begin
+    request_skid_addr <= req_addr[grant_index];
   end
+
+  always_ff @(posedge request_out_clk) begin
+    request_out_addr <= issue ? req_addr[grant_index] : request_skid_addr;
+  end
+
+  gate_covers_request_skid: assert property (@(posedge clk) disable iff (!rst_n)
+    (issue & request_out_valid & ~request_taken) |-> request_skid_load);
+
+  gate_covers_request_out: assert property (@(posedge clk) disable iff (!rst_n)
+    ((issue & ~(request_out_valid & ~request_taken)) | (~issue & request_taken)) |-> request_out_load);
 
   // the length leaves on a control port, so it is known from reset
   always_ff @(posedge clk or negedge rst_n) begin
@@ -171,6 +195,7 @@ module ccm_dma_arb
   logic [1:0] beat_count;
   requester_t head_requester;
   logic [1:0] head_len;
+  logic       response_clk;
 
   assign dma_rd_ready = ports_enable;
   assign beat = dma_rd_valid & ports_enable;
@@ -227,12 +252,20 @@ module ccm_dma_arb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat) begin
-      rsp_data <= dma_rd_data;
-      rsp_error <= dma_rd_error;
-    end
+  ccm_bank_gate u_response_gate (
+    .clk        (clk),
+    .enable     (beat),
+    .test_enable(gate_test_enable),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_data <= dma_rd_data;
+    rsp_error <= dma_rd_error;
   end
+
+  gate_covers_response: assert property (@(posedge clk) disable iff (!rst_n)
+    (dma_rd_valid & ports_enable) |-> beat);
 
   // write request
   // The register takes a request without checking that it is free. The cache
@@ -242,6 +275,7 @@ module ccm_dma_arb
   logic [63:5]  write_request_out_addr;
   logic         write_request_in;
   logic         write_request_taken;
+  logic         write_request_clk;
 
   assign wr_req_ready = ports_enable;
   assign write_request_in = wr_req_valid & wr_req_ready;
@@ -257,11 +291,19 @@ module ccm_dma_arb
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_request_in) begin
-      write_request_out_addr <= wr_req_addr;
-    end
+  ccm_bank_gate u_write_request_gate (
+    .clk        (clk),
+    .enable     (write_request_in),
+    .test_enable(gate_test_enable),
+    .gated_clk  (write_request_clk)
+  );
+
+  always_ff @(posedge write_request_clk) begin
+    write_request_out_addr <= wr_req_addr;
   end
+
+  gate_covers_write_request: assert property (@(posedge clk) disable iff (!rst_n)
+    (wr_req_valid & wr_req_ready) |-> write_request_in);
 
   // a write-back is always one 32-byte line in two beats
   assign dma_wr_req_valid = write_request_out_valid;

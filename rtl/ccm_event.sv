@@ -30,6 +30,10 @@ module ccm_event
   logic                    push;
   logic                    pop;
   logic [INDEX_BITS-1:0]   write_index;
+  completion_t             incoming;
+  logic [DEPTH-1:0]        entry_write;
+  logic [DEPTH-1:0]        entry_load;
+  logic [DEPTH-1:0]        entry_clk;
 
   assign completion_ready = (count != COUNT_BITS'(DEPTH));
   assign push = completion_valid & completion_ready;
@@ -48,13 +52,35 @@ module ccm_event
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      entry[DEPTH-2:0] <= entry[DEPTH-1:1];
+  // each entry shifts towards the head on a pop and takes a push at its index
+  assign incoming = '{code: completion_code, slot: completion_slot, trb_addr: completion_trb_addr};
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    assign entry_write[k] = push & (write_index == INDEX_BITS'(k));
+
+    if (k < DEPTH - 1) begin : g_shift
+      assign entry_load[k] = pop | entry_write[k];
+
+      always_ff @(posedge entry_clk[k]) begin
+        entry[k] <= entry_write[k] ? incoming : entry[k+1];
+      end
+    end else begin : g_tail
+      assign entry_load[k] = entry_write[k];
+
+      always_ff @(posedge entry_clk[k]) begin
+        entry[k] <= incoming;
+      end
     end
-    if (push) begin
-      entry[write_index] <= '{code: completion_code, slot: completion_slot, trb_addr: completion_trb_addr};
-    end
+
+    ccm_bank_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (entry_load[k]),
+      .test_enable(gate_test_enable),
+      .gated_clk  (entry_clk[k])
+    );
+
+    gate_covers_entry: assert property (@(posedge clk) disable iff (!rst_n)
+      ((pop & (k < DEPTH - 1)) | (push & (write_index == INDEX_BITS'(k)))) |-> entry_load[k]);
   end
 
   assign evt_valid = count != '0;

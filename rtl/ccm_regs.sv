@@ -126,6 +126,18 @@ module ccm_regs
   logic [31:0] access_wdata;
   logic        write_strobe;
   logic [31:0] read_mux;
+  logic        access_clk;
+  logic        crcr_low_write;
+  logic        crcr_high_write;
+  logic        dcbaap_low_write;
+  logic        dcbaap_high_write;
+  logic        budget_write;
+  logic        write_gate_enable;
+  logic        crcr_low_clk;
+  logic        crcr_high_clk;
+  logic        dcbaap_low_clk;
+  logic        dcbaap_high_clk;
+  logic        budget_clk;
 
   ccm_sync u_request_sync (
     .clk  (clk),
@@ -153,13 +165,21 @@ module ccm_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      access_write <= held_write;
-      access_addr <= held_addr;
-      access_wdata <= held_wdata;
-    end
+  ccm_bank_gate u_access_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(gate_test_enable),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= held_write;
+    access_addr <= held_addr;
+    access_wdata <= held_wdata;
   end
+
+  gate_covers_access: assert property (@(posedge clk) disable iff (!rst_n)
+    (request_sync & ~acknowledge & ~access_valid & core_ready) |-> capture);
 
   // register writes
   assign write_strobe = access_valid & access_write;
@@ -167,32 +187,117 @@ module ccm_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       crcr_write <= 1'b0;
-      crcr_pointer <= '0;
-      crcr_cycle <= 1'b0;
-      dcbaap <= '0;
-      bw_budget <= BW_BUDGET_RESET;
       doorbell <= 1'b0;
       mbist_start <= 1'b0;
     end else begin
       crcr_write <= write_strobe & ((access_addr == REG_CRCR_LO) | (access_addr == REG_CRCR_HI));
       doorbell <= write_strobe & (access_addr == REG_DOORBELL);
       mbist_start <= write_strobe & (access_addr == REG_MBIST) & access_wdata[0];
-
-      if (write_strobe) begin
-        case (access_addr)
-          REG_CRCR_LO: begin
-            crcr_pointer[31:6] <= access_wdata[31:6];
-            crcr_cycle <= access_wdata[0];
-          end
-          REG_CRCR_HI: crcr_pointer[63:32] <= access_wdata;
-          REG_DCBAAP_LO: dcbaap[31:6] <= access_wdata[31:6];
-          REG_DCBAAP_HI: dcbaap[63:32] <= access_wdata;
-          REG_BW_BUDGET: bw_budget <= access_wdata[19:0];
-          default: ;
-        endcase
-      end
     end
   end
+
+  // The access registers have no reset, so every register gate opens on
+  // access_valid alone and the address decode stays as each bank's select.
+  // Reset opens them too, so the reset values are also clocked in where a
+  // simulation starts with rst_n already low.
+  assign write_gate_enable = access_valid | ~rst_n;
+  assign crcr_low_write = write_strobe & (access_addr == REG_CRCR_LO);
+  assign crcr_high_write = write_strobe & (access_addr == REG_CRCR_HI);
+  assign dcbaap_low_write = write_strobe & (access_addr == REG_DCBAAP_LO);
+  assign dcbaap_high_write = write_strobe & (access_addr == REG_DCBAAP_HI);
+  assign budget_write = write_strobe & (access_addr == REG_BW_BUDGET);
+
+  ccm_bank_gate u_crcr_low_gate (
+    .clk        (clk),
+    .enable     (write_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (crcr_low_clk)
+  );
+
+  ccm_bank_gate u_crcr_high_gate (
+    .clk        (clk),
+    .enable     (write_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (crcr_high_clk)
+  );
+
+  ccm_bank_gate u_dcbaap_low_gate (
+    .clk        (clk),
+    .enable     (write_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (dcbaap_low_clk)
+  );
+
+  ccm_bank_gate u_dcbaap_high_gate (
+    .clk        (clk),
+    .enable     (write_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (dcbaap_high_clk)
+  );
+
+  ccm_bank_gate u_budget_gate (
+    .clk        (clk),
+    .enable     (write_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (budget_clk)
+  );
+
+  always_ff @(posedge crcr_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crcr_pointer[31:6] <= '0;
+      crcr_cycle <= 1'b0;
+    end else if (crcr_low_write) begin
+      crcr_pointer[31:6] <= access_wdata[31:6];
+      crcr_cycle <= access_wdata[0];
+    end
+  end
+
+  always_ff @(posedge crcr_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crcr_pointer[63:32] <= '0;
+    end else if (crcr_high_write) begin
+      crcr_pointer[63:32] <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge dcbaap_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcbaap[31:6] <= '0;
+    end else if (dcbaap_low_write) begin
+      dcbaap[31:6] <= access_wdata[31:6];
+    end
+  end
+
+  always_ff @(posedge dcbaap_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dcbaap[63:32] <= '0;
+    end else if (dcbaap_high_write) begin
+      dcbaap[63:32] <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge budget_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bw_budget <= BW_BUDGET_RESET;
+    end else if (budget_write) begin
+      bw_budget <= access_wdata[19:0];
+    end
+  end
+
+  gate_covers_crcr_low: assert property (@(posedge clk) disable iff (!rst_n)
+    crcr_low_write |-> write_gate_enable);
+
+  gate_covers_crcr_high: assert property (@(posedge clk) disable iff (!rst_n)
+    crcr_high_write |-> write_gate_enable);
+
+  gate_covers_dcbaap_low: assert property (@(posedge clk) disable iff (!rst_n)
+    dcbaap_low_write |-> write_gate_enable);
+
+  gate_covers_dcbaap_high: assert property (@(posedge clk) disable iff (!rst_n)
+    dcbaap_high_write |-> write_gate_enable);
+
+  gate_covers_budget: assert property (@(posedge clk) disable iff (!rst_n)
+    budget_write |-> write_gate_enable);
 
   // register reads
   // The sequencer does not see a ring halt, so host system error is also

@@ -59,6 +59,8 @@ module ccm_ring_fetch
   logic        raise;
   logic        room;
   logic        page_end;
+  logic        request_gate_enable;
+  logic        request_clk;
 
   // beat of the oldest read
   logic [1:0]  beat;
@@ -72,9 +74,14 @@ module ccm_ring_fetch
   logic        beat_error;
   logic        redirect;
   logic        advance;
+  logic        receive_load;
+  logic        receive_gate_enable;
+  logic        receive_clk;
 
   // trb queue
-  logic [63:4] queue_pointer [DEPTH];
+  // The pointer field is numbered from 0, as synthesis numbers the flops of an
+  // indexed array, so their names do not depend on how the entries are written.
+  logic [59:0] queue_pointer [DEPTH];
   logic        queue_dcs [DEPTH];
   logic [7:0]  queue_slot [DEPTH];
   logic [4:0]  queue_endpoint [DEPTH];
@@ -89,6 +96,10 @@ module ccm_ring_fetch
   logic        head_link;
   logic        pop;
   logic [63:4] output_pointer;
+  logic        output_gate_enable;
+  logic        output_clk;
+  logic [DEPTH-1:0] queue_load;
+  logic [DEPTH-1:0] queue_clk;
 
   assign crcr_load = crcr_write & ~ring_running;
   assign start = ~active & pending & ~ring_halted;
@@ -115,14 +126,29 @@ module ccm_ring_fetch
   assign raise = active & ports_enable & ~rd_req_valid & ~beat_used & room
                & ((outstanding == 2'd0) | ((outstanding == 2'd1) & sequential & ~page_end));
 
+  // page_end reads the request block, which has no reset, so the gate opens
+  // without it and raise stays as the select behind the gate
+  assign request_gate_enable = active & ports_enable & ~rd_req_valid & ~beat_used & room
+                             & ((outstanding == 2'd0) | ((outstanding == 2'd1) & sequential));
+
   assign rd_req_addr = {request_block, 2'b00};
   assign rd_req_len = 2'd3;
 
-  always_ff @(posedge clk) begin
+  ccm_bank_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (raise) begin
       request_block <= sequential ? request_block + 58'd1 : receive_block;
     end
   end
+
+  gate_covers_request: assert property (@(posedge clk) disable iff (!rst_n)
+    raise |-> request_gate_enable);
 
   // a redirect drops every read younger than the one it came from
   always_comb begin
@@ -199,27 +225,53 @@ module ccm_ring_fetch
     end
   end
 
-  // dequeue pointer and consumer cycle state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // dequeue pointer
+  // Reset opens the gates of banks that have a reset value, so that value is
+  // also clocked in where a simulation starts with rst_n already low.
+  assign receive_load = crcr_load | beat_link | advance;
+  assign receive_gate_enable = receive_load | ~rst_n;
+
+  ccm_bank_gate u_receive_gate (
+    .clk        (clk),
+    .enable     (receive_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (receive_clk)
+  );
+
+  // advance excludes a stop, so a load that is neither a ring write nor a
+  // link is an advance
+  always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_block <= '0;
+    end else if (crcr_load) begin
+      receive_block <= crcr_pointer;
+    end else if (beat_link) begin
+      receive_block <= rd_data[63:6];
+    end else begin
+      receive_block <= receive_block + 58'd1;
+    end
+  end
+
+  gate_covers_receive: assert property (@(posedge clk) disable iff (!rst_n)
+    (crcr_load | beat_link | (~beat_stop & advance)) |-> receive_gate_enable);
+
+  // skip index and consumer cycle state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       skip_index <= 2'd0;
       cycle_state <= 1'b0;
       beat <= 2'd0;
       block_done <= 1'b0;
     end else begin
       if (crcr_load) begin
-        receive_block <= crcr_pointer;
         skip_index <= 2'd0;
         cycle_state <= crcr_cycle;
       end else if (beat_link) begin
-        receive_block <= rd_data[63:6];
         skip_index <= rd_data[5:4];
         cycle_state <= cycle_state ^ rd_data[97];
       end else if (beat_stop) begin
         skip_index <= beat;
       end else if (advance) begin
-        receive_block <= receive_block + 58'd1;
         skip_index <= 2'd0;
       end
 
@@ -262,15 +314,27 @@ module ccm_ring_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_write) begin
-      queue_pointer[write_pointer[2:0]] <= rd_data[63:4];
-      queue_dcs[write_pointer[2:0]] <= rd_data[0];
-      queue_flag[write_pointer[2:0]] <= rd_data[105];
-      queue_type[write_pointer[2:0]] <= rd_data[111:106];
-      queue_endpoint[write_pointer[2:0]] <= rd_data[116:112];
-      queue_slot[write_pointer[2:0]] <= rd_data[127:120];
+  for (genvar i = 0; i < DEPTH; i++) begin : g_queue
+    assign queue_load[i] = beat_write & (write_pointer[2:0] == 3'(i));
+
+    ccm_bank_gate u_queue_gate (
+      .clk        (clk),
+      .enable     (queue_load[i]),
+      .test_enable(gate_test_enable),
+      .gated_clk  (queue_clk[i])
+    );
+
+    always_ff @(posedge queue_clk[i]) begin
+      queue_pointer[i] <= rd_data[63:4];
+      queue_dcs[i] <= rd_data[0];
+      queue_flag[i] <= rd_data[105];
+      queue_type[i] <= rd_data[111:106];
+      queue_endpoint[i] <= rd_data[116:112];
+      queue_slot[i] <= rd_data[127:120];
     end
+
+    gate_covers_queue: assert property (@(posedge clk) disable iff (!rst_n)
+      (beat_write & (write_pointer[2:0] == 3'(i))) |-> queue_load[i]);
   end
 
   // queue output
@@ -285,7 +349,18 @@ module ccm_ring_fetch
                      32'd0, queue_pointer[read_pointer[2:0]], 3'd0, queue_dcs[read_pointer[2:0]]};
   assign trb_addr = output_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // head_link reads queue entries, which have no reset, so the gate opens
+  // while an entry is visible and pop stays as the select behind the gate
+  assign output_gate_enable = crcr_load | visible | ~rst_n;
+
+  ccm_bank_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_pointer <= '0;
     end else if (crcr_load) begin
@@ -294,6 +369,9 @@ module ccm_ring_fetch
       output_pointer <= head_link ? queue_pointer[read_pointer[2:0]] : output_pointer + 60'd1;
     end
   end
+
+  gate_covers_output: assert property (@(posedge clk) disable iff (!rst_n)
+    (crcr_load | pop) |-> output_gate_enable);
 
   // status
   assign ring_running = active | (write_pointer != read_pointer) | block_done;
