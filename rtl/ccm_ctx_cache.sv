@@ -189,21 +189,40 @@ module ccm_ctx_cache
   // tag clear after reset and after memory bist
 
   logic [7:0] clear_index;
+  logic       clear_gate_enable;
+  logic       clear_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
-      clear_index <= '0;
     end else if (clear_start) begin
       clear_busy <= 1'b1;
-      clear_index <= '0;
-    end else if (clear_busy) begin
-      clear_index <= clear_index + 8'd1;
-      if (clear_index == 8'hff) begin
-        clear_busy <= 1'b0;
-      end
+    end else if (clear_busy && clear_index == 8'hff) begin
+      clear_busy <= 1'b0;
     end
   end
+
+  assign clear_gate_enable = clear_start | clear_busy;
+
+  ccm_bank_gate u_clear_gate (
+    .clk        (clk),
+    .enable     (clear_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_index <= '0;
+    end else if (clear_start) begin
+      clear_index <= '0;
+    end else begin
+      clear_index <= clear_index + 8'd1;
+    end
+  end
+
+  gate_covers_clear: assert property (@(posedge clk) disable iff (!rst_n)
+    (clear_start || clear_busy) |-> clear_gate_enable);
 
   // request queue: lookups and updates in port order
 
@@ -223,12 +242,14 @@ module ccm_ctx_cache
   logic                         update_take;
   logic [QUEUE_DEPTH-1:0]       queue_tail_entry;
   logic [QUEUE_DEPTH-1:0]       queue_next_entry;
+  logic [QUEUE_DEPTH-1:0]       queue_gate_enable;
 
   logic [UPDATE_DEPTH-1:0][127:0] update_buffer;
   logic [1:0]                     update_write_pointer;
   logic [1:0]                     update_read_pointer;
   logic [1:0]                     update_count;
   logic [1:0]                     update_count_next;
+  logic [UPDATE_DEPTH-1:0]        update_gate_enable;
 
   // decisions made further down
   logic commit;
@@ -297,26 +318,54 @@ module ccm_ctx_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (lookup_ready_register && queue_tail_entry[e]) begin
+  assign queue_gate_enable = lookup_ready_register ? queue_tail_entry | queue_next_entry : '0;
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic queue_clk;
+
+    ccm_bank_gate u_queue_gate (
+      .clk        (clk),
+      .enable     (queue_gate_enable[e]),
+      .test_enable(gate_test_enable),
+      .gated_clk  (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      if (queue_next_entry[e]) begin
+        queue_update[e] <= 1'b0;
+        queue_key[e] <= lkp_key;
+        queue_flag[e] <= lkp_hold;
+      end else begin
         queue_update[e] <= update_take;
         queue_key[e] <= update_take ? upd_key : lkp_key;
         queue_flag[e] <= update_take ? upd_release : lkp_hold;
       end
-      if (lookup_ready_register && queue_next_entry[e]) begin
-        queue_update[e] <= 1'b0;
-        queue_key[e] <= lkp_key;
-        queue_flag[e] <= lkp_hold;
-      end
     end
   end
 
-  always_ff @(posedge data_clk) begin
-    if (update_take) begin
-      update_buffer[update_write_pointer[0]] <= upd_data;
+  gate_covers_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    lookup_ready_register |-> ((queue_tail_entry | queue_next_entry) & ~queue_gate_enable) == '0);
+
+  // update data, one gate per entry
+  for (genvar e = 0; e < UPDATE_DEPTH; e++) begin : g_update
+    logic update_clk;
+
+    assign update_gate_enable[e] = update_take & (update_write_pointer[0] == 1'(e));
+
+    ccm_bank_gate u_update_gate (
+      .clk        (data_clk),
+      .enable     (update_gate_enable[e]),
+      .test_enable(gate_test_enable),
+      .gated_clk  (update_clk)
+    );
+
+    always_ff @(posedge update_clk) begin
+      update_buffer[e] <= upd_data;
     end
   end
+
+  gate_covers_update: assert property (@(posedge data_clk) disable iff (!rst_n)
+    update_take |-> update_gate_enable[update_write_pointer[0]]);
 
   // a failed fill marks the op at the head, which then answers busy
   always_ff @(posedge clk or negedge rst_n) begin
@@ -435,17 +484,44 @@ module ccm_ctx_cache
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_start) begin
-      command_op <= cmd_op;
-      command_key <= cmd_key;
-      command_wide <= cmd_slot_wide;
-    end
-    if (command_load) begin
-      own_key <= cmd_key;
-      own_wide <= cmd_slot_wide;
-    end
+  logic command_gate_enable;
+  logic command_clk;
+  logic own_gate_enable;
+  logic own_clk;
+
+  assign command_gate_enable = command_start;
+  assign own_gate_enable = command_load;
+
+  ccm_bank_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_op <= cmd_op;
+    command_key <= cmd_key;
+    command_wide <= cmd_slot_wide;
   end
+
+  ccm_bank_gate u_own_gate (
+    .clk        (clk),
+    .enable     (own_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (own_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_key <= cmd_key;
+    own_wide <= cmd_slot_wide;
+  end
+
+  gate_covers_command: assert property (@(posedge clk) disable iff (!rst_n)
+    command_start |-> command_gate_enable);
+
+  gate_covers_own: assert property (@(posedge clk) disable iff (!rst_n)
+    command_load |-> own_gate_enable);
 
   // arbitration for the tag sram at edge 1
 
@@ -553,6 +629,7 @@ module ccm_ctx_cache
   ) u_scoreboard (
     .clk            (clk),
     .rst_n          (rst_n),
+    .gate_test_enable(gate_test_enable),
     .ports_enable   (ports_enable),
     .probe_key      (choice_key),
     .probe_held     (probe_held),
@@ -669,11 +746,27 @@ module ccm_ctx_cache
   end
 
   // lane registers take the sram outputs directly
-  always_ff @(posedge data_clk) begin
-    if (data_read_issued) begin
-      lane <= {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
-    end
+  // The lanes are gated on their select, a register output with 2.65 ns of
+  // slack in the 1.3 layout. Their low data slack is the sram read path,
+  // which the gate does not lengthen.
+  logic lane_gate_enable;
+  logic lane_clk;
+
+  assign lane_gate_enable = data_read_issued;
+
+  ccm_bank_gate u_lane_gate (
+    .clk        (data_clk),
+    .enable     (lane_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane <= {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
   end
+
+  gate_covers_lane: assert property (@(posedge data_clk) disable iff (!rst_n)
+    data_read_issued |-> lane_gate_enable);
 
   // response register and queue
   logic                                         response_taken;
@@ -737,15 +830,34 @@ module ccm_ctx_cache
       response_granted <= s4_granted;
       response_entry <= s4_entry;
     end
-    // the entry at the write index is free whenever a response is at edge 4,
-    // so it is written without waiting for the port handshake
-    if (s4_valid) begin
-      response_queue_data[response_queue_write] <= response_in_data;
-      response_queue_busy[response_queue_write] <= s4_busy;
-      response_queue_granted[response_queue_write] <= s4_granted;
-      response_queue_entry[response_queue_write] <= s4_entry;
+  end
+
+  // the entry at the write index is free whenever a response is at edge 4,
+  // so it is written without waiting for the port handshake
+  logic [RESPONSE_QUEUE-1:0] response_queue_gate_enable;
+
+  for (genvar e = 0; e < RESPONSE_QUEUE; e++) begin : g_response_queue
+    logic response_queue_clk;
+
+    assign response_queue_gate_enable[e] = s4_valid & (response_queue_write == 3'(e));
+
+    ccm_bank_gate u_response_queue_gate (
+      .clk        (clk),
+      .enable     (response_queue_gate_enable[e]),
+      .test_enable(gate_test_enable),
+      .gated_clk  (response_queue_clk)
+    );
+
+    always_ff @(posedge response_queue_clk) begin
+      response_queue_data[e] <= response_in_data;
+      response_queue_busy[e] <= s4_busy;
+      response_queue_granted[e] <= s4_granted;
+      response_queue_entry[e] <= s4_entry;
     end
   end
+
+  gate_covers_response_queue: assert property (@(posedge clk) disable iff (!rst_n)
+    s4_valid |-> response_queue_gate_enable[response_queue_write]);
 
   assign announce = response_taken & response_granted;
   assign announce_entry = response_entry;
@@ -921,7 +1033,22 @@ module ccm_ctx_cache
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate opens on any op in stage 2 and the start stays a select,
+  // because the start reads the stage 2 registers and the tag word, which
+  // have no reset.
+  logic slow_gate_enable;
+  logic slow_clk;
+
+  assign slow_gate_enable = slow_state == SLOW_IDLE && s2_valid;
+
+  ccm_bank_gate u_slow_gate (
+    .clk        (clk),
+    .enable     (slow_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (slow_clk)
+  );
+
+  always_ff @(posedge slow_clk) begin
     if (slow_state == SLOW_IDLE && slow_begin) begin
       slow_command <= s2_command;
       slow_key <= s2_key;
@@ -931,15 +1058,15 @@ module ccm_ctx_cache
       slow_op <= command_op;
       slow_wide <= command_wide;
     end
+  end
+
+  gate_covers_slow: assert property (@(posedge clk) disable iff (!rst_n)
+    (slow_state == SLOW_IDLE && slow_begin) |-> slow_gate_enable);
+
+  always_ff @(posedge clk) begin
     if (slow_state == SLOW_START) begin
       slow_evict <= slow_tags.way[slow_way].valid & slow_tags.way[slow_way].dirty;
       set_index <= '0;
-    end
-    if (slow_base_valid) begin
-      response_base <= base_rsp_addr;
-    end
-    if (slow_state == SLOW_VICTIM) begin
-      key_address <= response_address;
     end
     if (slow_state == SLOW_SET_WRITE) begin
       set_index <= set_index + 5'd1;
@@ -950,6 +1077,43 @@ module ccm_ctx_cache
       beat <= 1'b1;
     end
   end
+
+  // fill and write-back addresses
+  logic response_base_gate_enable;
+  logic response_base_clk;
+  logic key_address_gate_enable;
+  logic key_address_clk;
+
+  assign response_base_gate_enable = slow_base_valid;
+  assign key_address_gate_enable = slow_state == SLOW_VICTIM;
+
+  ccm_bank_gate u_response_base_gate (
+    .clk        (clk),
+    .enable     (response_base_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (response_base_clk)
+  );
+
+  always_ff @(posedge response_base_clk) begin
+    response_base <= base_rsp_addr;
+  end
+
+  ccm_bank_gate u_key_address_gate (
+    .clk        (clk),
+    .enable     (key_address_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (key_address_clk)
+  );
+
+  always_ff @(posedge key_address_clk) begin
+    key_address <= response_address;
+  end
+
+  gate_covers_response_base: assert property (@(posedge clk) disable iff (!rst_n)
+    slow_base_valid |-> response_base_gate_enable);
+
+  gate_covers_key_address: assert property (@(posedge clk) disable iff (!rst_n)
+    (slow_state == SLOW_VICTIM) |-> key_address_gate_enable);
 
   // an error on either beat fails the fill, also with idle cycles between them
   always_ff @(posedge clk) begin
@@ -1053,14 +1217,36 @@ module ccm_ctx_cache
     end
   end
 
+  // The gate leaves out slow_command, which has no reset, and the load stays
+  // a select.
+  logic command_base_gate_enable;
+  logic command_base_clk;
+
+  assign command_base_gate_enable = base_rsp_present
+                                  & ((base_fetch_response & base_fetch_live)
+                                     | (slow_state == SLOW_KEY_WAIT & slow_base_valid));
+
+  ccm_bank_gate u_command_base_gate (
+    .clk        (clk),
+    .enable     (command_base_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (command_base_clk)
+  );
+
+  always_ff @(posedge command_base_clk) begin
+    if (command_base_load) begin
+      command_base <= base_rsp_addr;
+    end
+  end
+
+  gate_covers_command_base: assert property (@(posedge clk) disable iff (!rst_n)
+    command_base_load |-> command_base_gate_enable);
+
   // The address is current five cycles after the base load and carries no
   // valid flag. A WRITE comes only after a READ of its slot has answered
   // under the same OWN, so it reaches edge 3 nine cycles after the load at
   // the earliest.
   always_ff @(posedge clk) begin
-    if (command_base_load) begin
-      command_base <= base_rsp_addr;
-    end
     command_low_next <= {1'b0, command_base[27:10]} + 19'd1;
     command_middle_next <= {1'b0, command_base[45:28]} + 19'(command_low_next[28]);
     command_base_next <= {command_base[63:46] + 18'(command_middle_next[46]), command_middle_next[45:28],
@@ -1076,8 +1262,6 @@ module ccm_ctx_cache
       write_queued <= 1'b0;
       victim_queue <= 1'b0;
       write_state <= WRITE_REQUEST;
-      write_queued_count <= '0;
-      write_done_count <= '0;
     end else begin
       if (slow_state == SLOW_VICTIM_READ) begin
         write_valid <= 1'b1;
@@ -1090,17 +1274,14 @@ module ccm_ctx_cache
       if (slow_state == SLOW_SERVE && victim_queue) begin
         victim_queue <= 1'b0;
         write_queued <= 1'b1;
-        write_queued_count <= write_queued_count + 8'd1;
       end
       if (command_line_write) begin
         write_valid <= 1'b1;
         write_queued <= 1'b1;
-        write_queued_count <= write_queued_count + 8'd1;
       end
       if (write_done) begin
         write_valid <= 1'b0;
         write_queued <= 1'b0;
-        write_done_count <= write_done_count + 8'd1;
       end
       case (write_state)
         WRITE_REQUEST: begin
@@ -1124,20 +1305,95 @@ module ccm_ctx_cache
 
   assign write_done = write_state == WRITE_BEAT1 && wr_ready;
 
-  always_ff @(posedge clk) begin
+  // write queue registers
+  logic write_done_gate_enable;
+  logic write_done_clk;
+
+  assign write_done_gate_enable = write_done;
+
+  ccm_bank_gate u_write_done_gate (
+    .clk        (clk),
+    .enable     (write_done_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (write_done_clk)
+  );
+
+  always_ff @(posedge write_done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_done_count <= '0;
+    end else begin
+      write_done_count <= write_done_count + 8'd1;
+    end
+  end
+
+  gate_covers_write_done: assert property (@(posedge clk) disable iff (!rst_n)
+    write_done |-> write_done_gate_enable);
+
+  // These gates open on any op in stage 2 and a WRITE stays a select,
+  // because a WRITE is queued from the stage 2 registers, which have no reset.
+  logic write_key_gate_enable;
+  logic write_key_clk;
+  logic victim_push;
+  logic write_address_gate_enable;
+  logic write_address_clk;
+  logic write_data_gate_enable;
+  logic write_data_clk;
+
+  assign write_key_gate_enable = slow_state == SLOW_VICTIM_READ || s2_valid;
+
+  ccm_bank_gate u_write_key_gate (
+    .clk        (clk),
+    .enable     (write_key_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (write_key_clk)
+  );
+
+  always_ff @(posedge write_key_clk) begin
     if (slow_state == SLOW_VICTIM_READ) begin
       write_key <= {victim_tag, slow_key[7:0]};
     end
-    if (slow_state == SLOW_SERVE && victim_queue) begin
+    if (command_line_write) begin
+      write_key <= s2_key;
+    end
+  end
+
+  assign victim_push = slow_state == SLOW_SERVE && victim_queue;
+  assign write_address_gate_enable = victim_push || s2_valid;
+
+  ccm_bank_gate u_write_address_gate (
+    .clk        (clk),
+    .enable     (write_address_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (write_address_clk)
+  );
+
+  always_ff @(posedge write_address_clk) begin
+    if (victim_push) begin
       write_address <= response_address;
     end
     if (command_line_write) begin
-      write_key <= s2_key;
       write_address <= command_address;
     end
   end
 
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge write_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_queued_count <= '0;
+    end else if (victim_push || command_line_write) begin
+      write_queued_count <= write_queued_count + 8'd1;
+    end
+  end
+
+  assign write_data_gate_enable = (slow_state == SLOW_VICTIM_WAIT && slow_base_valid) || s2_valid;
+
+  ccm_bank_gate u_write_data_gate (
+    .clk        (data_clk),
+    .enable     (write_data_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     if (slow_state == SLOW_VICTIM_WAIT && slow_base_valid) begin
       write_data <= lane;
     end
@@ -1145,6 +1401,15 @@ module ccm_ctx_cache
       write_data <= cmd_data;
     end
   end
+
+  gate_covers_write_key: assert property (@(posedge clk) disable iff (!rst_n)
+    (slow_state == SLOW_VICTIM_READ || command_line_write) |-> write_key_gate_enable);
+
+  gate_covers_write_address: assert property (@(posedge clk) disable iff (!rst_n)
+    (victim_push || command_line_write) |-> write_address_gate_enable);
+
+  gate_covers_write_data: assert property (@(posedge data_clk) disable iff (!rst_n)
+    ((slow_state == SLOW_VICTIM_WAIT && slow_base_valid) || command_line_write) |-> write_data_gate_enable);
 
   assign wr_req_valid = write_queued && write_state == WRITE_REQUEST;
   assign wr_req_addr = write_address;
@@ -1275,11 +1540,24 @@ module ccm_ctx_cache
   end
 
   // tag word register beside the tag sram
-  always_ff @(posedge clk) begin
-    if (tag_read_issued) begin
-      tag_word <= tag_rdata[10:0];
-    end
+  logic tag_word_gate_enable;
+  logic tag_word_clk;
+
+  assign tag_word_gate_enable = tag_read_issued;
+
+  ccm_bank_gate u_tag_word_gate (
+    .clk        (clk),
+    .enable     (tag_word_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (tag_word_clk)
+  );
+
+  always_ff @(posedge tag_word_clk) begin
+    tag_word <= tag_rdata[10:0];
   end
+
+  gate_covers_tag_word: assert property (@(posedge clk) disable iff (!rst_n)
+    tag_read_issued |-> tag_word_gate_enable);
 
   always_comb begin
     data_enable = '0;

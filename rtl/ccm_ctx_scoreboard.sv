@@ -3,6 +3,7 @@ module ccm_ctx_scoreboard #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          gate_test_enable,
   input  logic                          ports_enable,
 
   // key chosen for the front register, and its hold state one cycle later
@@ -57,14 +58,27 @@ module ccm_ctx_scoreboard #(
     tag_stage_key <= probe_copy[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (command_load) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        command_copy[g] <= command_key;
-      end
-      command_copy_wide <= command_wide;
+  logic command_copy_gate_enable;
+  logic command_copy_clk;
+
+  assign command_copy_gate_enable = command_load;
+
+  ccm_bank_gate u_command_copy_gate (
+    .clk        (clk),
+    .enable     (command_copy_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (command_copy_clk)
+  );
+
+  always_ff @(posedge command_copy_clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      command_copy[g] <= command_key;
     end
+    command_copy_wide <= command_wide;
   end
+
+  gate_covers_command_copy: assert property (@(posedge clk) disable iff (!rst_n)
+    command_load |-> command_copy_gate_enable);
 
   // lowest free entry
   logic [SB_ENTRIES-1:0] allocate_onehot;
@@ -191,13 +205,30 @@ module ccm_ctx_scoreboard #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gate leaves out the release, which comes from stage 2 registers of
+  // the cache that have no reset, and the load stays a select.
+  logic stop_key_gate_enable;
+  logic stop_key_clk;
+
+  assign stop_key_gate_enable = command_waiting & ports_enable & (~stop_pending | stop_taken) & stop_chosen;
+
+  ccm_bank_gate u_stop_key_gate (
+    .clk        (clk),
+    .enable     (stop_key_gate_enable),
+    .test_enable(gate_test_enable),
+    .gated_clk  (stop_key_clk)
+  );
+
+  always_ff @(posedge stop_key_clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_key <= '0;
     end else if (stop_load) begin
       stop_key <= stop_next_key;
     end
   end
+
+  gate_covers_stop_key: assert property (@(posedge clk) disable iff (!rst_n)
+    stop_load |-> stop_key_gate_enable);
 
   assign stop_valid = stop_pending & ports_enable;
 
@@ -228,12 +259,31 @@ module ccm_ctx_scoreboard #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < SB_ENTRIES; e++) begin
-      if (allocate && allocate_onehot[e]) begin
+  // Each key gate opens while its entry is the lowest free one and the
+  // allocate strobe stays a select, because the strobe reads stage 2
+  // registers of the cache, which have no reset.
+  logic [SB_ENTRIES-1:0] entry_key_gate_enable;
+
+  assign entry_key_gate_enable = allocate_onehot;
+
+  for (genvar e = 0; e < SB_ENTRIES; e++) begin : g_entry_key
+    logic entry_key_clk;
+
+    ccm_bank_gate u_entry_key_gate (
+      .clk        (clk),
+      .enable     (entry_key_gate_enable[e]),
+      .test_enable(gate_test_enable),
+      .gated_clk  (entry_key_clk)
+    );
+
+    always_ff @(posedge entry_key_clk) begin
+      if (allocate) begin
         entry_key[e] <= tag_stage_key;
       end
     end
   end
+
+  gate_covers_entry_key: assert property (@(posedge clk) disable iff (!rst_n)
+    allocate |-> (allocate_onehot & ~entry_key_gate_enable) == '0);
 
 endmodule
