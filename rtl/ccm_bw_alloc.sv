@@ -186,8 +186,9 @@ module ccm_bw_alloc (
   end
 
   // Reset opens the gates of the sums, so their reset value is also clocked
-  // in where a simulation starts with rst_n already low. high_class has no
-  // reset, so the upper halves open on high_pending and keep the class
+  // in where a simulation starts with rst_n already low, and each sum keeps
+  // its select so that it loads nothing else while reset holds it. high_class
+  // has no reset, so the upper halves open on high_pending and keep the class
   // compare as their select.
   assign class_high_gate_enable = sum_clear | high_pending | ~rst_n;
 
@@ -217,7 +218,7 @@ module ccm_bw_alloc (
         class_change[j][15:0] <= '0;
       end else if (sum_clear) begin
         class_change[j][15:0] <= '0;
-      end else begin
+      end else if (low_take[j]) begin
         class_change[j][15:0] <= low_sum[j][15:0];
       end
     end

@@ -238,8 +238,6 @@ module ccm_ring_fetch
     .gated_clk  (receive_clk)
   );
 
-  // advance excludes a stop, so a load that is neither a ring write nor a
-  // link is an advance
   always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       receive_block <= '0;
@@ -247,7 +245,7 @@ module ccm_ring_fetch
       receive_block <= crcr_pointer;
     end else if (beat_link) begin
       receive_block <= rd_data[63:6];
-    end else begin
+    end else if (~beat_stop & advance) begin
       receive_block <= receive_block + 58'd1;
     end
   end
