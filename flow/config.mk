@@ -105,7 +105,9 @@ EQUIV_BUDGET = 1800
 # clock tree
 # Leaves take eight sinks at most, the kit's fanout limit. A distance between
 # buffers of 100 um gave a tree 25 levels deep, so the builder picks its own.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1
+# Left to itself, the builder drove every leaf of release 1.2 through a buffer
+# where 1.1 had inverters, which took 3.5 mW more, so the leaf cell is named.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.1 -sink_clustering_buffer sg13g2_inv_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export TIMING_SDC_FILE = $(FLOW_SDC)
@@ -118,6 +120,11 @@ export CLOCK_REGISTER_MUX = u_test/u_reg_mux/u_cell
 # estimate, at both corners, so the test mode band lies below zero.
 export CLOCK_MEMORY_LEAD = 0.85 0.95
 export CLOCK_TEST_OFFSET = -0.2 0.0
+# Bands in ns at the slow corner: the flops behind a bank gate lie within the
+# first of the ungated flops of their group, and each group tree within the
+# second below the latest group tree.
+export CLOCK_GATED_BAND = 0.05
+export CLOCK_GROUP_BAND = 0.05
 
 # timing repair, after the tree and at global route
 # Sign-off reads the slow corner with 12% more capacitance than the flow's

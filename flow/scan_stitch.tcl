@@ -10,8 +10,10 @@ proc driver_of {net} {
   return NULL
 }
 
-# the cell that a clock pin hangs on, behind buffers and inverters
+# the cell that a clock pin hangs on, behind buffers, inverters and the bank
+# clock gates, which sit below the group gates
 proc clock_source {iterm} {
+  set group_gates [concat $::env(SCAN_GROUP_GATES) $::env(SCAN_REGISTER_GATE)]
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [driver_of $net]
@@ -19,7 +21,12 @@ proc clock_source {iterm} {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && [$inst getName] ni $group_gates} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
       return [$inst getName]
     }
     set net [[$inst findITerm A] getNet]

@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import os
 import sys
 from collections import defaultdict
+from pathlib import Path
 from statistics import mean
 
 # targets of the specification and the plan, in ns
@@ -22,16 +24,63 @@ MODE_CLOCKS = {
 
 def read_arrivals(path, mode):
     arrivals = defaultdict(dict)
+    gates = {}
     with open(path) as stream:
         for row in csv.DictReader(stream, delimiter="\t"):
             if MODE_CLOCKS[mode].get(row["tree"]) == row["clock"]:
                 arrivals[row["tree"]][row["pin"]] = float(row["arrival_ns"])
-    return arrivals
+                if row.get("gate"):
+                    gates[row["pin"]] = row["gate"]
+    return arrivals, gates
+
+
+def cells_file(path):
+    return path[:-len(".tsv")] + ".cells.tsv" if path.endswith(".tsv") else path + ".cells.tsv"
+
+
+def power_by_level(cells_path, power_path):
+    levels = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    found = 0
+    power = {}
+    if power_path and Path(power_path).exists():
+        with open(power_path) as stream:
+            for row in csv.DictReader(stream, delimiter="\t"):
+                power[row["instance"]] = (float(row["internal_w"]), float(row["switching_w"]), float(row["total_w"]))
+    with open(cells_path) as stream:
+        cells = list(csv.DictReader(stream, delimiter="\t"))
+    for cell in cells:
+        level = levels[cell["tree"], int(cell["level"])]
+        level[0] += 1
+        if cell["instance"] in power:
+            found += 1
+            for index, value in enumerate(power[cell["instance"]]):
+                level[index + 1] += value * 1e3
+    print()
+    if power:
+        print(f"clock cells by level, with power on the sign-off workload ({found} of {len(cells)} cells in {power_path})")
+        print(f"{'tree':9} {'level':>5} {'cells':>6} {'internal':>9} {'switching':>9} {'total/mW':>9}")
+    else:
+        print("clock cells by level; power by level needs the sign-off power run's power/instances.tsv "
+              f"(CLOCK_POWER_FILE, now {power_path or 'unset'})")
+        print(f"{'tree':9} {'level':>5} {'cells':>6}")
+    for (tree, level), (count, internal, switching, total) in sorted(levels.items()):
+        if power:
+            print(f"{tree:9} {level:5d} {count:6d} {internal:9.3f} {switching:9.3f} {total:9.3f}")
+        else:
+            print(f"{tree:9} {level:5d} {count:6d}")
+    if power:
+        sums = [sum(level[index] for level in levels.values()) for index in range(4)]
+        print(f"{'all':9} {'':5} {sums[0]:6d} {sums[1]:9.3f} {sums[2]:9.3f} {sums[3]:9.3f}")
+        if found < len(cells):
+            print(f"note: {len(cells) - found} clock cells are missing from the power report, "
+                  "which is then of another layout")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("arrivals", nargs="+", help="MODE:CORNER:FILE, as written by clock_arrivals.tcl")
+    parser.add_argument("--power", default=os.environ.get("CLOCK_POWER_FILE", ""),
+                        help="power/instances.tsv of the sign-off power run on the same layout")
     args = parser.parse_args()
 
     failures = []
@@ -42,19 +91,37 @@ def main():
             failures.append(message)
 
     runs = {}
+    gated = {}
+    cells = None
     for entry in args.arrivals:
         mode, corner, path = entry.split(":", 2)
-        runs[mode, corner] = read_arrivals(path, mode)
+        runs[mode, corner], gates = read_arrivals(path, mode)
+        gated.update(gates)
+        if cells is None and Path(cells_file(path)).exists():
+            cells = cells_file(path)
 
-    print(f"{'mode':8} {'corner':6} {'tree':9} {'sinks':>6} {'insertion':>10} {'skew':>7}")
+    # Skew and insertion count every flop, gated or not. The gated columns give
+    # the flops behind bank gates and the spread of their subtrees' means
+    # against the group's ungated flops.
+    print(f"{'mode':8} {'corner':6} {'tree':9} {'sinks':>6} {'insertion':>10} {'skew':>7} "
+          f"{'gated':>6} {'subtrees':>8} {'offsets':>15}")
     for (mode, corner), trees in sorted(runs.items()):
         for tree in GROUPS + ["register", "memory", "ring"]:
-            values = list(trees.get(tree, {}).values())
-            if values:
-                print(f"{mode:8} {corner:6} {tree:9} {len(values):6d} {mean(values):10.3f} "
-                      f"{max(values) - min(values):7.3f}")
-            else:
+            pins = trees.get(tree, {})
+            values = list(pins.values())
+            if not values:
                 print(f"{mode:8} {corner:6} {tree:9} {0:6d} {'none':>10}")
+                continue
+            line = f"{mode:8} {corner:6} {tree:9} {len(values):6d} {mean(values):10.3f} {max(values) - min(values):7.3f}"
+            subtrees = defaultdict(list)
+            for pin, value in pins.items():
+                subtrees[gated.get(pin)].append(value)
+            ungated = subtrees.pop(None, [])
+            if subtrees and ungated:
+                offsets = [mean(members) - mean(ungated) for members in subtrees.values()]
+                line += (f" {sum(len(members) for members in subtrees.values()):6d} {len(subtrees):8d}"
+                         f" {min(offsets):+7.3f} {max(offsets):+7.3f}")
+            print(line)
 
     for (mode, corner), trees in sorted(runs.items()):
         label = f"{mode}, {corner}"
@@ -86,6 +153,9 @@ def main():
             check(abs(every[worst] - center) <= PORT_WINDOW,
                   f"{label}: every register within {PORT_WINDOW} ns of the mean test_clk arrival "
                   f"{center:.3f} (furthest {every[worst] - center:+.3f}, {worst})")
+
+    if cells:
+        power_by_level(cells, args.power)
 
     print("clock report: " + ("FAIL, " + str(len(failures)) + " failed" if failures else "PASS"))
     return 1 if failures else 0
