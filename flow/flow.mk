@@ -107,7 +107,7 @@ $(RESULTS)/3_place.odb: $(STAMPS)/detail_place.sha
 
 # clock trees and timing repair
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC_FILES) flow/clock_tree.tcl
-CTS_SETTINGS = CTS_ARGS CLOCK_CORE_MUX CLOCK_REGISTER_MUX CLOCK_MEMORY_LEAD CLOCK_TEST_OFFSET SETUP_SLACK_MARGIN \
+CTS_SETTINGS = CTS_ARGS CLOCK_CORE_MUX CLOCK_REGISTER_MUX CLOCK_MEMORY_LEAD CLOCK_TEST_OFFSET CLOCK_GATED_BAND CLOCK_GROUP_BAND SETUP_SLACK_MARGIN \
                HOLD_SLACK_MARGIN
 $(eval $(call stage_stamp,cts,$(CTS_INPUTS),$(CTS_SETTINGS)))
 
@@ -247,11 +247,17 @@ CHECK_RESULTS ?= $(RESULTS)
 FINAL_DEF = $(CHECK_RESULTS)/6_final.def
 FINAL_NETLIST = $(CHECK_RESULTS)/6_final.v
 
-hold-area: $(FINAL_DEF)
-	python3 scripts/hold_area.py --def $< --lef $(LAYOUT_LEFS)
+# hold buffers after the clock tree, in a DEF written from its database, and
+# after routing
+HOLD_AREA_DEFS ?= $(CHECK_RESULTS)/4_cts.def $(FINAL_DEF)
+hold-area: $(HOLD_AREA_DEFS)
+	python3 scripts/hold_area.py --def $^ --lef $(LAYOUT_LEFS)
 
+# die, pins and taps of the outline fixed at RTL freeze
+LAYOUT_FIGURES_ARGS = --reference handoff/1.0/$(DESIGN_NAME).lef --limits signoff/$(DESIGN_NAME).limits.toml \
+  --config $(FLOW_CONFIG)
 layout-figures: $(FINAL_DEF)
-	python3 scripts/layout_figures.py --def $< --lef $(LAYOUT_LEFS)
+	python3 scripts/layout_figures.py --def $< --lef $(LAYOUT_LEFS) $(LAYOUT_FIGURES_ARGS)
 
 # the group of every flop goes with the hand-off
 chain-balance: $(FINAL_DEF)
@@ -308,8 +314,9 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks: FAIL:$$failed"; exit 1; fi; echo "own checks: PASS"
 
 # Each check must refuse a bad input: cases of the project's own, copies of
-# the final netlist with a chain link cut and with an output driven with x,
-# and copies of the final DEF with a rule of the spares broken.
+# the final netlist with a chain link cut, with an output driven with x and
+# with a clock gate's enable driven with x, and copies of the final DEF with a
+# rule of the spares broken.
 REFUSE_BUILD = $(CHECKS)/refuse
 own-checks-refuse: $(FINAL_NETLIST) $(FINAL_DEF)
 	mkdir -p $(REFUSE_BUILD)
@@ -318,19 +325,24 @@ own-checks-refuse: $(FINAL_NETLIST) $(FINAL_DEF)
 	  --include $(REFUSE_BUILD)/netlist_bench.svh --faulty $(REFUSE_BUILD)/chain_cut.v --break-chain 5
 	python3 scripts/netlist_bench.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
 	  --include $(REFUSE_BUILD)/netlist_bench.svh --faulty $(REFUSE_BUILD)/output_x.v --force-x ctx_lkp_ready
+	python3 scripts/netlist_bench.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAIN_FILE) \
+	  --include $(REFUSE_BUILD)/netlist_bench.svh --faulty $(REFUSE_BUILD)/gate_x.v --gate-x
 	@refused() { if "$$@" > $(REFUSE_BUILD)/last.log 2>&1; then echo "FAIL passed a bad input: $$*"; exit 1; fi; \
 	  grep -h -e 'FAIL' $(REFUSE_BUILD)/last.log | head -2; }; \
 	refused python3 scripts/clock_report.py func:slow:tests/cases/clock_arrivals_early_memory.tsv \
 	  capture:slow:tests/cases/clock_arrivals_early_memory.tsv && \
-	refused python3 scripts/hold_area.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
+	refused python3 scripts/hold_area.py --def tests/cases/hold_heavy.def $(FINAL_DEF) --lef $(LAYOUT_LEFS) && \
 	refused python3 scripts/chain_balance.py --chains tests/cases/chains_unbalanced.tsv && \
 	python3 scripts/abstract_compare.py --reference handoff/1.0/$(DESIGN_NAME).lef --built handoff/$(DESIGN_NAME).lef \
 	  --moved-pin 'ctx_rsp_data[23]' --out $(REFUSE_BUILD)/moved_pin.lef && \
 	refused python3 scripts/abstract_compare.py --reference handoff/1.0/$(DESIGN_NAME).lef --built $(REFUSE_BUILD)/moved_pin.lef && \
-	refused python3 scripts/layout_figures.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) && \
-	refused python3 scripts/layout_figures.py --def tests/cases/utilization_low.def --lef $(CELL_LEF) && \
+	refused python3 scripts/layout_figures.py --def tests/cases/hold_heavy.def --lef $(CELL_LEF) $(LAYOUT_FIGURES_ARGS) && \
+	refused python3 scripts/layout_figures.py --def tests/cases/outline_resized.def --lef $(CELL_LEF) \
+	  $(LAYOUT_FIGURES_ARGS) && \
 	refused python3 scripts/congestion_map.py --check --report tests/cases/congestion_over.rpt \
 	  --def tests/cases/utilization_low.def --lef $(CELL_LEF) --out $(REFUSE_BUILD)/congestion.png && \
 	refused $(call netlist_sim,tests/netlist/scan_shift_tb.sv,$(REFUSE_BUILD),scan_shift_tb,$(REFUSE_BUILD)/chain_cut.v $(NETLIST_MODELS)) && \
 	refused $(call netlist_sim,tests/netlist/reset_x_tb.sv,$(REFUSE_BUILD),reset_x_tb,$(REFUSE_BUILD)/output_x.v $(NETLIST_MODELS)) && \
+	refused $(call netlist_sim,tests/netlist/reset_x_tb.sv,$(REFUSE_BUILD),reset_x_tb,$(REFUSE_BUILD)/gate_x.v $(NETLIST_MODELS)) && \
+	{ grep '^FAIL clock gates' $(REFUSE_BUILD)/last.log || { echo "FAIL the reset check passed an unknown gate enable"; exit 1; }; } && \
 	echo "own checks refuse every bad input"

@@ -2,23 +2,19 @@
 import argparse
 import re
 import sys
+from pathlib import Path
 
 from layout_def import FILLER, Layout, read_lef_sizes
 
 # the specification's limit on hold buffers, as a share of the cell area
 LIMIT = 0.08
+RELEASE_1_2_SHARE = 0.0050
 # Hold repair names each cell that it inserts holdN, in the module of its load.
 HOLD_CELL = re.compile(r"(^|/)hold\d+$")
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    args = parser.parse_args()
-
-    sizes = read_lef_sizes(args.lef)
-    layout = Layout(args.def_file)
+def hold_share(path, sizes):
+    layout = Layout(path)
     cell_area = hold_area = 0.0
     hold_cells = 0
     masters = {}
@@ -33,10 +29,26 @@ def main():
             masters[master] = masters.get(master, 0) + 1
 
     share = hold_area / cell_area
-    print(f"hold cells: {hold_cells}, " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
-    print(f"hold area {hold_area:.0f} um2 of {cell_area:.0f} um2 of cells: {100 * share:.2f}%")
-    passed = share < LIMIT
-    print(f"hold area: {'PASS' if passed else 'FAIL'} ({100 * share:.2f}% against under {100 * LIMIT:.0f}%)")
+    stage = Path(path).stem
+    print(f"{stage}: hold cells: {hold_cells}, " +
+          ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
+    print(f"{stage}: hold area {hold_area:.0f} um2 of {cell_area:.0f} um2 of cells: {100 * share:.2f}%")
+    return share
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_files", nargs="+", required=True,
+                        help="layouts in flow order, such as the clock tree's and the final one")
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    sizes = read_lef_sizes(args.lef)
+    shares = {Path(path).stem: hold_share(path, sizes) for path in args.def_files}
+    passed = max(shares.values()) < LIMIT
+    figures = " and ".join(f"{stage} {100 * share:.2f}%" for stage, share in shares.items())
+    print(f"hold area: {'PASS' if passed else 'FAIL'}, {figures} against under {100 * LIMIT:.0f}% "
+          f"(release 1.2 routed: {100 * RELEASE_1_2_SHARE:.2f}%)")
     return 0 if passed else 1
 
 

@@ -145,10 +145,33 @@ reason = "DMA addresses are aligned (16-byte reads, 32-byte writes), every write
 figure = "synth_cells"
 max = 38994
 
+# release 1.4: functional power at least 15% under release 1.3's 64.40 mW, on
+# the locked workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 54.7
+
 # a failed single-endpoint command that writes its own update again
 [[fault]]
 patch = "tests/faults/ungated_failed_write.patch"
 fails = "bench"
+
+# a bank gate whose covering condition leaves out one state that loads the bank
+[[fault]]
+patch = "tests/faults/gate_cover_state.patch"
+fails = "bench"
+
+# A bank gate with its test input tied low in the final netlist stops its
+# flops in shift. CHECK_RESULTS is relative so that it matches no rule of the
+# flow: make then reads the copied netlist as it is, since the copy's own
+# paths change every stamp of the flow and would start it again.
+[[fault]]
+name = "bank_gate_test_input_low"
+build = "python3 tests/faults/tie_gate_test_input.py build/flow/results/ihp-sg13g2/xhci_ccm/base/6_final.v"
+command = "make scan-sim CHECK_RESULTS=build/flow/results/ihp-sg13g2/xhci_ccm/base"
+says = "scan shift: FAIL"
+needs = ["build/flow/results/ihp-sg13g2/xhci_ccm/base/6_final.v",
+         "build/flow/results/ihp-sg13g2/xhci_ccm/base/scan_chains.tsv"]
 
 # hand-off views, committed for chip integration and rebuilt by make handoff
 
