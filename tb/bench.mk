@@ -9,7 +9,7 @@ BENCH_PERIOD_NS := 8
 BENCH_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style
 BENCH_BINARY := $(BENCH_DIR)/verilator/Vxhci_ccm_tb
 
-.PHONY: bench-verilator bench-sim bench-cases bench-model own-window
+.PHONY: bench-verilator bench-sim bench-cases bench-model own-window gate-activity
 
 # Verilator drives none of the kit cells' delayed_* nets and lets their primitives race, so
 # its build takes the bench's own models of the few kit cells that the RTL instantiates
@@ -73,3 +73,21 @@ own-window: $(BENCH_RTL) $(BENCH_TB) tb/ccm_own_window.sv scripts/own_window_che
 	    echo "FAIL the own window check passed a bad input: $$bad"; exit 1; fi; \
 	  grep -h -m1 FAIL $(OWN_WINDOW_DIR)/$$bad.check; done
 	@echo "own window check refuses both bad inputs"
+
+# Cycles in which each bank clock gate is enabled on the workload run, for the
+# power estimate per bank. An empty list fails, since it means a build without
+# gates.
+GATE_ACTIVITY_DIR := build/gate_activity
+
+gate-activity: $(BENCH_RTL) $(BENCH_TB) tb/ccm_gate_activity.sv
+	@rm -f $(GATE_ACTIVITY_DIR)/gate_activity.txt
+	$(MAKE) --no-print-directory BENCH_DIR=$(GATE_ACTIVITY_DIR) BENCH_CELLS="tb/ccm_tb_cells.sv tb/ccm_gate_activity.sv" \
+	  $(GATE_ACTIVITY_DIR)/verilator/Vxhci_ccm_tb
+	$(GATE_ACTIVITY_DIR)/verilator/Vxhci_ccm_tb +test=workload +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(GATE_ACTIVITY_DIR)/workload.log 2>&1; \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE' -e '^GATE-ACTIVITY' $(GATE_ACTIVITY_DIR)/workload.log | tail -1); \
+	  echo "workload: $$last"; [ "$$last" = "BENCH PASS" ]
+	@grep '^GATE-ACTIVITY' $(GATE_ACTIVITY_DIR)/workload.log > $(GATE_ACTIVITY_DIR)/gate_activity.txt || \
+	  (rm -f $(GATE_ACTIVITY_DIR)/gate_activity.txt; \
+	   echo "FAIL no GATE-ACTIVITY line in $(GATE_ACTIVITY_DIR)/workload.log"; false)
+	@echo "$$(wc -l < $(GATE_ACTIVITY_DIR)/gate_activity.txt) gates counted in $(GATE_ACTIVITY_DIR)/gate_activity.txt"
