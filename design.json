@@ -2,6 +2,7 @@
   "top": "xhci_ccm",
   "files": [
     "rtl/ccm_pkg.sv",
+    "rtl/ccm_bank_gate.sv",
     "rtl/ccm_bw_alloc.sv",
     "rtl/ccm_clock_gate.sv",
     "rtl/ccm_clock_mux.sv",

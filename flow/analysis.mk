@@ -7,7 +7,7 @@ LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEA
 TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
                     $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-.PHONY: analysis scan-analysis ir-figures analysis-refuse
+.PHONY: analysis scan-analysis ir-figures analysis-refuse bank-table
 
 # sign-off runs
 # A run whose verdict is FAIL still leaves its reports, which the scripts
@@ -68,3 +68,22 @@ analysis-refuse: $(ANALYSIS)/slack/report.json $(ANALYSIS)/ir_func/report.json
 	refused python3 scripts/ir_figures.py --ir $(REFUSE_ANALYSIS)/ir --def $(FINAL_DEF) --workload test=workload \
 	  --run refuse && \
 	echo "analyses refuse every bad input"
+
+# Table of the register banks and the power that gating them saves, from the
+# sign-off run of the release 1.3 layout (a checkout of 95fbf37 after make
+# signoff: BANK_RUN is its build/signoff/xhci_ccm_eco2). The per-flop slack
+# comes from scripts/bank_slack.tcl on that run's layout and parasitics, read
+# by OpenROAD, since the run writes its database in OpenROAD's format.
+BANK_RUN ?= build/release_1_3/signoff/xhci_ccm_eco2
+BANK_SLACK ?= $(ANALYSIS)/bank_slack.tsv
+
+$(BANK_SLACK): $(BANK_RUN)/layout/final.odb scripts/bank_slack.tcl
+	mkdir -p $(@D)
+	REPORT_LIB_FILES="$(SLOW_LIB_FILES)" DESIGN_DB=$< DESIGN_SPEF=$(BANK_RUN)/parasitics/slow_1p08V_125C.spef \
+	  MODE_SDC="$(BANK_RUN)/timing/func/slow_1p08V_125C/effective.sdc" SLACK_FILE=$@ \
+	  openroad -exit -no_init -threads $(ANALYSIS_JOBS) scripts/bank_slack.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+
+bank-table: $(BANK_SLACK) gate-activity
+	python3 scripts/bank_table.py --run $(BANK_RUN) --slack $(BANK_SLACK) --banks doc/banks/*.tsv \
+	  --gate-activity build/gate_activity/gate_activity.txt \
+	  --liberty $(CELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --tsv $(ANALYSIS)/bank_table.tsv --rst doc/bank_table.rst
