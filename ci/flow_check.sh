@@ -13,6 +13,9 @@ step() {
 step "synthesis and layout through detailed placement"
 make --no-print-directory synth place
 
+step "clock gating setup of the bank gates before layout"
+make --no-print-directory gate-timing
+
 step "flow checks"
 make --no-print-directory flow-checks
 # the same checks must refuse a constraint that matches nothing
