@@ -12,7 +12,12 @@ export OR_SEED = 1
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
         RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-CELL_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# Liberty of the standard cells as sign-off reads it, the flow platform's copy.
+# The kit's newer copy in libs.ref differs in parts of its tables and timed the
+# worst path of release 1.3 0.16 ns worse than sign-off, with the same
+# parasitics. The SRAMs' Liberty stays the kit's, whose timing the platform's
+# copies share.
+CELL_LIB_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)/lib
 CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # synthesis
