@@ -51,9 +51,11 @@ def power_by_level(cells_path, power_path):
     for cell in cells:
         level = levels[cell["tree"], int(cell["level"])]
         level[0] += 1
-        if cell["instance"] in power:
+        # the timer escapes brackets in instance names, the power report does not
+        name = cell["instance"].replace("\\", "")
+        if name in power:
             found += 1
-            for index, value in enumerate(power[cell["instance"]]):
+            for index, value in enumerate(power[name]):
                 level[index + 1] += value * 1e3
     print()
     if power:
