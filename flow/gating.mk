@@ -1,4 +1,4 @@
-.PHONY: gate-timing gate-timing-refuse
+.PHONY: gate-timing gate-timing-refuse gate-paths
 
 # clock gating setup of the bank gates before layout
 GATE_NETLIST ?= $(SYNTH_NETLIST_FILES)
@@ -38,3 +38,24 @@ gate-timing-refuse: $(GATE_NETLIST)
 
 # clock power by tree level in the clock report, from the last sign-off power run
 export CLOCK_POWER_FILE ?= build/signoff/$(DESIGN_NAME)/power/instances.tsv
+
+# Clock-gating checks of the bank gates and the worst path into each SRAM's
+# enables, with its clock and derate terms, on a sign-off run's layout and
+# parasitics, one corner a session
+GATE_PATHS_RUN ?= build/signoff/$(DESIGN_NAME)
+GATE_PATHS = $(CHECKS)/gate_paths
+
+define gate_paths
+LIB_FILES="$(2)" DESIGN_DB=$(GATE_PATHS_RUN)/layout/final.odb DESIGN_SPEF=$(GATE_PATHS_RUN)/parasitics/$(3).spef \
+  SDC_FILES=constraints/xhci_ccm_$(1).sdc SDC_ROOT=$(PROJECT_DIR) MODE=$(1) CORNER=$(3) ROLE=$(4) SRAM=$(5) \
+  OUT_PREFIX=$(GATE_PATHS)/$(1).$(4) openroad -exit -no_init -threads 4 scripts/gate_paths.tcl \
+  > $(GATE_PATHS)/$(1).$(4).log 2>&1 || { tail -5 $(GATE_PATHS)/$(1).$(4).log; exit 1; }
+endef
+
+gate-paths:
+	mkdir -p $(GATE_PATHS)
+	$(call gate_paths,func,$(SLOW_LIB_FILES),slow_1p08V_125C,slow,1)
+	$(call gate_paths,func,$(FAST_LIB_FILES),fast_1p32V_m40C,fast,0)
+	$(call gate_paths,mbist,$(SLOW_LIB_FILES),slow_1p08V_125C,slow,1)
+	@for table in $(GATE_PATHS)/*.summary.tsv $(GATE_PATHS)/*.gates.tsv $(GATE_PATHS)/*.sram.tsv; do \
+	  echo "== $$table"; sort -t '	' -k2 -g $$table | head -11 | column -t -s '	'; done

@@ -132,6 +132,8 @@ def main():
     parser.add_argument("--mux", nargs=5, required=True, metavar=("CELL", "ZERO", "ONE", "SELECT", "OUT"))
     parser.add_argument("--flop-pins", nargs=3, default=["CLK", "D", "Q"], metavar=("CLOCK", "DATA", "OUT"))
     parser.add_argument("--list", help="where to write each gate with its flops")
+    parser.add_argument("--unpack", action="append", default=[], metavar="REGISTER:WIDTH",
+                        help="packed arrays of the candidate whose flops the reference names by entry and bit")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -236,6 +238,17 @@ def main():
         done = stop
     pieces.append(text[done:])
     netlist = "".join(pieces)
+
+    # Synthesis names the flops of a packed array by one index, and those of
+    # the unpacked array that the reference declared by entry and bit.
+    for item in args.unpack:
+        register, width = item.rsplit(":", 1)
+        width = int(width)
+        pattern = re.compile(re.escape("\\" + register) + r"\[(\d+)\](?=[\s$])")
+        netlist, count = pattern.subn(
+            lambda match: f"\\{register}[{int(match.group(1)) // width}][{int(match.group(1)) % width}]", netlist)
+        if not count:
+            sys.exit(f"no flop of {register} to rename")
     first_line = netlist.find("\n") + 1
     note = f"// bank gates replaced by an enable model by {Path(sys.argv[0]).name}\n"
     with open(args.output, "w") as output_file:

@@ -12,9 +12,12 @@ GATING_THREADS ?= 8
 GATING_SYNTH_THREADS ?= 4
 
 # Each bank gate leaves the candidate's netlist. Its flops take the gate's
-# input clock and load through a multiplexer on the gate's enable.
+# input clock and load through a multiplexer on the gate's enable. The
+# fetcher's queue arrays are packed in the gated RTL, so their flops get the
+# reference's names by entry and bit.
+GATING_UNPACK = u_fetch.queue_pointer:60 u_fetch.queue_slot:8 u_fetch.queue_endpoint:5 u_fetch.queue_type:6
 GATING_MODEL = python3 $(PROJECT_DIR)/formal/gate_enable_model.py --top xhci_ccm --gate ccm_bank_gate \
-  --mux sg13g2_mux2_1 A0 A1 S X
+  --mux sg13g2_mux2_1 A0 A1 S X $(addprefix --unpack ,$(GATING_UNPACK))
 GATING_SETTINGS = TOP=xhci_ccm GATE_MODULE=ccm_bank_gate GATE_MODEL="$(GATING_MODEL)" \
   EQUIV_LIB_FILES="$(SLOW_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" EQUIV_CLOCKS="$(EQUIV_CLOCKS)" \
   EQUIV_CONSTANTS="$(GATING_CONSTANTS)" EQUIV_BUDGET=$(GATING_BUDGET) SYNTH_PROOF_BUDGET=600 \

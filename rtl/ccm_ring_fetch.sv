@@ -81,12 +81,14 @@ module ccm_ring_fetch
   // trb queue
   // The pointer field is numbered from 0, as synthesis numbers the flops of an
   // indexed array, so their names do not depend on how the entries are written.
-  logic [59:0] queue_pointer [DEPTH];
-  logic        queue_dcs [DEPTH];
-  logic [7:0]  queue_slot [DEPTH];
-  logic [4:0]  queue_endpoint [DEPTH];
-  logic [5:0]  queue_type [DEPTH];
-  logic        queue_flag [DEPTH];
+  // Packed, since each entry loads on its own gated clock and an unpacked
+  // array would be read as a memory whose write ports need one clock.
+  logic [DEPTH-1:0][59:0] queue_pointer;
+  logic [DEPTH-1:0]       queue_dcs;
+  logic [DEPTH-1:0][7:0]  queue_slot;
+  logic [DEPTH-1:0][4:0]  queue_endpoint;
+  logic [DEPTH-1:0][5:0]  queue_type;
+  logic [DEPTH-1:0]       queue_flag;
   logic [3:0]  write_pointer;
   logic [3:0]  commit_pointer;
   logic [3:0]  read_pointer;
