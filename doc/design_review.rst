@@ -513,6 +513,116 @@ are carried from release 1.2.
      - The rise is explained in a run record.
      - run record Power from release 1.1 to 1.2
 
+Release 1.4 plan
+----------------
+
+Release 1.4 replaces the hold multiplexers of the register banks with clock
+gates, on the outline, pins and supply grid of release 1.0 and with the
+function of release 1.3. Its plan was read for failing cases where the gates
+meet the staggered shift and its mode changes, enable timing, hold and skew,
+the memory clock's lead, the power claim, the outline, and the lock and
+equivalence. The shift, the change from shift to capture and back, MBIST,
+reset and the first cycle after reset were stepped through against the
+state table of sg13g2_slgcp_1 (its enable is latched while its clock is low)
+and no flop is clocked on a wrong edge or missed. The first four rows are the
+review's findings, the others are carried or came up in the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-36
+     - The working line is gated by the state alone and keeps its response
+       select. A covering condition that leaves out a rare state in which the
+       select is 1 loses that load. The netlist is proved equal to its own
+       RTL, which has the same gate, and the locked bench passes unless a case
+       reaches the state and the loss shows at a port.
+     - serious
+     - The gated RTL is proved equal to the RTL without gates with each gate
+       replaced by an enable model, and each gated bank asserts that every
+       load select implies its gate's enable.
+     - make gating-equivalence (EQUIVALENT, register by register, 102
+       gates); gate_covers_* in every bench run; tests/faults/gate_cover_state.patch
+       fails the proof (make gating-equivalence-refuse) and the bench (a
+       fault of the sign-off configuration)
+   * - DR-37
+     - A 64-flop bank needs a buffer level below its gate, so the gate's
+       clock leads its flops' by about 0.65 ns, and a directly gated enable
+       path with 0.08 to 0.5 ns of slack in 1.3 fails, not only the paths
+       that the plan names.
+     - minor
+     - Each bank's own condition is its enable only where the 1.3 slack
+       exceeds the subtree's expected insertion plus 0.2 ns; elsewhere an
+       earlier covering condition (specification, Bank clock gates).
+     - bank table in the specification; make gate-timing before layout
+       (PASS, 102 enables, worst +1.98 ns), in CI; sign-off slack with the
+       gating checks in four modes at both corners (runs/28)
+   * - DR-38
+     - About 0.08 mm2 of cells leave, so the utilization falls below 52%
+       inside the frozen outline, and the hold-buffer rule's denominator
+       shrinks while each D path loses a multiplexer's minimum delay.
+     - minor
+     - The specification says that the 52% rule sized the outline at RTL
+       freeze and is not applied again; the layout check holds the die, pins
+       and taps to 1.0's and reports the utilization; the hold-buffer share is
+       reported after the tree and after routing.
+     - make layout-figures (refuses a resized die; 50.46% against 1.2's
+       52.30%); make hold-area: 0.53% after the tree, 0.69% routed (1.2:
+       0.50%) (runs/28)
+   * - DR-39
+     - The memory-path budget of 5.91 ns left out the launching flop's
+       clock-to-output and the OCV on the separate register and memory
+       trees, about 5.1 ns in all, and the gates lengthen the register trees.
+     - minor
+     - The budget is about 5.1 ns, and the memory tree is lengthened only by
+       the delay cells that its lead needs.
+     - make gate-paths on the 1.4 layout: every SRAM's MEN and WEN path
+       with its OCV terms (runs/28); the tag SRAM's A_MEN has 5.55 ns of
+       logic, over the budget, and meets with +0.67 ns since its memory
+       clock leads the launching flop by 1.07 ns
+   * - R5-1
+     - The 1.2 tree drove every leaf through a buffer where 1.1 used
+       inverters, 3.5 mW more leaf internal power, with no setting changed.
+     - minor
+     - The tree builder's leaf cell was left to the builder, which chose
+       buffers for the 1.2 netlist and inverters for 1.1's. It is now named
+       (sg13g2_inv_4).
+     - rebuilds of both releases to the tree and trial trees (runs/28)
+   * - R5-2
+     - The layout tool's timer read 0.16 ns less slack than sign-off's on the
+       1.3 ECO's worst path, with the same libraries and parasitics.
+     - minor
+     - Traced to the Liberty read: the flow read the kit's newer
+       standard-cell Liberty and sign-off the flow platform's copy, whose
+       tables differ. With the platform's copy OpenROAD equals sign-off on
+       that path (+0.080 ns against -0.076). The flow now reads it.
+     - timer comparison on the 1.3 layout, flow/config.mk (runs/28)
+   * - R5-3
+     - Release 1.3 took 64.40 mW with 17 more gates than 1.2's 64.67 mW.
+     - minor
+     - The 1.3 workload case was regenerated; the SRAMs took 0.22 mW and the
+       validator 0.05 mW less, the clock network and the spares the same.
+     - power groups of the 1.2 and 1.3 sign-off runs (runs/28)
+   * - R5-4
+     - The gated clocks slow the Verilator build of the bench.
+     - minor
+     - Each gated clock is a trigger of the scheduler; a gate model without
+       its latch ran no faster. The twelve runs stay under the bench's 40 s.
+     - bench run times (verification plan, Release 1.4)
+   * - R5-5
+     - Gates that also open in reset, so that reset values are clocked in
+       where reset is low before the clocks start, load other data in reset
+       if their bank has no select.
+     - minor
+     - Such banks keep their select as a multiplexer.
+     - make gating-equivalence, which failed on the fetcher's dequeue pointer
+       and the allocator's low sums before the fix
+
 Last check
 ----------
 
@@ -561,3 +671,10 @@ passed, as did the 31 reference model tests of the patched model and both
 protocol models. Its cases failed on the 1.2 RTL (commands 4 failures,
 ownership 1, random 1), and the planted fault of an ungated write failed the
 commands, ownership, resets and random runs.
+
+Release 1.4 ran every run of the locked 1.3 testbench on the gated RTL in
+Verilator and in the simulator, and all passed with the 1.3 figures, as did
+the 31 reference model tests and both protocol models. A copy with one state
+left out of the working line's covering condition failed six runs and the
+equivalence proof.
+

@@ -7,13 +7,77 @@ TopMetal2 grid, drives its clocks and resets, and connects its register, scan
 and test pins to the chip's register and test fabrics. The pin order and pin
 places are fixed, so the block abuts the transfer complex with no pin change.
 
-Positions, timing, current and drop figures in these notes are those of the
-final layout of release 1.2 (commit a883b1c, DEF f8d9a924). Positions and the
+Positions, timing, current and drop figures in the sections after the
+release notes are those of the final layout of release 1.2 (commit a883b1c,
+DEF f8d9a924); those of release 1.4 are in its note below. Positions and the
 functional figures come from its sign-off run (runs/22) and the views that
 make handoff built, the port timing from ``make handoff-model-check`` on those
 views, and the shift workload's current and drop from make analysis on the
 same layout. Where they differ from the hand-off files, the files are
 authoritative.
+
+Release 1.4
+-----------
+
+Release 1.4 changes no function and no pin: it is the function of release
+1.3, on the outline, pins, pin order and supply taps of release 1.0, so the
+chip abuts it as before. The register banks now load through 102 clock gates
+in place of hold multiplexers (specification, Bank clock gates), which the
+chip sees as lower power and as longer clock trees inside the block.
+
+The release is a full re-spin from synthesis, so every mask changes and the
+chip takes the whole GDS again. The abstract keeps the outline, pins, layers
+and obstructions of 1.0; its pin antenna figures are those of the new
+routing (7,623 of 8,233 antenna lines differ from the 1.0 file). The timing
+models, netlist, SPEF, SDC per mode, spare table, group assignment and IR
+figures are renewed by make handoff. The chip must re-run its timing with
+the 1.4 models and parasitics, its LVS, DRC and density checks on the merged
+GDS, and its IR analysis with the block's new currents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Source
+   * - functional power, workload, typical corner
+     - 64.40 mW
+     - 27.11 mW
+     - sign-off power (runs/28)
+   * - static IR drop, functional workload, VDD and VSS
+     - 0.79%, 0.99%
+     - 0.46%, 0.37%
+     - sign-off ir (runs/28)
+   * - shift power
+     - 38.46 mW
+     - 39.32 mW
+     - make shift-ir (runs/28)
+   * - static IR drop, shift workload, VDD and VSS
+     - 0.47%, 0.57%
+     - 0.58%, 0.61%
+     - make shift-ir (runs/28)
+   * - minimum period of core_clk in the functional model, slow corner
+     - 8.076 ns
+     - 7.806 ns
+     - handoff/xhci_ccm_func_slow.lib
+   * - group tree insertion, slow corner
+     - 2.14 ns (mean core_clk arrival)
+     - 2.36 ns (mean core_clk arrival)
+     - sign-off clocks (runs/28)
+
+The timing models against those of 1.3 (scripts/liberty_diff.py): the
+functional model's minimum period falls from 8.076 to 7.806 ns, since 1.3's
+two-cycle path through the ECO's spares is gone, and ctx_lkp_ready leaves
+1.2 to 1.3 ns earlier. Input setup times move by up to 1.1 ns, most of them
+down, with dma_rd_data[39] at -1.48 ns (1.3: -0.41) at the slow corner. The
+output transitions grew at some ports of the west edge: 166 outputs exceed
+0.5 ns and 10 exceed 1.0 ns at the slow corner at their smallest load (1.3:
+104 and 7), the worst 1.16 ns on ctx_rsp_data[243], whose buffer stands near
+its driver, far from the pin. The transfer complex must take these
+transitions into its input timing. In shift the bank gates are open, so the
+scan protocol, the groups and the phase outputs are those of 1.3. The group of every flop is in the hand-off.
 
 Release 1.3
 -----------

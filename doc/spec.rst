@@ -186,6 +186,115 @@ on the test input of its clock mux, to within 300 ps of the group trees' mean
 at both corners, so that the register port's registers meet the port window in
 capture mode and register-to-core chain steps hold in shift mode.
 
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Register banks load through clock gates in place of hold multiplexers. A bank
+is a set of flops of one unit that loads under one condition, such as one
+entry of a queue. Each bank of eight flops or more has its own gate,
+sg13g2_slgcp_1 behind the wrapper ccm_bank_gate, below its group's clock
+gate. Its test input is gate_test_enable, scan_en qualified by test_mode,
+made once in the test controller. In shift every bank gate is open, so each
+flop still shifts on its group's edge alone. In capture and MBIST the gates
+follow their enables. A bank lies within one unit and keeps the clock that it
+had before (in the cache, the group 1 data clock for the lane, response,
+update and write data registers), so one gate never drives flops of two scan
+groups. 102 gates hold 6,101 of the 7,459 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 12 44
+
+   * - Unit
+     - Gates
+     - Own enable
+     - Covering enable
+     - Left on the group clock
+   * - context cache and scoreboard
+     - 46
+     - 2,120
+     - 608
+     - response data (its select comes from ctx_rsp_ready, nothing earlier
+       covers it, and it loads in 96% of the workload's cycles), one-flop
+       entry flags
+   * - command sequencer
+     - 9
+     - 323
+     - 416
+     - completion code (several values inside the state machine)
+   * - input-context validator
+     - 6
+     - 121
+     - 316
+     -
+   * - TRB decoder
+     - 1
+     - 141
+     -
+     -
+   * - ring fetcher
+     - 11
+     - 706
+     - 118
+     -
+   * - DMA arbiter
+     - 4
+     - 308
+     -
+     - pending requester and length (four flops an entry)
+   * - event port
+     - 4
+     - 304
+     -
+     -
+   * - bandwidth allocator
+     - 15
+     - 355
+     - 90
+     -
+   * - register port
+     - 6
+     - 39
+     - 137
+     - the register clock's banks and the crossing registers (held access,
+       read data)
+   * - memory BIST, test controller
+     - 0
+     -
+     -
+     - no bank of eight flops under one condition
+
+Synchronizer and reset-synchronizer stages have no gate, and registers under
+eight flops keep their multiplexer. A gate takes its bank's own load condition
+as its enable only where the load select has more slack at the slow corner
+than the expected insertion below the gate plus 0.2 ns: 0.35 ns for up to
+eight flops, 0.65 ns for up to 64 (one buffer level, since the kit's fanout
+limit is eight) and 0.9 ns above. The slack is taken from the release 1.3
+layout. Elsewhere the gate takes an earlier condition that covers every load,
+such as the state alone, and the late select stays as a multiplexer behind the
+gate. The working line of the sequencer (-0.08 ns at its response select) and
+the validator's staged read data are such banks. A covering condition is also
+used where a select reads a register without reset, so that no gate enable is
+unknown after reset, and where one register loads under several conditions in
+one process. A bank with a reset value also opens its gate while reset is
+asserted, so that the value is clocked in where reset is already low when the
+clocks start, and keeps its select, so that it loads nothing else then. Every
+gated bank asserts that each load select implies its gate's enable
+(gate_covers_*), and the gated RTL is proved equal to the RTL without gates
+(verification plan, Clock gates). The register banks with their enables,
+activity and expected saving are listed in the bank table below.
+
+The tree under each group gate drives its flops through sg13g2_inv_4 leaves.
+A bank gate sits where a leaf cluster begins, and the tree step after clock
+tree synthesis holds the flops behind each gate within 0.05 ns of the ungated
+flops of their group at the slow corner, moving a late gate's clock up the
+tree or padding an early one, and levels the three group trees within
+0.05 ns. The memory clock's lead and the test-mode offsets are then set as
+before. The memory tree is lengthened only by the delay cells that its lead
+needs.
+
+.. include:: bank_table.rst
+
 Resets
 ------
 
@@ -263,7 +372,12 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle with its long side west, at 52% utilization
-(cells and macros over the core).
+(cells and macros over the core). The 52% rule sized the outline at RTL
+freeze. Later releases keep that outline, its pins and its supply taps,
+which the chip abuts, and a smaller outline would move pins, so the rule is
+not applied again. The clock gates of release 1.4 remove about 0.08 mm2 of
+cells, and the utilization falls below 52% inside the same outline
+(make layout-figures).
 
 .. list-table::
    :header-rows: 1
@@ -538,3 +652,7 @@ entries so that no response is lost when ctx_rsp_ready falls with lookups in
 flight, and whose updates and command writes each need a 256-bit buffer, and
 in the fetcher's 8-entry TRB queue. The planned size is therefore corrected to
 about 38,000 cells. Nothing was cut to meet the estimate.
+
+The clock gates of release 1.4 remove the hold multiplexers and their enable
+logic, and synthesis maps the gated RTL to 29,394 cells with the same 7,459
+registers (runs/28).

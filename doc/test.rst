@@ -47,6 +47,16 @@ a883b1c (release 1.2). Its three sign-off runs ran with 4 jobs each:
 
 Each section below names the run that its figures come from.
 
+Release 1.4 adds 102 bank clock gates below the group gates. Their test
+input, scan_en qualified by test_mode, opens every one of them in shift, so
+each flop still shifts on its group's edge alone, and the chains, groups and
+chain lengths are as above (24 chains of 298 to 321 flops, 0.3% apart in
+each group). The figures of the sections below were not taken again on the
+1.4 layout with make analysis. On that layout sign-off's shift and capture
+timing, shift hold included, passes at both corners, make scan-sim passes
+every chain on the final netlist, and the shift workload's power and drop
+come from make shift-ir (runs/28).
+
 Scan structure
 --------------
 

@@ -1280,6 +1280,14 @@ path from a data SRAM to memory BIST that the removal does not touch.
 Release 1.3
 -----------
 
+The change of release 1.3 is now part of the sources: the RTL, the reference
+model, the case generator and its cases, and the protocol models. The make
+targets named in this section (eco2-*) are those of commit 95fbf37, which
+rebuilds release 1.3. The ownership window check runs on the main bench as
+``make own-window``, which refuses a log with the update in ownership moved
+outside it and one with that update missing. The RTL form of the fix is
+synthesized with the rest and needs no multicycle path.
+
 Release 1.3 changes one rule of the interface specification (Commands). A
 Stop Endpoint, Reset Endpoint or Set TR Dequeue Pointer that fails its
 endpoint state check with code 19 writes the endpoint context back as it was
@@ -1519,3 +1527,76 @@ Not covered
   netlists.
 - A case note holds 16 characters, so the step "evict, event held" is
   reported as "evict, event hel".
+
+Release 1.4
+-----------
+
+Release 1.4 adds clock gates to the register banks (specification, Bank
+clock gates). The function is that of release 1.3, and the 1.3 testbench with
+its cases is locked. The twelve runs pass unchanged on the gated RTL in
+Verilator and in the simulator, with lookup interval 1.000, latency 5 and
+command interval 14.00.
+
+Clock gates
+~~~~~~~~~~~
+
+A gate that misses a load loses data that no equivalence of the netlist with
+its own RTL can see, since the RTL has the same gate. Two checks cover it.
+
+``make gating-equivalence`` proves the gated RTL equal to the RTL of commit
+22c0c3e, which is release 1.3 folded into the sources without gates. Both
+are synthesized with every register under its RTL name, each netlist is
+first proved equal to its own RTL, and each of the 102 bank gates is then
+replaced by an enable model (formal/gate_enable_model.py): its flops move to
+the gate's input clock and load through a multiplexer on the gate's enable.
+The two netlists are compared register by register from the first frame, in
+functional mode (scan_en and test_mode at 0). Only a proof passes::
+
+   102 bank gates replaced by an enable model, 6101 flip-flops
+   Verdict: EQUIVALENT (exit 0): ... mode strict, register by register
+   gating equivalence, exit 0 after 40 s
+
+Each gated bank also asserts that every load select implies its gate's
+enable (gate_covers_*, 102 assertions), and Verilator and the simulator check
+these in every bench run, on the locked cases. tests/faults/gate_cover_state.patch
+leaves S_WRITE_READ_WAIT out of the working line's covering condition.
+``make gating-equivalence-refuse`` requires the proof to fail on that copy
+(256 register inputs of u_seq.work differ), and the copy is a fault of the
+sign-off configuration, which the bench catches (gate_covers_work fails in
+six of the twelve runs).
+
+After reset no gate enable and no gated clock is unknown. ``make xcheck``
+reads the GATE and GCLK pins of every clock gate of the final netlist at
+every clock edge from 4 to 600 cycles after reset, with test_mode and scan_en
+at 0, and refuses a copy with one enable driven unknown. In shift, every
+gate is open through its test input, and ``make scan-sim`` passes every
+chain on the final netlist. A second fault of the sign-off configuration
+ties one bank gate's test input low in the final netlist, which the shift
+simulation of its chain must catch.
+
+The gated clocks slow the Verilator build: each is a trigger of its own in
+the scheduler, and a workload run took 18% more instructions for the
+cache's 46 gates under callgrind. A model of the gate without its latch ran
+no faster, so the latch model is not the cause. Sign-off's bench check ran
+the twelve runs in 13.8 s of simulation (its rtl_simulation_s figure, runs/28),
+against its 40 s.
+
+
+Mutants
+~~~~~~~
+
+The gated RTL draws a new set of mutants. Sign-off's mutant check on the
+1.4 layout caught 28 of 30 over all modules and 18 of 20 in control logic
+(runs/28). The survivors:
+
+* 0, ``u_bw.high_take[5]`` stuck at 1. The upper halves of the class sums
+  open their gate only on high_pending, and class 5 is the highest class, so
+  high_take[5] equals high_pending whenever the gate passes a clock. The
+  mutant changes nothing that a flop takes, so no case can show it; in the
+  RTL of release 1.3, without the gate, it would have loaded a wrong sum.
+* 12, the test input of one fetcher queue gate stuck at 0. The RTL has no
+  scan chains, so no bench run shifts; the same fault in the final netlist
+  fails the shift simulation of its chain (the fault bank_gate_test_input_low
+  of the sign-off configuration).
+* 92, as in release 1.3: it changes only the time that a failed Address
+  Device takes, which the bench does not judge.

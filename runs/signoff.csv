@@ -2,19 +2,19 @@ name,figure,value
 xhci_ccm,bench_command_interval_cycles,14
 xhci_ccm,bench_lookup_interval_cycles,1
 xhci_ccm,bench_lookup_latency_cycles,5
-xhci_ccm,cell_area_um2,860773
+xhci_ccm,cell_area_um2,792169
 xhci_ccm,core_area_um2,3.71979e+06
 xhci_ccm,die_area_um2,3.80361e+06
-xhci_ccm,excepted_endpoints,4956
+xhci_ccm,excepted_endpoints,4788
 xhci_ccm,exceptions,11
-xhci_ccm,hold_slack_ns,0.078648
+xhci_ccm,hold_slack_ns,0.076454
 xhci_ccm,max_delays_ns,8
 xhci_ccm,period_ns,8
-xhci_ccm,power_mw,64.6658
-xhci_ccm,setup_slack_ns,0.226986
-xhci_ccm,synth_cells,38929
-xhci_ccm,timed_endpoints,76892
-xhci_ccm,wire_length_um,4.51348e+06
+xhci_ccm,power_mw,27.105
+xhci_ccm,setup_slack_ns,0.201905
+xhci_ccm,synth_cells,29382
+xhci_ccm,timed_endpoints,77402
+xhci_ccm,wire_length_um,4.24918e+06
 xhci_ccm_eco1,bench_command_interval_cycles,14
 xhci_ccm_eco1,bench_lookup_interval_cycles,1
 xhci_ccm_eco1,bench_lookup_latency_cycles,5
