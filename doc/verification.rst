@@ -1600,3 +1600,9 @@ The gated RTL draws a new set of mutants. Sign-off's mutant check on the
   of the sign-off configuration).
 * 92, as in release 1.3: it changes only the time that a failed Address
   Device takes, which the bench does not judge.
+* 107, scan_en stuck at 1 in the test controller's gate_test_enable, which
+  then equals test_mode and opens every bank gate in capture as well as in
+  shift. Only capture with scan_en low shows it, where a held bank would
+  take its data input; the locked bench's capture-mode runs check the reset
+  and the ports, not a held bank's contents, and the project has no capture
+  patterns of its own. It is listed as a weakness of the test.
