@@ -350,7 +350,10 @@ while the domain's reset is released:
    * - core_clk
      - ``acknowledge |=> $stable(read_data)`` in u_regs
    * - test_clk
-     - ``$onehot(shift_ring)`` in u_test
+     - ``shift_ring_known |-> $onehot(shift_ring)`` in u_test, where
+       shift_ring_known rises with core_rst_n low or an edge with scan_en low
+       and the ring holds its power-up value until then; the shift
+       simulation checks scan_phase in the same way
    * - test_clk
      - ``!scan_en |=> shift_ring == 3'b001`` in u_test
    * - test_clk

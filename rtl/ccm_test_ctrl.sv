@@ -98,6 +98,23 @@ module ccm_test_ctrl (
     .rst_sync_n(reg_rst_sync_n)
   );
 
+  // The ring powers up at any value and is one-hot from its first preset, by
+  // reset or by an edge with scan_en low. The flag below drives nothing and
+  // leaves the netlist, so it starts low by its initial value.
+  logic shift_ring_known = 1'b0;
+
+  always_ff @(posedge test_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      shift_ring_known <= 1'b1;
+    end else if (!scan_en) begin
+      shift_ring_known <= 1'b1;
+    end
+  end
+
+  // one group per test clock edge
+  shift_ring_onehot: assert property (@(posedge test_clk) disable iff (!core_rst_n)
+    shift_ring_known |-> $onehot(shift_ring));
+
   // group 0 first, then one group per test clock edge
   shift_ring_preset: assert property (@(posedge test_clk) disable iff (!core_rst_n)
     !scan_en |=> shift_ring == 3'b001);

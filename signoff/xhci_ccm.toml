@@ -161,6 +161,11 @@ fails = "bench"
 patch = "tests/faults/gate_cover_state.patch"
 fails = "bench"
 
+# a group ring that leaves reset with two groups on
+[[fault]]
+patch = "tests/faults/shift_ring_reset_value.patch"
+fails = "bench"
+
 # A bank gate with its test input tied low in the final netlist stops its
 # flops in shift. CHECK_RESULTS is relative so that it matches no rule of the
 # flow: make then reads the copied netlist as it is, since the copy's own

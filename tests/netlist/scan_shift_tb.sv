@@ -51,6 +51,20 @@ module scan_shift_tb;
     end
   endtask
 
+  // the group ring is one-hot at every test clock edge from its first preset,
+  // core_rst_n low or an edge with scan_en low
+  bit ring_known = 1'b0;
+
+  always @(posedge test_clk or negedge core_rst_n) begin
+    if (!core_rst_n || !scan_en) begin
+      ring_known <= 1'b1;
+    end
+  end
+
+  shift_ring_onehot: assert property (@(posedge test_clk) disable iff (!core_rst_n)
+    ring_known |-> $onehot(scan_phase))
+    else fail($sformatf("scan_phase is %b, not one-hot", scan_phase));
+
   task automatic clock_edge();
     #HALF_PERIOD test_clk = 1'b1;
     #HALF_PERIOD test_clk = 1'b0;
