@@ -381,7 +381,9 @@ of the 512x64 macro, the slowest of the four.
      - 1.46 ns of wire (0.66 ns without the advance)
    * - grant logic into MEN and WEN
      - 8.00 period - 1.00 largest advance - 0.24 uncertainty - 0.85 setup
-     - 5.91 ns from the register clock to the SRAM pin
+       - 0.45 clock-to-output of the launching flop - 0.40 OCV on the
+       separate register and memory trees
+     - about 5.1 ns from the launching flop's output to the SRAM pin
    * - SRAM input hold
      - 1.05 hold + 0.05 uncertainty - 0.80 least advance
      - 0.30 ns for clock-to-output and wire

@@ -533,7 +533,9 @@ The tester drives test_clk at up to 100 MHz with test_mode high. The scan
 flops shift on the rising edge of test_clk in three groups, one group per
 edge, so that only a third of them switch on any edge.
 
-#. With scan_en low, the shift ring holds group 0 (scan_phase = 001).
+#. With scan_en low, the shift ring holds group 0 (scan_phase = 001) after a
+   test_clk edge. Before the first shift after power-up, core_rst_n is
+   asserted or test_clk has a rising edge with scan_en low.
 #. With scan_en high, rising edge 3k+1 of test_clk shifts group 0, edge 3k+2
    group 1 and edge 3k+3 group 2 (k = 0, 1, 2 and so on). scan_phase shows
    the group that the next edge shifts.

@@ -224,12 +224,13 @@ Register port
 -------------
 
 An access starts when reg_req rises and ends in the cycle in which reg_ack is
-high. The master holds reg_write, reg_addr and reg_wdata until then, and
-lowers reg_req for at least one cycle after reg_ack before the next access.
+high. The master holds reg_write, reg_addr and reg_wdata until then. It lowers
+reg_req in the cycle after reg_ack, and a request still high then starts
+another access.
 Accesses to the core's registers cross into the core clock domain and take
 about eight reg_clk cycles. Writes to read-only addresses and reads of
 write-only addresses complete with no effect and read 0. Unlisted addresses
-read 0.
+read 0. Bits that the table does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +280,8 @@ read 0.
 
 STATUS bits: 0 ring running, 1 ring halted, 2 host system error, 3 BIST busy,
 4 BIST done, 5 BIST pass, 6 BIST start refused, 11:8 first failing macro. All
-others read 0. Host system error is set while the ring is halted and stays set
-after a command's read error until a core reset.
+others read 0. Host system error is set while the ring is halted, and clears
+with the halt. After a command's read error it stays set until a core reset.
 
 A write of CRCR_LO or CRCR_HI while the ring is not running loads the
 fetcher's dequeue pointer and consumer cycle state from the whole CRCR value
@@ -310,12 +311,14 @@ A write of DOORBELL sets a pending doorbell. A pending doorbell is cleared when
 a ring read is issued while no other ring read is outstanding, so any read
 that was outstanding when the doorbell came is followed by a fresh read. With
 a doorbell pending and the ring stopped, the fetcher restarts from the dequeue
-pointer. A doorbell with no TRB for the controller reads one block and stops
-again.
+pointer. A doorbell with no TRB for the controller reads the block at the dequeue
+pointer, and perhaps the next block of its 4 KB page, and stops again.
 
 A ring read that returns dma_rd_error on any beat halts the ring: STATUS ring
 halted and host system error are set, no further ring read is issued, and no
-event is posted for TRBs of that block. The halt ends with a CRCR write.
+event is posted for TRBs of that block. The halt ends with a CRCR write. A
+read issued beyond the TRB that stops the ring, or beyond a Link TRB, is
+discarded with any error on it.
 
 Commands
 --------
@@ -398,15 +401,16 @@ evt_ready is low.
        (Endpoint Not Enabled); endpoint not Halted: 19
      - endpoint state Stopped
    * - Stop Endpoint (15)
-     - slot not enabled: 11; endpoint Disabled: 12; endpoint not Running:
-       19
+     - slot not enabled: 11; DCI not 1 to 31 or endpoint Disabled: 12;
+       endpoint not Running: 19
      - after the holder of the key (if any) has released it, endpoint state
        Stopped
    * - Set TR Dequeue Pointer (16)
-     - slot not enabled: 11; endpoint Disabled: 12; endpoint not Stopped or
-       Error: 19
+     - slot not enabled: 11; DCI not 1 to 31 or endpoint Disabled: 12;
+       endpoint not Stopped or Error: 19
      - the TR dequeue pointer and DCS (dwords 2 and 3) take the command's
-       parameter (dword 0 and 1, bits 63:4 and bit 0)
+       parameter (dword 0 and 1, bits 63:4 and bit 0); dword 2 bits 3:1 keep
+       their value
    * - Reset Device (17)
      - slot not enabled: 11; slot state not Addressed or Configured: 19
      - the periodic bandwidth of its endpoints is released, every endpoint
@@ -416,11 +420,13 @@ evt_ready is low.
      - 5 (TRB Error)
      - none
 
-For commands on one endpoint the DCI is the endpoint ID field (dword 3, bits
-20:16) and the slot ID is dword 3 bits 31:24. Every command but Enable Slot,
-Disable Slot and Address Device also fails with 19 when the slot is enabled but
-has no base address yet. "Slot not enabled" includes a slot ID outside 1 to
-64.
+The slot ID is dword 3 bits 31:24 of the command TRB, and the event carries
+it. For Enable Slot the event carries the enabled slot, or 0 when none was
+free. For commands on one endpoint the DCI is the endpoint ID field (dword 3,
+bits 20:16). Every command but Enable Slot, Disable Slot and Address Device
+also fails with 19 when the slot is enabled but has no base address yet. This
+check comes right after the slot check. "Slot not enabled" includes a slot ID
+outside 1 to 64.
 
 The DCBAA entry of slot *s* is the 64-bit word at DCBAAP + 8 * s. A read error
 on it, on the input context or on a context that a command reads completes the
@@ -496,8 +502,9 @@ lowered. Only then is the net change committed. A refused command leaves the
 ledger unchanged. Disable Slot and Reset Device release the
 reservations of every periodic endpoint of the slot that is not Disabled, also
 those above context entries, and the DC form of Configure Endpoint those from
-DCI 2 to context entries. They are found from the output contexts. The ledger
-is cleared after a core reset.
+DCI 2 to context entries. They are found by reading the output context of
+every endpoint in that range, Disabled ones included. The ledger is cleared
+after a core reset.
 
 Every reservation and every release of a slot is made in the root port and
 tier class of its output slot context. Configure Endpoint and Evaluate Context
@@ -530,7 +537,9 @@ served by evicting one of them.
 
 An update writes bytes 0 to 15 of the context. A lookup accepted after an
 update of the same key returns the updated context. An update of a key that is
-not cached is merged after a refill. An update with ctx_upd_release set for a
+not cached is merged after a refill. An update of a key whose slot has no base
+address is dropped. An update of a slot context keeps its root hub port number
+and route string. An update with ctx_upd_release set for a
 key with no hold releases nothing. A release takes effect when its update has
 been written into the line, after a refill when the line has gone, so a stop
 request can still reach a holder after it has sent its release. A holder
@@ -545,7 +554,8 @@ Command ownership
 -----------------
 
 A command that changes contexts first waits until none of the keys it will
-change is held. For each held key it sends one stop request on ctx_stop. While
+change is held. It waits from its scoreboard check on, also when none of its
+keys is held. For each held key it sends one stop request on ctx_stop. While
 it waits, hold lookups of those keys are answered busy, and plain lookups and
 updates are served as usual. When no key is held and no update of
 them taken before the command is still waiting, the command owns its keys
@@ -616,13 +626,14 @@ core_rst_n alone resets the whole core: the ring stops and forgets its
 pointer, every slot is disabled, the cache, scoreboard, write-back buffer and
 ledger are emptied and the tags and ledger are cleared (256 cycles). No core
 port accepts a transfer from reset assertion until the clear is done:
-dma_rd_ready, ctx_lkp_ready, ctx_upd_ready, ctx_stop_valid, evt_valid and
-both DMA request valids are low. The DMA side must drop every read and write
+dma_rd_ready, ctx_lkp_ready, ctx_upd_ready, ctx_rsp_valid, ctx_stop_valid,
+evt_valid, dma_wr_valid and both DMA request valids are low. The DMA side must drop every read and write
 of this block that is unfinished when core_rst_n is asserted, before it
 accepts a new request. The registers CRCR, DCBAAP and BW_BUDGET are kept in the
 core and return to their reset values (0, 0 and 9,000). Core register
-accesses wait as stated above, and RESET_STATUS reads 0 until the core is
-ready.
+accesses wait as stated above. RESET_STATUS reads 0 until the core is ready,
+in every access that starts three or more reg_clk cycles after core_rst_n is
+asserted.
 
 reg_rst_n alone resets only the register port. An access in progress ends
 without reg_ack. A write that the core had already taken stands. The core goes
@@ -633,13 +644,16 @@ Memory BIST
 
 A write of 1 to MBIST bit 0 starts memory BIST when the ring is stopped, the
 sequencer is idle, the scoreboard is empty, no cache line is dirty, no slot
-has a base address and no DMA transfer is outstanding. Otherwise the start is
-refused and STATUS bit 6 is set until the next accepted start.
+has a base address and no DMA transfer is outstanding. Otherwise, or while
+BIST runs, the start is refused and STATUS bit 6 is set until the next
+accepted start. An event waiting at the event port does not refuse the start
+and is posted after BIST.
 
 While BIST runs, STATUS bit 3 is set and every core port is held not ready.
 It runs March C- over all 12 SRAMs through their BIST ports at the core clock.
 At the end the tags and ledger are cleared again, bit 3 falls, and bits 4, 5
-and 11:8 give done, pass and the lowest-numbered failing macro.
+and 11:8 give done, pass and the lowest-numbered failing macro (0 when BIST
+passes). Enabled slots stay enabled.
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +680,10 @@ test clock edge in three, group 0 on the first edge after scan_en rises, then
 groups 1 and 2. scan_phase shows the group that the next edge shifts. Chains 0
 to 7 are in group 0, 8 to 15 in group 1 and 16 to 23 in group 2, and each
 chain's scan_in and scan_out are timed to its group's edge. While test_mode is
-high every SRAM is disabled.
+high every SRAM is disabled. The group ring holds group 0 only after core_rst_n
+has been low or after a test_clk edge with scan_en low, and holds its
+power-up value before that. Before the first shift after power-up,
+core_rst_n is asserted or test_clk has a rising edge with scan_en low.
 
 Ports in test mode
 ------------------

@@ -126,8 +126,13 @@ cycle delays the command by one cycle. The key broadcast to the entries is
 driven from duplicated registers, one for every 8 entries.
 
 SB_ENTRIES sets the scoreboard size, and so how many endpoints can stream at
-once. It was planned at 32 and may lie from 16 to 48. It is set to 16, the
-value nearest the planned cell count (see Size).
+once. It was planned at 32 and may lie from 16 to 48. It is set to 16, the value of
+the RTL freeze, when it lay nearest the planned cell count and the outline
+was sized for it (see Size). Since the clock gates of release 1.4 the block
+has under 30,000 cells, and 32 entries, about 1,800 cells more, would now lie
+nearer the plan. The size stays at 16 because it lies within the allowed
+range and the outline, the layout's timing and the hand-off views are closed
+with it.
 
 Command sequencing
 ------------------
@@ -178,7 +183,8 @@ slow corner. The read data of a 512x64 SRAM takes 6.42 ns from its clock at the
 slow corner, so an early clock gives the read path its margin, and it removes
 most of the hold repair on the SRAM inputs, which need up to 1.05 ns of hold.
 MEN and WEN need up to 0.85 ns of setup, so the logic in front of an SRAM must
-fit in about 5.9 ns. The timing budgets are derived in the constraints
+fit in about 5.1 ns, once the launching flop's clock-to-output and the OCV of
+the separate register and memory trees are counted. The timing budgets are derived in the constraints
 reference.
 
 The register tree is short. Its test-mode insertion is padded with delay cells
