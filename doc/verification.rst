@@ -880,9 +880,6 @@ bound that the ports cannot show, the bench assumes the following.
    * - field positions
      - slot and endpoint context fields follow the xHCI layout (slot state in
        slot dword 3 bits 31:27, endpoint state in dword 0 bits 2:0)
-   * - no base address
-     - the check for a slot with no base address comes right after the slot
-       check
    * - Address Device with BSR
      - the USB device address is the slot ID with BSR set too
    * - unchanged fields
