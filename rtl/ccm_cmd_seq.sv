@@ -231,7 +231,7 @@ module ccm_cmd_seq
   logic [4:0]  slot_state;
   logic [2:0]  endpoint_state;
   logic        endpoint_allowed;
-  logic        second_read;
+  logic        endpoint_passed;
   logic        slot_configured;
   logic [4:0]  response_entries;
   logic [255:0] work;
@@ -431,24 +431,34 @@ module ccm_cmd_seq
     step_dci <= next_dci;
   end
 
-  // single-endpoint update. A command that fails its state check reads its
-  // line once more and writes it back as read, so that host memory shows the
-  // state it failed on. Such a command holds Success (1) until the check and
-  // Context State Error (19) after it, so a code of 16 or more marks the
-  // second read.
-  assign second_read = (code[7:4] != 4'd0);
+  // Single-endpoint update. The working line keeps the endpoint context as
+  // read, and the command's change is made on the way to the cache, selected
+  // by the registered result of the state check. The check so stays off the
+  // response path, and a command that fails it (code 19) writes the line back
+  // as read, so that host memory shows the state it failed on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      endpoint_passed <= 1'b0;
+    end else if (command_take) begin
+      endpoint_passed <= 1'b0;
+    end else if ((state == S_ENDPOINT_WAIT) & rsp_ok) begin
+      endpoint_passed <= endpoint_allowed;
+    end
+  end
 
-  // The code never changes in the endpoint wait state, so the mark of the
-  // second read has two cycles to reach the working line and the state.
+  change_only_on_success: assert property (@(posedge clk) disable iff (!rst_n)
+    endpoint_passed |-> (code == CC_SUCCESS));
+
+  // code held while the endpoint read is outstanding
   code_stable_in_wait: assert property (@(posedge clk) disable iff (!rst_n)
     (state == S_ENDPOINT_WAIT) |-> $stable(code));
 
   always_comb begin
-    endpoint_update = cache_rsp_data;
-    if (!second_read & is_set_dequeue) begin
-      endpoint_update[95:64] = {command_pointer[31:4], cache_rsp_data[67:65], command_cycle};
+    endpoint_update = work;
+    if (endpoint_passed & is_set_dequeue) begin
+      endpoint_update[95:64] = {command_pointer[31:4], work[67:65], command_cycle};
       endpoint_update[127:96] = command_pointer[63:32];
-    end else if (!second_read) begin
+    end else if (endpoint_passed) begin
       endpoint_update[2:0] = EP_STOPPED;
     end
   end
@@ -464,7 +474,7 @@ module ccm_cmd_seq
   assign cache_cmd_key = {slot_index, (state == S_READ_SLOT) ? 5'd0 : dci};
   assign cache_cmd_slot_wide = ~is_single
                              & ((state == S_OWN) | (state == S_INVALIDATE) | (state == S_RELEASE));
-  assign cache_cmd_data = work;
+  assign cache_cmd_data = endpoint_update;
   assign rsp_ok = cache_rsp_valid & ~cache_rsp_error;
   assign rsp_fail = cache_rsp_valid & cache_rsp_error;
 
@@ -856,7 +866,7 @@ module ccm_cmd_seq
               state <= S_RELEASE;
             end else if (!endpoint_allowed) begin
               code <= CC_CONTEXT_STATE_ERROR;
-              state <= second_read ? S_WRITE : S_READ_ENDPOINT;
+              state <= S_WRITE;
             end else begin
               state <= S_WRITE;
             end
@@ -1128,7 +1138,8 @@ module ccm_cmd_seq
      | ((state == S_WRITE_READ_WAIT) & cache_rsp_valid) | ((state == S_MERGE_WAIT) & check_read_data_valid))
     |-> work_gate_enable);
 
-  // working context: the line that the next write will store
+  // working context: the line that the next write will store, but for the
+  // change of a single-endpoint command
   always_ff @(posedge work_clk) begin
     case (state)
       S_OWN: begin
@@ -1159,7 +1170,7 @@ module ccm_cmd_seq
 
       S_ENDPOINT_WAIT: begin
         if (cache_rsp_valid) begin
-          work <= endpoint_update;
+          work <= cache_rsp_data;
         end
       end
 
