@@ -756,6 +756,202 @@ module xhci_ccm_tb;
     dma_mode = DMA_RANDOM;
   endtask
 
+  // Failed single-endpoint commands at full rate. One slot has bulk endpoints 2 to 9, all
+  // Running and cached, and takes 48 Reset Endpoint commands, which each fail with code 19.
+  // Ring reads answer in 2 cycles, and the DMA and event ports are always ready. The slot
+  // lives in memory of its own and is disabled again, so a script that follows still
+  // finds slot 1 free.
+
+  localparam logic [5:0] REG_CRCR_LO = 6'h00;
+  localparam logic [5:0] REG_CRCR_HI = 6'h01;
+  localparam logic [5:0] REG_DCBAAP_LO = 6'h02;
+  localparam logic [5:0] REG_DCBAAP_HI = 6'h03;
+  localparam logic [63:0] FAILED_RING = 64'h0000_0002_0010_0000;
+  localparam logic [63:0] FAILED_DCBAA = 64'h0000_0001_0010_0000;
+  localparam logic [63:0] FAILED_DEVICE = 64'h0000_0003_0010_0000;
+  localparam logic [63:0] FAILED_INPUT = 64'h0000_0004_0010_0000;
+  localparam int FAILED_COMMANDS = 48;
+
+  // events of the first round of eight are left out of the interval
+  localparam int FAILED_START = 8;
+
+  int failed_ring_index = 0;
+
+  function automatic void failed_memory(logic [63:0] address, logic [127:0] data);
+    host_write(address, data);
+    expect_word(address, data, 4'hF);
+  endfunction
+
+  // a command TRB with cycle bit 1, and its event armed
+  function automatic armed_event failed_post(int kind, int slot, int dci,
+                                             logic [63:0] parameter_value, logic [7:0] code,
+                                             bit base_change, logic [63:0] base);
+    logic [63:0] address = FAILED_RING + 64'(16 * failed_ring_index);
+    armed_event current = new();
+    failed_ring_index++;
+    failed_memory(address, {8'(slot), 3'd0, 5'(dci), 6'(kind), 9'd0, 1'b1, 32'd0, parameter_value});
+    current.data = {8'(slot), 8'd0, 6'd33, 10'd0, code, 24'd0, address};
+    current.slot = slot;
+    current.kind = kind;
+    current.dci = dci;
+    current.base_change = base_change;
+    current.base = base;
+    current.armed_at = cycle;
+    armed.push_back(current);
+    open_commands[slot]++;
+    window_seen[slot] = cycle;
+    if (kind inside {9, 10, 11}) begin
+      open_base_commands[slot]++;
+      base_window_seen[slot] = cycle;
+    end
+    return current;
+  endfunction
+
+  function automatic void failed_expect(armed_event current, int dci, logic [255:0] value);
+    for (int word = 0; word < 2; word++) begin
+      current.expect_address.push_back(FAILED_DEVICE + 64'(32 * dci + 16 * word));
+      current.expect_data.push_back(value[128 * word +: 128]);
+      current.expect_mask.push_back(4'hF);
+      current.expect_key.push_back(make_key(1, dci));
+    end
+  endfunction
+
+  function automatic logic [255:0] failed_slot_context(int entries, logic [4:0] state, int address);
+    logic [255:0] value = '0;
+    value[31:0] = {5'(entries), 3'd0, 4'd4, 20'd0};
+    value[63:32] = {8'd0, 8'd1, 16'd0};
+    value[127:96] = {state, 19'd0, 8'(address)};
+    return value;
+  endfunction
+
+  // control on DCI 1, bulk OUT on even DCIs and bulk IN on odd ones
+  function automatic logic [255:0] failed_endpoint(int dci, logic [2:0] state);
+    logic [255:0] value = '0;
+    logic [63:0] dequeue = 64'h0000_0005_0010_0000 + 64'(dci << 12);
+    logic [2:0] kind = dci == 1 ? 3'd4 : dci % 2 == 1 ? 3'd6 : 3'd2;
+    value[2:0] = state;
+    value[63:32] = {dci == 1 ? 16'd512 : 16'd1024, dci == 1 ? 8'd0 : 8'd2, 2'd0, kind, 2'd3, 1'b0};
+    value[95:64] = {dequeue[31:4], 4'b0001};
+    value[127:96] = dequeue[63:32];
+    value[159:128] = 32'h0000_0100 + 32'(dci);
+    value[191:160] = 32'hFA11_0000 | 32'(dci);
+    return value;
+  endfunction
+
+  // entry 0 is the input control context, entry 1 the slot context, entry 1 + n endpoint n
+  task automatic failed_input(logic [63:0] address, logic [255:0] entries [33]);
+    for (int word = 0; word < 66; word++)
+      failed_memory(address + 64'(16 * word), entries[word / 2][128 * (word % 2) +: 128]);
+  endtask
+
+  // Commands on DCIs 2 to 9 in turn, each with its event armed, and the interval between
+  // their events after the first round. A failed command writes its context back as read,
+  // a successful Stop Endpoint writes it Stopped. Set TR Dequeue Pointer names a new
+  // dequeue pointer each time.
+  task automatic failed_stream(int kind, int count, logic [7:0] code, output real interval);
+    armed_event current;
+    longint times [$];
+    int seen;
+    int waited = 0;
+    for (int index = 0; index < count; index++) begin
+      int dci = 2 + index % 8;
+      logic [255:0] value = predict(make_key(1, dci));
+      logic [63:0] pointer = kind == 16 ? 64'h0000_0006_0000_0011 + 64'(index << 4) : '0;
+      current = failed_post(kind, 1, dci, pointer, code, 0, '0);
+      if (code == 8'd1)
+        value[2:0] = 3'd3;
+      failed_expect(current, dci, value);
+    end
+    events.event_ready_always = 1;
+    seen = events_received;
+    registers.write_register(REG_DOORBELL, 1);
+    while (times.size() < count && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+      while (seen < events_received) begin
+        times.push_back(cycle);
+        seen++;
+      end
+    end
+    events.event_ready_always = 0;
+    interval = -1.0;
+    if (times.size() < count)
+      fail($sformatf("%0d of %0d commands of type %0d completed in %0d cycles", times.size(), count,
+                     kind, waited));
+    else if (count > FAILED_START)
+      interval = real'(times[count - 1] - times[FAILED_START - 1]) / real'(count - FAILED_START);
+    wait_events();
+  endtask
+
+  task automatic failed_command_window();
+    logic [255:0] entries [33];
+    armed_event current;
+    real interval;
+    string names [3] = '{"Reset Endpoint", "Set TR Dequeue Pointer", "Stop Endpoint"};
+    real intervals [3];
+
+    script_case = "failed commands";
+    dma_mode = DMA_FAST;
+    for (int word = 0; word < 256; word++)
+      failed_memory(FAILED_RING + 64'(16 * word), '0);
+    for (int word = 0; word < 64; word++)
+      failed_memory(FAILED_DEVICE + 64'(16 * word), '0);
+    failed_memory(FAILED_DCBAA, {FAILED_DEVICE, 64'd0});
+    registers.write_register(REG_DCBAAP_HI, FAILED_DCBAA[63:32]);
+    registers.write_register(REG_DCBAAP_LO, FAILED_DCBAA[31:0]);
+    registers.write_register(REG_CRCR_HI, FAILED_RING[63:32]);
+    registers.write_register(REG_CRCR_LO, FAILED_RING[31:0] | 32'd1);
+
+    // enable, address and configure slot 1
+    foreach (entries[index])
+      entries[index] = '0;
+    entries[0][63:32] = 32'h3;
+    entries[1] = failed_slot_context(1, 5'd0, 0);
+    entries[2] = failed_endpoint(1, 3'd0);
+    failed_input(FAILED_INPUT, entries);
+    entries[0][63:32] = 32'h3FD;
+    entries[1] = failed_slot_context(9, 5'd0, 0);
+    entries[2] = '0;
+    for (int dci = 2; dci <= 9; dci++)
+      entries[dci + 1] = failed_endpoint(dci, 3'd0);
+    failed_input(FAILED_INPUT + 64'h1000, entries);
+    void'(failed_post(9, 1, 0, '0, 8'd1, 0, '0));
+    current = failed_post(11, 1, 0, FAILED_INPUT, 8'd1, 1, FAILED_DEVICE);
+    failed_expect(current, 0, failed_slot_context(1, 5'd2, 1));
+    failed_expect(current, 1, failed_endpoint(1, 3'd1));
+    current = failed_post(12, 1, 0, FAILED_INPUT + 64'h1000, 8'd1, 0, '0);
+    for (int dci = 2; dci <= 9; dci++)
+      failed_expect(current, dci, failed_endpoint(dci, 3'd1));
+    failed_expect(current, 0, failed_slot_context(9, 5'd3, 1));
+    registers.write_register(REG_DOORBELL, 1);
+    wait_events();
+
+    // every endpoint context cached
+    for (int dci = 2; dci <= 9; dci++)
+      wait_lookup(queue_lookup(make_key(1, dci), 0));
+
+    // Each command below fails its state check with code 19: Reset Endpoint and Set TR
+    // Dequeue Pointer on Running endpoints, and Stop Endpoint once they are Stopped.
+    failed_stream(14, FAILED_COMMANDS, 8'd19, intervals[0]);
+    if (intervals[0] >= 0.0)
+      $display("FIGURE failed_command_interval_cycles %0.2f", intervals[0]);
+    failed_stream(16, 16, 8'd19, intervals[1]);
+    failed_stream(15, 8, 8'd1, interval);
+    failed_stream(15, 16, 8'd19, intervals[2]);
+    foreach (intervals[index])
+      if (intervals[index] > COMMAND_INTERVAL_LIMIT)
+        fail($sformatf("failed %s interval %0.2f cycles, limit %0.1f", names[index],
+                       intervals[index], COMMAND_INTERVAL_LIMIT));
+      else if (intervals[index] >= 0.0)
+        note($sformatf("failed %s interval %0.2f cycles", names[index], intervals[index]));
+
+    // disable the slot again
+    void'(failed_post(10, 1, 0, '0, 8'd1, 1, '0));
+    registers.write_register(REG_DOORBELL, 1);
+    wait_events();
+    dma_mode = DMA_RANDOM;
+  endtask
+
   longint acked_at = -1;
 
   // a core reset ends every command and empties every slot
@@ -1749,6 +1945,8 @@ module xhci_ccm_tb;
     // shift loads every flop anyway, so the shift workload skips the wait for the reset clear
     if (test_name != "shift_power")
       read_expect(REG_RESET_STATUS, 1, 1, 1, "after reset");
+    if (test_name == "workload")
+      failed_command_window();
     case (test_name)
       "commands", "ring", "bandwidth", "ownership", "cache", "resets", "mbist", "workload",
       "random", "shift":
