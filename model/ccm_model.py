@@ -391,6 +391,7 @@ class CcmModel:
         self.pending = {}
         self.staged_ledger = None
         self.written = []
+        self.reads = []
         handlers = {
             ENABLE_SLOT: self._enable_slot,
             DISABLE_SLOT: self._disable_slot,
@@ -422,6 +423,7 @@ class CcmModel:
             "code": code,
             "data": self._event_dwords(address, code, slot),
             "written": self.written,
+            "reads": self.reads,
             "base": self.base.get(slot, 0),
         }
         self.events.append(event)
@@ -438,6 +440,7 @@ class CcmModel:
 
     def read_context(self, slot, dci):
         key = make_key(slot, dci)
+        self.reads.append(key)
         if key in self.pending:
             return list(self.pending[key])
         if key in self.dirty:
@@ -678,7 +681,8 @@ class CcmModel:
 
     # the state is checked once the holder of the key has released it. A command that
     # fails this check writes the context back as it was read, so host memory never shows
-    # an older state than the one it failed on.
+    # an older state than the one it failed on. It reads the context once, as a command
+    # that passes does, and so takes no longer.
     def _endpoint_command(self, trb, slot, allowed):
         failed = self._slot_checks(slot)
         if failed:

@@ -312,6 +312,18 @@ def test_failed_state_check_writes_context_back_as_read():
         assert KEY(1, dci) not in case.model.dirty
 
 
+def test_failed_state_check_reads_context_once():
+    case = addressed()
+    assert case.configure(1, g.basic_endpoints())["code"] == m.SUCCESS
+    _, events = case.run(g.command(m.RESET_ENDPOINT, 1, dci=2),
+                         g.command(m.SET_TR_DEQUEUE, 1, 0x5670 | 1, dci=2),
+                         g.command(m.STOP_ENDPOINT, 1, dci=2),
+                         g.command(m.STOP_ENDPOINT, 1, dci=2))
+    assert codes(events) == [m.CONTEXT_STATE_ERROR, m.CONTEXT_STATE_ERROR, m.SUCCESS,
+                             m.CONTEXT_STATE_ERROR]
+    assert all(event["reads"] == [KEY(1, 2)] for event in events)
+
+
 def test_other_failures_write_nothing():
     case = addressed((1, 2))
     assert case.configure(1, g.basic_endpoints())["code"] == m.SUCCESS
