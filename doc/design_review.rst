@@ -353,10 +353,10 @@ are carried from release 1.2.
        driver that reads the output endpoint context after the event finds
        Running.
      - serious
-     - A single-endpoint command that fails its endpoint state check reads
-       its line once more and writes the context back as read, through the
-       sequencer's own read and write steps, before its event, and the line
-       becomes clean. Other failures still write nothing.
+     - A single-endpoint command that fails its endpoint state check writes
+       the context back as its check read it, through the sequencer's own
+       write step, before its event, and the line becomes clean. Other
+       failures still write nothing.
      - bench commands/stale stop, stale dequeue and stale reset, and
        ownership/halt in release, which fail on the 1.2 RTL; both protocol
        models with FAILED_COMMAND_WRITES

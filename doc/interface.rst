@@ -335,11 +335,13 @@ that fails gives the completion code. A failed command changes nothing, with
 one exception. When Stop Endpoint, Reset Endpoint or Set TR Dequeue Pointer
 fails its endpoint state check (code 19), the endpoint context is written
 back to its context address exactly as the command read it, like any other
-context write of a command, and its cached line becomes clean. The sequencer
-reads the line once more for this write, so such a command takes one more
-cache access than a successful one. The endpoint
+context write of a command, and its cached line becomes clean. The endpoint
 state, and for Set TR Dequeue Pointer the TR dequeue pointer and DCS, keep
-the values read. Code 19 for a slot without a base address writes nothing.
+the values read. The write takes the line that the check read, so such a
+command makes the cache accesses, and takes the time, of a successful one. On
+cached contexts, with the DMA and event ports ready, a stream of these three
+commands completes one every 16 core cycles or faster, whether they succeed or
+fail with code 19. Code 19 for a slot without a base address writes nothing.
 Releases up to 1.2 wrote nothing on code 19, so host memory could still show
 Running after a failed Stop Endpoint while the cache held Halted in a dirty
 line.

@@ -139,6 +139,14 @@ it can release, and so deadlock. Events are posted in ring order. Each event
 waits until every context write queued up to the command's last write has
 been accepted, which lets the next command start while the event waits.
 
+A single-endpoint command owns its key, reads the line into the working
+register as it is, and writes it, whether its state check passes or fails
+with code 19. The result of the check is registered, and the command's change
+(Stopped, or the new dequeue pointer) is made between the working register
+and the cache only when it passed. The check so adds no logic to the path
+from the cache response to the working register, and a command takes 14
+cycles on a hit either way.
+
 Clocks
 ------
 

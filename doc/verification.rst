@@ -234,8 +234,11 @@ runs took 7.5 s in the sign-off build (``--only design,bench``), against
      - Verilator
      - Simulator
    * - workload
-     - setup of 16 slots, a window of 1,024 back-to-back hits, a window of
-       48 single-endpoint commands on hits, then mixed traffic with misses,
+     - a slot of its own with bulk endpoints 2 to 9, cached, that takes 48
+       Reset Endpoint, 16 Set TR Dequeue Pointer and 16 Stop Endpoint
+       commands failing with code 19, then setup of 16 slots, a window of
+       1,024 back-to-back hits, a window of 48 single-endpoint commands on
+       hits, then mixed traffic with misses,
        dirty victims, holds, Configure Endpoint, Evaluate Context and Address
        Device
      - throughput targets, DR-12, DR-15
@@ -366,7 +369,8 @@ of R2-3 failed the ring run. Given the prefetch races one at a time in
 Verilator, it failed exactly the 22 races that the bench counted there and
 passed the other four.
 
-The figures below are from the workload run of release 1.1 in Verilator. The
+The figures below are from the workload run in Verilator, the first three
+since release 1.1 and failed_command_interval_cycles since release 1.5. The
 simulator and the sign-off build gave the same figures.
 
 .. list-table::
@@ -389,6 +393,19 @@ simulator and the sign-off build gave the same figures.
      - 14.00
      - at most 16
      - met
+   * - failed_command_interval_cycles
+     - 14.00
+     - at most 16
+     - met
+
+failed_command_interval_cycles is the mean interval between the events of 48
+Reset Endpoint commands on Running endpoints after the first eight, all
+failing with code 19, with the contexts cached, ring reads answered in 2
+cycles and the DMA and event ports always ready. The 16 Set TR Dequeue Pointer
+commands on Running endpoints and the 16 Stop Endpoint commands on Stopped
+ones that follow fail in the same way and are held to the same limit, with
+their intervals in notes. A sequencer that reads the line of a failed command
+a second time runs all three at 20.00 cycles and fails the run.
 
 The shift workload of the static IR figure is a separate run,
 +test=shift_power (tb/ccm_tb_shift_power.sv). It is not one of the bench's
@@ -1292,15 +1309,19 @@ Release 1.3 changes one rule of the interface specification (Commands). A
 Stop Endpoint, Reset Endpoint or Set TR Dequeue Pointer that fails its
 endpoint state check with code 19 writes the endpoint context back as it was
 read, before its event, and leaves the line clean. In the sequencer, a
-failed state check sets code 19 and sends the command back to
-S_READ_ENDPOINT. A code of 16 or more (second_read) marks the second read,
-whose response is taken without the command's update, and the command then
-goes on to S_WRITE, the step that a successful command takes. The write so
-keeps the endpoint state, and for Set TR Dequeue Pointer the dequeue pointer
-and its cycle bit, as read. The assertion code_stable_in_wait holds that the
-code never changes in the endpoint wait state, which the multicycle path of
-the ECO's constraints rests on. It failed a copy of the RTL that flips a code
-bit in every wait cycle (commands run, an assertion failure at 93,212 ns).
+failed state check sets code 19, and the command goes on to S_WRITE, the step
+that a successful command takes. The working line holds the context as read,
+and the command's change is made on its way to the cache only when the
+registered result of the check (endpoint_passed) is set. The write so keeps
+the endpoint state, and for Set TR Dequeue Pointer the dequeue pointer and
+its cycle bit, as read. Release 1.3 itself read the line a second time for
+this write, which made a failed command 6 cycles slower than a successful
+one. The assertion change_only_on_success holds that endpoint_passed is never
+set while the code is not Success, and code_stable_in_wait that the code
+never changes in the endpoint wait state. In the commands run, the first
+failed at 94,388 ns on a copy of the RTL that sets endpoint_passed on every
+endpoint read, and the second at 93,212 ns on a copy that flips a code bit in
+every wait cycle.
 
 The locked cases of release 1.2 pass unchanged on the patched RTL, all
 twelve runs with the figures of 1.2 (lookup interval 1.000, latency 5,
@@ -1453,12 +1474,12 @@ Line 240 of ccm_ctx_check.sv is the load of the drop and add flags, where
 mutant 23 of release 1.2 survived, and mutant 92 is that of release 1.2 too
 (Mutants: no port shows 23, and 92 changes only the time that a failed
 Address Device takes). No mutant was drawn in the new logic, so a
-planted fault covers it. tests/faults/ungated_failed_write.patch removes the
-gate, so that a failed command writes its own update again (Stopped over the
-state that it failed on, or the new dequeue pointer). With it the commands
-run fails with 12 failures, ownership with 2, resets with 2 and random with
-46, and ``signoff run signoff/xhci_ccm_eco2.toml --only faults`` passes 1 of
-1, caught by the commands run.
+planted fault covers it. tests/faults/ungated_failed_write.patch makes the
+change of a single-endpoint command without the result of its check, so that
+a failed command writes its own update (Stopped over the state that it failed
+on, or the new dequeue pointer). With it the workload run fails with 4
+failures, commands with 12, ownership with 2, resets with 2 and random with
+46.
 
 The protocol models of release 1.3 pass, and both rejected choices of the
 new rule fail (Protocol models, sections Failed commands and
