@@ -74,6 +74,8 @@ module ccm_cmd_seq
   output logic         base_rsp_valid,
   output logic         base_rsp_present,
   output logic [63:6]  base_rsp_addr,
+  output logic         base_store,
+  output logic [63:6]  base_store_addr,
 
   // completion events
   output logic         completion_valid,
@@ -109,6 +111,8 @@ module ccm_cmd_seq
     S_BASE_REQUEST,
     S_BASE_DATA,
     S_BASE_WRITE,
+    S_FLUSH,
+    S_FLUSH_WAIT,
     S_READ_SLOT,
     S_SLOT_WAIT,
     S_DONE_WAIT,
@@ -458,12 +462,13 @@ module ccm_cmd_seq
   assign cache_read = (state == S_READ_SLOT) | (state == S_READ_ENDPOINT) | (state == S_DROP_READ)
                     | (state == S_WRITE_READ);
   assign cache_request = cache_read | (state == S_OWN) | (state == S_WRITE) | (state == S_INVALIDATE)
-                     | (state == S_RELEASE);
+                     | (state == S_FLUSH) | (state == S_RELEASE);
   assign cache_cmd_valid = cache_request & port_free;
   assign cache_take = cache_cmd_valid & cache_cmd_ready;
   assign cache_cmd_key = {slot_index, (state == S_READ_SLOT) ? 5'd0 : dci};
   assign cache_cmd_slot_wide = ~is_single
-                             & ((state == S_OWN) | (state == S_INVALIDATE) | (state == S_RELEASE));
+                             & ((state == S_OWN) | (state == S_INVALIDATE) | (state == S_FLUSH)
+                                | (state == S_RELEASE));
   assign cache_cmd_data = work;
   assign rsp_ok = cache_rsp_valid & ~cache_rsp_error;
   assign rsp_fail = cache_rsp_valid & cache_rsp_error;
@@ -473,6 +478,7 @@ module ccm_cmd_seq
       S_OWN: cache_cmd_op = CACHE_OWN;
       S_WRITE: cache_cmd_op = CACHE_WRITE;
       S_INVALIDATE: cache_cmd_op = CACHE_INVALIDATE;
+      S_FLUSH: cache_cmd_op = CACHE_FLUSH;
       S_RELEASE: cache_cmd_op = CACHE_RELEASE;
       default: cache_cmd_op = CACHE_READ;
     endcase
@@ -488,9 +494,11 @@ module ccm_cmd_seq
     end
   end
 
-  // The dcbaa entry address is kept in the working line, which holds nothing
-  // until the entry returns, so the adder stays off the request port. The
-  // entry is the upper or lower half of the beat by address bit 3.
+  // The dcbaa entry address is kept in the working line from the OWN on, as
+  // Address Device loads nothing else into it until the entry returns, so the
+  // adder stays off the request port. A slot that has a base reads its entry
+  // after the checks. The entry is the upper or lower half of the beat by
+  // address bit 3.
   assign dcbaa_entry_addr = {dcbaap, 2'b00} + {53'd0, command_slot[7:1]};
   assign rd_req_valid = (state == S_BASE_REQUEST);
   assign rd_req_addr = work[63:4];
@@ -757,7 +765,7 @@ module ccm_cmd_seq
           end
         end
 
-        // address device on a slot with no base address yet
+        // dcbaa entry of address device
         S_BASE_REQUEST: begin
           if (rd_req_ready) begin
             state <= S_BASE_DATA;
@@ -770,16 +778,37 @@ module ccm_cmd_seq
               code <= CC_TRB_ERROR;
               read_failed <= 1'b1;
               state <= S_CLEANUP;
+            end else if (slot_valid[slot_index]) begin
+              state <= S_FLUSH;
             end else begin
               state <= S_BASE_WRITE;
             end
           end
         end
 
+        // A slot that had a base has every line of its old base written back
+        // and dropped before the new base is stored.
+        S_FLUSH: begin
+          if (cache_take) begin
+            state <= S_FLUSH_WAIT;
+          end
+        end
+
+        S_FLUSH_WAIT: begin
+          if (cache_rsp_valid) begin
+            state <= S_BASE_WRITE;
+          end
+        end
+
         S_BASE_WRITE: begin
           if (!base_req_valid) begin
-            slot_set <= 1'b1;
-            state <= S_READ_SLOT;
+            dci <= 5'd0;
+            if (slot_valid[slot_index]) begin
+              state <= S_MERGE_READ;
+            end else begin
+              slot_set <= 1'b1;
+              state <= S_READ_SLOT;
+            end
           end
         end
 
@@ -820,6 +849,8 @@ module ccm_cmd_seq
             end else if (check_code != CC_SUCCESS) begin
               code <= CC_PARAMETER_ERROR;
               state <= S_CLEANUP;
+            end else if (is_address & ~slot_set) begin
+              state <= S_BASE_REQUEST;
             end else if (is_address) begin
               slot_set <= 1'b0;
               dci <= 5'd0;
@@ -1143,8 +1174,9 @@ module ccm_cmd_seq
         end
       end
 
+      // address device keeps the entry address
       S_SLOT_WAIT: begin
-        if (cache_rsp_valid) begin
+        if (cache_rsp_valid & ~is_address) begin
           work <= cache_rsp_data;
           if (is_endpoint_list) begin
             work[127:123] <= SLOT_CONFIGURED;
@@ -1201,8 +1233,11 @@ module ccm_cmd_seq
   end
 
   // base address sram: the cache's lookups take every cycle they ask for,
-  // and the sequencer writes in a cycle with none
+  // and the sequencer writes in a cycle with none. The cache takes the
+  // stored base as that of the command's slot.
   assign base_write = (state == S_BASE_WRITE) & ~base_req_valid;
+  assign base_store = base_write;
+  assign base_store_addr = work[63:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -50,6 +50,8 @@ module ccm_ctx_cache
   input  logic         base_rsp_valid,
   input  logic         base_rsp_present,
   input  logic [63:6]  base_rsp_addr,
+  input  logic         base_store,
+  input  logic [63:6]  base_store_addr,
 
   // dma read
   output logic         rd_req_valid,
@@ -888,6 +890,11 @@ module ccm_ctx_cache
   logic          victim_queue;
   logic [4:0]    set_index;
   logic [2:0]    victim_tag;
+  logic          slow_flush;
+  logic          flush_victim;
+  tag_set_t      set_invalid_word;
+  logic [1:0]    set_match;
+  logic [1:0]    set_dropped_dirty;
 
   // write queue entry
   logic          write_queued;
@@ -899,6 +906,12 @@ module ccm_ctx_cache
 
   assign slow_active = slow_state != SLOW_IDLE;
   assign victim_tag = slow_tags.way[slow_way].tag;
+
+  // A FLUSH walks the slot's sets as an INVALIDATE does, and each dirty line
+  // that it drops takes the victim path as the slow key, so that it is
+  // written back to the base still stored for the slot.
+  assign slow_flush = slow_command && slow_op == CACHE_FLUSH;
+  assign flush_victim = slow_state == SLOW_SET_WRITE && slow_flush && |set_dropped_dirty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -962,7 +975,9 @@ module ccm_ctx_cache
           end
         end
         SLOW_SERVE: begin
-          if (write_valid && write_key == slow_key) begin
+          if (slow_flush) begin
+            slow_state <= (set_index == 5'd0) ? SLOW_RESPOND : SLOW_SET_READ;
+          end else if (write_valid && write_key == slow_key) begin
             slow_state <= SLOW_COPY;
           end else begin
             slow_state <= SLOW_READ_REQUEST;
@@ -1006,7 +1021,11 @@ module ccm_ctx_cache
           slow_state <= SLOW_SET_WRITE;
         end
         SLOW_SET_WRITE: begin
-          slow_state <= (set_index == 5'd31) ? SLOW_RESPOND : SLOW_SET_READ;
+          if (flush_victim) begin
+            slow_state <= SLOW_VICTIM;
+          end else begin
+            slow_state <= (set_index == 5'd31) ? SLOW_RESPOND : SLOW_SET_READ;
+          end
         end
         default: begin
           slow_state <= SLOW_IDLE;
@@ -1039,7 +1058,7 @@ module ccm_ctx_cache
   logic slow_gate_enable;
   logic slow_clk;
 
-  assign slow_gate_enable = slow_state == SLOW_IDLE && s2_valid;
+  assign slow_gate_enable = (slow_state == SLOW_IDLE && s2_valid) || flush_victim;
 
   ccm_bank_gate u_slow_gate (
     .clk        (clk),
@@ -1058,15 +1077,23 @@ module ccm_ctx_cache
       slow_op <= command_op;
       slow_wide <= command_wide;
     end
+    if (flush_victim) begin
+      slow_key[4:0] <= set_index;
+      slow_tags <= tag_word;
+      slow_way <= set_dropped_dirty[1];
+    end
   end
 
   gate_covers_slow: assert property (@(posedge clk) disable iff (!rst_n)
-    (slow_state == SLOW_IDLE && slow_begin) |-> slow_gate_enable);
+    ((slow_state == SLOW_IDLE && slow_begin) || flush_victim) |-> slow_gate_enable);
 
   always_ff @(posedge clk) begin
     if (slow_state == SLOW_START) begin
       slow_evict <= slow_tags.way[slow_way].valid & slow_tags.way[slow_way].dirty;
       set_index <= '0;
+    end
+    if (flush_victim) begin
+      slow_evict <= 1'b1;
     end
     if (slow_state == SLOW_SET_WRITE) begin
       set_index <= set_index + 5'd1;
@@ -1157,11 +1184,14 @@ module ccm_ctx_cache
 
   // base address of the owned slot
   // It is looked up once the OWN is taken, beside the ownership check, so
-  // that the WRITEs of the command need no lookup of their own. A slot that
-  // gets its base during the command (Address Device) has no line cached, so
-  // the command's first READ misses and its slow path loads the base. The
-  // slot's base can only change through an INVALIDATE of the slot, which
-  // drops it.
+  // that the WRITEs of the command need no lookup of their own, and it is
+  // loaded again when the sequencer stores a base for the slot (Address
+  // Device). A slot that had a base gets its new one only after a FLUSH of
+  // the slot, so no line of the old base is left, and no fill, victim or base
+  // lookup of the slot can start while its command owns it. The last
+  // write-back of the FLUSH can still wait in the write queue, which serves
+  // misses of its key, but the command's WRITEs queue behind it before the
+  // slot is released.
   logic          slow_base_request;
   logic          base_fetch_pending;
   logic          base_fetch_issue;
@@ -1182,9 +1212,10 @@ module ccm_ctx_cache
   // the lookup answers two cycles after its request
   assign slow_base_valid = base_rsp_valid & ~base_fetch_response;
 
-  assign command_base_load = base_rsp_present
-                           & ((base_fetch_response & base_fetch_live)
-                              | (slow_command & slow_state == SLOW_KEY_WAIT & slow_base_valid));
+  assign command_base_load = base_store
+                           | (base_rsp_present
+                              & ((base_fetch_response & base_fetch_live)
+                                 | (slow_command & slow_state == SLOW_KEY_WAIT & slow_base_valid)));
 
   assign base_req_valid = slow_base_request | base_fetch_pending;
 
@@ -1222,9 +1253,10 @@ module ccm_ctx_cache
   logic command_base_gate_enable;
   logic command_base_clk;
 
-  assign command_base_gate_enable = base_rsp_present
-                                  & ((base_fetch_response & base_fetch_live)
-                                     | (slow_state == SLOW_KEY_WAIT & slow_base_valid));
+  assign command_base_gate_enable = base_store
+                                  | (base_rsp_present
+                                     & ((base_fetch_response & base_fetch_live)
+                                        | (slow_state == SLOW_KEY_WAIT & slow_base_valid)));
 
   ccm_bank_gate u_command_base_gate (
     .clk        (clk),
@@ -1234,7 +1266,9 @@ module ccm_ctx_cache
   );
 
   always_ff @(posedge command_base_clk) begin
-    if (command_base_load) begin
+    if (base_store) begin
+      command_base <= base_store_addr;
+    end else if (command_base_load) begin
       command_base <= base_rsp_addr;
     end
   end
@@ -1244,8 +1278,9 @@ module ccm_ctx_cache
 
   // The address is current five cycles after the base load and carries no
   // valid flag. A WRITE comes only after a READ of its slot has answered
-  // under the same OWN, so it reaches edge 3 nine cycles after the load at
-  // the earliest.
+  // under the same OWN, or after a stored base and the validator's read of
+  // the context that it writes, so it reaches edge 3 nine cycles after the
+  // load at the earliest.
   always_ff @(posedge clk) begin
     command_low_next <= {1'b0, command_base[27:10]} + 19'd1;
     command_middle_next <= {1'b0, command_base[45:28]} + 19'(command_low_next[28]);
@@ -1423,9 +1458,6 @@ module ccm_ctx_cache
   logic [1:0] set_dirty_drops;
   logic       dirty_rise;
   logic [1:0] dirty_fall;
-  tag_set_t    set_invalid_word;
-  logic [1:0]  set_match;
-  logic [1:0]  set_dropped_dirty;
 
   always_comb begin
     set_invalid_word = tag_word;
@@ -1440,7 +1472,8 @@ module ccm_ctx_cache
     end
   end
 
-  assign set_dirty_drops = (slow_state == SLOW_SET_WRITE)
+  // a dirty line that a FLUSH drops counts where its victim is read
+  assign set_dirty_drops = (slow_state == SLOW_SET_WRITE && !slow_flush)
                          ? 2'(set_dropped_dirty[0]) + 2'(set_dropped_dirty[1])
                          : 2'd0;
   assign dirty_drop = (slow_state == SLOW_VICTIM_READ)

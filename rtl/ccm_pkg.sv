@@ -45,6 +45,7 @@ package ccm_pkg;
   localparam logic [2:0] CACHE_READ = 3'd1;
   localparam logic [2:0] CACHE_WRITE = 3'd2;
   localparam logic [2:0] CACHE_INVALIDATE = 3'd3;
+  localparam logic [2:0] CACHE_FLUSH = 3'd4;
   localparam logic [2:0] CACHE_RELEASE = 3'd5;
 
   // dma read requesters

@@ -212,6 +212,8 @@ module xhci_ccm #(
   logic         base_rsp_valid;
   logic         base_rsp_present;
   logic [63:6]  base_rsp_addr;
+  logic         base_store;
+  logic [63:6]  base_store_addr;
 
   // sequencer to event port
   logic         completion_valid;
@@ -363,6 +365,8 @@ module xhci_ccm #(
     .base_rsp_valid       (base_rsp_valid),
     .base_rsp_present     (base_rsp_present),
     .base_rsp_addr        (base_rsp_addr),
+    .base_store           (base_store),
+    .base_store_addr      (base_store_addr),
     .completion_valid     (completion_valid),
     .completion_ready     (completion_ready),
     .completion_code      (completion_code),
@@ -489,6 +493,8 @@ module xhci_ccm #(
     .base_rsp_valid   (base_rsp_valid),
     .base_rsp_present (base_rsp_present),
     .base_rsp_addr    (base_rsp_addr),
+    .base_store       (base_store),
+    .base_store_addr  (base_store_addr),
     .rd_req_valid     (rd_req_valid[DMA_CACHE]),
     .rd_req_ready     (rd_req_ready[DMA_CACHE]),
     .rd_req_addr      (rd_req_addr[DMA_CACHE]),
