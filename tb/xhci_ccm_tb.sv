@@ -1440,6 +1440,325 @@ module xhci_ccm_tb;
     endcase
   endtask
 
+  // Address Device on a slot that has a base address: the DCBAA entry is read
+  // again and becomes the base, the dirty lines of the old base are written
+  // back to it before the event, and the old base sees no DMA after the event.
+  // It runs after the commands case from a core reset, so that Enable Slot
+  // gives slot 1 and host system error starts clear.
+
+  localparam logic [63:0] NEW_BASE_DCBAA = 64'h0000_0001_0001_0000;
+  localparam logic [63:0] NEW_BASE_RING = 64'h0000_0002_0001_0000;
+  localparam logic [63:0] NEW_BASE_DEVICE = 64'h0000_0003_0100_0000;
+  localparam logic [63:0] NEW_BASE_INPUT = 64'h0000_0004_0100_0000;
+
+  int new_base_ring_index = 0;
+  int new_base_inputs = 0;
+  int dcbaa_entry_reads = 0;
+  logic [63:0] quiet_base [4];
+  int quiet_from [4];
+  bit quiet_on [4] = '{0, 0, 0, 0};
+
+  // reads of the DCBAA word of slot 1, and any DMA of a quiet device context
+  always @(posedge core_clk)
+    if (core_rst_n) begin
+      if (dma_rd_req_valid === 1'b1 && dma_rd_req_ready === 1'b1 && dma_rd_req_addr == NEW_BASE_DCBAA)
+        dcbaa_entry_reads++;
+      foreach (quiet_on[index])
+        if (quiet_on[index] && events_received >= quiet_from[index]) begin
+          if (dma_rd_req_valid === 1'b1 && dma_rd_req_ready === 1'b1
+              && dma_rd_req_addr >= quiet_base[index] && dma_rd_req_addr < quiet_base[index] + 1024)
+            fail($sformatf("dma read at %h of the device context at %h, which the slot has left",
+                           dma_rd_req_addr, quiet_base[index]));
+          if (dma_wr_req_valid === 1'b1 && dma_wr_req_ready === 1'b1
+              && dma_wr_req_addr >= quiet_base[index] && dma_wr_req_addr < quiet_base[index] + 1024)
+            fail($sformatf("dma write at %h of the device context at %h, which the slot has left",
+                           dma_wr_req_addr, quiet_base[index]));
+        end
+    end
+
+  // no DMA of the device context at base once after more events have arrived
+  function automatic void new_base_quiet(int index, logic [63:0] base, int after);
+    quiet_base[index] = base;
+    quiet_from[index] = events_received + after;
+    quiet_on[index] = 1;
+  endfunction
+
+  function automatic logic [63:0] new_base_device(int index);
+    return NEW_BASE_DEVICE + 64'(index * 'h1000);
+  endfunction
+
+  function automatic logic [255:0] new_base_slot(int exit_latency, int state, int slot);
+    logic [255:0] value = '0;
+    value[31:0] = 32'h0840_0000;
+    value[63:32] = 32'h0001_0000 | 32'(exit_latency);
+    value[127:96] = 32'(state << 27) | 32'(slot);
+    return value;
+  endfunction
+
+  // control endpoint, max packet 512, error count 3, average TRB length 8
+  function automatic logic [255:0] new_base_endpoint0(int dequeue, int state);
+    logic [255:0] value = '0;
+    value[31:0] = 32'(state);
+    value[63:32] = 32'h0200_0026;
+    value[95:64] = 32'(dequeue << 4) | 32'h1;
+    value[127:96] = 32'h5;
+    value[159:128] = 32'h8;
+    return value;
+  endfunction
+
+  function automatic logic [255:0] new_base_low(logic [255:0] context_value, logic [127:0] low);
+    context_value[127:0] = low;
+    return context_value;
+  endfunction
+
+  function automatic void new_base_entry(logic [63:0] base);
+    host_write(NEW_BASE_DCBAA, {base, 64'h0});
+  endfunction
+
+  function automatic void new_base_fill(logic [63:0] base, logic [255:0] contexts [int]);
+    for (int dci = 0; dci < 32; dci++) begin
+      logic [255:0] value = contexts.exists(dci) ? contexts[dci] : '0;
+      host_write(base + 64'(32 * dci), value[127:0]);
+      expect_word(base + 64'(32 * dci), value[127:0], 4'hF);
+      host_write(base + 64'(32 * dci + 16), value[255:128]);
+      expect_word(base + 64'(32 * dci + 16), value[255:128], 4'hF);
+    end
+  endfunction
+
+  function automatic logic [63:0] new_base_input(int exit_latency, int dequeue);
+    logic [63:0] address = NEW_BASE_INPUT + 64'(new_base_inputs * 'h1000);
+    logic [255:0] slot = new_base_slot(exit_latency, 0, 0);
+    logic [255:0] endpoint = new_base_endpoint0(dequeue, 0);
+    new_base_inputs++;
+    for (int word = 0; word < 66; word++)
+      host_write(address + 64'(16 * word), '0);
+    host_write(address, {64'd0, 32'd3, 32'd0});
+    host_write(address + 32, slot[127:0]);
+    host_write(address + 48, slot[255:128]);
+    host_write(address + 64, endpoint[127:0]);
+    host_write(address + 80, endpoint[255:128]);
+    return address;
+  endfunction
+
+  // posts one command, arms its event with the contexts that it writes, and
+  // runs it; the next ring entry stays zero, so the ring stops behind it
+  task automatic new_base_command(int kind, logic [63:0] parameter_value, int dci, bit flag,
+                                  int code, logic [63:0] base, logic [255:0] written [int],
+                                  string what);
+    logic [63:0] trb = NEW_BASE_RING + 64'(16 * new_base_ring_index);
+    armed_event current = new();
+    new_base_ring_index++;
+    host_write(trb, {32'((1 << 24) | (dci << 16) | (kind << 10) | (int'(flag) << 9) | 1), 32'd0,
+                     parameter_value});
+    current.data = {32'((1 << 24) | (33 << 10)), 32'(code << 24), trb};
+    current.slot = 1;
+    current.kind = kind;
+    current.dci = dci;
+    current.base_change = kind == 11 && code == 1;
+    current.base = current.base_change ? base : '0;
+    current.armed_at = cycle;
+    foreach (written[key]) begin
+      logic [63:0] address = base + 64'(32 * key_dci(key));
+      for (int half = 0; half < 2; half++) begin
+        current.expect_address.push_back(address + 64'(16 * half));
+        current.expect_data.push_back(written[key][128 * half +: 128]);
+        current.expect_mask.push_back(4'hF);
+        current.expect_key.push_back(key);
+      end
+    end
+    script_case = what;
+    armed.push_back(current);
+    open_commands[1]++;
+    window_seen[1] = cycle;
+    if (kind inside {9, 10, 11}) begin
+      open_base_commands[1]++;
+      base_window_seen[1] = cycle;
+    end
+    dcbaa_entry_reads = 0;
+    registers.write_register(REG_DOORBELL, 1);
+    wait_events();
+  endtask
+
+  task automatic new_base_lookup(int key, bit hold, logic [255:0] expected_value);
+    int id = queue_scripted_lookup(key, hold, 0, expected_value);
+    wait_lookup(id);
+  endtask
+
+  // a granted hold, released at once by an update with these bytes
+  task automatic new_base_hold(int key, logic [255:0] expected_value, logic [127:0] low);
+    new_base_lookup(key, 1, expected_value);
+    wait_update(queue_update(key, 1, low));
+  endtask
+
+  function automatic void new_base_entry_read(string what);
+    if (dcbaa_entry_reads != 1)
+      fail($sformatf("%s: %0d reads of the DCBAA entry, expected 1", what, dcbaa_entry_reads));
+  endfunction
+
+  task automatic address_device_new_base();
+    logic [255:0] none [int];
+    logic [255:0] written [int];
+    logic [255:0] marks [int];
+    logic [255:0] slot_a;
+    logic [255:0] endpoint_a;
+    logic [255:0] slot_b;
+    logic [255:0] endpoint_b;
+    logic [255:0] slot_c;
+    logic [255:0] endpoint_c;
+    logic [127:0] progress_a;
+    logic [127:0] progress_b;
+    logic [127:0] stopped_b;
+    logic [127:0] marked;
+    logic [127:0] marked_last;
+    logic [63:0] input_b;
+    logic [63:0] input_c;
+    int key0 = make_key(1, 0);
+    int key1 = make_key(1, 1);
+    int key2 = make_key(1, 2);
+    int key3 = make_key(1, 3);
+    int key31 = make_key(1, 31);
+
+    drain();
+    release_all();
+    wait_events();
+    wait_writes_done();
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    forget_core();
+    cycles(4);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    read_expect(REG_RESET_STATUS, 1, 1, 1, "core reset before the new base test");
+    read_expect(REG_STATUS, 0, 32'h7, 0, "core reset before the new base test");
+
+    for (int word = 0; word < 256; word++)
+      host_write(NEW_BASE_RING + 64'(16 * word), '0);
+    for (int word = 0; word < 33; word++)
+      host_write(NEW_BASE_DCBAA + 64'(16 * word), '0);
+    // DCBAAP, then CRCR low and high
+    registers.write_register(6'h02, NEW_BASE_DCBAA[31:0]);
+    registers.write_register(6'h03, NEW_BASE_DCBAA[63:32]);
+    registers.write_register(6'h00, NEW_BASE_RING[31:0] | 32'h1);
+    registers.write_register(6'h01, NEW_BASE_RING[63:32]);
+
+    // A holds marked endpoint contexts, B, C and D are zero
+    marks[2] = {8{32'h2A2A_0002}};
+    marks[3] = {8{32'h3A3A_0003}};
+    marks[31] = {8{32'h1F1F_001F}};
+    new_base_fill(new_base_device(0), marks);
+    for (int index = 1; index < 4; index++)
+      new_base_fill(new_base_device(index), none);
+
+    // Default at A: Address Device with BSR set
+    new_base_command(9, '0, 0, 0, 1, '0, none, "new base: enable");
+    new_base_entry(new_base_device(0));
+    slot_a = new_base_slot(1, 1, 1);
+    endpoint_a = new_base_endpoint0(1, 1);
+    written[key0] = slot_a;
+    written[key1] = endpoint_a;
+    new_base_command(11, new_base_input(1, 1), 0, 1, 1, new_base_device(0), written,
+                     "new base: A");
+    new_base_entry_read("Address Device with BSR set");
+
+    // lines of A, three of them dirty, one in the last set of the slot
+    new_base_lookup(key0, 0, slot_a);
+    new_base_lookup(key2, 0, marks[2]);
+    new_base_lookup(key3, 0, marks[3]);
+    progress_a = endpoint_a[127:0];
+    progress_a[95:64] = 32'h0000_7771;
+    mask_word(new_base_device(0) + 32, 4'h0);
+    new_base_hold(key1, endpoint_a, progress_a);
+    marked = {4{32'h3B3B_0003}};
+    mask_word(new_base_device(0) + 96, 4'h0);
+    wait_update(queue_update(key3, 0, marked));
+    new_base_lookup(key31, 0, marks[31]);
+    marked_last = {4{32'h1E1E_001F}};
+    mask_word(new_base_device(0) + 992, 4'h0);
+    wait_update(queue_update(key31, 0, marked_last));
+
+    // A to B: the dirty lines reach A before the event, nothing touches A after it
+    new_base_entry(new_base_device(1));
+    expect_word(new_base_device(0) + 32, progress_a, 4'hF);
+    expect_word(new_base_device(0) + 96, marked, 4'hF);
+    expect_word(new_base_device(0) + 992, marked_last, 4'hF);
+    new_base_quiet(0, new_base_device(0), 1);
+    input_b = new_base_input(2, 2);
+    slot_b = new_base_slot(2, 2, 1);
+    endpoint_b = new_base_endpoint0(2, 1);
+    written.delete();
+    written[key0] = slot_b;
+    written[key1] = endpoint_b;
+    new_base_command(11, input_b, 0, 0, 1, new_base_device(1), written, "new base: A to B");
+    new_base_entry_read("Address Device of a Default slot");
+
+    // lookups, holds, updates and commands of the slot use B
+    new_base_lookup(key0, 0, slot_b);
+    new_base_lookup(key2, 0, '0);
+    new_base_lookup(key3, 0, '0);
+    new_base_lookup(key31, 0, '0);
+    progress_b = endpoint_b[127:0];
+    progress_b[95:64] = 32'h0000_8881;
+    mask_word(new_base_device(1) + 32, 4'h0);
+    new_base_hold(key1, endpoint_b, progress_b);
+    stopped_b = progress_b;
+    stopped_b[2:0] = 3'd3;
+    written.delete();
+    written[key1] = new_base_low(endpoint_b, stopped_b);
+    new_base_command(15, '0, 1, 0, 1, new_base_device(1), written, "new base: stop");
+
+    // Default at B: Reset Device
+    written.delete();
+    written[key0] = new_base_slot(2, 1, 1);
+    new_base_command(17, '0, 0, 0, 1, new_base_device(1), written, "new base: reset");
+    new_base_lookup(key0, 0, new_base_slot(2, 1, 1));
+    new_base_lookup(key1, 0, new_base_low(endpoint_b, stopped_b));
+    progress_b = stopped_b;
+    progress_b[95:64] = 32'h0000_9991;
+    mask_word(new_base_device(1) + 32, 4'h0);
+    wait_update(queue_update(key1, 0, progress_b));
+
+    // B to C with a read error on the entry: code 5, and the slot stays at B
+    new_base_entry(new_base_device(2));
+    read_error[NEW_BASE_DCBAA[63:4]] = 1;
+    new_base_quiet(1, new_base_device(2), 0);
+    input_c = new_base_input(3, 3);
+    new_base_command(11, input_c, 0, 0, 5, new_base_device(2), none, "new base: entry error");
+    new_base_entry_read("Address Device with a read error on the entry");
+    read_expect(REG_STATUS, 32'h4, 32'h4, 0, "after a read error on the DCBAA entry");
+    new_base_lookup(key0, 0, new_base_slot(2, 1, 1));
+    new_base_hold(key1, new_base_low(endpoint_b, progress_b), progress_b);
+    new_base_lookup(key2, 0, '0);
+    read_error.delete(NEW_BASE_DCBAA[63:4]);
+
+    // B to C
+    quiet_on[1] = 0;
+    expect_word(new_base_device(1) + 32, progress_b, 4'hF);
+    new_base_quiet(1, new_base_device(1), 1);
+    slot_c = new_base_slot(3, 2, 1);
+    endpoint_c = new_base_endpoint0(3, 1);
+    written.delete();
+    written[key0] = slot_c;
+    written[key1] = endpoint_c;
+    new_base_command(11, input_c, 0, 0, 1, new_base_device(2), written, "new base: B to C");
+    new_base_entry_read("Address Device after Reset Device");
+    new_base_lookup(key0, 0, slot_c);
+    new_base_lookup(key1, 0, endpoint_c);
+    new_base_lookup(key2, 0, '0);
+
+    // an Addressed slot is refused and keeps C, D stays untouched
+    new_base_entry(new_base_device(3));
+    new_base_quiet(2, new_base_device(3), 0);
+    new_base_command(11, new_base_input(4, 4), 0, 0, 19, new_base_device(3), none,
+                     "new base: refused");
+    new_base_lookup(key0, 0, slot_c);
+    new_base_hold(key1, endpoint_c, endpoint_c[127:0]);
+    drain();
+    note($sformatf("new base: slot 1 moved from %h to %h and %h", new_base_device(0),
+                   new_base_device(1), new_base_device(2)));
+  endtask
+
   // script interpreter
 
   task automatic run_script(string name);
@@ -1760,6 +2079,8 @@ module xhci_ccm_tb;
     endcase
     if (test_name == "resets")
       capture_reset.run();
+    if (test_name == "commands")
+      address_device_new_base();
     traffic_profile = -1;
     drain();
     release_all();
