@@ -477,6 +477,15 @@ class CcmModel:
         self.base.pop(slot, None)
         self.enabled.discard(slot)
 
+    # a slot that gets a new base address writes its dirty lines back to the old one and
+    # drops every line first
+    def _flush_slot(self, slot):
+        for key in self._slot_keys(slot):
+            if key in self.dirty:
+                context = self.dirty.pop(key)
+                self.memory.write_dwords(self.context_address(slot, key_dci(key)), context)
+            self.cached.discard(key)
+
     def _slot_checks(self, slot, need_base=True):
         if slot < 1 or slot > SLOTS or slot not in self.enabled:
             return SLOT_NOT_ENABLED
@@ -531,6 +540,7 @@ class CcmModel:
         base = self.memory.read_qword(self.dcbaap + 8 * slot) & ~63
         if slot in self.base:
             self._wait_for_holds(self._slot_keys(slot))
+            self._flush_slot(slot)
         slot_context = inputs[8:16]
         bsr = field(trb[3], 9, 9)
         set_slot_state(slot_context, SLOT_DEFAULT if bsr else SLOT_ADDRESSED)
@@ -538,10 +548,6 @@ class CcmModel:
         slot_context[0] = with_field(slot_context[0], 31, 27, 1)
         endpoint = inputs[16:24]
         set_ep_state(endpoint, EP_RUNNING)
-        if slot in self.base and self.base[slot] != base:
-            for key in self._slot_keys(slot):
-                self.dirty.pop(key, None)
-                self.cached.discard(key)
         self.base[slot] = base
         self._stage(slot, 0, slot_context)
         self._stage(slot, 1, endpoint)

@@ -381,6 +381,36 @@ def test_read_errors_give_trb_error():
     assert 1 not in case.model.base
 
 
+def test_address_device_of_a_slot_with_a_base_takes_the_new_entry():
+    case = fresh()
+    case.enable(1)
+    first = g.device_base(1)
+    assert case.address(1, bsr=1)["code"] == m.SUCCESS
+    progress = case.model.current_context(KEY(1, 1))
+    progress[2] = 0x7771
+    case.update(KEY(1, 1), progress[0:4])
+    second = case.new_device(1, alternate=1)
+    case.set_error(g.DCBAA)
+    _, events = case.run(g.command(m.ADDRESS_DEVICE, 1, case.new_input(g.address_inputs())))
+    assert codes(events) == [m.TRB_ERROR] and case.model.host_system_error
+    assert case.model.base[1] == first and KEY(1, 1) in case.model.dirty
+    assert m.slot_state(case.model.current_context(KEY(1, 0))) == m.SLOT_DEFAULT
+    case.set_error(g.DCBAA, on=False)
+    event = case.address(1, fresh=False)
+    assert event["code"] == m.SUCCESS and event["base"] == second
+    assert [written[0] for written in event["written"]] == [second, second + 32]
+    assert case.model.memory.read_dwords(first + 32, 4) == progress[0:4]
+    assert not case.model.dirty and case.model.cached == {KEY(1, 0), KEY(1, 1)}
+    _, events = case.run(g.command(m.RESET_DEVICE, 1))
+    assert codes(events) == [m.SUCCESS]
+    case.update(KEY(1, 1), progress[0:4])
+    case.set_dcbaa(1, first)
+    event = case.address(1, fresh=False)
+    assert event["code"] == m.SUCCESS and event["base"] == first
+    assert case.model.memory.read_dwords(second + 32, 4) == progress[0:4]
+    assert m.slot_state(case.model.memory.read_dwords(first, 8)) == m.SLOT_ADDRESSED
+
+
 def test_lookup_holds_and_scoreboard():
     case = addressed((1, 2))
     model = case.model
