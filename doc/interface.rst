@@ -426,6 +426,19 @@ The DCBAA entry of slot *s* is the 64-bit word at DCBAAP + 8 * s. A read error
 on it, on the input context or on a context that a command reads completes the
 command with code 5 (TRB Error), changes nothing, and sets host system error.
 
+Address Device reads the DCBAA entry also for a slot that already has a base
+address (a Default slot, after Address Device with BSR set or after Reset
+Device), and the entry replaces that base. The slot state is checked in the
+output slot context at the old base, and the entry is read after the checks.
+Before the entry is kept, every dirty cached context of the slot is written
+back to the old base and every cached context of the slot is dropped. These
+write-backs are among the writes that the event waits for, and the block
+neither reads nor writes the old device context after the event, so the
+driver may free it then. The dirty contexts are written back rather than
+dropped because they hold updates, such as the progress saved with a release,
+and because the entry may name the old base again. A read error on the entry
+leaves the slot at its old base with its cached contexts.
+
 Input context
 -------------
 

@@ -105,7 +105,8 @@ A message that its receiver does not expect fails an assertion: a hold
 response without a hold lookup, a release of a key that is not held, a second
 command response, a READ or WRITE of a key that is not owned.
 
-The model leaves out slots without a base address, more than one
+The model leaves out slots without a base address, the FLUSH that
+comes before a slot's base address changes, more than one
 lookup in flight (the replay of younger lookups is in the pipeline model), and
 a sequencer that starts its next command while its event waits. The two write
 counters are replaced by the number of writes outstanding when the command's
@@ -131,8 +132,8 @@ lookup reads, so the model has no update bypass, and neither has the RTL.
 
 The model leaves out the lane and response registers of edges 4 and 5 and the
 response credits, which only delay, the cycles of the base address lookup, the
-beats of a fill and a write-back (each is one event), INVALIDATE and the
-event. Port inputs and DMA events land between cycles in any order, which
+beats of a fill and a write-back (each is one event), INVALIDATE, FLUSH and
+the event. Port inputs and DMA events land between cycles in any order, which
 includes the one-cycle order of the RTL.
 
 Failed commands

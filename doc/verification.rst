@@ -111,6 +111,13 @@ specification (Input context) for an add flag on an endpoint that is not
 Disabled. Both failed on a copy of the model that takes only the drop flags
 as drops, and all 28 tests pass on the model.
 
+test_address_device_of_a_slot_with_a_base_takes_the_new_entry checks the rule
+of the interface specification (Commands) for Address Device of a slot that
+has a base address, after BSR set and after Reset Device: a read error on the
+DCBAA entry leaves the slot at its old base with its dirty line, and a good
+entry becomes the base once the dirty line has been written to the old one.
+It fails on the model of release 1.4, which dropped that line.
+
 Checks
 ------
 
@@ -129,6 +136,10 @@ Checks
    * - disabled slots
      - no write lands in a disabled slot's device context, and none is
        outstanding when its Disable Slot event leaves
+   * - new base address
+     - Address Device of a slot that has a base reads the DCBAA entry once,
+       and from its event on no DMA request reaches the device context that
+       the slot left, nor one named by an entry that the command did not take
    * - lookup responses
      - each response equals the latest context of its key at the lookup's
        handshake, since updates reach the line in port order (an update
@@ -247,8 +258,12 @@ runs took 7.5 s in the sign-off build (``--only design,bench``), against
        values, slot 64, read errors on the DCBAA entry, the input context and
        a context fill, input-context load rate, input contexts back to back
        with the second read held back 0 to 150 cycles and behind a shut write
-       port, slot reuse after Disable Slot
-     - DR-3, DR-9, DR-14, DR-18
+       port, slot reuse after Disable Slot; then, from a core reset, Address
+       Device of a Default slot at a new DCBAA entry, after BSR set and after
+       Reset Device, with clean and dirty lines of the old base cached, a
+       read error on the entry, and a refused Address Device with a changed
+       entry, each followed by lookups, holds and updates of the slot
+     - DR-3, DR-9, DR-14, DR-18, Commands
      - 0.55
      - pass
      - pass
