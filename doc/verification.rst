@@ -1004,7 +1004,9 @@ event leaves and no older dirty copy can be written back later.
 
 The CACHE_DRAIN arm, the states COMMAND_DRAIN and COMMAND_RESPOND,
 drain_target and the third bit of command_state were removed, and so was the
-op code CACHE_DRAIN in ccm_pkg. Code 4 is now unused.
+op code CACHE_DRAIN in ccm_pkg. Code 4 is now CACHE_FLUSH, the slot-wide
+write-back and drop that Address Device issues before it moves a slot to a new
+base address.
 
 Write request skid
 ~~~~~~~~~~~~~~~~~~
@@ -1048,7 +1050,10 @@ clean tag word on a hit. Both conditions hold whenever a WRITE is at edge 3:
   the INVALIDATE of Disable Slot or of a failed Address Device drops every
   line of the slot and a fill needs a base address. Its READ misses, and
   SLOW_KEY_WAIT loads the base (command_base_load) long before the fill
-  answers.
+  answers. A slot that Address Device moves to a new base has no line left
+  after the FLUSH, and the sequencer's store of the new base loads it into
+  command_base (base_store) nine cycles or more before the first WRITE
+  reaches edge 3, since the validator's read of the context comes between.
 
 SLOW_WRITE_BUFFER, SLOW_WRITE_LINE, the WRITE arms of SLOW_START, SLOW_KEY_WAIT
 and SLOW_KEY_SUM, and the slow terms of write_handshake were removed, so that
@@ -1057,7 +1062,7 @@ write_address and write_data from the slow path, its terms in the dirty-line
 count and at the tag and data SRAMs, and the two conditions of
 command_line_write, with command_base_valid and command_settle, which only
 chose the slow path. The slow path now serves fills, write-backs, the misses
-of command READs and INVALIDATE.
+of command READs, INVALIDATE and FLUSH.
 
 Results
 ~~~~~~~
