@@ -432,12 +432,12 @@ Device), and the entry replaces that base. The slot state is checked in the
 output slot context at the old base, and the entry is read after the checks.
 Before the entry is kept, every dirty cached context of the slot is written
 back to the old base and every cached context of the slot is dropped. These
-write-backs are among the writes that the event waits for, and the block
-neither reads nor writes the old device context after the event, so the
-driver may free it then. The dirty contexts are written back rather than
-dropped because they hold updates, such as the progress saved with a release,
-and because the entry may name the old base again. A read error on the entry
-leaves the slot at its old base with its cached contexts.
+write-backs are among the writes that the event waits for, and after the event
+the block reads and writes the slot's contexts only at the new base, so the
+driver may then free the old device context. The dirty contexts are written
+back rather than dropped because they hold updates, such as the progress saved
+with a release, and because the entry may name the old base again. A read
+error on the entry leaves the slot at its old base with its cached contexts.
 
 Input context
 -------------
