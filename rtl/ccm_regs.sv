@@ -119,6 +119,7 @@ module ccm_regs
 
   // core domain
   logic        request_sync;
+  logic        early_request;
   logic        capture;
   logic        access_valid;
   logic        access_write;
@@ -148,14 +149,22 @@ module ccm_regs
 
   assign capture = request_sync & ~acknowledge & ~access_valid & core_ready;
 
+  // The request level outlives a core reset, so the first access after the
+  // clear can be one that software started before or during the reset.
+  // early_request marks it until the core has been ready with the request low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
       access_valid <= 1'b0;
       acknowledge <= 1'b0;
+      early_request <= 1'b1;
     end else begin
       core_ready <= ports_enable | mbist_busy;
       access_valid <= capture;
+
+      if (core_ready & ~request_sync) begin
+        early_request <= 1'b0;
+      end
 
       if (access_valid) begin
         acknowledge <= 1'b1;
@@ -182,6 +191,9 @@ module ccm_regs
     (request_sync & ~acknowledge & ~access_valid & core_ready) |-> capture);
 
   // register writes
+  // An MBIST start met by a core reset is acknowledged and dropped. A doorbell
+  // met by one needs no such gate, since the fetcher ignores doorbells until
+  // CRCR has been written after the reset.
   assign write_strobe = access_valid & access_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,7 +204,7 @@ module ccm_regs
     end else begin
       crcr_write <= write_strobe & ((access_addr == REG_CRCR_LO) | (access_addr == REG_CRCR_HI));
       doorbell <= write_strobe & (access_addr == REG_DOORBELL);
-      mbist_start <= write_strobe & (access_addr == REG_MBIST) & access_wdata[0];
+      mbist_start <= write_strobe & (access_addr == REG_MBIST) & access_wdata[0] & ~early_request;
     end
   end
 

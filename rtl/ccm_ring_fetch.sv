@@ -41,6 +41,8 @@ module ccm_ring_fetch
   // ring state
   logic        active;
   logic        pending;
+  logic        pointer_loaded;
+  logic        ring_doorbell;
   logic        crcr_load;
   logic        start;
   logic [63:6] receive_block;
@@ -104,7 +106,8 @@ module ccm_ring_fetch
   logic [DEPTH-1:0] queue_clk;
 
   assign crcr_load = crcr_write & ~ring_running;
-  assign start = ~active & pending & ~ring_halted;
+  assign ring_doorbell = doorbell & pointer_loaded & ~ring_halted;
+  assign start = ~active & pending;
 
   // beat decode
   assign beat_used = rd_valid & read_used[0];
@@ -201,16 +204,27 @@ module ccm_ring_fetch
   // A doorbell stays pending until a read whose data will be used is taken
   // with no other read in flight, so a command written behind a read that
   // had already sampled the ring is fetched again.
+  // Doorbells are ignored from reset until a CRCR write has loaded the pointer
+  // and while the ring is halted, and a halt drops a pending one. A CRCR write
+  // therefore never restarts the ring, which could read from a pointer of
+  // which software has written only one half.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
+      pointer_loaded <= 1'b0;
       active <= 1'b0;
       ring_halted <= 1'b0;
     end else begin
-      if (doorbell) begin
+      if (beat_error) begin
+        pending <= 1'b0;
+      end else if (ring_doorbell) begin
         pending <= 1'b1;
       end else if (accept & request_used & (outstanding == 2'd0)) begin
         pending <= 1'b0;
+      end
+
+      if (crcr_load) begin
+        pointer_loaded <= 1'b1;
       end
 
       if (beat_stop | beat_error) begin
@@ -226,6 +240,9 @@ module ccm_ring_fetch
       end
     end
   end
+
+  halted_without_doorbell: assert property (@(posedge clk) disable iff (!rst_n)
+    ring_halted |-> ~pending);
 
   // dequeue pointer
   // Reset opens the gates of banks that have a reset value, so that value is
