@@ -268,7 +268,7 @@ class CcmModel:
         self.dequeue = 0
         self.ccs = 0
         self.halted = False
-        self.pending_doorbell = False
+        self.pointer_loaded = False
         self.host_system_error = False
         self.bist_refused = False
         self.bist_done = False
@@ -337,12 +337,20 @@ class CcmModel:
             value |= STATUS_BIST_DONE | STATUS_BIST_PASS
         return value
 
+    # a crcr write never starts the ring, so each half loads the pointer alone
     def _load_crcr(self):
         self.dequeue = self.crcr & ~63 & ((1 << 64) - 1)
         self.ccs = self.crcr & 1
         self.halted = False
-        if self.pending_doorbell:
-            return self.doorbell()
+        self.pointer_loaded = True
+        return []
+
+    # a core reset drops a held doorbell or bist start; a held crcr, dcbaap or
+    # bw_budget write takes effect after the clear
+    def core_reset(self, held=None):
+        self.reset()
+        if held is not None and held[0] not in (REG_DOORBELL, REG_MBIST):
+            return self.reg_write(*held)
         return []
 
     def start_bist(self):
@@ -358,13 +366,11 @@ class CcmModel:
 
     # command ring
 
-    # a doorbell on a halted ring stays pending until a crcr write ends the halt
+    # a doorbell is ignored while the ring is halted and from reset until a crcr write
     def doorbell(self):
         posted = []
-        self.pending_doorbell = True
-        if self.halted:
+        if self.halted or not self.pointer_loaded:
             return posted
-        self.pending_doorbell = False
         while True:
             block = self.dequeue & ~63
             if self.memory.has_error(self.dequeue, 64 - (self.dequeue - block)):

@@ -900,13 +900,16 @@ def ring_case():
     case.hook(HOOK_NO_RING_READS, 1)
     assert not case.doorbell(wait=False)
     case.delay(400)
-    case.hook(HOOK_NO_RING_READS, 0)
     case.status(m.STATUS_HALTED | m.STATUS_HSE, mask=0x7)
     case.set_error(failing + 16, on=False)
     pending = len(case.model.events)
     case.reg_write(m.REG_CRCR_LO, (failing & 0xFFFFFFC0) | 1)
-    assert len(case.model.events) == pending + 2
-    case.wait()
+    case.reg_write(m.REG_CRCR_HI, failing >> 32)
+    assert len(case.model.events) == pending
+    case.delay(400)
+    case.hook(HOOK_NO_RING_READS, 0)
+    case.status(0, mask=0x7)
+    assert len(case.doorbell()) == 2
     case.status(0, mask=0x7)
     assert not case.doorbell()
 

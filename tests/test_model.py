@@ -65,10 +65,55 @@ def test_ring_read_error_halts_until_crcr_write():
     assert case.model.status() & (m.STATUS_HALTED | m.STATUS_HSE) == 0x6
     case.set_error(first, on=False)
     assert case.doorbell() == []
-    assert case.model.halted and case.model.pending_doorbell
-    events = case.model.reg_write(m.REG_CRCR_LO, (first & 0xFFFFFFC0) | 1)
-    assert codes(events) == [m.SUCCESS] and not case.model.pending_doorbell
-    assert case.model.status() & m.STATUS_HSE == 0
+    assert case.model.halted
+    assert case.model.reg_write(m.REG_CRCR_LO, (first & 0xFFFFFFC0) | 1) == []
+    assert case.model.status() & (m.STATUS_HALTED | m.STATUS_HSE) == 0
+    assert codes(case.doorbell()) == [m.SUCCESS]
+
+
+def test_ring_moved_after_halt_runs_from_both_crcr_halves():
+    old_ring = 0x0000_593F_C010_AD00
+    new_ring = 0x0000_591F_C018_7E80
+    case = g.Case("unit")
+    case.start([(old_ring, 64)])
+    addresses = [case.post(g.command(23)) for _ in range(8)]
+    case.set_error(addresses[4] + 16)
+    assert [event["address"] for event in case.doorbell()] == addresses[:4]
+    case.post(g.command(23))
+    assert case.doorbell() == []
+    case.ring = g.Ring(case, [(new_ring, 16)])
+    moved = [case.post(g.command(23)) for _ in range(3)]
+    # what a restart from the new low half under the old high half would find
+    case.model.memory.write_dwords(0x0000_593F_C018_7E80, [0, 0, 0, (23 << 10) | 1])
+    assert case.model.reg_write(m.REG_CRCR_LO, 0xC018_7E81) == []
+    assert case.model.dequeue == 0x0000_593F_C018_7E80
+    assert case.model.reg_write(m.REG_CRCR_HI, 0x0000_591F) == []
+    assert [event["address"] for event in case.doorbell()] == moved
+
+
+# zeroed memory at 0 would run as TRB Errors with cycle state 0; the error ends such a run
+def test_doorbell_ignored_after_reset_until_crcr_write():
+    model = m.CcmModel()
+    model.memory.errors.add(0x40)
+    assert model.doorbell() == [] and not model.halted
+    model.memory.write_dwords(RING, [0, 0, 0, (m.ENABLE_SLOT << 10) | 1])
+    model.reg_write(m.REG_CRCR_HI, RING >> 32)
+    assert codes(model.reg_write(m.REG_CRCR_LO, (RING & 0xFFFFFFC0) | 1)) == []
+    assert codes(model.doorbell()) == [m.SUCCESS]
+
+
+def test_core_reset_drops_held_doorbell_and_bist_start():
+    case = fresh()
+    case.run(g.command(m.ENABLE_SLOT))
+    case.model.memory.errors.add(0x40)
+    for index, value in ((m.REG_DOORBELL, 1), (m.REG_MBIST, 1)):
+        assert case.model.core_reset((index, value)) == []
+        assert case.model.status() == 0 and not case.model.pointer_loaded
+        assert case.model.doorbell() == []
+    case.model.core_reset((m.REG_BW_BUDGET, 4321))
+    assert case.model.reg_read(m.REG_BW_BUDGET) == 4321
+    case.model.core_reset((m.REG_CRCR_LO, (RING & 0xFFFFFFC0) | 1))
+    assert case.model.pointer_loaded and case.model.dequeue == RING & 0xFFFFFFFF
 
 
 def test_enable_slot_takes_lowest_and_runs_out():
