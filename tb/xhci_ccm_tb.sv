@@ -467,6 +467,15 @@ module xhci_ccm_tb;
       prefetch_offered_early = !race_done;
     end
 
+  function automatic bit ring_read_open();
+    if (dma_rd_req_valid === 1'b1 && is_ring(dma_rd_req_addr))
+      return 1;
+    foreach (host.reads[index])
+      if (host.reads[index].ring)
+        return 1;
+    return 0;
+  endfunction
+
   // one doorbell per ring read: in each cycle of a read from the first on, or around the
   // fetcher's request of the read that follows it (a prefetch)
   task automatic doorbell_race(int parameter_value, logic [63:0] address, int count, inout int pc);
@@ -577,8 +586,18 @@ module xhci_ccm_tb;
         if (armed.size() > 0)
           fail($sformatf("ring stopped after a doorbell race at %h (%s, cycle %0d)", address,
                          prefetch ? "prefetch" : "no prefetch", prefetch ? delay : delay + 1));
+
         event_stall = 0;
         race_next_latency = -1;
+
+        // The fetcher can still read the block behind a link when the events are in. The
+        // next race waits for a quiet ring, or that read would sample the raced block before
+        // the race holds it.
+        waited = 0;
+        for (int quiet = 0; quiet < 8 && waited < 2000; waited++) begin
+          @(posedge core_clk);
+          quiet = ring_read_open() ? 0 : quiet + 1;
+        end
         race_busy = 0;
 
         if (last) begin
@@ -1373,6 +1392,267 @@ module xhci_ccm_tb;
     wait_writes_done();
   endtask
 
+  // command ring moved after a halt, and ring starts that a core reset meets
+
+  localparam logic [63:0] HALTED_RING = 64'h0000_593F_C010_AD00;
+  localparam logic [63:0] MOVED_RING = 64'h0000_591F_C018_7E80;
+  localparam logic [63:0] RESET_RING = 64'h0000_0000_0016_91C0;
+  localparam logic [5:0] REG_CRCR_LO = 6'h00;
+  localparam logic [5:0] REG_CRCR_HI = 6'h01;
+  localparam int NO_OP = 23;
+
+  // dma reads are allowed only from read_low up to read_high while read_limited is set
+  bit read_limited = 0;
+  logic [63:0] read_low = '0;
+  logic [63:0] read_high = '0;
+  int reads_outside = 0;
+  int reads_taken = 0;
+  int events_taken = 0;
+
+  always @(posedge core_clk)
+    if (core_rst_n && dma_rd_req_valid === 1'b1 && dma_rd_req_ready === 1'b1) begin
+      reads_taken++;
+      if (read_limited && (dma_rd_req_addr < read_low || dma_rd_req_addr >= read_high)) begin
+        if (reads_outside < 4 && read_low == read_high)
+          fail($sformatf("dma read at %h while the ring must not read", dma_rd_req_addr));
+        else if (reads_outside < 4)
+          fail($sformatf("dma read at %h, outside %h to %h, the ring that software wrote",
+                         dma_rd_req_addr, read_low, read_high));
+        reads_outside++;
+      end
+    end
+
+  always @(posedge core_clk)
+    if (core_rst_n && evt_valid === 1'b1 && evt_ready === 1'b1)
+      events_taken++;
+
+  // a beat with dma_rd_error halts the ring, so no read may follow it
+  bit close_at_error = 0;
+
+  always @(posedge core_clk)
+    if (close_at_error && core_rst_n && dma_rd_valid === 1'b1 && dma_rd_ready === 1'b1
+        && dma_rd_error === 1'b1) begin
+      read_low <= '0;
+      read_high <= '0;
+      close_at_error <= 0;
+    end
+
+  function automatic void limit_reads(logic [63:0] low, logic [63:0] high);
+    read_limited = 1;
+    read_low = low;
+    read_high = high;
+  endfunction
+
+  task automatic wait_reads_done();
+    int quiet = 0;
+    for (int waited = 0; quiet < 8 && waited < 4000; waited++) begin
+      @(posedge core_clk);
+      quiet = dma_rd_req_valid === 1'b1 || host.reads.size() > 0 ? 0 : quiet + 1;
+    end
+  endtask
+
+  // a No Op command, which this block completes with TRB Error
+  function automatic void post_no_op(logic [63:0] address, bit cycle_bit);
+    logic [127:0] trb = {32'(NO_OP << 10) | {31'd0, cycle_bit}, 96'd0};
+    host_write(address, trb);
+    expect_word(address, trb, 4'hF);
+  endfunction
+
+  function automatic void arm_no_op(logic [63:0] address);
+    armed_event expected_event = new();
+    expected_event.data = {32'h0000_8400, 32'h0500_0000, address};
+    expected_event.slot = 0;
+    expected_event.kind = NO_OP;
+    expected_event.dci = 0;
+    expected_event.base_change = 0;
+    expected_event.base = '0;
+    expected_event.armed_at = cycle;
+    armed.push_back(expected_event);
+    open_commands[0]++;
+    window_seen[0] = cycle;
+  endfunction
+
+  task automatic wait_armed(int limit, string what);
+    int waited = 0;
+    while (armed.size() > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (armed.size() > 0) begin
+      fail($sformatf("%s: %0d events missing %0d cycles after the doorbell; next at %h", what,
+                     armed.size(), limit, armed[0].data[63:0]));
+      foreach (armed[index])
+        open_commands[armed[index].slot]--;
+      armed.delete();
+    end
+  endtask
+
+  task automatic point_ring(logic [63:0] address, bit cycle_bit);
+    registers.write_register(REG_CRCR_LO, {address[31:6], 5'd0, cycle_bit});
+    registers.write_register(REG_CRCR_HI, address[63:32]);
+  endtask
+
+  // Eight commands run until the read of their second block fails on one beat. A second
+  // doorbell comes while that read is held, so it is pending at the halt. Software then
+  // rings the halted ring, moves it to a new segment with the low dword of CRCR written
+  // first, and rings again. A restart at the first CRCR write would read the new low dword
+  // under the old high dword.
+  task automatic ring_moved_after_halt();
+    logic [63:0] failing = HALTED_RING + 64'h40;
+    wait_events();
+    wait_reads_done();
+    for (int index = 0; index < 9; index++)
+      post_no_op(HALTED_RING + 64'(16 * index), index < 8);
+    read_error[failing[63:4] + 1] = 1;
+    slow_address = failing;
+    slow_latency = 300;
+    slow_fired = -1;
+    slow_armed = 1;
+    point_ring(HALTED_RING, 1);
+    limit_reads(HALTED_RING, HALTED_RING + 64'h100);
+    close_at_error = 1;
+    for (int index = 0; index < 4; index++)
+      arm_no_op(HALTED_RING + 64'(16 * index));
+    registers.write_register(REG_DOORBELL, 1);
+    registers.write_register(REG_DOORBELL, 1);
+    if (slow_fired < 0 || cycle > slow_fired + slow_latency)
+      fail("ring moved after a halt: second doorbell not rung while the failing read was held");
+    wait_armed(3000, "ring before the read error");
+    wait_reads_done();
+    read_expect(REG_STATUS, 32'h6, 32'h7, 1, "ring read error");
+
+    // no read at all until the doorbell after both CRCR writes
+    if (close_at_error)
+      fail("ring moved after a halt: no read error seen");
+    limit_reads(0, 0);
+    post_no_op(HALTED_RING + 64'h80, 1);
+    registers.write_register(REG_DOORBELL, 1);
+    cycles(400);
+    read_expect(REG_STATUS, 32'h6, 32'h7, 0, "doorbell while halted");
+    for (int index = 0; index < 4; index++)
+      post_no_op(MOVED_RING + 64'(16 * index), index < 3);
+    point_ring(MOVED_RING, 1);
+    cycles(400);
+    read_expect(REG_STATUS, 32'h0, 32'h7, 0, "ring moved after a halt");
+    read_expect(REG_CRCR_HI, MOVED_RING[63:32], 32'hFFFF_FFFF, 0, "ring moved after a halt");
+
+    limit_reads(MOVED_RING, MOVED_RING + 64'h100);
+    for (int index = 0; index < 3; index++)
+      arm_no_op(MOVED_RING + 64'(16 * index));
+    registers.write_register(REG_DOORBELL, 1);
+    wait_armed(3000, "moved ring");
+    wait_reads_done();
+    read_limited = 0;
+    read_error.delete(failing[63:4] + 1);
+    read_expect(REG_STATUS, 32'h0, 32'h7, 0, "moved ring");
+    note($sformatf("ring moved after a halt: %0d dma reads outside the rings", reads_outside));
+  endtask
+
+  // The ring has run two commands from a block and stopped. A DOORBELL or MBIST write
+  // starts, and offset reg_clk cycles after reg_req rises core_rst_n is asserted for length
+  // core cycles. The write must be acknowledged after the clear and change nothing. CRCR
+  // then points at the next block, where the ring must run again.
+  localparam int CLEAR_CYCLES = 260;
+
+  task automatic start_across_core_reset(logic [5:0] index, int offset, int length, int window,
+                                         inout logic [63:0] block);
+    logic [31:0] ignored;
+    logic [31:0] status;
+    bit acked;
+    longint asserted;
+    longint released;
+    int reads_before;
+    int events_before;
+    string what = $sformatf("MBIST write %0d reg_clk cycles before a core reset of %0d cycles",
+                            offset, length);
+    if (index == REG_DOORBELL)
+      what = {"DOORBELL", what.substr(5, what.len() - 1)};
+
+    post_no_op(block, 1);
+    post_no_op(block + 64'h10, 1);
+    point_ring(block, 1);
+    arm_no_op(block);
+    arm_no_op(block + 64'h10);
+    registers.write_register(REG_DOORBELL, 1);
+    wait_armed(3000, "ring before a core reset");
+    wait_reads_done();
+
+    register_acked = -1;
+    fork
+      registers.access(1, index, 1, ignored, acked);
+    join_none
+    while (reg_req !== 1'b1)
+      @(posedge core_clk);
+    repeat (offset) @(posedge reg_clk);
+    if (register_acked >= 0)
+      fail({what, ": acknowledged before the reset"});
+    @(negedge core_clk);
+    core_rst_n = 0;
+    core_in_reset = 1;
+    forget_core();
+    asserted = cycle;
+    cycles(length);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    released = cycle;
+    reads_before = reads_taken;
+    events_before = events_taken;
+    while (registers.busy)
+      @(posedge core_clk);
+    core_in_reset = 0;
+    if (!acked)
+      fail({what, ": never acknowledged"});
+    else if (register_acked > asserted + IN_FLIGHT && register_acked < released + 256)
+      fail($sformatf("%s: acknowledged %0d cycles after the reset, before the clear", what,
+                     register_acked - released));
+
+    while (cycle < released + CLEAR_CYCLES + window) begin
+      cycles(window / 4);
+      registers.read_register(REG_STATUS, status);
+      if (status & 32'h0000_0F7F)
+        fail($sformatf("%s: STATUS %h at cycle %0d after the reset", what, status,
+                       cycle - released));
+    end
+    if (reads_taken != reads_before || events_taken != events_before)
+      fail($sformatf("%s: %0d dma reads and %0d events in the %0d cycles after the reset", what,
+                     reads_taken - reads_before, events_taken - events_before,
+                     cycle - released));
+    if (verbose)
+      note($sformatf("%s: acknowledged %0d cycles after the release", what,
+                     register_acked - released));
+    block += 64'h40;
+  endtask
+
+  task automatic starts_across_core_reset();
+    logic [63:0] block = RESET_RING;
+    wait_events();
+    drain();
+    wait_reads_done();
+
+    // the reset drops dirty lines, and zeroed memory at address 0 would run as commands
+    for (int slot = 1; slot <= 64; slot++)
+      if (slot_valid[slot])
+        for (int word = 0; word < 64; word++)
+          mask_word(slot_base[slot] + 64'(16 * word), 4'h0);
+    for (int word = 0; word < 768; word++)
+      host_write(64'(16 * word), '0);
+
+    start_across_core_reset(REG_DOORBELL, 0, 3, 20000, block);
+    start_across_core_reset(REG_DOORBELL, 2, 20, 2000, block);
+    start_across_core_reset(REG_DOORBELL, 4, 7, 2000, block);
+    start_across_core_reset(REG_DOORBELL, 6, 12, 2000, block);
+    start_across_core_reset(REG_MBIST, 0, 20, 2000, block);
+    start_across_core_reset(REG_MBIST, 3, 3, 2000, block);
+    start_across_core_reset(REG_MBIST, 6, 9, 2000, block);
+
+    post_no_op(block, 1);
+    point_ring(block, 1);
+    arm_no_op(block);
+    registers.write_register(REG_DOORBELL, 1);
+    wait_armed(3000, "ring after the core resets");
+    wait_reads_done();
+  endtask
+
   task automatic run_hook(int number, int parameter_value, logic [63:0] address, int flags,
                           logic [127:0] data, inout int pc);
     case (number)
@@ -1758,8 +2038,12 @@ module xhci_ccm_tb;
       "shift_power": shift_power.run();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    if (test_name == "resets")
+    if (test_name == "ring")
+      ring_moved_after_halt();
+    if (test_name == "resets") begin
+      starts_across_core_reset();
       capture_reset.run();
+    end
     traffic_profile = -1;
     drain();
     release_all();
