@@ -1593,8 +1593,6 @@ module xhci_ccm_tb;
   localparam logic [63:0] HALTED_RING = 64'h0000_593F_C010_AD00;
   localparam logic [63:0] MOVED_RING = 64'h0000_591F_C018_7E80;
   localparam logic [63:0] RESET_RING = 64'h0000_0000_0016_91C0;
-  localparam logic [5:0] REG_CRCR_LO = 6'h00;
-  localparam logic [5:0] REG_CRCR_HI = 6'h01;
   localparam int NO_OP = 23;
 
   // dma reads are allowed only from read_low up to read_high while read_limited is set
