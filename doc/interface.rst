@@ -285,8 +285,8 @@ with the halt. After a command's read error it stays set until a core reset.
 
 A write of CRCR_LO or CRCR_HI while the ring is not running loads the
 fetcher's dequeue pointer and consumer cycle state from the whole CRCR value
-and clears ring halted. While the ring is running it changes only the
-register's stored value. Reads return the stored value, with bit 3 of CRCR_LO
+and clears ring halted, but never starts the ring. While the ring is running
+it changes only the register's stored value. Reads return the stored value, with bit 3 of CRCR_LO
 (command ring running) set while the ring runs.
 
 Command ring
@@ -311,7 +311,10 @@ A write of DOORBELL sets a pending doorbell. A pending doorbell is cleared when
 a ring read is issued while no other ring read is outstanding, so any read
 that was outstanding when the doorbell came is followed by a fresh read. With
 a doorbell pending and the ring stopped, the fetcher restarts from the dequeue
-pointer. A doorbell with no TRB for the controller reads the block at the dequeue
+pointer. A doorbell is ignored while the ring is halted, and after a core
+reset until CRCR has been written. A halt drops a pending doorbell, so the
+ring restarts only on a doorbell rung after the CRCR writes that end the
+halt, and never reads from a pointer of which only one half was written. A doorbell with no TRB for the controller reads the block at the dequeue
 pointer, and perhaps the next block of its 4 KB page, and stops again.
 
 A ring read that returns dma_rd_error on any beat halts the ring: STATUS ring
@@ -619,7 +622,10 @@ Requests on one resource
        host memory at the event holds the checked context or a newer one
    * - register write during a core reset
      - reg_ack is withheld until the core is out of reset and its clear is
-       done; then the write takes effect
+       done. A write of CRCR, DCBAAP or BW_BUDGET then takes effect. A
+       DOORBELL write has no effect, since CRCR has not been written since
+       the reset, and an MBIST start whose access began before the core was
+       ready is dropped
    * - access in the first cycle after a reset ends
      - core ports stay not ready until the post-reset clear is done (about
        260 core cycles); the first access after that is served normally.
@@ -637,8 +643,8 @@ Requests on one resource
 Resets
 ------
 
-core_rst_n alone resets the whole core: the ring stops and forgets its
-pointer, every slot is disabled, the cache, scoreboard, write-back buffer and
+core_rst_n alone resets the whole core: the ring stops, forgets its
+pointer and ignores doorbells until CRCR is written, every slot is disabled, the cache, scoreboard, write-back buffer and
 ledger are emptied and the tags and ledger are cleared (256 cycles). No core
 port accepts a transfer from reset assertion until the clear is done:
 dma_rd_ready, ctx_lkp_ready, ctx_upd_ready, ctx_rsp_valid, ctx_stop_valid,

@@ -278,8 +278,11 @@ runs took 7.5 s in the sign-off build (``--only design,bench``), against
        after its handshake to the one after its last beat, 26 races in which
        the DMA arbiter takes the prefetch from one cycle before the doorbell
        reaches the fetcher to 22 cycles after it, while the read that
-       sampled the TRB is outstanding
-     - DR-5, DR-9, R2-3
+       sampled the TRB is outstanding; a halt with a doorbell pending, a
+       doorbell while halted and a ring moved to another 4 GB region by
+       CRCR_LO then CRCR_HI, every DMA read held inside the ring that
+       software wrote
+     - DR-5, DR-9, R2-3, Command ring
      - 1.81
      - pass
      - pass
@@ -324,7 +327,11 @@ runs took 7.5 s in the sign-off build (``--only design,bench``), against
        it timed against one in steady state, core reset during a DMA burst
        with a lookup and a register write waiting from the first cycle, a
        core reset at each of 12 cycles of a register write, Configure
-       Endpoint and lookups right after
+       Endpoint and lookups right after; DOORBELL and MBIST writes met by a
+       core reset 0 to 6 reg_clk cycles after reg_req, held 3 to 20 core
+       cycles, with no DMA read, no event and a clear STATUS for up to 20,000
+       cycles after the clear, then the ring run again after CRCR and
+       DOORBELL
      - Resets, DR-17
      - 0.18
      - pass
@@ -917,8 +924,6 @@ bound that the ports cannot show, the bench assumes the following.
    * - unchanged fields
      - Configure Endpoint with DC and Reset Device change only the fields
        the specification names
-   * - doorbell while halted
-     - stays pending, so the CRCR write that ends the halt restarts the ring
    * - lookup decisions
      - a lookup is decided at some time between its handshake and its
        answer, so its busy answer, its grant and the command it may reflect
@@ -1644,3 +1649,53 @@ The gated RTL draws a new set of mutants. Sign-off's mutant check on the
   take its data input; the locked bench's capture-mode runs check the reset
   and the ports, not a held bank's contents, and the project has no capture
   patterns of its own. It is listed as a weakness of the test.
+
+Release 1.5
+-----------
+
+Release 1.5 mends four faults found at the ports of release 1.4 and restores
+the one-hot assertion of the group ring. Each mend changes a rule of the
+interface specification, the reference model and this plan, and each has a
+test of the bench that fails on the 1.4 RTL and passes on the 1.5 RTL, in
+Verilator and in the simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - Rule (interface specification)
+     - Test
+     - On the 1.4 RTL
+   * - a doorbell is ignored while the ring is halted, a halt drops a
+       pending one, and a CRCR write never starts the ring (Command ring)
+     - ring_moved_after_halt, ring run; the ring case's halt step writes
+       both CRCR halves with ring reads forbidden before its doorbell
+     - 14 checks fail, the first a read at 0x0000593F_C0187E80, outside the
+       ring that software wrote
+   * - after a core reset a doorbell is ignored until CRCR is written, and an
+       MBIST start whose access began before the core was ready is dropped
+       (Resets, Requests on one resource)
+     - starts_across_core_reset, resets run
+     - stopped after 60 failed checks, TRB Error events from address 0
+   * - Address Device reads the DCBAA entry also for a slot that has a base,
+       writes the old base's dirty lines back and drops the slot's lines
+       before the new base is used (Commands)
+     - address_device_new_base, commands run
+     - 59 checks fail, the first the contexts written at the old base with
+       no read of the entry
+   * - a failed single-endpoint command takes no second read of its line
+       (Commands), so it meets the command interval
+     - failed_command_window, workload run
+     - failed_command_interval_cycles 20.00 against 16, for all three
+       command types
+
+The group ring's assertion shift_ring_onehot holds from the ring's first
+preset (core_rst_n low or a test_clk edge with scan_en low) in every bench
+run, and the shift simulation checks scan_phase in the same way on the final
+netlist. tests/faults/shift_ring_reset_value.patch, a ring that leaves reset
+at 011, is a fault of the sign-off configuration; the shift and resets runs
+fail on it with the assertion.
+
+The assertion halted_without_doorbell holds that a halted ring has no
+doorbell pending. The protocol models of the context cache do not model the
+FLUSH of Address Device or a change of base address.
