@@ -1,7 +1,8 @@
-# the gated RTL against the release 1.3 RTL, register by register, with each
-# bank gate replaced by its enable
+# the gated RTL against the release 1.3 RTL with the changes of release 1.5,
+# register by register, with each bank gate replaced by its enable
 
 GATING_BASE = 22c0c3e
+GATING_BASE_CHANGES = $(PROJECT_DIR)/formal/mends_1_5.patch
 GATING_HOME = $(PROJECT_DIR)/build/gating
 GATING_RTL ?= $(PROJECT_DIR)/rtl
 
@@ -29,12 +30,13 @@ GATING_FAULT = $(PROJECT_DIR)/tests/faults/gate_cover_state.patch
 
 .PHONY: gating-base gating-equivalence gating-equivalence-refuse
 
-# the release 1.3 RTL, taken from git
+# the release 1.3 RTL, taken from git, with the changes of release 1.5
 gating-base:
 	rm -rf $(GATING_HOME)/base && mkdir -p $(GATING_HOME)/base/rtl
 	for file in $$(git -C $(PROJECT_DIR) ls-tree --name-only $(GATING_BASE) rtl/); do \
 	  git -C $(PROJECT_DIR) show $(GATING_BASE):$$file > $(GATING_HOME)/base/$$file || exit 1; \
 	done
+	patch -p1 -s -d $(GATING_HOME)/base < $(GATING_BASE_CHANGES)
 
 # only a proof passes; a difference or no answer fails
 gating-equivalence: gating-base
