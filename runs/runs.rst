@@ -41,6 +41,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `27_eco2_stop_last_entry`_            ECO, sign-off       +0.080 s  0.000 s   +0.079 s  n/a       0      860,773
 `28_release_1_4_layout`_              GDS, sign-off       +0.202 s  0.000 s   +0.076 s  0         0      792,169
 `29_release_1_4`_                     GDS, release        +0.202 s  0.000 s   +0.076 s  0         0      792,169
+`30_release_1_5_layout`_              GDS, sign-off       +0.283 s  0.000 s   +0.083 s  2         0      780,010
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -69,3 +70,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _27_eco2_stop_last_entry: 27_eco2_stop_last_entry.rst
 .. _28_release_1_4_layout: 28_release_1_4_layout.rst
 .. _29_release_1_4: 29_release_1_4.rst
+.. _30_release_1_5_layout: 30_release_1_5_layout.rst
