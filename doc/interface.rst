@@ -348,9 +348,6 @@ command makes the cache accesses, and takes the time, of a successful one. On
 cached contexts, with the DMA and event ports ready, a stream of these three
 commands completes one every 16 core cycles or faster, whether they succeed or
 fail with code 19. Code 19 for a slot without a base address writes nothing.
-Releases up to 1.2 wrote nothing on code 19, so host memory could still show
-Running after a failed Stop Endpoint while the cache held Halted in a dirty
-line.
 
 The endpoint state of these three commands is checked on the context that the
 command reads once it owns the key, after any holder has released it (see
@@ -556,8 +553,8 @@ served by evicting one of them.
 An update writes bytes 0 to 15 of the context. A lookup accepted after an
 update of the same key returns the updated context. An update of a key that is
 not cached is merged after a refill. An update of a key whose slot has no base
-address is dropped. An update of a slot context keeps its root hub port number
-and route string. An update with ctx_upd_release set for a
+address is dropped. An update of a slot context must leave its root hub port
+number and route string unchanged. An update with ctx_upd_release set for a
 key with no hold releases nothing. A release takes effect when its update has
 been written into the line, after a refill when the line has gone, so a stop
 request can still reach a holder after it has sent its release. A holder
@@ -667,8 +664,8 @@ A write of 1 to MBIST bit 0 starts memory BIST when the ring is stopped, the
 sequencer is idle, the scoreboard is empty, no cache line is dirty, no slot
 has a base address and no DMA transfer is outstanding. Otherwise, or while
 BIST runs, the start is refused and STATUS bit 6 is set until the next
-accepted start. An event waiting at the event port does not refuse the start
-and is posted after BIST.
+accepted start. An event waiting at the event port does not refuse the start.
+It stays valid and can be taken while BIST runs.
 
 While BIST runs, STATUS bit 3 is set and every core port is held not ready.
 It runs March C- over all 12 SRAMs through their BIST ports at the core clock.
