@@ -58,6 +58,12 @@ FLOORPLAN_PIN_LAYER_NORTH = Metal4
 FLOORPLAN_SIZE_FROM = measured
 FLOORPLAN_CORE_PLAN = 1530 2290
 FLOORPLAN_CELL_AREA = 848660
+# The channel of the data SRAMs 2 and 3 carries as many routes as that of the
+# data SRAMs 0 and 1 (211 and 216 across its mouth, global route of release
+# 1.5), and was 77.0 um high against 84.6, so that its top gcells overflowed.
+# Its north macro takes the pin-edge row two rows up, into the band behind it
+# that holds no rows.
+FLOORPLAN_WIDEN = u_cache/u_data_3/u_macro
 -include $(WORK_HOME)/floorplan/floorplan.mk
 export IO_CONSTRAINTS = $(WORK_HOME)/floorplan/pins.tcl
 export MACRO_PLACEMENT_TCL = $(WORK_HOME)/floorplan/macros.tcl

@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--cell-area", type=float, required=True)
     parser.add_argument("--west-layer", required=True)
     parser.add_argument("--north-layer", required=True)
+    parser.add_argument("--widen", nargs="*", default=[])
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -160,6 +161,31 @@ def main():
             row_y = pin_edge_on_gcell(row_y, macro["height"], south, args.gcell)
         placements.append((name, x, round(row_y, 3), "MX" if south else "R0"))
         y = row_y + macro["height"] + (channel if south else gap)
+    # Rows and gcells rarely agree, so the pin edge rule can leave a channel up
+    # to a gcell short of the plan. The north macro of each pair named in
+    # --widen takes the nearest pin-edge row up that gives its channel at least
+    # the plan's height, and must still stand a gcell clear of every macro
+    # behind it.
+    for name in args.widen:
+        if name not in MACRO_COLUMN or MACRO_COLUMN.index(name) % 2 == 0 \
+                or MACRO_COLUMN.index(name) == len(MACRO_COLUMN) - 1:
+            raise SystemExit(f"floorplan: {name} is not the north macro of a pair below the last")
+        index = MACRO_COLUMN.index(name)
+        _, x, row_y, orientation = placements[index]
+        macro = macros[name]
+        south_top = placements[index - 1][2] + macros[MACRO_COLUMN[index - 1]]["height"]
+        for rows in range(0, 41):
+            candidate = round(row_y + rows * ROW_HEIGHT, 3)
+            if candidate - south_top >= channel and pin_edge_on_gcell(candidate, macro["height"], False, args.gcell) == candidate:
+                break
+        else:
+            raise SystemExit(f"floorplan: no pin-edge row gives {name} a channel of {channel:.1f} um")
+        for other, ox, oy, _ in placements[index + 1:]:
+            width = macros[other]["width"]
+            if ox < x + macro["width"] and x < ox + width and oy - (candidate + macro["height"]) < args.gcell:
+                raise SystemExit(f"floorplan: {name} widened comes within a gcell of {other}")
+        placements[index] = (name, x, candidate, orientation)
+
     top = placements[-1][2] + macros[MACRO_COLUMN[-1]]["height"]
     if top > core[3]:
         raise SystemExit(f"floorplan: the macro column ends at {top:.2f} um, above the core")
