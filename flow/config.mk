@@ -147,6 +147,11 @@ export HOLD_SLACK_MARGIN = 0.1
 # repair keeps a fifth of each limit in hand.
 export CAP_MARGIN = 20
 export SLEW_MARGIN = 20
+# The ECO after routing also repairs where the worst pin keeps less than this
+# share of its capacitance or slew limit, in percent, by the flow's extraction.
+# Sign-off read an SRAM output of the release 1.5 layout at 64.44 fF where the
+# flow's extraction read 61.4 fF, 4.1% under the limit of 64 fF.
+export ECO_ELECTRICAL_TRIGGER = 10
 
 # decap cells, fixed in free sites before detailed routing
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl

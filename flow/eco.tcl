@@ -111,7 +111,21 @@ proc figures {} {
   dict set result "slew violations" [sta::max_slew_violation_count]
   dict set result "capacitance violations" [sta::max_capacitance_violation_count]
   dict set result "fanout violations" [sta::max_fanout_violation_count]
+  # the worst pin's share of its limit still in hand, in percent
+  dict set result "capacitance slack %" [format %.1f [expr {100.0 * [sta::max_capacitance_check_slack_limit]}]]
+  dict set result "slew slack %" [format %.1f [expr {100.0 * [sta::max_slew_check_slack_limit]}]]
   return $result
+}
+
+# timing repair, where some slack is negative; with hold margins every round
+# would add hundreds of hold buffers
+proc timing_fails {figures} {
+  dict for {name value} $figures {
+    if {[string match "*WNS*" $name] && $value < 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc needs_repair {figures} {
@@ -120,6 +134,9 @@ proc needs_repair {figures} {
       return 1
     }
     if {[string match "*violations" $name] && $value > 0} {
+      return 1
+    }
+    if {[string match "* slack %" $name] && $value < $::env(ECO_ELECTRICAL_TRIGGER)} {
       return 1
     }
   }
@@ -188,7 +205,9 @@ if {[needs_repair $before]} {
   # repair at both corners, to the flow's margins
   set match_footprint [expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$match_footprint
-  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$match_footprint
+  if {[timing_fails $before]} {
+    repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$match_footprint
+  }
 
   # Cells that kept their master and place are locked while the new and
   # resized ones are legalized, so only those move.
