@@ -15,6 +15,9 @@ CHAINS_PER_GROUP = 8
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 GROUP_GATES = ["u_test/u_group_gate_0/u_cell", "u_test/u_group_gate_1/u_cell", "u_test/u_group_gate_2/u_cell"]
 REGISTER_GATE = "u_test/u_reg_gate/u_cell"
+# bank clock gates below the group gates, open in shift (scan_en qualified by
+# test_mode on their test input), so a group's tree runs on through them
+BANK_GATE = re.compile(r"^sg13g2_slgcp_")
 CLOCK_MUXES = ["u_test/u_core_mux/u_cell", "u_test/u_reg_mux/u_cell"]
 SHIFT_CLOCKS = ["shift_clk0", "shift_clk1", "shift_clk2"]
 # chain steps longer than this cross between regions of the floorplan
@@ -137,9 +140,10 @@ def read_spef_caps(path):
     return caps
 
 
-def trace_tree(netlist, liberty, root_net, through=()):
+def trace_tree(netlist, liberty, root_net, through=(), gates=False):
     """Nets, repeaters and end pins of a clock tree, behind buffers, inverters,
-    delay cells and the named pass-through cells."""
+    delay cells, the named pass-through cells and, with gates, the clock pins
+    of the bank clock gates."""
     nets, repeaters, sinks = [], [], []
     pending = [root_net]
     seen = set()
@@ -151,7 +155,7 @@ def trace_tree(netlist, liberty, root_net, through=()):
         nets.append(net)
         for name, pin in netlist.loads.get(net, []):
             cell = netlist.instances[name][0]
-            if REPEATER.match(cell) or name in through:
+            if REPEATER.match(cell) or name in through or (gates and BANK_GATE.match(cell) and pin == "CLK"):
                 repeaters.append(name)
                 pending.extend(netlist.output_nets(name, liberty))
             else:
@@ -239,10 +243,10 @@ def clock_trees(netlist, liberty):
     for group, gate in enumerate(GROUP_GATES):
         if gate not in netlist.instances:
             raise SystemExit(f"netlist: no group clock gate {gate}")
-        trees[f"group {group}"] = trace_tree(netlist, liberty, netlist.instances[gate][1]["GCLK"])
+        trees[f"group {group}"] = trace_tree(netlist, liberty, netlist.instances[gate][1]["GCLK"], gates=True)
     if REGISTER_GATE not in netlist.instances:
         raise SystemExit(f"netlist: no register clock gate {REGISTER_GATE}")
-    trees["register"] = trace_tree(netlist, liberty, netlist.instances[REGISTER_GATE][1]["GCLK"])
+    trees["register"] = trace_tree(netlist, liberty, netlist.instances[REGISTER_GATE][1]["GCLK"], gates=True)
     trees["test clock"] = trace_tree(netlist, liberty, "test_clk", through=CLOCK_MUXES)
     return trees
 
@@ -293,9 +297,10 @@ def structure(chains, netlist, trees, placement):
     rows = []
     for tree, (nets, repeaters, sinks) in trees.items():
         kinds = Counter(netlist.instances[name][0] for name, _ in sinks)
-        rows.append([tree, len(sinks), len(repeaters), len(nets),
+        bank_gates = sum(1 for name in repeaters if BANK_GATE.match(netlist.instances[name][0]))
+        rows.append([tree, len(sinks), len(repeaters) - bank_gates, bank_gates, len(nets),
                      " ".join(f"{cell}:{count}" for cell, count in sorted(kinds.items()))])
-    print(table(["tree", "sinks", "repeaters", "nets", "sink cells"], rows))
+    print(table(["tree", "sinks", "repeaters", "bank gates", "nets", "sink cells"], rows))
 
     print("\nShift ring and scan_phase")
     ring = [name for name, pin in trees["test clock"][2]
