@@ -3,19 +3,19 @@ xhci_ccm,bench_command_interval_cycles,14
 xhci_ccm,bench_failed_command_interval_cycles,14
 xhci_ccm,bench_lookup_interval_cycles,1
 xhci_ccm,bench_lookup_latency_cycles,5
-xhci_ccm,cell_area_um2,780014
+xhci_ccm,cell_area_um2,786038
 xhci_ccm,core_area_um2,3.71979e+06
 xhci_ccm,die_area_um2,3.80361e+06
 xhci_ccm,excepted_endpoints,4800
 xhci_ccm,exceptions,11
-xhci_ccm,hold_slack_ns,0.083081
+xhci_ccm,hold_slack_ns,0.049939
 xhci_ccm,max_delays_ns,8
 xhci_ccm,period_ns,8
-xhci_ccm,power_mw,23.3324
-xhci_ccm,setup_slack_ns,0.282656
+xhci_ccm,power_mw,24.0406
+xhci_ccm,setup_slack_ns,0.315645
 xhci_ccm,synth_cells,29515
 xhci_ccm,timed_endpoints,77441
-xhci_ccm,wire_length_um,4.19043e+06
+xhci_ccm,wire_length_um,4.19538e+06
 xhci_ccm_eco1,bench_command_interval_cycles,14
 xhci_ccm_eco1,bench_lookup_interval_cycles,1
 xhci_ccm_eco1,bench_lookup_latency_cycles,5
