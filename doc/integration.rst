@@ -9,12 +9,94 @@ places are fixed, so the block abuts the transfer complex with no pin change.
 
 Positions, timing, current and drop figures in the sections after the
 release notes are those of the final layout of release 1.2 (commit a883b1c,
-DEF f8d9a924); those of release 1.4 are in its note below. Positions and the
-functional figures come from its sign-off run (runs/22) and the views that
-make handoff built, the port timing from ``make handoff-model-check`` on those
-views, and the shift workload's current and drop from make analysis on the
-same layout. Where they differ from the hand-off files, the files are
+DEF f8d9a924); those of releases 1.4 and 1.5 are in their notes below.
+Positions and the functional figures come from its sign-off run (runs/22)
+and the views that make handoff built, the port timing from
+``make handoff-model-check`` on those views, and the shift workload's current
+and drop from make analysis on the same layout. Where they differ from the hand-off files, the files are
 authoritative.
+
+Release 1.5
+-----------
+
+Release 1.5 changes no pin. It mends four rules of
+the register port and the command set (interface specification, Register
+port, Command ring, Memory BIST and Commands), which software sees as
+follows:
+
+* A doorbell is ignored while the command ring is halted, and a halt drops
+  a doorbell that is still pending, so the ring restarts only on a doorbell
+  rung after the CRCR writes that end the halt. After a core reset every
+  doorbell is ignored until CRCR has been written. A CRCR write never starts
+  the ring.
+* An MBIST start whose register access began before the core was ready
+  after a core reset is dropped. Writes of CRCR, DCBAAP and BW_BUDGET across
+  a core reset still take effect.
+* Address Device reads the slot's DCBAA entry also when the slot already has
+  a base address. Where the entry names a new base, the contexts of the old
+  base that the cache holds dirty are written back to the old base, the
+  slot's lines are dropped, and the slot moves to the new base. A read error
+  on the entry completes with code 5 (TRB Error), leaves the slot at its old
+  base and sets host system error.
+* Stop Endpoint, Reset Endpoint and Set TR Dequeue Pointer that fail their
+  endpoint state check (code 19) complete in 14 core cycles on cached
+  contexts, as successful ones do.
+
+The chip sees the same outline, pins, pin order and supply taps as in
+release 1.0, so the block abuts the transfer complex as before. The release
+is a full re-spin from synthesis, so every mask changes and the chip takes
+the whole GDS again. The abstract keeps the outline, pins, layers and
+obstructions of 1.0; its pin antenna figures are those of the new routing
+(7,019 of 7,500 antenna lines differ from the 1.0 file). The timing models,
+netlist, SPEF, SDC per mode, spare table, group assignment and IR figures are
+renewed by make handoff. The chip must re-run its timing with the 1.5 models
+and parasitics, its LVS, DRC and density checks on the merged GDS, and its IR
+analysis with the block's new currents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Source
+   * - functional power, workload, typical corner
+     - 27.11 mW
+     - 24.04 mW
+     - sign-off power (runs/31)
+   * - static IR drop, functional workload, VDD and VSS
+     - 0.46%, 0.37%
+     - 0.28%, 0.33%
+     - sign-off ir (runs/31)
+   * - shift power
+     - 39.32 mW
+     - 38.16 mW
+     - make shift-ir (runs/31)
+   * - static IR drop, shift workload, VDD and VSS
+     - 0.58%, 0.61%
+     - 0.48%, 0.59%
+     - make shift-ir (runs/31)
+   * - minimum period of core_clk in the functional model, slow corner
+     - 7.806 ns
+     - 7.688 ns
+     - handoff/xhci_ccm_func_slow.lib
+   * - group tree insertion, slow corner
+     - 2.36 ns (mean core_clk arrival)
+     - 2.55 ns (mean core_clk arrival)
+     - sign-off clocks (runs/31)
+
+The timing models against those of 1.4 (scripts/liberty_diff.py), at the
+slow corner: the largest clock-to-output rises by 1.59 ns, on
+dma_wr_data[126] (4.11 to 5.71 ns); the largest input setup falls by 1.23
+ns, on ctx_lkp_key[10] (0.36 to -0.87 ns); and the largest input hold rises
+by 0.84 ns, on ctx_upd_data[91] (0.95 to 1.79 ns). The transfer complex must
+take these arcs into its port timing from the 1.5 models. The test clock's
+insertion rises by 0.37 ns (2.77 to 3.14 ns). Output transitions are lower:
+69 outputs exceed 0.5 ns and none exceeds 1.0 ns at the slow corner at their
+smallest load (1.4: 166 and 10), the worst 0.84 ns on ctx_rsp_data[196].
+The scan protocol, the groups and the phase outputs are those of 1.4, with
+24 chains of 299 to 322 flops. The group of every flop is in the hand-off.
 
 Release 1.4
 -----------

@@ -1,7 +1,7 @@
 Scan and IR reference
 =====================
 
-xhci_ccm shifts its 7,456 scan flops in 24 chains of three groups, and only
+xhci_ccm shifts its 7,459 scan flops in 24 chains of three groups, and only
 one group is clocked on each test clock edge. The block is fed at six taps
 per rail. The figures here are taken from the final layout (netlist, DEF,
 parasitics and the chain file of the scan stitch) and from sign-off's timing
@@ -35,8 +35,10 @@ is on the wrong tree, where a scan flop outside the chains is not a spare,
 where a chain step misses hold, where the shift power does not come from a
 passing power check in shift mode, where a spare or decap cell switches in
 the shift run, or where the drop at 1.25 times the current is over 2%. The
-figures below were taken by ``make analysis`` on the final layout of commit
-a883b1c (release 1.2). Its three sign-off runs ran with 4 jobs each:
+figures below were taken by ``make analysis`` on the final layout of release
+1.5 (commit 4b98aa0, DEF md5 1335e451); the IR figures were taken at commit
+ce17d76, which changes no source of the layout. Its three sign-off runs ran
+with 4 jobs each:
 
 * ``signoff run signoff/xhci_ccm.toml --only slack``, for the clock arrivals
   and the shift hold;
@@ -47,21 +49,16 @@ a883b1c (release 1.2). Its three sign-off runs ran with 4 jobs each:
 
 Each section below names the run that its figures come from.
 
-Release 1.4 adds 102 bank clock gates below the group gates. Their test
-input, scan_en qualified by test_mode, opens every one of them in shift, so
-each flop still shifts on its group's edge alone, and the chains, groups and
-chain lengths are as above (24 chains of 298 to 321 flops, 0.3% apart in
-each group). The figures of the sections below were not taken again on the
-1.4 layout with make analysis. On that layout sign-off's shift and capture
-timing, shift hold included, passes at both corners, make scan-sim passes
-every chain on the final netlist, and the shift workload's power and drop
-come from make shift-ir (runs/28).
+Below each group gate, bank clock gates (specification, Bank clock gates)
+feed most of the group's flops. Their test input, scan_en qualified by
+test_mode, opens every one of them in shift, so each flop shifts on its
+group's edge alone, and the analysis follows each group tree through them.
 
 Scan structure
 --------------
 
 The figures of this section and the next come from the final layout of
-commit a883b1c, with the clock arrivals of the slack check of make analysis,
+commit 4b98aa0, with the clock arrivals of the slack check of make analysis,
 through scripts/scan_analysis.py.
 
 Every flop but the shift ring is a scan flop (sg13g2_sdfrbpq_1, or _2 where
@@ -81,15 +78,15 @@ cells) are in no chain and on no clock tree.
      - Flops by unit
    * - 0
      - 0 to 7
-     - 2,567, of which 82 on the register tree
-     - 320 to 321
-     - u_fetch 852, u_bw 491, u_dma 369, u_event 307, u_regs 296,
+     - 2,569, of which 82 on the register tree
+     - 321 to 322
+     - u_fetch 853, u_bw 491, u_dma 369, u_event 307, u_regs 297,
        u_decode 142, u_mbist 106, u_test 4
    * - 1
      - 8 to 15
-     - 2,391
-     - 298 to 299
-     - u_cache 1,024 (lane, response, update and write data), u_seq 827,
+     - 2,392
+     - 299
+     - u_cache 1,024 (lane, response, update and write data), u_seq 828,
        u_check 540
    * - 2
      - 16 to 23
@@ -97,17 +94,20 @@ cells) are in no chain and on no clock tree.
      - 312 to 313
      - u_cache 2,498
 
-Chains in each group differ by one flop (0.3%, against the 5% allowed), and
-the groups lie 3.3% above, 3.8% below and 0.5% above a third of the flops.
+Chains in each group differ by one flop at most (0.3%, against the 5%
+allowed), and the groups lie 3.3% above, 3.8% below and 0.5% above a third of
+the flops.
 
 Each group is clocked from its own gate, u_test/u_group_gate_0 to 2, whose
-tree reaches only the flops of that group. The register-domain flops of
+tree reaches only the flops of that group, through 41, 19 and 42 bank gates. The register-domain flops of
 chain 0 and the lockup latch hang on the register gate u_test/u_reg_gate,
 which follows group 0's enable. The test clock tree runs from test_clk
 through both clock muxes to the four gates, to the shift ring and, ungated,
 to the memory clock pins of all 12 SRAMs, so it switches on every test clock
 edge. Capacitance is the extracted wire capacitance of the final parasitics
-and the typical Liberty capacitance of every pin on the tree's nets.
+and the typical Liberty capacitance of every pin on the tree's nets. The
+repeaters are the buffers, inverters and delay cells of a tree; a group's
+tree counts its bank gates apart.
 
 .. list-table::
    :header-rows: 1
@@ -120,52 +120,52 @@ and the typical Liberty capacitance of every pin on the tree's nets.
      - Pins (pF)
      - Total (pF)
    * - group 0
-     - 2,485 flops
-     - 379
-     - 7.47
-     - 11.06
-     - 18.53
+     - 2,487 flops
+     - 825 and 41 bank gates
+     - 12.26
+     - 17.29
+     - 29.55
    * - group 1
-     - 2,391 flops
-     - 445
-     - 8.47
-     - 9.24
-     - 17.71
+     - 2,392 flops
+     - 672 and 19 bank gates
+     - 11.38
+     - 15.46
+     - 26.84
    * - group 2
      - 2,498 flops
-     - 416
-     - 6.90
-     - 9.34
-     - 16.24
+     - 819 and 42 bank gates
+     - 12.45
+     - 17.35
+     - 29.80
    * - register
      - 82 flops and the lockup latch
-     - 18
-     - 0.19
-     - 0.42
-     - 0.62
+     - 24
+     - 0.22
+     - 0.57
+     - 0.78
    * - test clock
      - 3 ring flops, 4 clock gates, 24 SRAM clock pins
-     - 38
-     - 1.45
-     - 0.42
-     - 1.87
+     - 55
+     - 1.55
+     - 0.88
+     - 2.42
 
 The shift ring (u_test/shift_ring[2:0]) keeps its plain sg13g2_dfrbpq_1
 flops on the test clock tree, outside the chains. They are placed together
-near the north edge, at x 496 to 515 um and y 2,368 to 2,372 um, and drive
-scan_phase[2:0] through two or three buffers each. While scan_en is high the
+near the north edge, at x 462 to 480 um and y 2,361 to 2,368 um, and drive
+scan_phase[2:0] through one or two buffers each. While scan_en is high the
 ring rotates 001, 010, 100 from the first test clock edge, so gate g passes
 edge g of every three and scan_phase shows the tester which group the next
 edge shifts.
 
 Chain 0 starts at scan_in[0] with the 82 register-domain flops. Behind the
-last of them (u_regs/u_acknowledge_sync/u_stage_1) stands the lockup latch
+last of them (u_regs/u_ready_sync/u_stage_1) stands the lockup latch
 scan_lockup_0 (sg13g2_dllrq_1), whose GATE_N is on the register tree. It is
 transparent while the register clock is low, so the register bit reaches the
-first core flop (u_regs/access_addr[2]) half a test clock period after the
-edge that launched it. The stitch places the latch 10 um from that core flop,
-which leaves the longer wire (51 um) ahead of the latch, where it only adds to
-the latch's input hold.
+first core flop (u_regs/read_data[16]) half a test clock period after the
+edge that launched it. The stitch places the latch 18 um from that core flop,
+which leaves the longer wire (118 um) ahead of the latch, where it only adds
+to the latch's input hold.
 
 Shift charge
 ------------
@@ -193,36 +193,36 @@ clock cycle is that charge over the 10 ns period.
      - Mean over 10 ns (mA)
      - Clock arrivals, typical (ns)
    * - group 0
-     - 19.15
-     - 83.54
-     - 50.3
-     - 5.03
-     - 1.268 to 1.378
+     - 30.34
+     - 76.99
+     - 62.4
+     - 6.24
+     - 1.486 to 1.640
    * - group 1
-     - 17.71
-     - 102.51
-     - 54.2
-     - 5.42
-     - 1.287 to 1.404
+     - 26.84
+     - 102.05
+     - 65.7
+     - 6.57
+     - 1.551 to 1.625
    * - group 2
-     - 16.24
-     - 50.46
-     - 36.9
-     - 3.69
-     - 1.281 to 1.335
+     - 29.80
+     - 41.79
+     - 51.2
+     - 5.12
+     - 1.543 to 1.607
    * - all groups on one edge
-     - 53.10
-     - 236.51
-     - 136.9
-     - 13.69
+     - 86.98
+     - 220.83
+     - 173.5
+     - 17.35
      -
 
 Group 1 switches the most capacitance, although it holds the fewest flops,
 because the cache's 256 lane registers (u_cache/lane) stand beside the data
 SRAMs and drive their quarters to the response registers in the west port
-band. Their outputs carry 30.36 pF of wire and pins, 30% of the group's flop
-output capacitance. Staggered, the worst test clock cycle carries 54.2 pC of
-capacitive charge. On one edge all groups would carry 136.9 pC, 2.52 times as
+band. Their outputs carry 25.40 pF of wire and pins, 25% of the group's flop
+output capacitance. Staggered, the worst test clock cycle carries 65.7 pC of
+capacitive charge. On one edge all groups would carry 173.5 pC, 2.64 times as
 much.
 
 Capacitance alone leaves out the cells' internal energy (the flops' clock
@@ -244,25 +244,25 @@ counted in every cycle.
      - Power (mW)
      - Charge in its cycle (pC)
    * - group 0, with the register tree
-     - 9.54
-     - 238.4
+     - 9.48
+     - 236.9
    * - group 1
-     - 8.84
-     - 220.9
+     - 9.12
+     - 228.0
    * - group 2
-     - 8.44
-     - 211.1
+     - 8.95
+     - 223.7
    * - test clock tree and its sinks
-     - 4.06
-     - 33.8
+     - 4.15
+     - 34.6
    * - logic behind the flops, scan enable tree, repair buffers
-     - 7.55
-     - 62.9
+     - 6.43
+     - 53.6
    * - spare and decap cells (leakage)
-     - 0.030
-     - 0.25
+     - 0.035
+     - 0.29
    * - total
-     - 38.46
+     - 38.16
      -
 
 These figures come from the shift workload's power run of make analysis on
@@ -271,12 +271,12 @@ the same layout, whose workload is the testbench's continuous-shift run
 random fill to the end of the run at 40.1 us, so the power is counted over
 the whole run (``--continuous``).
 
-Staggered, the worst test clock cycle draws 335 pC, a mean of 33.5 mA over
+Staggered, the worst test clock cycle draws 325 pC, a mean of 32.5 mA over
 the 10 ns period. With all groups on one edge, and the logic behind them
-switching together, a cycle would draw 893 pC, 89.3 mA, which is 2.66 times
-as much. Capacitance makes 18 to 25% of each group's charge. The flops of a
-group are clocked within 120 ps of each other (the spread of their arrivals
-at the typical corner, 54 ps in group 2 and 117 ps in group 1), so most of
+switching together, a cycle would draw 884 pC, 88.4 mA, which is 2.72 times
+as much. Capacitance makes 23 to 29% of each group's charge. The flops of a
+group are clocked within 155 ps of each other (the spread of their arrivals
+at the typical corner, 64 ps in group 2 and 154 ps in group 0), so most of
 that charge flows within this window and the flops' own transition. The
 current within the edge is therefore many times the cycle mean, and the
 stagger divides it in the same ratio.
@@ -284,7 +284,7 @@ stagger divides it in the same ratio.
 Shift hold
 ----------
 
-The figures of this section come from the final layout of commit a883b1c,
+The figures of this section come from the final layout of commit 4b98aa0,
 with hold from the shift mode at the fast corner (1.32 V, -40 C) of the
 slack check of make analysis, through scripts/scan_analysis.py.
 
@@ -299,12 +299,12 @@ early and the late arrival at each clock pin, and the hold check adds the 5%
 derate and the 50 ps uncertainty to them. Distances are between cell
 centres, along x plus along y.
 
-All 7,456 steps are timed, and the worst holds by 0.120 ns. Of them, 147 span
+All 7,459 steps are timed, and the worst holds by 0.058 ns. Of them, 125 span
 more than 100 um, 51 more than 300 um and 11 more than 600 um, and the worst
-of those over 300 um holds by 0.221 ns. Hold repair placed 11 hold cells on 10
-steps. A step from a scan_in pin is timed against the input delay of the
-constraints and has only a capture arrival (chain 9 below). The worst steps of
-the shift session:
+of those over 300 um holds by 0.188 ns. Hold repair placed 25 hold cells on
+24 steps. A step from a scan_in pin is timed against the input delay of the
+constraints and has only a capture arrival (chain 0 below, whose step carries
+one hold cell). The worst steps of the shift session:
 
 .. list-table::
    :header-rows: 1
@@ -318,54 +318,54 @@ the shift session:
      - Launch (ns)
      - Capture (ns)
      - Skew (ns)
-   * - 8
-     - 0.120
-     - u_seq/slot_valid[17], (809, 1699)
-     - u_seq/slot_valid[18], (822, 1714)
-     - 29
-     - 0.873
-     - 0.901
-     - +0.027
-   * - 8
-     - 0.126
-     - u_seq/bw_endpoint_bytes[21], (842, 1669)
-     - u_seq/bw_endpoint_bytes[23], (835, 1673)
-     - 10
-     - 0.865
-     - 0.903
+   * - 0
+     - 0.058
+     - scan_in[0], port
+     - u_regs/reg_rdata[30], (269, 2364)
+     -
+     -
+     - 1.091
+     -
+   * - 18
+     - 0.091
+     - u_cache/response_queue_granted[4], (219, 1624)
+     - u_cache/response_queue_entry[12], (223, 1627)
+     - 8
+     - 1.010
+     - 1.048
+     - +0.037
+   * - 20
+     - 0.097
+     - u_cache/response_queue_data[1253], (129, 1238)
+     - u_cache/response_queue_data[1016], (137, 1211)
+     - 35
+     - 1.011
+     - 1.049
      - +0.038
-   * - 8
-     - 0.133
-     - u_seq/slot_valid[58], (788, 1763)
-     - u_seq/bw_endpoint_add, (860, 1733)
-     - 103
-     - 0.870
-     - 0.901
+   * - 20
+     - 0.097
+     - u_cache/response_queue_data[1095], (217, 1287)
+     - u_cache/response_queue_data[786], (215, 1298)
+     - 14
+     - 1.010
+     - 1.046
+     - +0.035
+   * - 17
+     - 0.097
+     - u_cache/response_queue_entry[17], (199, 1658)
+     - u_cache/response_queue_entry[13], (198, 1665)
+     - 9
+     - 1.010
+     - 1.046
+     - +0.036
+   * - 19
+     - 0.098
+     - u_cache/response_queue_data[1210], (225, 1510)
+     - u_cache/response_queue_data[954], (225, 1503)
+     - 8
+     - 1.022
+     - 1.054
      - +0.032
-   * - 9
-     - 0.134
-     - scan_in[9], port
-     - u_seq/slot_valid[29], (736, 1684)
-     -
-     -
-     - 0.866
-     -
-   * - 22
-     - 0.134
-     - u_cache/response_base_next[42], (173, 769)
-     - u_cache/response_base[57], (177, 792)
-     - 27
-     - 0.859
-     - 0.873
-     - +0.014
-   * - 12
-     - 0.134
-     - u_check/endpoint_dci[0], (504, 1136)
-     - u_check/drop[0], (505, 1151)
-     - 16
-     - 0.863
-     - 0.878
-     - +0.015
 
 The worst steps between neighbours more than 300 um apart:
 
@@ -382,64 +382,63 @@ The worst steps between neighbours more than 300 um apart:
      - Capture (ns)
      - Skew (ns)
    * - 5
-     - 0.221
-     - u_dma/write_request_out_addr[18], (40, 516)
-     - u_fetch/queue_pointer[3][2], (315, 482)
-     - 309
-     - 0.856
-     - 0.855
-     - -0.001
-   * - 2
-     - 0.224
-     - u_bw/class_change[168], (837, 1813)
-     - u_regs/bw_budget[0], (527, 1839)
-     - 337
-     - 0.851
-     - 0.868
-     - +0.016
-   * - 4
-     - 0.233
-     - u_decode/parameter_pointer[41], (464, 731)
-     - u_mbist/one_capture[5], (762, 754)
-     - 321
-     - 0.859
-     - 0.856
-     - -0.003
-   * - 13
-     - 0.237
-     - u_cache/rsp_data[121], (41, 943)
-     - u_cache/update_buffer[109], (369, 917)
-     - 355
-     - 0.882
-     - 0.866
-     - -0.016
-   * - 18
-     - 0.240
-     - u_cache/response_pending[2], (534, 1707)
-     - u_cache/dirty_lines[0], (839, 1680)
-     - 332
-     - 0.854
-     - 0.861
-     - +0.007
+     - 0.188
+     - u_dma/write_request_out_addr[58], (51, 641)
+     - u_dma/request_skid_addr[28], (331, 671)
+     - 311
+     - 1.006
+     - 1.025
+     - +0.019
+   * - 10
+     - 0.189
+     - u_check/read_low[30], (764, 1385)
+     - u_cache/lane[156], (1071, 1404)
+     - 325
+     - 1.032
+     - 1.037
+     - +0.005
+   * - 10
+     - 0.204
+     - u_seq/work[63], (590, 1419)
+     - u_cache/rsp_data[169], (275, 1435)
+     - 330
+     - 1.047
+     - 1.051
+     - +0.004
+   * - 10
+     - 0.215
+     - u_cache/rsp_data[1], (240, 1366)
+     - u_seq/work[52], (550, 1363)
+     - 313
+     - 1.050
+     - 1.044
+     - -0.006
+   * - 10
+     - 0.215
+     - u_seq/work[42], (558, 1325)
+     - u_cache/rsp_data[38], (229, 1348)
+     - 352
+     - 1.044
+     - 1.050
+     - +0.006
 
-Most long steps (35 of 51) are in group 0, 15 are in group 1 and one is in
-group 2. The worst of them run between the DMA port, the fetcher, the TRB
-decoder and memory BIST, and between the allocator beside the ledger SRAMs,
-the register port's core registers and the event port in the north-west.
-Over all 51 steps the capture clock arrives between 52 ps earlier and 54 ps
-later than the launch clock. Their wire delay covers that skew, and they hold
-by at least 0.221 ns, more than the short steps.
+Of the 51 long steps, 23 are in group 0, 25 in group 1 and 3 in group 2. The
+worst of them run within the DMA port, from the checker to the cache's lane
+registers, and between the sequencer's work registers and the cache's
+response registers. Over all 51 steps the capture clock arrives between 42
+ps earlier and 24 ps later than the launch clock. Their wire delay covers
+that skew, and they hold by at least 0.188 ns, more than the short steps.
 
 The register tree starts at test_clk ahead of the core clock mux, the group
 delay cell and the group gates, and would arrive early against the group
 trees. One sg13g2_dlygate4sd1_1 on the test input of the register clock mux
-(u_test/u_reg_mux/clock_register_delay19803, 0.087 ns at the fast corner)
-delays it. Its mean arrival of shift_clk0 at the fast corner is 0.911 ns over
-its 83 pins, 54 ps after the 0.857 ns over the 2,485 pins of group 0's tree.
+(u_test/u_reg_mux/clock_register_delay17436, 0.084 ns at the fast corner)
+delays it. Its mean arrival of shift_clk0 at the fast corner is 1.090 ns over
+its 83 pins, 71 ps after the 1.019 ns over the 2,487 pins of group 0's tree.
 A later launch only adds to the hold of the paths out of the register tree.
-The 40 paths from the register tree into the group trees hold by at least
-0.236 ns, and the register flop ahead of the lockup latch holds into it by
-0.188 ns. The step behind the latch holds by 5.118 ns, half a test clock
+The 41 paths from the register tree into the group trees hold by at least
+0.291 ns, and the register flop ahead of the lockup latch holds into it by
+0.163 ns. The step behind the latch holds by 5.132 ns, half a test clock
 period plus the latch's delay, whatever the offset between the register tree
 and group 0's tree.
 
@@ -459,9 +458,9 @@ taps of each rail must add up to the rail's current within 1%.
 Functional workload
 ~~~~~~~~~~~~~~~~~~~
 
-These figures come from the final layout of commit a883b1c and the
+These figures come from the final layout of commit 4b98aa0 and the
 functional workload's power and ir checks of make analysis (test=workload,
-64.67 mW), through scripts/ir_figures.py.
+24.04 mW), through scripts/ir_figures.py.
 
 .. list-table::
    :header-rows: 1
@@ -473,16 +472,17 @@ functional workload's power and ir checks of make analysis (test=workload,
      - At 1.25 times
      - Worst point
    * - VDD
-     - 9.53
-     - 11.91
-     - 0.99%
-     - (12, 1126) um, on the west edge midway between the north and south
-       taps
+     - 3.39
+     - 4.24
+     - 0.35%
+     - (517, 1656) um, a filler cell in the logic area midway between
+       the north and south taps
    * - VSS
-     - 11.90
-     - 14.88
-     - 1.24%
-     - (548, 782) um, in the logic corridor west of the data SRAMs
+     - 3.90
+     - 4.88
+     - 0.41%
+     - (693, 1062) um, a filler cell in the logic corridor west of the
+       data SRAMs
 
 .. list-table::
    :header-rows: 1
@@ -497,94 +497,93 @@ functional workload's power and ir checks of make analysis (test=workload,
    * - VDD
      - north
      - 253.4
-     - 12.69
-     - 15.86
-     - 23.6%
+     - 4.15
+     - 5.19
+     - 20.7%
    * - VDD
      - north
      - 784.1
-     - 8.72
-     - 10.89
-     - 16.2%
+     - 2.99
+     - 3.74
+     - 14.9%
    * - VDD
      - north
      - 1,314.8
-     - 5.10
-     - 6.37
-     - 9.5%
+     - 2.39
+     - 2.98
+     - 11.9%
    * - VDD
      - south
      - 253.4
-     - 12.43
-     - 15.54
-     - 23.1%
+     - 3.91
+     - 4.89
+     - 19.5%
    * - VDD
      - south
      - 784.1
-     - 8.51
-     - 10.63
-     - 15.8%
+     - 2.57
+     - 3.21
+     - 12.9%
    * - VDD
      - south
      - 1,314.8
-     - 6.42
-     - 8.03
-     - 11.9%
+     - 4.00
+     - 5.00
+     - 20.0%
    * - VSS
      - north
      - 277.4
-     - 14.47
-     - 18.09
-     - 26.9%
+     - 4.70
+     - 5.87
+     - 23.5%
    * - VSS
      - north
      - 808.1
-     - 10.22
-     - 12.77
-     - 19.0%
-   * - VSS
-     - north
-     - 1,338.8
-     - 4.33
-     - 5.42
-     - 8.0%
-   * - VSS
-     - south
-     - 277.4
-     - 16.96
-     - 21.20
-     - 31.5%
-   * - VSS
-     - south
-     - 808.1
-     - 3.66
+     - 3.65
      - 4.57
-     - 6.8%
+     - 18.3%
+   * - VSS
+     - north
+     - 1,338.8
+     - 1.94
+     - 2.43
+     - 9.7%
+   * - VSS
+     - south
+     - 277.4
+     - 5.13
+     - 6.41
+     - 25.6%
+   * - VSS
+     - south
+     - 808.1
+     - 2.12
+     - 2.65
+     - 10.6%
    * - VSS
      - south
      - 1,338.8
-     - 4.22
-     - 5.28
-     - 7.8%
+     - 2.47
+     - 3.08
+     - 12.3%
 
-Each rail carries 53.86 mA (67.33 mA at 1.25 times). The two western taps
-carry the most (47% of VDD and 58% of VSS), since the logic corridor draws
-most of the current, and the two eastern taps over the SRAM column the least
-(21% and 16%).
+Each rail carries 20.00 mA (25.01 mA at 1.25 times). The two western taps
+carry 40% of VDD and 49% of VSS, since the logic corridor draws most of the
+current, and the two eastern taps over the SRAM column 32% and 22%.
 
 .. figure:: images/ir_func.png
    :width: 400
 
    Static drop at 1.25 times the functional workload's current, VDD on the
    left and VSS on the right, north up, 8 um a pixel, from dark blue (0 mV)
-   to dark red (14.84 mV, the worst cell pin). Grey areas are the SRAMs,
+   to dark red (4.88 mV, the worst cell pin). Grey areas are the SRAMs,
    white squares the taps and the black cross the worst point of each rail.
 
 Shift workload
 ~~~~~~~~~~~~~~
 
 These figures come from the shift workload's power and ir checks of make
-analysis on the same layout (+test=shift_power, 38.46 mW), through
+analysis on the same layout (+test=shift_power, 38.16 mW), through
 scripts/ir_figures.py. The workload is the testbench's continuous-shift run,
 which shifts with random fill from about 100 ns after its start to its end
 at 40.1 us. Its power is therefore counted over the whole run, and no window
@@ -600,16 +599,17 @@ of a longer run is needed.
      - At 1.25 times
      - Worst point
    * - VDD
-     - 5.67
-     - 7.09
-     - 0.59%
-     - (509, 1277) um, in the logic area midway between the north and south
-       taps
+     - 5.72
+     - 7.15
+     - 0.60%
+     - (10, 1066) um, a filler cell on the west edge midway between the
+       north and south taps
    * - VSS
-     - 6.85
-     - 8.56
-     - 0.71%
-     - (670, 677) um, in the logic corridor west of the data SRAMs
+     - 7.11
+     - 8.89
+     - 0.74%
+     - (715, 691) um, u_cache/lane[100], in the logic corridor west of
+       the data SRAMs
 
 .. list-table::
    :header-rows: 1
@@ -624,84 +624,83 @@ of a longer run is needed.
    * - VDD
      - north
      - 253.4
-     - 7.33
-     - 9.17
-     - 22.9%
+     - 7.36
+     - 9.20
+     - 23.2%
    * - VDD
      - north
      - 784.1
-     - 5.19
-     - 6.49
-     - 16.2%
+     - 5.05
+     - 6.31
+     - 15.9%
    * - VDD
      - north
      - 1,314.8
-     - 3.38
-     - 4.22
-     - 10.5%
+     - 3.28
+     - 4.09
+     - 10.3%
    * - VDD
      - south
      - 253.4
-     - 7.20
-     - 9.00
-     - 22.5%
+     - 7.33
+     - 9.16
+     - 23.1%
    * - VDD
      - south
      - 784.1
-     - 5.04
-     - 6.30
-     - 15.7%
+     - 5.03
+     - 6.29
+     - 15.8%
    * - VDD
      - south
      - 1,314.8
-     - 3.88
-     - 4.84
-     - 12.1%
+     - 3.72
+     - 4.65
+     - 11.7%
    * - VSS
      - north
      - 277.4
-     - 8.40
-     - 10.50
-     - 26.2%
+     - 8.47
+     - 10.59
+     - 26.7%
    * - VSS
      - north
      - 808.1
-     - 6.10
-     - 7.63
-     - 19.1%
+     - 5.85
+     - 7.31
+     - 18.4%
    * - VSS
      - north
      - 1,338.8
-     - 2.89
-     - 3.62
+     - 2.84
+     - 3.56
      - 9.0%
    * - VSS
      - south
      - 277.4
-     - 9.88
-     - 12.35
-     - 30.9%
+     - 9.93
+     - 12.41
+     - 31.3%
    * - VSS
      - south
      - 808.1
-     - 2.20
-     - 2.75
-     - 6.9%
+     - 2.17
+     - 2.71
+     - 6.8%
    * - VSS
      - south
      - 1,338.8
-     - 2.55
-     - 3.19
-     - 8.0%
+     - 2.51
+     - 3.14
+     - 7.9%
 
-Each rail carries 32.02 mA (40.03 mA at 1.25 times). The drop of the shift
-workload is 59% of the functional one on VDD and 58% on VSS. The worst VSS
-point lies in the same corridor as the functional one, and the worst VDD
-point lies at a clock buffer of the logic area (clkbuf_leaf_1__3587_) rather
-than on the west edge.
+Each rail carries 31.77 mA (39.71 mA at 1.25 times). The drop of the shift
+workload is 1.69 times the functional one on VDD and 1.82 times on VSS: in
+shift every bank gate is open and each group's flops switch on its edge,
+while the functional workload draws 24.04 mW behind the bank gates.
 
 .. figure:: images/ir_shift.png
    :width: 400
 
    Static drop at 1.25 times the shift workload's current, drawn as for the
-   functional workload, from dark blue (0 mV) to dark red (8.57 mV).
+   functional workload, from dark blue (0 mV) to dark red (8.89 mV).
