@@ -470,7 +470,11 @@ The nets to both pin edges of a channel enter it from the west. Each channel
 mouth is kept free of cells for 40 um on either side of the column's west
 edge, and every SRAM has a 20 um halo. Each pin edge lies 0.5 to 1.5 um past a
 line of the global router's 7.2 um gcell grid, so that the gcell which the
-edge cuts keeps nearly all its tracks for the pins. A halo of 30 um narrowed
+edge cuts keeps nearly all its tracks for the pins. Moving each SRAM by whole
+rows to that place can leave a channel up to a gcell lower than the plan's
+84.2 um, so the north SRAM of the data SRAMs 2 and 3 takes the nearest such
+place up: both data channels, which carry the same routes, are 84.6 um high,
+and the others 77.8 to 81.6 um. A halo of 30 um narrowed
 the channels to 68 um and overflowed global route by 2,946 tracks (runs/16).
 Global placement is also kept out of the rest of each such channel by a soft
 blockage, because the cells that it put there sent their own nets out through
