@@ -40,7 +40,10 @@ the nearest pin-edge row up that gives their channel at least the plan's
 height, and fails if such an SRAM comes within a gcell of the one behind it.
 u_cache/u_data_3 moves up two rows (7.56 um), to 1,186.92 um; its channel
 is 84.60 um high, and its back stands 9.0 um from the tags SRAM, in a band
-that the halos already kept free of rows. Global route then ended with no
+that the halos already kept free of rows. The script refuses a bad list: named with u_seq/u_base/u_macro it stops
+("widened comes within a gcell of u_bw/u_ledger_0/u_macro"), and with a south
+SRAM, u_cache/u_data_2/u_macro, it stops as well ("is not the north macro of
+a pair below the last"). Global route then ended with no
 gcell edge over capacity (``make route-overflow``: PASS); its tightest area
 is (561.6, 1036.8) um, at 114% of what detailed routing can fill. Setup slack
 at global route was +0.28 ns. Detailed routing left no violation.
