@@ -43,6 +43,7 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 `29_release_1_4`_                     GDS, release        +0.202 s  0.000 s   +0.076 s  0         0      792,169
 `30_release_1_5_layout`_              GDS, sign-off       +0.283 s  0.000 s   +0.083 s  2         0      780,010
 `31_release_1_5_signoff`_             GDS, ECO, sign-off  +0.316 s  0.000 s   +0.050 s  0         0      786,038
+`32_release_1_5`_                     GDS, release        +0.316 s  0.000 s   +0.050 s  0         0      786,038
 ====================================  ==================  ========  ========  ========  ========  =====  ============
 
 .. _01_power_grid_vias: 01_power_grid_vias.rst
@@ -73,3 +74,4 @@ Run                                   Stage reached       WNS (ns)  TNS (ns)  Ho
 .. _29_release_1_4: 29_release_1_4.rst
 .. _30_release_1_5_layout: 30_release_1_5_layout.rst
 .. _31_release_1_5_signoff: 31_release_1_5_signoff.rst
+.. _32_release_1_5: 32_release_1_5.rst
